@@ -86,6 +86,8 @@
       "+test=spi",
       "+test=window_edges",
       "+test=reset_min",
+      "+test=protocol",
+      "+test=framing",
       "+test=random +seed=1"
     ]
   },
