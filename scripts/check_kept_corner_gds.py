@@ -1,0 +1,168 @@
+import argparse
+import os
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as kdb
+
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
+DEVICES = ["Activ", "GatPoly"]
+
+# A nofill marker keeps the kit's filler out and is no mask shape, so it may cover the corner.
+MARKERS = {"nofill"}
+
+failures = 0
+
+
+def stop(text):
+    print(f"FAIL kept_corner_gds: {text}")
+    sys.exit(1)
+
+
+def pending_keys():
+    keys = set()
+    if os.path.exists("signoff/pending"):
+        with open("signoff/pending") as stream:
+            for line in stream:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    keys.add(fields[0])
+    return keys
+
+
+def report(key, passed, detail):
+    global failures
+    if passed:
+        print(f"PASS {key}: {detail}")
+    elif key in PENDING:
+        print(f"PENDING {key}: {detail}")
+    else:
+        print(f"FAIL {key}: {detail}")
+        failures += 1
+
+
+def read_layer_table(path):
+    """Layer number and datatype of each name.purpose in the kit's layer properties."""
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        stop(f"cannot read the layer table {path}: {error}")
+    table = {}
+    for entry in root.iter("properties"):
+        name, source = entry.findtext("name"), entry.findtext("source")
+        if not name or not source or "." not in name:
+            continue
+        layer, purpose = name.split(".", 1)
+        number, datatype = source.split("@")[0].split("/")
+        table[(layer, purpose)] = (int(number), int(datatype))
+    return table
+
+
+def read_boxes(path):
+    boxes = {}
+    try:
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                fields = line.split()
+                if len(fields) != 5:
+                    stop(f"{path}:{number} is not a name and four coordinates")
+                boxes[fields[0]] = [float(value) for value in fields[1:]]
+    except OSError as error:
+        stop(f"cannot read the corner box {path}: {error}")
+    except ValueError:
+        stop(f"{path} holds a coordinate that is not a number")
+    for name in ("die", "core", "corner"):
+        if name not in boxes:
+            stop(f"{path} has no {name} box")
+    return boxes
+
+
+def to_box(layout, coordinates):
+    return kdb.Box(*(round(value / layout.dbu) for value in coordinates))
+
+
+def shapes_in(layout, top, layer_index, box):
+    """Shapes of the layer whose area meets the inside of the box, texts left out."""
+    found = []
+    region = kdb.Region(box)
+    iterator = kdb.RecursiveShapeIterator(layout, top, layer_index, box, True)
+    while not iterator.at_end():
+        shape = iterator.shape()
+        if not shape.is_text() and shape.polygon is not None:
+            polygon = shape.polygon.transformed(iterator.trans())
+            if not (kdb.Region(polygon) & region).is_empty():
+                found.append(polygon)
+        iterator.next()
+    return found
+
+
+def any_shape(layout, top, layer_index, box):
+    iterator = kdb.RecursiveShapeIterator(layout, top, layer_index, box, True)
+    while not iterator.at_end():
+        if not iterator.shape().is_text():
+            return True
+        iterator.next()
+    return False
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("gds")
+parser.add_argument("box_file")
+parser.add_argument("--layers", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
+arguments = parser.parse_args()
+PENDING = pending_keys()
+
+table = read_layer_table(arguments.layers)
+boxes = read_boxes(arguments.box_file)
+layout = kdb.Layout()
+try:
+    layout.read(arguments.gds)
+except RuntimeError as error:
+    stop(f"cannot read {arguments.gds}: {error}")
+tops = layout.top_cells()
+if len(tops) != 1:
+    stop(f"{arguments.gds} has {len(tops)} top cells")
+top = tops[0]
+print(f"Kept corner check of {arguments.gds}, top cell {top.name}")
+
+corner = to_box(layout, boxes["corner"])
+core = to_box(layout, boxes["core"])
+print("Kept corner {:.2f} {:.2f} {:.2f} {:.2f} um".format(*boxes["corner"]))
+
+# ALIGNMENT
+# The layout must cover the database's core, and every counted layer must have shapes in it, so
+# that a shifted layout or a wrong layer number cannot pass.
+if not top.bbox().contains(core.p1) or not top.bbox().contains(core.p2):
+    stop(f"the top cell's extent {top.dbbox()} does not cover the core {core.to_dtype(layout.dbu)}")
+
+groups = {"kept_corner_gds_metal": METALS, "kept_corner_gds_devices": DEVICES}
+for key, layers in groups.items():
+    found = {}
+    for layer in layers:
+        if (layer, "drawing") not in table:
+            stop(f"no {layer}.drawing in {arguments.layers}")
+        number, datatype = table[(layer, "drawing")]
+        drawing = layout.find_layer(number, datatype)
+        if drawing is None or not any_shape(layout, top, drawing, core):
+            stop(f"no {layer} ({number}/{datatype}) shape in the core")
+
+        # SHAPES IN THE CORNER
+        purposes = {value[1]: purpose for (name, purpose), value in table.items() if name == layer}
+        for layer_index in layout.layer_indexes():
+            info = layout.get_info(layer_index)
+            if info.layer != number:
+                continue
+            purpose = purposes.get(info.datatype, str(info.datatype))
+            if purpose in MARKERS:
+                continue
+            inside = shapes_in(layout, top, layer_index, corner)
+            if purpose == "boundary":
+                inside = [polygon for polygon in inside if polygon.bbox() != corner]
+            if inside:
+                found[f"{layer}.{purpose}"] = len(inside)
+    total = sum(found.values())
+    detail = ", ".join(f"{name} {count}" for name, count in sorted(found.items()))
+    report(key, total == 0, f"{total} shapes of {', '.join(layers)} in the corner" + (f" ({detail})" if detail else ""))
+
+print(f"Kept corner layout check: {failures} failed")
+sys.exit(1 if failures else 0)
