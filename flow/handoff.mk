@@ -8,6 +8,7 @@ HANDOFF_THREADS ?= 4
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/handoff.txt
 HANDOFF_SCRIPTS = $(ROOT)/flow/scripts
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/crowbar_rsq, .gds .lef .v _pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -15,7 +16,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/crowbar_rsq, .gds .lef .v _pg.v \
 
 .PHONY: handoff handoff-source
 
-handoff: $(HANDOFF_DIR)/handoff.txt
+handoff: $(HANDOFF_MANIFEST)
 
 # SOURCES
 # The views depend on a record of the database and layout they are built from, so that
@@ -30,17 +31,23 @@ handoff-source:
 $(HANDOFF_SOURCE): handoff-source | $(HANDOFF_ODB) $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	@echo "$(handoff_source_text)" | cmp -s - $@ || \
-	  { rm -f $(HANDOFF_VIEWS) $(HANDOFF_DIR)/handoff.txt; echo "$(handoff_source_text)" > $@; }
+	  { rm -f $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST); echo "$(handoff_source_text)" > $@; }
 
 $(sort $(HANDOFF_ODB) $(HANDOFF_GDS)):
 	@echo "handoff: $@ does not exist" >&2
 	@exit 1
 
 # RECIPES
-# Each view is written under a temporary name and renamed once it is complete, so that a
-# failed run leaves neither a partial nor an old view behind. A run fails on any error the
-# tool reports, even where it still exits with 0.
+# Each view is written under a temporary name and renamed once it is complete, and the
+# manifest is removed first, so that a failed run leaves neither a partial nor an old view
+# behind, nor a manifest that no longer matches the folder. A run fails on any error the tool
+# reports, even where it still exits with 0.
 handoff_partial = $@.partial
+
+define handoff_start
+	@rm -f $@ $(handoff_partial) $(HANDOFF_MANIFEST)
+	@mkdir -p $(@D)
+endef
 
 define handoff_finish
 	@test -s $(handoff_partial) || { echo "handoff: $@ came out empty" >&2; rm -f $(handoff_partial); exit 1; }
@@ -50,8 +57,8 @@ endef
 handoff_log = $(abspath $(HANDOFF_WORK))/$(@F).log
 
 define handoff_openroad
-	@rm -f $@ $(handoff_partial)
-	@mkdir -p $(@D) $(HANDOFF_WORK)/$(@F).run
+	$(handoff_start)
+	@mkdir -p $(HANDOFF_WORK)/$(@F).run
 	@echo "handoff: $(@F) from $(HANDOFF_ODB)"
 	@cd $(HANDOFF_WORK)/$(@F).run && \
 	  { HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_OUTPUT=$(abspath $(handoff_partial)) $(1) \
@@ -71,8 +78,7 @@ HANDOFF_LIBERTY_fast = FAST
 
 # LAYOUT
 $(HANDOFF_DIR)/crowbar_rsq.gds: $(HANDOFF_GDS) $(HANDOFF_SOURCE)
-	@rm -f $@ $(handoff_partial)
-	@mkdir -p $(@D)
+	$(handoff_start)
 	@echo "handoff: $(@F) from $(HANDOFF_GDS)"
 	@cp $(HANDOFF_GDS) $(handoff_partial)
 	$(handoff_finish)
@@ -101,8 +107,7 @@ $(HANDOFF_DIR)/crowbar_rsq_%.spef: $(HANDOFF_ODB) $(HANDOFF_SOURCE) $(HANDOFF_SC
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/crowbar_rsq_func_model.sdc
 
 $(HANDOFF_MODEL_SDC): $(ROOT)/flow/constraints/crowbar_rsq_func.sdc $(HANDOFF_SCRIPTS)/handoff_sdc.py
-	@rm -f $@ $(handoff_partial)
-	@mkdir -p $(@D)
+	$(handoff_start)
 	@cd $(ROOT) && python3 $(HANDOFF_SCRIPTS)/handoff_sdc.py $< $(handoff_partial) --drop set_driving_cell
 	$(handoff_finish)
 
@@ -113,14 +118,13 @@ $(HANDOFF_DIR)/crowbar_rsq_%.lib: $(HANDOFF_DIR)/crowbar_rsq_%.spef $(HANDOFF_MO
 
 # CONSTRAINTS
 $(HANDOFF_DIR)/crowbar_rsq_%.sdc: $(ROOT)/flow/constraints/crowbar_rsq_%.sdc $(HANDOFF_SCRIPTS)/handoff_sdc.py
-	@rm -f $@ $(handoff_partial)
-	@mkdir -p $(@D)
+	$(handoff_start)
 	@echo "handoff: $(@F) from $(<:$(ROOT)/%=%)"
 	@cd $(ROOT) && python3 $(HANDOFF_SCRIPTS)/handoff_sdc.py $< $(handoff_partial)
 	$(handoff_finish)
 
 # MANIFEST
-$(HANDOFF_DIR)/handoff.txt: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)/handoff_manifest.py
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)/handoff_manifest.py
 	@rm -f $@ $(handoff_partial)
 	@echo "handoff: $(@F)"
 	@cd $(ROOT) && python3 $(HANDOFF_SCRIPTS)/handoff_manifest.py --database $(HANDOFF_ODB) --layout $(HANDOFF_GDS) \
