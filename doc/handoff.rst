@@ -136,7 +136,8 @@ Failures
 
 A target fails when its database, layout or constraints are missing, when a tool exits with
 an error or prints one, and when a view comes out empty. Views are written under a temporary
-name and renamed when complete, so a failed target leaves no file behind. A missing database
+name and renamed when complete, so a failed target leaves no file behind. The manifest is
+removed whenever a view is rebuilt, so it exists only for a complete set. A missing database
 or layout stops the build before any view is touched. When another database, layout or
 parasitics setting is named, the views of the previous one are removed before the first new
 view is written, so the folder never mixes two sources.
