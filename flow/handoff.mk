@@ -1,7 +1,7 @@
 ROOT ?= $(CURDIR)
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
-HANDOFF_DIR ?= $(ROOT)/build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_PARASITICS ?= extract
 HANDOFF_THREADS ?= 4
