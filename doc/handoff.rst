@@ -87,8 +87,8 @@ Parasitics
 ~~~~~~~~~~
 
 The SPEF is extracted with the platform's OpenRCX rules. The rules hold a single model, so
-the three files carry the same nominal RC. The corner in the
-name pairs each file with its Liberty model. Sign-off extracts its own parasitics and is not
+the three files carry the same nominal RC. The corner in the name pairs each file with its
+Liberty model. Sign-off extracts its own parasitics and is not
 fed by these files.
 
 Constraints
@@ -138,7 +138,7 @@ A target fails when its database, layout or constraints are missing, when a tool
 an error or prints one, and when a view comes out empty. Views are written under a temporary
 name and renamed when complete, so a failed target leaves no file behind. The manifest is
 removed whenever a view is rebuilt, so it exists only for a complete set. A missing database
-or layout stops the build before any view is touched. When another database, layout or
+or layout stops the build before any view built from them is touched. When another database, layout or
 parasitics setting is named, the views of the previous one are removed before the first new
 view is written, so the folder never mixes two sources.
 
@@ -147,7 +147,6 @@ Early views
 
 A placed database has no wires, and its extraction fails. With ``HANDOFF_PARASITICS=estimate``
 the SPEF is the placement estimate from the platform's layer RC instead, and the manifest
-says so. Before clock tree
-synthesis the propagated clock runs through the unbuffered clock net, so the model's clock
-insertion delay is tens of nanoseconds. Early views serve trials of the targets and of the
+says so. Before clock tree synthesis the propagated clock runs through the unbuffered clock
+net, so the model's clock insertion delay is tens of nanoseconds. Early views serve trials of the targets and of the
 integration scripts only.
