@@ -3,10 +3,12 @@ CHECKS_RESULTS ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(ROOT)/build/crowbar_rsq
 CHECKS_WORK ?= $(ROOT)/build/checks
 ODB ?= $(CHECKS_RESULTS)/6_final.odb
 GDS ?= $(CHECKS_RESULTS)/6_final.gds
+IR_DIR ?= $(ROOT)/build/signoff/crowbar_rsq/ir
 PYTHON_EXE ?= python3
 CORNER_BOX = $(CHECKS_WORK)/kept_corner.box
 
-.PHONY: kept-corner kept-corner-box kept-corner-gds kept-corner-selftest kept-corner-gds-selftest
+.PHONY: kept-corner kept-corner-box kept-corner-gds kept-corner-selftest kept-corner-gds-selftest \
+  current-density current-density-selftest
 
 # KEPT CORNER ON THE DATABASE
 kept-corner: $(if $(filter $(CHECKS_RESULTS)/6_final.odb,$(ODB)),final)
@@ -129,3 +131,34 @@ kept-corner-gds-selftest: kept-corner-box $(if $(filter $(CHECKS_RESULTS)/6_fina
 	    || { echo "FAIL kept corner layout selftest: $$key did not fail"; exit 1; }; \
 	done
 	@echo "PASS kept corner layout selftest: both rules fail on the bad layout"
+
+# DC CURRENT DENSITY
+# The current files come from sign-off's ir check, which runs on the routed database.
+current-density:
+	cd $(ROOT) && openroad -python -exit -no_splash scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(ODB)
+
+# BAD CURRENT FILES
+# Copies of the current files with every current 50 times larger must fail on a layer and on a
+# pad, and a copy with a line cut short must stop the check.
+current-density-selftest: | $(CHECKS_WORK)/selftest
+	@mkdir -p $(CHECKS_WORK)/selftest/ir_scaled $(CHECKS_WORK)/selftest/ir_cut
+	@for net in VDD VSS; do \
+	  [ -f $(IR_DIR)/$$net.current.csv ] || { echo "FAIL current density selftest: no $(IR_DIR)/$$net.current.csv"; exit 1; }; \
+	  awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 50 } { print }' $(IR_DIR)/$$net.current.csv \
+	    > $(CHECKS_WORK)/selftest/ir_scaled/$$net.current.csv; \
+	  awk -F, -v OFS=, 'NR == 100 { NF = 5 } { print }' $(IR_DIR)/$$net.current.csv \
+	    > $(CHECKS_WORK)/selftest/ir_cut/$$net.current.csv; \
+	done
+	@cd $(ROOT) && for fault in scaled cut; do \
+	  if openroad -python -exit -no_splash scripts/check_current_density.py --ir-dir $(CHECKS_WORK)/selftest/ir_$$fault \
+	    --odb $(ODB) > $(CHECKS_WORK)/selftest/current_density_$$fault.log 2>&1; then \
+	    echo "FAIL current density selftest: the check passed the $$fault current files"; exit 1; \
+	  fi; \
+	done
+	@grep -m 1 '^FAIL current_density_Metal' $(CHECKS_WORK)/selftest/current_density_scaled.log \
+	  || { echo "FAIL current density selftest: no layer failed on the scaled currents"; exit 1; }
+	@grep -m 1 '^FAIL current_density_u_pad' $(CHECKS_WORK)/selftest/current_density_scaled.log \
+	  || { echo "FAIL current density selftest: no pad failed on the scaled currents"; exit 1; }
+	@grep '^FAIL current_density:' $(CHECKS_WORK)/selftest/current_density_cut.log \
+	  || { echo "FAIL current density selftest: the line cut short was read"; exit 1; }
+	@echo "PASS current density selftest: the check fails on scaled currents and on a line cut short"

@@ -1,0 +1,330 @@
+import argparse
+import csv
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
+          "Node1 Y location", "Current"]
+BUCKET = 20.0     # um
+VIA_REACH = 2.0   # um
+
+failures = 0
+
+
+def stop(text):
+    print(f"FAIL current_density: {text}")
+    sys.exit(1)
+
+
+def pending_keys():
+    keys = set()
+    if os.path.exists("signoff/pending"):
+        with open("signoff/pending") as stream:
+            for line in stream:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    keys.add(fields[0])
+    return keys
+
+
+def report(key, passed, detail):
+    global failures
+    if passed:
+        print(f"PASS {key}: {detail}")
+    elif key in PENDING:
+        print(f"PENDING {key}: {detail}")
+    else:
+        print(f"FAIL {key}: {detail}")
+        failures += 1
+
+
+def read_limits(path):
+    """DCCURRENTDENSITY AVERAGE and minimum width of each layer of the technology LEF."""
+    limits, widths, kinds = {}, {}, {}
+    layer = None
+    try:
+        with open(path) as stream:
+            lines = stream.readlines()
+    except OSError as error:
+        stop(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        text = line.split("#")[0].strip()
+        fields = text.split()
+        if not fields:
+            continue
+        if fields[0] == "LAYER" and len(fields) == 2 and layer is None:
+            layer = fields[1]
+        elif fields[0] == "END" and len(fields) == 2 and fields[1] == layer:
+            layer = None
+        elif layer and fields[0] == "TYPE":
+            kinds[layer] = fields[1]
+        elif layer and fields[0] == "WIDTH" and len(fields) == 3 and fields[2] == ";":
+            widths[layer] = float(fields[1])
+        elif fields[0] == "DCCURRENTDENSITY":
+            match = re.fullmatch(r"DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;", text)
+            if not layer or not match:
+                stop(f"{path}:{number} is a current limit that this check does not read: {text}")
+            limits[layer] = float(match.group(1))
+    if not limits:
+        stop(f"{path} has no DCCURRENTDENSITY")
+    return limits, widths, kinds
+
+
+class Shapes:
+    """Rectangles of one net by layer, in um, with a coarse grid for lookup."""
+
+    def __init__(self):
+        self.grid = defaultdict(list)
+
+    def add(self, layer, box, owner=None):
+        x0, y0, x1, y1 = box
+        for column in range(math.floor(x0 / BUCKET), math.floor(x1 / BUCKET) + 1):
+            for row in range(math.floor(y0 / BUCKET), math.floor(y1 / BUCKET) + 1):
+                self.grid[(layer, column, row)].append((box, owner))
+
+    def near(self, layer, x0, y0, x1, y1):
+        found = {}
+        for column in range(math.floor(min(x0, x1) / BUCKET), math.floor(max(x0, x1) / BUCKET) + 1):
+            for row in range(math.floor(min(y0, y1) / BUCKET), math.floor(max(y0, y1) / BUCKET) + 1):
+                for box, owner in self.grid.get((layer, column, row), ()):
+                    found[id(box)] = (box, owner)
+        return found.values()
+
+
+def microns(rect, units):
+    return (rect.xMin() / units, rect.yMin() / units, rect.xMax() / units, rect.yMax() / units)
+
+
+def inside(x, y, box, margin=1e-3):
+    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
+
+
+def read_geometry(block, net_name, cut_below):
+    """Wires, via enclosures and pad and macro pins of a supply net, and its vias by cut layer."""
+    units = block.getDbUnitsPerMicron()
+    net = block.findNet(net_name)
+    if net is None:
+        stop(f"no net {net_name} in the database")
+    wires, vias, pad_pins = Shapes(), Shapes(), Shapes()
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if not sbox.isVia():
+                wires.add(sbox.getTechLayer().getName(), microns(sbox, units))
+                continue
+            via = sbox.getTechVia() or sbox.getBlockVia()
+            origin = via.getBBox()
+            dx, dy = sbox.xMin() - origin.xMin(), sbox.yMin() - origin.yMin()
+            cuts = defaultdict(int)
+            for box in via.getBoxes():
+                layer = box.getTechLayer().getName()
+                placed = ((box.xMin() + dx) / units, (box.yMin() + dy) / units,
+                          (box.xMax() + dx) / units, (box.yMax() + dy) / units)
+                if layer in cut_below.values():
+                    cuts[layer] += 1
+                else:
+                    wires.add(layer, placed)
+            for layer, count in cuts.items():
+                vias.add(layer, microns(sbox, units), count)
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        for layer, rect in iterm.getGeometries():
+            box = microns(rect, units)
+            wires.add(layer.getName(), box)
+            if inst.getMaster().getType().startswith("PAD"):
+                pad_pins.add(layer.getName(), box, inst.getName())
+    pins = []
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                pins.append(microns(box, units))
+                wires.add(box.getTechLayer().getName(), microns(box, units))
+    return wires, vias, pad_pins, pins
+
+
+def wire_width(wires, pad_pins, layer, x0, y0, x1, y1):
+    """Narrowest width along the segment of the widest shape under each part of it, or None."""
+    horizontal, vertical = y0 == y1, x0 == x1
+    if not (horizontal or vertical):
+        # The solver joins a cell's pin node to the nearest grid node at a slant, and such a
+        # joint is no drawn wire. It takes the widest shape that holds either end, which is
+        # the rail or stripe that the current runs in.
+        widths = [min(box[2] - box[0], box[3] - box[1]) for box, _ in wires.near(layer, x0, y0, x1, y1)
+                  if inside(x0, y0, box) or inside(x1, y1, box)]
+        return max(widths) if widths else None
+    along = (min(x0, x1), max(x0, x1)) if horizontal else (min(y0, y1), max(y0, y1))
+    across = y0 if horizontal else x0
+    spans = []
+    for box, _ in wires.near(layer, x0, y0, x1, y1):
+        low, high = (box[0], box[2]) if horizontal else (box[1], box[3])
+        side_low, side_high = (box[1], box[3]) if horizontal else (box[0], box[2])
+        if side_low - 1e-3 <= across <= side_high + 1e-3 and low <= along[1] + 1e-3 and high >= along[0] - 1e-3:
+            spans.append((max(low, along[0]), min(high, along[1]), side_high - side_low))
+    if along[0] == along[1]:
+        return max((width for _, _, width in spans), default=None)
+
+    # Uncovered parts are allowed only where the segment runs into a pad's pin, which then sets
+    # the width: the solver joins the bond pad to the pad's pin across the pad edge.
+    pin_widths = [(box[3] - box[1]) if horizontal else (box[2] - box[0])
+                  for box, _ in pad_pins.near(layer, x0, y0, x1, y1)
+                  if inside(x0, y0, box) or inside(x1, y1, box)]
+    edges = sorted({along[0], along[1]} | {value for span in spans for value in span[:2]})
+    narrowest = None
+    for low, high in zip(edges, edges[1:]):
+        if high - low < 1e-6:
+            continue
+        middle = (low + high) / 2
+        covering = [width for start, end, width in spans if start <= middle <= end]
+        if not covering:
+            if not pin_widths:
+                return None
+            covering = [max(pin_widths)]
+        narrowest = max(covering) if narrowest is None else min(narrowest, max(covering))
+    return narrowest
+
+
+def via_cuts(vias, cut, x0, y0, x1, y1):
+    """Cuts of the via nearest to the segment. The solver's via nodes lie on its own node grid, up
+    to about a micron outside the via."""
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    near = [(math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])), count)
+            for box, count in vias.near(cut, x0 - VIA_REACH, y0 - VIA_REACH, x1 + VIA_REACH, y1 + VIA_REACH)
+            if inside(x0, y0, box, VIA_REACH) or inside(x1, y1, box, VIA_REACH)]
+    return min(near)[1] if near else None
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--ir-dir", required=True)
+parser.add_argument("--odb", required=True)
+parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+arguments = parser.parse_args()
+PENDING = pending_keys()
+
+limits, minimum_widths, kinds = read_limits(arguments.lef)
+if not os.path.exists(arguments.odb):
+    stop(f"no database {arguments.odb}")
+database = odb.dbDatabase.create()
+odb.read_db(database, arguments.odb)
+block = database.getChip().getBlock()
+tech = database.getTech()
+
+# Cut layer between each pair of routing layers, from the technology's layer order
+order = [layer for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
+cut_below = {}
+for below, cut, above in zip(order, order[1:], order[2:]):
+    if below.getType() == "ROUTING" and cut.getType() == "CUT" and above.getType() == "ROUTING":
+        cut_below[(below.getName(), above.getName())] = cut.getName()
+routing = {layer.getName() for layer in order if layer.getType() == "ROUTING"}
+print(f"Current density of {arguments.ir_dir} on {arguments.odb}, limits from {arguments.lef}")
+
+worst = {}       # layer: (ratio, text)
+counted = defaultdict(int)
+assumed = defaultdict(list)
+pad_feeds = {}
+die = microns(block.getDieArea(), block.getDbUnitsPerMicron())
+
+for net in arguments.nets:
+    path = os.path.join(arguments.ir_dir, f"{net}.current.csv")
+    if not os.path.exists(path):
+        stop(f"no current file {path}")
+    wires, vias, pad_pins, bond_pins = read_geometry(block, net, cut_below)
+    pad_boxes = {}
+    for iterm in block.findNet(net).getITerms():
+        inst = iterm.getInst()
+        if inst.getMaster().getType().startswith("PAD"):
+            pad_boxes[inst.getName()] = microns(inst.getBBox(), block.getDbUnitsPerMicron())
+
+    # A core supply pad is a pad with one of the net's bond pins in front of it, between the pad
+    # and the die edge. Its feed is every segment that crosses its outer edge.
+    fronts = {}
+    for name, box in pad_boxes.items():
+        gaps = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        side = min(gaps, key=gaps.get)
+        front = {"west": (die[0], box[1], box[0], box[3]), "east": (box[2], box[1], die[2], box[3]),
+                 "south": (box[0], die[1], box[2], box[1]), "north": (box[0], box[3], box[2], die[3])}[side]
+        if any(pin[0] < front[2] and pin[2] > front[0] and pin[1] < front[3] and pin[3] > front[1] for pin in bond_pins):
+            fronts[name] = (front, box)
+    if not fronts:
+        stop(f"no pad of {net} has a bond pin of the net in front of it")
+    for name in fronts:
+        pad_feeds[(net, name)] = {"current": 0.0, "ratio": 0.0, "text": ""}
+
+    with open(path, newline="") as stream:
+        rows = csv.reader(stream)
+        if next(rows, None) != HEADER:
+            stop(f"{path} does not start with the header {','.join(HEADER)}")
+        for number, row in enumerate(rows, 2):
+            try:
+                layer0, x0, y0, layer1, x1, y1, amperes = row[0], *map(float, row[1:3]), row[3], *map(float, row[4:7])
+            except (ValueError, IndexError):
+                stop(f"{path}:{number} is not a segment: {','.join(row)}")
+            if len(row) != 7 or layer0 not in routing or layer1 not in routing:
+                stop(f"{path}:{number} is not a segment on known layers: {','.join(row)}")
+            milliamps = abs(amperes) * 1e3
+            where = f"({x0:.2f}, {y0:.2f}) on {net}"
+
+            # WIRE OR VIA
+            if layer0 == layer1:
+                layer = layer0
+                if layer not in limits:
+                    stop(f"{path}:{number}: {layer} has no current limit in {arguments.lef}")
+                width = wire_width(wires, pad_pins, layer, x0, y0, x1, y1)
+                if width is None:
+                    if layer not in minimum_widths:
+                        stop(f"{path}:{number}: no shape found under the segment and no WIDTH for {layer}")
+                    width = minimum_widths[layer]
+                    assumed[layer].append(where)
+                ratio = milliamps / (limits[layer] * width)
+                text = f"{milliamps:.3g} mA in {width:.3g} um at {where}"
+            else:
+                layer = cut_below.get((layer0, layer1)) or cut_below.get((layer1, layer0))
+                if layer is None:
+                    stop(f"{path}:{number}: no cut layer joins {layer0} and {layer1}")
+                if layer not in limits:
+                    stop(f"{path}:{number}: {layer} has no current limit in {arguments.lef}")
+                cuts = via_cuts(vias, layer, x0, y0, x1, y1)
+                if cuts is None:
+                    cuts = 1
+                    assumed[layer].append(where)
+                ratio = milliamps / (limits[layer] * cuts)
+                text = f"{milliamps:.3g} mA in {cuts} cuts at {where}"
+            counted[layer] += 1
+            if ratio > worst.get(layer, (-1.0, ""))[0]:
+                worst[layer] = (ratio, text)
+
+            # PAD FEED
+            if layer0 == layer1:
+                for name, (front, box) in fronts.items():
+                    if inside(x0, y0, front, 0) != inside(x1, y1, front, 0) and \
+                       (inside(x0, y0, box, 0) or inside(x1, y1, box, 0)):
+                        feed = pad_feeds[(net, name)]
+                        feed["current"] += milliamps
+                        if ratio > feed["ratio"]:
+                            feed["ratio"], feed["text"] = ratio, f"{layer} {text}"
+
+# PER LAYER
+layer_names = [layer.getName() for layer in order]
+for layer in sorted(worst, key=layer_names.index):
+    ratio, text = worst[layer]
+    unit = "mA per cut" if kinds.get(layer) == "CUT" else "mA/um"
+    note = ""
+    if assumed[layer]:
+        note = f", {len(assumed[layer])} with no shape found judged at {'one cut' if kinds.get(layer) == 'CUT' else 'the minimum width'}, first at {assumed[layer][0]}"
+    report(f"current_density_{layer}", ratio <= 1.0,
+           f"worst {100 * ratio:.1f}% of {limits[layer]:g} {unit}, {text}, {counted[layer]} segments{note}")
+
+# PER SUPPLY PAD
+for (net, name), feed in sorted(pad_feeds.items()):
+    if feed["current"] == 0.0:
+        report(f"current_density_{name}", False, f"no segment of {net} crosses the pad's outer edge")
+        continue
+    report(f"current_density_{name}", feed["ratio"] <= 1.0,
+           f"{net} {feed['current']:.3g} mA through the pad edge, worst {100 * feed['ratio']:.1f}% of the limit, {feed['text']}")
+
+print(f"Current density check: {failures} failed")
+sys.exit(1 if failures else 0)
