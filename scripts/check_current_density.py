@@ -213,7 +213,7 @@ odb.read_db(database, arguments.odb)
 block = database.getChip().getBlock()
 tech = database.getTech()
 
-# Cut layer between each pair of routing layers, from the technology's layer order
+# CUT LAYERS
 order = [layer for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
 cut_below = {}
 for below, cut, above in zip(order, order[1:], order[2:]):

@@ -33,8 +33,8 @@ proc box_of { rect } {
   return [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
 }
 
-# A via counts by its own shapes on the corner's layers, not by its bounding box: the supply
-# stacks on the rail below the corner reach into it with their TopMetal1 enclosure alone.
+# A via counts by its own shapes on the corner's layers and not by its bounding box, because the
+# supply stacks on the rail below the corner reach into it with their TopMetal1 enclosure alone.
 proc via_in_corner { via placed } {
   set origin [$via getBBox]
   set dx [expr { [$placed xMin] - [$origin xMin] }]

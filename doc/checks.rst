@@ -1,0 +1,179 @@
+CROWBAR-RSQ layout and reset checks
+===================================
+
+The layout of ``crowbar_rsq`` keeps the north-west corner of its core free for a later
+monitor, draws its core supply current through six VDD and six VSS pads, and must leave
+``rst_n`` with its control outputs defined. Three project checks hold these rules where
+sign-off does not: the kept corner on the final database and on the GDS, DC current density
+in the supply grid and at the supply pads, and a four-state reset simulation of the
+synthesized netlist. Each check exits non-zero on a miss and on any input that it cannot
+read, and each has a selftest target that feeds it a bad input and expects the failure. A
+rule whose key stands in ``signoff/pending`` is printed as pending and does not fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - default
+   * - ``kept-corner``, ``kept-corner-selftest``
+     - ``ODB``
+     - ``build/crowbar_rsq/results/6_final.odb``
+   * - ``kept-corner-gds``, ``kept-corner-gds-selftest``
+     - ``GDS``, ``ODB``
+     - ``build/crowbar_rsq/results/6_final.gds`` and the final database
+   * - ``current-density``, ``current-density-selftest``
+     - ``IR_DIR``, ``ODB``
+     - ``build/signoff/crowbar_rsq/ir`` and the final database
+   * - ``reset-sim``, ``reset-selftest``
+     - ``RESET_NETLIST``
+     - ``build/crowbar_rsq/results/1_2_yosys.v``
+
+Kept corner
+-----------
+
+The corner is the box that the flow's ``kept_corner`` procedure computes, as described in
+*CROWBAR-RSQ floorplan*, section Kept corner. ``make kept-corner`` runs
+``scripts/check_kept_corner.tcl`` on the database and writes the box to
+``build/checks/kept_corner.box`` for the layout check. A shape counts when its area meets the
+inside of the box, so a shape that only touches an edge does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - rule
+   * - ``kept_corner_rows``
+     - no row overlaps the corner
+   * - ``kept_corner_instances``
+     - no instance of any kind overlaps it (cells, SRAMs, fill, taps)
+   * - ``kept_corner_signal_wires``
+     - no signal wire on Metal1 to Metal5, and no signal via with a shape on Metal1 to Metal5
+       or Via1 to Via4
+   * - ``kept_corner_supply_wires``
+     - the same for the supply nets' special wires and vias
+   * - ``kept_corner_pins``
+     - no block pin shape on Metal1 to Metal5
+   * - ``kept_corner_fill``
+     - no metal fill on Metal1 to Metal5
+   * - ``kept_corner_obstructions``
+     - no obstruction besides the corner's own routing blockages, one per layer on exactly the
+       corner's box
+
+A via is judged by its own shapes and not by its bounding box. The via stacks on the Metal1
+rail below the corner's south edge reach 0.13 um into the corner with the TopMetal1 enclosure
+of their TopVia1, while their Metal5 pad stays below the edge.
+
+``make kept-corner-gds`` takes the box from the database and runs
+``scripts/check_kept_corner_gds.py`` on the GDS, which carries the kit's seal ring and metal
+fill. The layer numbers come from the kit's layer properties (``sg13g2.lyp``). Every shape of
+Metal1 to Metal5, Via1 to Via4 and TopVia1 in the box counts towards
+``kept_corner_gds_metal``, and every shape of Activ and GatPoly towards
+``kept_corner_gds_devices``, whatever its datatype, so fill counts too. Texts are left out,
+and so are nofill markers, which keep the kit's filler out of an area and make no mask. A
+boundary shape on exactly the corner's box is taken as the corner's routing blockage. Before
+it counts, the check requires the top cell to cover the core and each counted layer to have
+a shape in the core, so that a shifted layout or a wrong layer number cannot pass.
+
+The kit's metal filler fills every free area inside the seal ring that no nofill marker
+covers. The corner therefore stays empty in the GDS only if nofill markers on Metal1 to
+Metal5 cover it when the filler runs.
+
+``make kept-corner-selftest`` writes a copy of the database with a row, a moved cell, a
+signal wire with a Via2, a Metal5 to TopMetal1 via of VDD, a Metal3 fill shape, a Metal4 block pin and a
+Metal2 obstruction in the corner, and every key must fail on it. ``make
+kept-corner-gds-selftest`` adds a Metal3 fill square, a Via2 cut and a GatPoly square to a
+copy of the GDS, and both keys must fail.
+
+Current density
+---------------
+
+Sign-off's ir check writes ``VDD.current.csv`` and ``VSS.current.csv`` into its ``ir``
+folder, with one row for each resistor of the solver's grid, a wire segment or a via between
+two nodes, and its current in amperes. The ir check needs extracted parasitics for the power
+figure, so the files exist only for a routed database. ``make current-density`` runs
+``scripts/check_current_density.py`` in OpenROAD's Python on those files and on the database
+that sign-off analysed.
+
+The limits are the DCCURRENTDENSITY AVERAGE values of the platform's technology LEF, in mA
+per um of width on the metals and in mA per cut on the via layers. A limit in any other form
+stops the check. Widths and cuts come from the database:
+
+- A segment along a wire takes, for each part of its length, the widest shape of the net
+  under it (special wire, via enclosure, block pin, or pin of a pad, SRAM or cell), and the
+  narrowest of these along the segment.
+- The solver joins a cell's pin node to the grid at a slant. Such a joint takes the widest
+  shape that holds either of its ends.
+- The solver joins each bond pad to its pad's pin across the pad's outer edge, where the
+  lower metals have no shape. That part takes the width of the pad's pin on the layer.
+- A via takes the cut count of the nearest via of the net on that cut layer within 2 um,
+  since the solver's via nodes lie up to about a micron outside the via.
+
+A segment under which no shape is found is judged at the layer's minimum width, a via with
+none at one cut, and the report line gives their number and the first of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - rule
+   * - ``current_density_LAYER``
+     - the worst ratio of current to limit on the layer, over both nets, is at most 1
+   * - ``current_density_PAD``
+     - at each core supply pad, every segment that crosses the pad's outer edge is within the
+       limit of the pin metal that it enters, and at least one segment crosses it
+
+A core supply pad is a pad with one of the net's bond pins in front of it, between the pad
+and the die edge. Its line also gives the sum of the currents across its edge, which is the
+pad's share of the supply current.
+
+``make current-density-selftest`` makes copies of the current files in ``IR_DIR``. With
+every current 50 times larger, at least one metal layer and one pad must fail, and with one
+line cut short the check must stop.
+
+Reset simulation
+----------------
+
+``make reset-sim`` simulates the synthesized netlist in Icarus with the kit's cell, pad and
+SRAM models, so that every flop starts unknown. The clocks run from the start: ``clk`` at
+100 MHz and the four carrier clocks 1% faster at different phases. ``test_mode``,
+``scan_en`` and the carriers' valid inputs are 0, ``spi_cs_n`` and ``eg_ready`` are 1, and
+``spi_sclk`` stays low. After 20 ``clk`` cycles ``rst_n`` goes low for 100 ns, the minimum of
+*CROWBAR-RSQ interface*, section Resets, starting 3.7 ns after a ``clk`` edge. For the 2,000
+``clk`` cycles from its rise the outputs must follow these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rule
+     - reason
+   * - ``eg_valid``
+     - 0
+     - the egress is idle and no fragment arrives
+   * - ``irq``
+     - 0
+     - ``IRQ_ENABLE`` resets to 0
+   * - ``spi_miso``
+     - 0
+     - 0 outside read data, and no frame is sent
+   * - ``eg_clk``
+     - never unknown, rises in every cycle
+     - ``clk`` inverted and delayed
+   * - ``eg_data``
+     - not judged
+     - qualified by ``eg_valid``, and the bench prints its unknown bits at the end
+
+Each output is checked whenever it changes, so a value held from the start of the window is
+seen at that start. The bench also prints the outputs just before ``rst_n`` falls, which
+shows that it starts from an unknown state. A run-time copy of the kit's cell models gives
+every flop output 0.1 ns, as in the scan shift simulation, because the clock muxes and clock
+gates would otherwise let a flop take its neighbour's new value on the same edge.
+
+``make reset-selftest`` ties the reset pin of the flop that drives ``spi_miso``
+(``core_spi_miso_reg``, set by ``RESET_CUT_FLOP``) high in a copy of the netlist. ``spi_sclk``
+does not run outside a frame, so that flop keeps its unknown value and the simulation must
+fail.
+
+The bench sees the pins only. A flop without a working reset whose value reaches no output
+within the window, or reaches one only through traffic or a register write, is not found.
