@@ -13,6 +13,7 @@ if { [file exists signoff/pending] } {
 }
 
 proc report { key passed detail } {
+  set detail [string trimright $detail]
   if { $passed } {
     puts "PASS $key: $detail"
   } elseif { [lsearch -exact $::pending_keys $key] >= 0 } {
@@ -154,7 +155,7 @@ foreach net [$block getNets] {
   }
 }
 report kept_corner_signal_wires [expr { $signal_inside == 0 }] \
-  "$signal_inside of $signal_seen signal wire and via shapes in the corner, nets [lrange $signal_nets 0 4]"
+  "$signal_inside of $signal_seen signal wire and via shapes in the corner [lrange $signal_nets 0 4]"
 
 # SUPPLY WIRES
 set supply_inside 0
@@ -181,7 +182,7 @@ foreach net [$block getNets] {
   }
 }
 report kept_corner_supply_wires [expr { $supply_inside == 0 }] \
-  "$supply_inside of $supply_seen special wire and via shapes in the corner, nets [list $supply_nets]"
+  "$supply_inside of $supply_seen special wire and via shapes in the corner [lrange $supply_nets 0 4]"
 
 # PINS AND FILL
 set pins_inside {}
