@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 export NUM_CORES ?= 8
 
-.PHONY: all ci bench placed-timing clean
+.PHONY: all ci bench placed-timing clock-report signoff clean
 
 all: place
 
@@ -29,9 +29,49 @@ placed-timing:
 	  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib" \
 	openroad -exit -no_splash -threads 4 scripts/placed_timing.tcl
 
+# CLOCK TREES
+# Insertion delay and skew per clock and at the port registers, one corner per session, from the
+# final database with sign-off's parasitics where they exist.
+CLOCK_DB ?= build/crowbar_rsq/results/6_final.odb
+CLOCK_SPEF_DIR ?= build/signoff/crowbar_rsq/parasitics
+clock-report:
+	mkdir -p build/clock
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) suffix=slow_1p08V_125C; io=slow_1p08V_3p0V_125C; sram=slow_1p08V_125C;; \
+	    typ) suffix=typ_1p20V_25C; io=typ_1p2V_3p3V_25C; sram=typ_1p20V_25C;; \
+	    fast) suffix=fast_1p32V_m40C; io=fast_1p32V_3p6V_m40C; sram=fast_1p32V_m55C;; \
+	  esac; \
+	  spef=$$(ls $(CLOCK_SPEF_DIR)/*$$corner*.spef 2>/dev/null | head -1); \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=flow/constraints/crowbar_rsq_func.sdc \
+	  CLOCK_SPEF=$$spef CLOCK_REPORT=build/clock/$$corner.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  CLOCK_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$$suffix.lib \
+	    $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$$io.lib \
+	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
+	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
+	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
+	done
+
+# SIGN-OFF
+# Every result from the committed files to the sealed and filled GDS, the sign-off command and the
+# project's own checks. It takes hours and runs outside CI; a failing check does not stop the others.
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/crowbar_rsq.toml --out build/signoff/crowbar_rsq -j $(NUM_CORES) || status=1; \
+	for target in floorplan-check scan-check scan-sim clock-report kept-corner kept-corner-gds \
+	    current-density reset-sim; do \
+	  $(MAKE) $$target FLOORPLAN_CHECK_DB=build/crowbar_rsq/results/6_final.odb \
+	    IR_DIR=build/signoff/crowbar_rsq/ir || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf build/crowbar_rsq build/signoff
 
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
+-include tests/reset/reset.mk
+-include flow/handoff.mk

@@ -4,7 +4,7 @@ export PAD_LIST = $(FLOW_DIR)/pads.tsv
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+export MAX_ROUTING_LAYER ?= TopMetal2
 export REMOVE_ABC_BUFFERS = 1
 
 # The SRAMs are placed by script at the end of the floorplan step, and the stock macro placer
@@ -17,4 +17,4 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/keepout.tcl
 # Scan flops are swapped in ahead of the power grid, on which scan_replace crashes.
 export PRE_PDN_TCL = $(SCAN_REPLACE_TCL)
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/regions.tcl

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(FLOW_WORK)/logs \
   REPORTS_DIR=$(FLOW_WORK)/reports \
   OBJECTS_DIR=$(FLOW_WORK)/objects \
-  NUM_CORES=8 \
+  NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_FILES)" \
   SDC_FILE=$(FLOW_SDC) \
   CONSTRAINTS_SDC=$(FLOW_SDC) \
@@ -25,6 +25,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SCAN_STITCH_TCL=$(SCAN_STITCH_TCL)
 
 STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE)" $(ROOT)/flow/stage.sh
+# Trial settings given on the command line reach the floorplan's stamp, and every later stage
+# follows from it.
+FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER)" $(ROOT)/flow/stage.sh
 FLOW_SCRIPTS = $(ROOT)/flow/scripts
 
 .PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check
@@ -38,12 +41,12 @@ synth:
 
 # FLOORPLAN, PADS, MACROS, POWER GRID
 floorplan: synth
-	@$(STAGE) floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+	@$(FLOORPLAN_STAGE) floorplan $(FLOW_RESULTS)/2_floorplan.odb \
 	  $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/floorplan.mk \
 	  $(ROOT)/flow/pads.tsv $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pads.tcl \
 	  $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl \
 	  $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/ties.tcl \
-	  $(FLOW_SCRIPTS)/keepout.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
+	  $(FLOW_SCRIPTS)/keepout.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
 	  -- $(SHELL) -ec '$(ORFS) do-2_1_floorplan; \
 	    cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb; \
 	    $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
@@ -90,15 +93,17 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 
 gds: final
 	@$(STAGE) gds $(FLOW_RESULTS)/6_final.gds \
-	  $(STAMP_DIR)/final $(ROOT)/flow/config.mk \
+	  $(STAMP_DIR)/final $(ROOT)/flow/config.mk $(FLOW_SCRIPTS)/nofill.py \
 	  -- $(SHELL) -ec '$(ORFS) do-gds; \
 	    cd $(FLOW_RESULTS); \
 	    read width height < <(awk "/^UNITS/ { units = \$$4 } /^DIEAREA/ { print \$$7 / units, \$$8 / units }" 6_final.def); \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
 	      -rd input=6_final.gds -rd output=6_final_sealed.gds; \
+	    klayout -b -r $(FLOW_SCRIPTS)/nofill.py -rd input=6_final_sealed.gds -rd output=6_final_marked.gds \
+	      -rd box=$(FLOW_WORK)/reports/kept_corner.txt; \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final_filled.gds -rd no_activ \
-	      6_final_sealed.gds; \
-	    mv 6_final_filled.gds 6_final.gds; rm 6_final_sealed.gds'
+	      6_final_marked.gds; \
+	    mv 6_final_filled.gds 6_final.gds; rm 6_final_sealed.gds 6_final_marked.gds'
 
 # FLOORPLAN RULES
 # Global placement still overlaps blockage edges, so the rules are held against the legal placement.

@@ -247,7 +247,7 @@ foreach inst $srams {
       set free [expr { min($free, $y0 - $oy1) }]
     }
   }
-  if { $free < $::channel_width } {
+  if { $free < min($::channel_a_width, $::channel_b_width) } {
     lappend wrong [format "%s pins face %.1f um of free core" $name $free]
   }
 }

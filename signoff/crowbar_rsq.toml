@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+results = "build/crowbar_rsq/results"
 odb = "build/crowbar_rsq/results/6_final.odb"
 
 [files]
-synth = "build/crowbar_rsq/results/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$odb"
-gds = "build/crowbar_rsq/results/6_final.gds"
+gds = "$results/6_final.gds"
 
 # CORNERS
 [[corner]]

@@ -21,10 +21,24 @@ foreach inst [concat [macro_insts $::bank_master] [macro_insts $::meta_master]] 
     if { ![string match A_DOUT* [[$bit getMTerm] getName]] || [$bit getNet] == "NULL" } {
       continue
     }
-    foreach load [[$bit getNet] getITerms] {
-      set load_inst [$load getInst]
-      if { $load_inst != $inst && [[$load_inst getMaster] isSequential] } {
-        lappend captures [$load_inst getName]
+    # Placement may buffer a long read data net, so buffers are followed to the registers.
+    set nets [list [$bit getNet]]
+    while { [llength $nets] > 0 } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if { $load_inst == $inst || ![$load isInputSignal] } {
+          continue
+        }
+        if { [[$load_inst getMaster] isSequential] } {
+          lappend captures [$load_inst getName]
+        } elseif { [string match sg13g2_buf_* [[$load_inst getMaster] getName]] } {
+          set output [[$load_inst findITerm X] getNet]
+          if { $output != "NULL" } {
+            lappend nets $output
+          }
+        }
       }
     }
   }

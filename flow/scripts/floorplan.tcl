@@ -47,13 +47,13 @@ foreach inst [concat [macro_insts $::bank_master] [macro_insts $::meta_master]] 
 # Rows 1 and 2 hold three banks each between the west and egress strips. Row 3 holds banks 6 and 7
 # with the metadata SRAM east of them, runs to the core's east edge and must stay east of the kept
 # corner, so it may fill two thirds of the width. The top of channel B must stay below the corner's
-# south edge. One site and one row of slack cover the snapping of the corner and the macros.
+# south edge. One site and two rows of slack cover the snapping of the corner and the macros.
 set meta_pitch [snap_up [expr { $meta_width + 2 * $halo }] $::site_width]
 set bank_row_width [expr { $::west_strip + 3 * $bank_pitch + $::egress_strip }]
 set row3_width [expr { 2 * $bank_pitch + $meta_pitch + $::site_width }]
 set array_width [expr { max($bank_row_width, 1.5 * $row3_width) }]
-set stack_height [expr { $::south_strip + 3 * $row_pitch + 2 * $::channel_width + $::north_strip }]
-set mouth_height [expr { 1.5 * ($::south_strip + 2 * $row_pitch + 2 * $::channel_width) + $::row_height }]
+set stack_height [expr { $::south_strip + 3 * $row_pitch + $::channel_a_width + $::channel_b_width + $::north_strip }]
+set mouth_height [expr { 1.5 * ($::south_strip + 2 * $row_pitch + $::channel_a_width + $::channel_b_width) + 2 * $::row_height }]
 set array_height [expr { max($stack_height, $mouth_height) }]
 
 # UTILIZATION FLOOR

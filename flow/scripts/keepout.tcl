@@ -33,3 +33,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 puts [format "Kept corner %.2f %.2f %.2f %.2f: rows cut, placement and Metal1 to Metal5 blocked" $x0 $y0 $x1 $y1]
+
+# The GDS step marks the corner with the kit's no-fill layers, so the metal fill stays out of it.
+set corner_file [open $::env(REPORTS_DIR)/kept_corner.txt w]
+puts $corner_file [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+close $corner_file

@@ -40,8 +40,8 @@ set row3_x(6) [expr { $row3_x(7) - $bank_pitch }]
 # mirrored to face channel A from below, rows 2 and 3 face channels A and B from above.
 set row1_top [snap_up [expr { $core_y0 + $::south_strip + $halo + $bank_height }] $::track_y]
 set row_y(1) [expr { $row1_top - $bank_height }]
-set row_y(2) [snap_up [expr { $row1_top + 2 * $halo + $::channel_width }] $::track_y]
-set row_y(3) [snap_up [expr { $row_y(2) + $bank_height + 2 * $halo + $::channel_width }] $::track_y]
+set row_y(2) [snap_up [expr { $row1_top + 2 * $halo + $::channel_a_width }] $::track_y]
+set row_y(3) [snap_up [expr { $row_y(2) + $bank_height + 2 * $halo + $::channel_b_width }] $::track_y]
 set orient(1) MX
 set orient(2) R0
 set orient(3) R0

@@ -1,6 +1,7 @@
 # TIE CELLS
 # Synthesis leaves one tie of each kind. It is split here into ties of eight loads, the Liberty
-# fanout limit, taken in name order so that the bits of a register share one. The stock repair
+# fanout limit. SRAM pins are taken along each SRAM's edge, so that a tie serves neighbouring pins,
+# and other loads in name order, so that the bits of a register share one. The stock repair
 # gives every load a tie of its own (one per flop without a reset), and places the new ties at
 # their loads, which for SRAM pins lies inside the SRAM.
 set block [ord::get_db_block]
@@ -16,7 +17,13 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
     set loads {}
     foreach iterm [$net getITerms] {
       if { [$iterm getInst] != $tie } {
-        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+        set load_inst [$iterm getInst]
+        if { [$load_inst isFixed] } {
+          set key [format "%s/%012d" [$load_inst getName] [[$iterm getBBox] xMin]]
+        } else {
+          set key [$load_inst getName]/[[$iterm getMTerm] getName]
+        }
+        lappend loads [list $key $iterm]
       }
     }
     if { [llength [$net getBTerms]] > 0 } {
@@ -24,9 +31,11 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
     }
     set loads [lsort -index 0 $loads]
     for { set first $tie_fanout } { $first < [llength $loads] } { incr first $tie_fanout } {
+      # The net takes a name of its own, since a SPEF reader takes a net named like a cell for
+      # that cell's pins.
       set name [$tie getName]_$first
       set new_tie [odb::dbInst_create $block $master $name]
-      set new_net [odb::dbNet_create $block $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
       [$new_tie findITerm $port] connect $new_net
       foreach load [lrange $loads $first [expr { $first + $tie_fanout - 1 }]] {
         set iterm [lindex $load 1]

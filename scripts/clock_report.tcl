@@ -1,0 +1,107 @@
+# Clock insertion delay and skew per clock and at the port registers, one corner per session.
+set corner $::env(CLOCK_CORNER)
+set database $::env(CLOCK_DB)
+set sdc_file $::env(CLOCK_SDC)
+set report_file $::env(CLOCK_REPORT)
+
+foreach lib $::env(CLOCK_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $database
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+set out [open $report_file w]
+set failures 0
+
+# The clock's latency at a register clock pin is the arrival of its rising edge there.
+proc latency { pin } {
+  set value [get_property $pin arrival_max_rise]
+  if { $value == "" || $value == "INF" || $value == "-INF" } {
+    return ""
+  }
+  return $value
+}
+
+proc summary { label pins } {
+  set values {}
+  foreach pin $pins {
+    set value [latency $pin]
+    if { $value != "" } {
+      lappend values $value
+    }
+  }
+  if { [llength $values] == 0 } {
+    puts $::out [format "%-34s no clocked pin" $label]
+    incr ::failures
+    return
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts $::out [format "%-34s %6d pins  insertion %6.3f to %6.3f ns  skew %6.3f ns" \
+    $label [llength $values] $low $high [expr { $high - $low }]]
+}
+
+puts $out "corner $corner, database [file tail $database]"
+
+# PER CLOCK
+foreach clock {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    lappend pins $pin
+  }
+  summary "$clock registers" $pins
+}
+summary "clk SRAM clock pins" [get_pins *u_macro/A_CLK]
+
+# PORT REGISTERS
+proc endpoint_clock_pins { from } {
+  set pins {}
+  foreach path [find_timing_paths -from $from -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if { $cell == "" } {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+foreach lane {0 1 2 3} {
+  summary "rx${lane} capture registers" [endpoint_clock_pins [get_ports "rx${lane}_data* rx${lane}_valid"]]
+}
+set output_pins {}
+foreach pin [get_fanin -to [get_ports {eg_data* eg_valid}] -startpoints_only -flat] {
+  if { [get_property $pin is_port] == 0 && [get_property $pin is_clock] } {
+    lappend output_pins $pin
+  }
+}
+summary "egress output registers" $output_pins
+
+# FORWARDED CLOCK
+# The delay line is judged against the R10 budget of the design review: about 1.5 ns at slow.
+set delay_in [get_pins *u_delay*u_invert*/A]
+set delay_out [get_pins *u_delay*g_stage*1*u_cell/X]
+if { [llength $delay_in] != 1 || [llength $delay_out] != 1 } {
+  puts $out "delay line pins not found"
+  incr failures
+} else {
+  set line_delay [expr { [get_property $delay_out arrival_max_fall] - [get_property $delay_in arrival_max_rise] }]
+  set port_latency [get_property [get_pins u_pad_eg_clk/pad] arrival_max_fall]
+  puts $out [format "%-34s %6.3f ns (inverter and two delay cells)" "eg_clk delay line" $line_delay]
+  puts $out [format "%-34s %6.3f ns (falling clk edge to eg_clk pin)" "eg_clk port latency" $port_latency]
+}
+close $out
+puts [exec cat $report_file]
+if { $failures > 0 } {
+  puts "CLOCK REPORT FAIL: $failures sections could not be measured"
+  exit 1
+}
