@@ -4,10 +4,10 @@
 # covers the nets into them.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 
-# Overflow at the SRAM pin edges along channel A fell to 1,180 after 15 extra iterations and rose
-# again after 20, so the stage stops after 12 and goes on with what is left, to be judged before
-# detailed routing starts.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+# With channel A's keep-out the overflow left after 12 extra iterations was 74 edges of one track
+# each, in channel B where the release controller now lies, so the router gets 30. Whatever is
+# left is judged before detailed routing starts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # With overflow left, the incremental route after repair_design had not ended after 17 minutes,
 # so timing is repaired after the tree only, and antennas get one round.

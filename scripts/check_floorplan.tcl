@@ -29,6 +29,26 @@ proc boxes_overlap { a b } {
   return [expr { $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 }]
 }
 
+# Signal wires are read path by path, since a net's wire has no list of shapes.
+proc wire_shapes { wire } {
+  set shapes {}
+  if { $wire == "NULL" } {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      lappend shapes [list [$path_shape cget -layer] \
+        [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]]]
+    }
+  }
+  return $shapes
+}
+
 proc box_of { rect } {
   return [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
 }
@@ -122,13 +142,10 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [lsearch -exact $corner_layers [[$shape getTechLayer] getName]] >= 0 \
-           && [boxes_overlap [box_of $shape] $corner] } {
-        incr shapes_inside
-      }
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape layer box
+    if { [lsearch -exact $corner_layers [$layer getName]] >= 0 && [boxes_overlap $box $corner] } {
+      incr shapes_inside
     }
   }
 }
@@ -270,12 +287,9 @@ set signal_high 0
 set supply_high 0
 set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [[$shape getTechLayer] getRoutingLevel] > $level(top) } {
-        incr signal_high
-      }
+  foreach shape [wire_shapes [$net getWire]] {
+    if { [[lindex $shape 0] getRoutingLevel] > $level(top) } {
+      incr signal_high
     }
   }
   foreach swire [$net getSWires] {
