@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 export NUM_CORES ?= 8
 
-.PHONY: all ci bench placed-timing clock-report signoff clean
+.PHONY: all ci bench placed-timing clock-report clock-report-selftest signoff clean
 
 all: place
 
@@ -51,6 +51,20 @@ clock-report:
 	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
 	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
 	done
+
+# A database timed without constraints has no clocked register, so the report must fail.
+clock-report-selftest:
+	mkdir -p build/clock
+	if CLOCK_CORNER=slow CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=/dev/null CLOCK_SPEF= \
+	  CLOCK_REPORT=build/clock/selftest.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  CLOCK_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib" \
+	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > build/clock/selftest.log 2>&1; then \
+	  echo "FAIL clock report selftest: the report passed without constraints"; exit 1; \
+	fi
+	@echo "PASS clock report selftest: the report fails without constraints"
 
 # SIGN-OFF
 # Every result from the committed files to the sealed and filled GDS, the sign-off command and the

@@ -96,8 +96,24 @@ the kept corner sets the width, and channel B's mouth below the corner sets the 
 the floorplan check reports the miss as ``floorplan_utilization``.
 
 Synthesis leaves one tie cell of each kind. The floorplan step splits each into ties of
-eight loads, the Liberty fanout limit, in name order, so that the bits of a register share a
-tie (712 ties, where one a load gave 5,686).
+eight loads, the Liberty fanout limit (712 ties, where one a load gave 5,686). SRAM pins are
+taken in order along each SRAM's pin edge, so that a tie serves eight neighbouring pins, and
+other loads in name order, so that the bits of a register share a tie. In name order a tie's
+loads spread over several hundred micrometres of the pin edge, and at the middle of channel A
+60 of the crossing nets were such tie nets.
+
+Channels
+--------
+
+Channel A carries the write bus, the read data and the ports of six banks. Left to itself,
+global placement also spread the release controller's presence bitmap, write decoder and
+read multiplexers into it, and the first global route overflowed 1,283 edges there. A soft
+placement blockage now covers the middle of channel A over the full length of rows 1 and 2,
+leaving a band of 30 um along each pin edge (inside the halos) for the bank ports. Only
+global placement honours it, so repair buffers and legalization may still use the middle.
+The release controller then lies in channel B, which has pins on one side only, between the
+lane mouths in the west and the egress strip in the east. Signal routing uses Metal2 to
+TopMetal2, the limit of the specification.
 
 SRAM placement
 --------------

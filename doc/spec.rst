@@ -563,11 +563,11 @@ ring of 22 positions a side needs.
 
                                    north pads
          +--------------------------+--------------------------------------+
-         |                          |  SPI, registers, resets    release   |
+         |                          |  SPI, registers, resets, history     |
          |       kept corner        +--------------------------------------+
          |                          |   bank 6    |   bank 7    |   meta   |
          +--------------------------+--------------------------------------+
-   west  | lanes 0, 1 |=================== channel B =======================|  east
+   west  | lanes 0, 1 |========= channel B, release controller =============|  east
    pads  | mouths     |   bank 3    |   bank 4    |   bank 5    |          |  pads
          |            |================ channel A ==============|  egress  |
          |            |   bank 0    |   bank 1    |   bank 2    |  strip   |
@@ -592,10 +592,14 @@ The arrangement, from south to north:
   ends, with the output flops beside their pads and the ``eg_clk`` delay line in the middle
   of the group. The metadata SRAM's pin edge lies at the strip's north end, next to the
   egress, which reads it once per record.
-- The release controller sits in the north-east above row 3, near the egress that it feeds,
-  so that its one-cycle loop stays local.
-- SPI, registers and reset synchronizers lie under the north pads, west of the release
-  controller and east of the kept corner.
+- The release controller lies in channel B, between the lane mouths that send its claims and
+  the egress that it feeds. Its bitmap, write decoder and read multiplexers need about
+  0.15 mm², more than any strip near the egress holds, and when global placement was free to
+  spread them over channel A, their wires overflowed it. Global placement is therefore kept
+  out of the middle of channel A by a soft blockage, and channel B, with pins on one side
+  only, takes the controller.
+- SPI, registers, the release controller's head history and the reset synchronizers lie
+  under the north pads, east of the kept corner.
 - Lanes 0 and 1 lie along the west pads below the kept corner. The core sides of all four
   lanes, the mouth switch and the channel arbiters sit at the channels' west ends.
 

@@ -51,12 +51,25 @@ proc summary { label pins } {
 puts $out "corner $corner, database [file tail $database]"
 
 # PER CLOCK
-foreach clock {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
+# A register behind a test clock mux belongs to both its clocks there, and only to the carrier or
+# SPI clock in functional mode.
+set other_pins {}
+foreach clock {rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
   set pins {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     lappend pins $pin
+    dict set other_pins [get_full_name $pin] 1
   }
-  summary "$clock registers" $pins
+  set clock_pins($clock) $pins
+}
+set clock_pins(clk) {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if { ![dict exists $other_pins [get_full_name $pin]] } {
+    lappend clock_pins(clk) $pin
+  }
+}
+foreach clock {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
+  summary "$clock registers" $clock_pins($clock)
 }
 summary "clk SRAM clock pins" [get_pins *u_macro/A_CLK]
 
@@ -66,7 +79,7 @@ proc endpoint_clock_pins { from } {
   foreach path [find_timing_paths -from $from -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     set cell [get_cells -quiet -of_objects $endpoint]
-    if { $cell == "" } {
+    if { $cell == "" || [get_property $endpoint lib_pin_name] != "D" } {
       continue
     }
     foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
