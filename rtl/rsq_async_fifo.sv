@@ -107,6 +107,6 @@ module rsq_async_fifo #(
   assign read_data = rows[read_binary[2:0]];
 
   // Entries are dropped on overflow; at a quarter of the carrier rate this must never happen
-  overflow: assert property (@(posedge write_clk) !(write && full));
+  overflow: assert property (@(posedge write_clk) disable iff (!write_rst_n) !(write && full));
 
 endmodule

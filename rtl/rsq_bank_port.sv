@@ -125,6 +125,6 @@ module rsq_bank_port
   assign read_data = capture & {64{read_valid}};
 
   // Buffer loads only while empty and with no write in the input stage
-  assert property (@(posedge clk) !(buffer_load && (buffer_full || sram_write)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(buffer_load && (buffer_full || sram_write)));
 
 endmodule

@@ -174,6 +174,6 @@ module rsq_xbar
   assign rd_data_valid = channel_read_valid[0] | channel_read_valid[1];
 
   // One read a cycle at a fixed latency, so at most one port drives its read bus
-  assert property (@(posedge clk) (bank_read_valid & (bank_read_valid - BANKS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (bank_read_valid & (bank_read_valid - BANKS'(1))) == '0);
 
 endmodule
