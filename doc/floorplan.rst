@@ -111,8 +111,9 @@ read multiplexers into it, and the first global route overflowed 1,283 edges the
 placement blockage now covers the middle of channel A over the full length of rows 1 and 2,
 leaving a band of 30 um along each pin edge (inside the halos) for the bank ports. Only
 global placement honours it, so repair buffers and legalization may still use the middle.
-The release controller then lies in channel B, which has pins on one side only, between the
-lane mouths in the west and the egress strip in the east. Signal routing uses Metal2 to
+The release controller's control logic then lies in channel B, which has pins on one side
+only, between the lane mouths in the west and the egress strip in the east, and its bitmap
+spreads from there over the egress strip and the south strip. Signal routing uses Metal2 to
 TopMetal2, the limit of the specification.
 
 SRAM placement

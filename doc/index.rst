@@ -13,3 +13,5 @@ carrier modems and delivers their payloads to the network processor in sequence 
    model_checking
    design_review
    integration
+   checks
+   handoff

@@ -592,12 +592,13 @@ The arrangement, from south to north:
   ends, with the output flops beside their pads and the ``eg_clk`` delay line in the middle
   of the group. The metadata SRAM's pin edge lies at the strip's north end, next to the
   egress, which reads it once per record.
-- The release controller lies in channel B, between the lane mouths that send its claims and
-  the egress that it feeds. Its bitmap, write decoder and read multiplexers need about
-  0.15 mm², more than any strip near the egress holds, and when global placement was free to
-  spread them over channel A, their wires overflowed it. Global placement is therefore kept
-  out of the middle of channel A by a soft blockage, and channel B, with pins on one side
-  only, takes the controller.
+- The release controller's claim check, pointer and loop lie in channel B, between the lane
+  mouths that send its claims and the egress that it feeds. Its bitmap, write decoder and
+  read multiplexers need about 0.15 mm², more than any strip near the egress holds. When
+  global placement was free to spread them over channel A, their wires overflowed it, so a
+  soft blockage keeps global placement out of the middle of channel A. The bitmap then
+  spreads over channel B, the egress strip and the south strip (363, 399 and 200 of its
+  1,024 flops in the adopted placement).
 - SPI, registers, the release controller's head history and the reset synchronizers lie
   under the north pads, east of the kept corner.
 - Lanes 0 and 1 lie along the west pads below the kept corner. The core sides of all four

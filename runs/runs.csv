@@ -16,3 +16,9 @@ grt_repair_incremental,5 global route,,,,1283 after 12 iterations,,,killed: the 
 grt_allow_congestion,5 global route,-0.24,-1.1,0.05,1283 after 12 iterations,,676866,first route and recover-power route done with congestion allowed; 503 antenna violations took 1964 diodes and the incremental route after them had not ended after 30 minutes; stopped at the deadline with no 5_1_grt.odb
 place_scan,3_5 detailed placement,1.21,,,,,677016,placed at 50.7% of the free L with 16 scan chains; worst slack outside the egress outputs (ideal clocks)
 route_global_channel_a,5_1 global route,,,,542,,,trial with channel A 170 um and B 90 um, with scan: overflow halved, not cleared; not adopted
+release_region,3_3 global placement,,,,,,,stopped: odb regions for the release controller in channel B and in the north strip gave GPL-0302 (negative free area) and then GPL-0305 or RSZ-2008
+channel_a_open,5_1 global route,-0.80,,,520 after 12 iterations,,,trial C: TopMetal2 and ties along the pin edge but no keep-out in channel A
+channel_a_keepout,5_1 global route,-0.30,-11.2,0.05,74 after 12 iterations,,,trial A: soft keep-out over the middle of channel A; the release controller moves to channel B; 1922 hold buffers; antenna repair's reroute had not ended after 20 minutes
+channel_a_170_b_90,5_1 global route,,,,200 after 30 iterations,,,trial B: keep-out with channel A at 170 um and B at 90 um; stopped
+keepout_30_iterations,5_1 global route,-0.30,-11.1,0.05,69 after 30 iterations,,,first route of the adopted floorplan; antenna repair's reroute stopped after 22 minutes
+metal5_16_rows,5_1 global route,-0.30,,0.05,97 after 30 iterations,,,Metal5 stripes 16 rows apart: Metal5 capacity up 8% but the overflow at channel B's mouth stays
