@@ -1,7 +1,7 @@
 CROWBAR-RSQ floorplan
 =====================
 
-The die is 3540 um by 2422 um. Its core, 2799.36 um by 1496.88 um, is an L: the north-west
+The die is 3540 um by 2422 um. Its core, 2799.36 um by 1527.12 um, is an L: the north-west
 third of the core's width and height is the kept corner, which holds no rows, cells, SRAMs
 or Metal1 to Metal5 shapes. The pad ring has 22 positions on each side, and the nine SRAMs
 stand in three rows along the south arm of the L with their pins on two channels. The
@@ -28,8 +28,10 @@ it. All sizes are in um.
      - 10
    * - south strip (capture and FIFOs of carriers 2 and 3)
      - 60
-   * - channels A and B, between halos
+   * - channel A, between halos
      - 110
+   * - channel B, between halos
+     - 130
    * - west strip (lanes 0 and 1), at least
      - 100
    * - egress strip, east of rows 1 and 2
@@ -48,17 +50,17 @@ A bank with its halos takes 804.48 by 356.46, and the metadata SRAM 256.8 by 356
 to the core's east edge. It must lie east of the kept corner, so it fills at most two thirds
 of the width, which gives 1.5 x (2 x 804.48 + 256.8 + 0.48) = 2799.36 (one site covers the
 snapping of the corner and the SRAMs). In height the three rows, two channels and the south
-and north strips stack to 60 + 3 x 356.46 + 2 x 110 + 100 = 1449.38. Channel B's mouth must
+and north strips stack to 60 + 3 x 356.46 + 110 + 130 + 100 = 1469.38. Channel B's mouth must
 lie below the kept corner, whose south edge is at two thirds of the height, so
-1.5 x (60 + 2 x 356.46 + 2 x 110) + 3.78 = 1493.16 binds instead (one row covers the snapping
-of the corner's edge).
+1.5 x (60 + 2 x 356.46 + 110 + 130) + 2 x 3.78 = 1526.94 binds instead (two rows cover the
+snapping of the corner's edge).
 
 *Utilization.* The free L is the core less the kept corner (a ninth) and the SRAMs with
 their halos (2,385,658 um²). At 52% it must hold the standard cells of the synthesized
 netlist, counted without the buffers that ABC adds, since the floorplan step removes them.
 The rows set the width, so the height takes any extra area:
-H = 9/8 x (A / 0.52 + 2,385,658) / W. The netlist has A = 523,799 um², which gives a height
-of 1363.56.
+H = 9/8 x (A / 0.52 + 2,385,658) / W. The netlist has A = 526,459 um², which gives a height
+of 1365.61.
 
 *Pad ring.* The pads are spread evenly along each side, and every gap must take at least
 the 1 um filler (see Pad ring below). A side then needs 22 x 81 = 1782 between the corner
@@ -75,18 +77,18 @@ clearance).
      - height
    * - array
      - 2799.36
-     - 1493.16
+     - 1526.94
    * - 52% utilization
      - ``-``
-     - 1363.56
+     - 1365.61
    * - core, on the site and row grids
      - 2799.36
-     - 1496.88
+     - 1527.12
    * - die
      - 3540 (core)
      - 2422 (pad ring)
 
-The core stands at (370.08, 461.16), centred in the die, so 141 um lie between it and the
+The core stands at (370.08, 446.04), centred in the die, so 126 um lie between it and the
 north and south pads and 50 um between it and the east and west pads.
 
 At placement the standard cells, with tie cells and repair buffers, take 579,225 um² of
@@ -113,7 +115,12 @@ leaving a band of 30 um along each pin edge (inside the halos) for the bank port
 global placement honours it, so repair buffers and legalization may still use the middle.
 The release controller's control logic then lies in channel B, which has pins on one side
 only, between the lane mouths in the west and the egress strip in the east, and its bitmap
-spreads from there over the egress strip and the south strip. Signal routing uses Metal2 to
+spreads from there over the egress strip. Channel B is therefore 20 um wider than channel A.
+At 110 um the global route still overflowed by 69 to 97 edges of one track at channel B's
+mouth and east end. At 130 um it routed without overflow, the wire length fell from 7.3 m to
+5.2 m, and the setup slack after the tree rose from -0.30 to +0.05 ns. Channel B's mouth
+sets the core's height, so the core grew by 30 um, which costs about two points of
+utilization. Signal routing uses Metal2 to
 TopMetal2, the limit of the specification.
 
 SRAM placement

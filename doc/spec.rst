@@ -596,9 +596,9 @@ The arrangement, from south to north:
   mouths that send its claims and the egress that it feeds. Its bitmap, write decoder and
   read multiplexers need about 0.15 mm², more than any strip near the egress holds. When
   global placement was free to spread them over channel A, their wires overflowed it, so a
-  soft blockage keeps global placement out of the middle of channel A. The bitmap then
-  spreads over channel B, the egress strip and the south strip (363, 399 and 200 of its
-  1,024 flops in the adopted placement).
+  soft blockage keeps global placement out of the middle of channel A, and channel B is
+  130 um wide against channel A's 110. The bitmap then lies in channel B and the egress strip
+  (614 and 346 of its 1,024 flops in the first placement at that width).
 - SPI, registers, the release controller's head history and the reset synchronizers lie
   under the north pads, east of the kept corner.
 - Lanes 0 and 1 lie along the west pads below the kept corner. The core sides of all four
