@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 export NUM_CORES ?= 8
 
-.PHONY: all ci bench placed-timing clock-report clock-report-selftest signoff clean
+.PHONY: all ci bench placed-timing clock-report clock-report-selftest power-sources signoff clean
 
 all: place
 
@@ -66,11 +66,16 @@ clock-report-selftest:
 	fi
 	@echo "PASS clock report selftest: the report fails without constraints"
 
+# SUPPLY FEEDS
+# Sign-off feeds each rail where the flow's pad straps meet the pads.
+power-sources: floorplan
+	python3 scripts/power_sources.py build/crowbar_rsq/reports/power_sources.txt signoff/crowbar_rsq.sources.toml
+
 # SIGN-OFF
 # Every result from the committed files to the sealed and filled GDS, the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; a failing check does not stop the others.
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds power-sources
 	status=0; \
 	signoff run signoff/crowbar_rsq.toml --out build/signoff/crowbar_rsq -j $(NUM_CORES) || status=1; \
 	for target in floorplan-check scan-check scan-sim clock-report kept-corner kept-corner-gds \

@@ -17,4 +17,4 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/keepout.tcl
 # Scan flops are swapped in ahead of the power grid, on which scan_replace crashes.
 export PRE_PDN_TCL = $(SCAN_REPLACE_TCL)
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/scripts/regions.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/post_pdn.tcl

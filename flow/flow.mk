@@ -46,7 +46,8 @@ floorplan: synth
 	  $(ROOT)/flow/pads.tsv $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pads.tcl \
 	  $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl \
 	  $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/ties.tcl \
-	  $(FLOW_SCRIPTS)/keepout.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
+	  $(FLOW_SCRIPTS)/keepout.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/post_pdn.tcl $(FLOW_SCRIPTS)/pad_straps.tcl \
+	  $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
 	  -- $(SHELL) -ec '$(ORFS) do-2_1_floorplan; \
 	    cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb; \
 	    $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'

@@ -1,4 +1,4 @@
-include = "signoff/crowbar_rsq.limits.toml"
+include = ["signoff/crowbar_rsq.limits.toml", "signoff/crowbar_rsq.sources.toml"]
 design = "design.json"
 patience = 4
 

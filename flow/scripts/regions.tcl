@@ -29,5 +29,3 @@ if { $y1 > $y0 } {
   $keepout setSoft
   puts [format "Channel A keep-out %.2f %.2f %.2f %.2f" $west $y0 $east $y1]
 }
-
-source [file join [file dirname [info script]] supply.tcl]
