@@ -13,8 +13,8 @@ set top2 [$tech findLayer TopMetal2]
 set cut [$tech findVia TopVia2EWNS]
 set strap_widths {20.0 10.0}
 set clearance 2.5
-set via_pitch 2.0
-set via_margin 1.0
+set ::via_pitch 2.0
+set ::via_margin 1.0
 set ::pad_sources {}
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
