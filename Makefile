@@ -13,7 +13,7 @@ bench:
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/crowbar_rsq.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/crowbar_rsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place_global
 	signoff run signoff/crowbar_rsq.toml --early build/crowbar_rsq/results/3_3_place_gp.odb --out build/signoff/early
 	$(MAKE) floorplan-check
