@@ -945,6 +945,18 @@ has these runs:
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
      - random traffic with lags, gaps, duplicates, bank contention and ``eg_ready`` toggling
+   * - ``protocol``
+     - the counterexamples of the Murphi models, and a return to unset in the cycle of a release
+   * - ``framing``
+     - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
+
+Sign-off's mutant check caught 27 of 30 mutants over all modules and 17 of 20 in control logic
+with these runs, and its coverage check measured 99.8% of lines and 99.2% of branches. Three
+survivors are understood: the SPI acknowledge synchronizer's second stage without reset is
+refilled by the first two edges of every frame before it is read, the metadata arbiter's
+order among lanes that request in one cycle never reaches a pin, and a stale claim of lane 2
+needs a second return to unset within one fragment time of the first, which the reference
+model does not judge.
 
 Sign-off figures
 ----------------
