@@ -78,7 +78,7 @@ route_global: cts
 
 route: route_global
 	@$(STAGE) route $(FLOW_RESULTS)/5_route.odb \
-	  $(STAMP_DIR)/route_global $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk $(FLOW_SCRIPTS)/drt_pre.tcl \
+	  $(STAMP_DIR)/route_global $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk \
 	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS

@@ -9,14 +9,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 # left is judged before detailed routing starts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
-# With overflow left, the incremental route after repair_design had not ended after 17 minutes,
-# so timing is repaired after the tree only, and antennas get one round.
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# With no overflow left, slew, capacitance and timing are repaired again on global route
+# parasitics. Repaired on placement estimates only, the first routed database broke the slew
+# limit by up to 4.3 ns and recovery by 5.2 ns on the reset tree and other long nets.
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 
 # DETAILED ROUTE
-# Fill goes in ahead of detailed routing, without decap cells, which break M1.b on this kit. With
-# the rows full no diode fits after routing, so antennas are repaired at global route only.
+# After one round of repair at global route, 108 nets still broke the antenna rule once routed,
+# so antennas are repaired after detailed routing too, and the fill cells, which would leave no
+# room for diodes, go in after that. Decap cells are left out, since they break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/drt_pre.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
