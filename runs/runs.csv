@@ -22,3 +22,4 @@ channel_a_keepout,5_1 global route,-0.30,-11.2,0.05,74 after 12 iterations,,,tri
 channel_a_170_b_90,5_1 global route,,,,200 after 30 iterations,,,trial B: keep-out with channel A at 170 um and B at 90 um; stopped
 keepout_30_iterations,5_1 global route,-0.30,-11.1,0.05,69 after 30 iterations,,,first route of the adopted floorplan; antenna repair's reroute stopped after 22 minutes
 metal5_16_rows,5_1 global route,-0.30,,0.05,97 after 30 iterations,,,Metal5 stripes 16 rows apart: Metal5 capacity up 8% but the overflow at channel B's mouth stays
+first_pass,6 sign-off,-6.35,-1313,-2.41,0,100 (density),804389,whole sign-off run: fails crossings grid antenna ir drc slack clocks electrical record; core grid not joined to the supply pads

@@ -80,8 +80,8 @@ reason = "SPI address, write data and read data are held for the whole handshake
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.*"]
-reason = "spi_sclk runs only while spi_cs_n is low, and spi_cs_n must be high when rst_n rises, so the SPI flops leave reset with their clock stopped"
+to = ["u_core.u_spi.*", "core_spi_miso_reg"]
+reason = "spi_sclk runs only while spi_cs_n is low, and spi_cs_n must be high when rst_n rises, so the SPI flops, the spi_miso output register among them, leave reset with their clock stopped"
 
 [[crossing]]
 scheme = "reset"
