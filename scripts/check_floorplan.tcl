@@ -90,12 +90,15 @@ set core_width [expr { $core_x1 - $core_x0 }]
 set core_height [expr { $core_y1 - $core_y0 }]
 
 # UTILIZATION OF THE L
+# Fill cells are left out, so that the figure means the same on the routed database.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-  if { [$master isCore] } {
+  if { [$master isFiller] } {
+    continue
+  } elseif { [$master isCore] } {
     set cell_area [expr { $cell_area + ($x1 - $x0) * ($y1 - $y0) }]
   } elseif { [$master isBlock] } {
     set macro_area [expr { $macro_area + ($x1 - $x0 + 2 * $::macro_halo) * ($y1 - $y0 + 2 * $::macro_halo) }]
