@@ -9,15 +9,16 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![placed layout](runs/place_scan.png)
+![routed layout](runs/route_final.png)
 
 ## Targets and results
 
-The design is not signed off: no layout has been routed yet. Bench figures come from the
-sign-off bench check run by `.ci/run` on commit 3be5b36 (RTL of commit 8e0c68c).
-Placement figures come from the run *Placement with scan* (runs/place_scan.rst, flow of commit
-f55d5fa), and the clock tree and global route figures from the run *Global route of the
-array-sized core* (runs/route_global.rst, flow of commit 41c85cf, placed without scan).
+The design is **not signed off**. Two whole `signoff run`s have been made on routed, sealed and
+filled GDS (runs/signoff_first_pass.rst, runs/signoff_full.rst), and every miss stands in
+`signoff/pending` with its figure. Layout and timing figures below come from the second run,
+made on the flow of commit 3356d2a with the pad feed points of commit 7a0bc0e and the RTL of
+commit 5b3d77c; its DRC deck had not reported when this was written. Bench, coverage and
+mutant figures come from the same run and from the CI run on commit f97ecc8.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -25,51 +26,61 @@ array-sized core* (runs/route_global.rst, flow of commit 41c85cf, placed without
 | full-load throughput | 100% | 100% | bench, `FIGURE full_load_throughput_pct` |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
-| bench runs | all pass | 10 of 10 | `signoff run --only bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 16 of 20 in control (CI run on commit 3be5b36) | pending |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | +1.21 ns worst slack at placement outside the egress outputs; -0.24 ns after the tree (no scan, the flow's own two-corner report, not sign-off) | placed timing, clock tree run |
-| hold at fast | met | met after the tree in the flow's own report (2,147 hold buffers, no scan); sign-off timing not run | clock tree run |
-| utilization of the free L | 52% | 50.7% with scan flops | pending |
-| kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty at placement | floorplan check |
-| cells | about 31,000 | 31,078 synthesized (without ABC's buffers), WINDOW_SLOTS = 1024 | synthesis |
-| global route overflow | 0 | 1,283 edges in channel A; 542 in a trial with channel A at 170 um | open |
-| static IR drop, electromigration, DRC, LVS, seal ring and fill | within limits, clean | not run | open |
+| bench runs | all pass | 12 of 12 on RTL; gate simulation passes on both netlists | sign-off bench, gatesim |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | sign-off coverage, in CI |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -3.42 ns on the release loop (+0.98 typical, +0.81 fast) | pending |
+| hold at fast | met | -0.16 ns (func), -0.53 ns (shift) | pending |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.19 ns slow, +0.81 ns fast; hold +1.26 ns slow | sign-off timing reports |
+| utilization of the free L | 52% | 47.3% at placement, 57.9% routed with tree, repair and antenna cells | pending at placement |
+| kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS, fill included | `make kept-corner kept-corner-gds` |
+| global route overflow | 0 | 0 | flow, runs/route_global_channel_b.rst |
+| static IR drop per rail, fed at the supply pads | within 3% | within 3% (sign-off ir passes) | sign-off ir |
+| DC electromigration | none | not run on the final layout | open |
+| DRC, LVS | clean | DRC: density rules only (first run); LVS 20 of 25 items | pending |
+| antennas | none | 2 nets | pending |
+| seal ring and fill | present | kit's seal ring and metal fill; no Activ or GatPoly fill | pending (drc) |
+| cells | about 31,000 | 31,316 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 383 to 384 flops, shift simulation passes | `make scan-check scan-sim` |
+| power on the workload | - | 79.4 mW (first run) | sign-off power |
+
+This is one flat level, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit 5b3d77c. Later RTL changes need a reason from a report, a review or
+a failing test. The core outline is derived from the array and the 52% utilization target in
+*CROWBAR-RSQ floorplan* (core 2799.36 um by 1527.12 um, die 3540 um by 2422 um).
 
 ## Open items
 
-- Routing: global routing leaves 1,283 overflowing edges along channel A, which serves six
-  banks; a trial with channel A at 170 um halved that (runs/route_global_channel_a.rst) and was
-  not adopted. Channel A needs more room or fewer nets before detailed routing. Nothing after global
-  routing (antenna repair, detailed route, fill, seal ring, GDS, the whole sign-off run) has run.
-- Mutants: 22 of 30 caught over all modules against 26 (control logic: 16 of 20, which
-  passes). The survivors need better tests: the timeout clamp value, lane 3's last good hunt
-  phase, the metadata port's round-robin, the SPI acknowledge synchronizer's reset, lane 0's
-  carrier-side soft reset, a stale claim of lane 2, and the release controller's handling of a
-  release cycle. The earlier baseline failure (the Yosys reading lost a silent carrier's slot
-  late) was a write to a variable-indexed part-select that Yosys and Verilator read
-  differently, fixed in commit 8e0c68c.
-- Utilization: 50.7% of the free L against 52%. The bank array sets both the core's width and
-  height.
-- The egress outputs are timed only against a built tree, with one corner loaded; no such
-  run has been made. By reasoning from the first tree (up to 3.8 ns of latency at slow, and the
-  forwarded clock's delay line fed from the root of `clk`), the output flops' clock is late
-  against `eg_clk` by most of that latency, so the delay line likely needs to be fed from the
-  output flops' branch of the tree. The flow session itself leaves these outputs untimed,
-  because with two corners loaded the forwarded clock's latency mixes them.
-- Capture mode (scan with `scan_en` low) is not constrained yet. The SRAM inputs need about
-  1.5 ns of hold at the tree, which the first tree repaired with buffers.
+- Timing after routing: the release loop's presence read misses setup by 3.42 ns at slow,
+  against -0.14 ns at global route. Hold misses in shift mode come from `eg_ready` and the scan
+  inputs, which the flow's own SDC does not time against `clk`, so no hold buffers went in.
+  Slew, capacitance and clock slew misses remain. The next step is an ECO stage on the routed
+  database with the shift-mode delays and repair on extracted parasitics.
+- LVS fails 5 of 25 items on the second layout (it passed on the first, which had no pad
+  straps), and 2 nets still break the antenna rule.
+- DRC: only density rules failed on the first layout. Activ and GatPoly fill are left out,
+  because the kit's fill script runs for over half an hour on this die, and metal coverage
+  falls under 25% in 800 um windows at the die's edges and the kept corner.
+- The DC current-density check has not run on the final layout (it reads sign-off's current
+  files from a finished run).
+- `make signoff` has not been run from a clean checkout; the two whole runs were made from
+  work folders of their own.
+- Utilization at placement is 47.3% of the free L against 52%. The bank array sets the core's
+  width and height, and channel B is 130 um wide so that the release controller routes.
+- The release controller is not a compact block: global placement is kept out of channel A's
+  middle, and its bitmap spreads over channel B and the egress strip.
+- Three mutants survive (the SPI acknowledge synchronizer's reset, the metadata arbiter's
+  order, a stale claim of lane 2); doc/spec.rst says why each is not seen at the pins.
+- The reference model judges a return to unset by the fragments' header times, while the
+  interface and the RTL judge it by completions; no run reaches a case where they differ.
 - Forward restart (a stream returning more than a window ahead) stalls until its numbers wrap,
   and the window does not drain after a lane soft reset when no other head is ahead; both are
   in the design review as open.
-- The bench's `protocol` and `framing` runs (the model-checking cases and the hunt bounds)
-  pass but are not yet in design.json's run list, so sign-off does not run them.
-- An assertion in `rsq_bank_port` fires before reset acts when the simulation starts from a
-  random state, as gate simulation does.
-- Coverage is not in CI yet (99.5% of lines and 98.6% of branches measured once on the first
-  ten runs); the RTL is not frozen.
-- This is one flat level, so flat timing across a hierarchy does not apply.
-- Hand-off views (LEF, Liberty, netlist, SPEF, SDC) have no make targets yet.
+- Hand-off views are built by `make handoff`; their SPEF and Liberty have not yet been read by
+  another tool, and the views of the final layout have not been built.
 
 ## Layout of the repository
 
@@ -78,25 +89,34 @@ array-sized core* (runs/route_global.rst, flow of commit 41c85cf, placed without
 | rtl/ | SystemVerilog, one module per file; `crowbar_rsq` is the chip with its pads, `crowbar_core` the logic |
 | tb/, model/ | self-checking top-level testbench and its reference model |
 | model/murphi/ | Murphi models of the release protocol (`make model`, outside CI) |
-| flow/ | synthesis, pad ring, floorplan, power grid, scan, placement, clock tree and routing on OpenROAD-flow-scripts; constraints by mode in flow/constraints/ |
-| signoff/ | sign-off configuration, the specification's locked limits and the pending list |
-| scripts/, tests/ | the project's own checks (floorplan rules, scan chains, scan shift simulation) and test cases |
-| doc/ | specification, interface, floorplan, model checking, design review and integration notes (reStructuredText) |
+| flow/ | synthesis, pad ring, floorplan, power grid and pad straps, scan, placement, clock tree, routing and hand-off views on OpenROAD-flow-scripts; constraints by mode in flow/constraints/ |
+| signoff/ | sign-off configuration, the specification's locked limits, the supply feed points and the pending list |
+| scripts/, tests/ | the project's own checks (floorplan rules, kept corner, current density, clock report, scan chains and shift simulation, four-state reset simulation) and test cases |
+| doc/ | specification, interface, floorplan, model checking, design review, checks, hand-off and integration notes (reStructuredText) |
 | runs/ | run table and a record of each run that decided something |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in `read_slang`, Verilator,
-Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's
-`rumur` (`apt-get install rumur`), which CI does not run.
+Icarus Verilog, KLayout (with its Python module in `$PYTHON_EXE`) and the IHP SG13G2 kit in
+`$PDK_ROOT`. `make model` also needs Debian's `rumur` (`apt-get install rumur`), which CI does
+not run.
 
 ## Commands
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan chain checks |
-| `make place` | synthesis, floorplan, scan, placement into build/crowbar_rsq/results |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan chain checks |
+| `make signoff` | every result from a clean checkout to sealed and filled GDS, the supply feed points, the whole `signoff run` and the project's own checks (hours, outside CI) |
+| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, fill, seal ring and metal fill into build/crowbar_rsq/results |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and a manifest into build/handoff |
 | `make scan-check scan-sim` | scan chain structure and a 25 MHz shift simulation through all sixteen chains |
+| `make clock-report` | insertion delay and skew per clock and at the port registers, and the `eg_clk` delay line, at each corner |
+| `make kept-corner kept-corner-gds` | the kept corner empty on the final database and GDS |
+| `make current-density` | DC current density in the grid and supply pads from sign-off's current files |
+| `make reset-sim` | four-state reset simulation of the netlist in Icarus |
 | `make model` | the Murphi models of the release protocol |
+
+Each own check has a `-selftest` target that feeds it a bad input and expects it to fail.
