@@ -7,7 +7,9 @@ joins the delay line's supplies, repairs on global route parasitics, repairs ant
 global route and after detailed routing, and places fill cells after routing. Global routing
 took 8.3 minutes with no overflow (5.19 m of wire), detailed routing with its two antenna
 rounds 44.1 minutes on 8 threads and ended with no violation. The whole ``signoff run
---record`` (8 jobs) was started at 08:31 on this layout.
+--record`` (8 jobs) was started at 08:31 on this layout. Every check but drc had reported by
+09:00; the DRC deck was stopped at 10:25 without a report, to leave the machine to CI, so the
+run did not end and wrote no report.json or runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1

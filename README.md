@@ -17,7 +17,7 @@ The design is **not signed off**. Two whole `signoff run`s have been made on rou
 filled GDS (runs/signoff_first_pass.rst, runs/signoff_full.rst), and every miss stands in
 `signoff/pending` with its figure. Layout and timing figures below come from the second run,
 made on the flow of commit 3356d2a with the pad feed points of commit 7a0bc0e and the RTL of
-commit 5b3d77c; its DRC deck had not reported when this was written. Bench, coverage and
+commit 5b3d77c. Its DRC deck was stopped after 100 minutes without a report, to leave the machine to CI. Bench, coverage and
 mutant figures come from the same run and from the CI run on commit f97ecc8.
 
 | target | specification | measured | where |
