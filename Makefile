@@ -69,7 +69,7 @@ clock-report-selftest:
 # SUPPLY FEEDS
 # Sign-off feeds each rail where the flow's pad straps meet the pads.
 power-sources: floorplan
-	python3 scripts/power_sources.py build/crowbar_rsq/reports/power_sources.txt signoff/crowbar_rsq.sources.toml
+	python3 scripts/power_sources.py $(FLOW_WORK)/reports/power_sources.txt signoff/crowbar_rsq.sources.toml
 
 # SIGN-OFF
 # Every result from the committed files to the sealed and filled GDS, the sign-off command and the

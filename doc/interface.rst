@@ -230,9 +230,9 @@ Return to unset
 
 If two fragments that pass their CRC in succession lie more than W behind the base, and no
 accepted fragment completes with a good CRC between them, the stream has restarted. An
-accepted fragment is judged by the cycle of its completion, not of its header. The pointer returns to unset, every
-presence bit is cleared, the heads, history and skews are forgotten, and releases wait for a
-new start. Fragments still being stored then are counted late. Records already released are
+accepted fragment is judged by the cycle of its completion, not of its header. The pointer
+returns to unset, every presence bit is cleared, the heads, history and skews are forgotten,
+and releases wait for a new start. Fragments still being stored then are counted late. Records already released are
 delivered.
 
 Egress

@@ -31,11 +31,11 @@ mutant figures come from the same run and from the CI run on commit f97ecc8.
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | sign-off coverage, in CI |
 | core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -3.42 ns on the release loop (+0.98 typical, +0.81 fast) | pending |
 | hold at fast | met | -0.16 ns (func), -0.53 ns (shift) | pending |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.19 ns slow, +0.81 ns fast; hold +1.26 ns slow | sign-off timing reports |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | first egress path in each report: setup +1.19 ns slow, +0.81 ns fast; hold +1.26 ns slow | sign-off timing reports (func) |
 | utilization of the free L | 52% | 47.3% at placement, 57.9% routed with tree, repair and antenna cells | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS, fill included | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow, runs/route_global_channel_b.rst |
-| static IR drop per rail, fed at the supply pads | within 3% | within 3% (sign-off ir passes) | sign-off ir |
+| static IR drop per rail, fed at the supply pads | within 3% | within 3% (sign-off ir passes, fed at 11 of the 12 core supply pads) | sign-off ir |
 | DC electromigration | none | not run on the final layout | open |
 | DRC, LVS | clean | DRC: density rules only (first run); LVS 20 of 25 items | pending |
 | antennas | none | 2 nets | pending |
@@ -59,6 +59,9 @@ a failing test. The core outline is derived from the array and the 52% utilizati
   inputs, which the flow's own SDC does not time against `clk`, so no hold buffers went in.
   Slew, capacitance and clock slew misses remain. The next step is an ECO stage on the routed
   database with the shift-mode delays and repair on extracted parasitics.
+- One VSS pad (`u_pad_vss_0`) lies beyond the ends of the core ring's west side and has no
+  strap; it feeds the core only through the I/O ring's rail, and sign-off's IR check does not
+  count it as a source.
 - LVS fails 5 of 25 items on the second layout (it passed on the first, which had no pad
   straps), and 2 nets still break the antenna rule.
 - DRC: only density rules failed on the first layout. Activ and GatPoly fill are left out,
