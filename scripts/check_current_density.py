@@ -4,6 +4,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 import odb
@@ -12,6 +13,9 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", 
           "Node1 Y location", "Current"]
 BUCKET = 20.0     # um
 VIA_REACH = 2.0   # um
+FEED_REACH = 15.0  # um, half the side of the square around a supply source
+PAD_REACH = 40.0   # um, from a supply source to its pad
+SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 
 failures = 0
 
@@ -202,8 +206,14 @@ parser.add_argument("--ir-dir", required=True)
 parser.add_argument("--odb", required=True)
 parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+parser.add_argument("--sources", default="signoff/crowbar_rsq.sources.toml")
 arguments = parser.parse_args()
 PENDING = pending_keys()
+try:
+    with open(arguments.sources, "rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+except (OSError, tomllib.TOMLDecodeError) as error:
+    stop(f"cannot read the supply sources in {arguments.sources}: {error}")
 
 limits, minimum_widths, kinds = read_limits(arguments.lef)
 if not os.path.exists(arguments.odb):
@@ -226,33 +236,42 @@ worst = {}       # layer: (ratio, text)
 counted = defaultdict(int)
 assumed = defaultdict(list)
 pad_feeds = {}
-die = microns(block.getDieArea(), block.getDbUnitsPerMicron())
 
 for net in arguments.nets:
     path = os.path.join(arguments.ir_dir, f"{net}.current.csv")
     if not os.path.exists(path):
         stop(f"no current file {path}")
-    wires, vias, pad_pins, bond_pins = read_geometry(block, net, cut_below)
+    if net not in SUPPLY_PADS:
+        stop(f"no supply pad cell is known for {net}")
+    wires, vias, pad_pins, _ = read_geometry(block, net, cut_below)
     pad_boxes = {}
     for iterm in block.findNet(net).getITerms():
         inst = iterm.getInst()
-        if inst.getMaster().getType().startswith("PAD"):
+        if inst.getMaster().getName() == SUPPLY_PADS.get(net):
             pad_boxes[inst.getName()] = microns(inst.getBBox(), block.getDbUnitsPerMicron())
 
-    # A core supply pad is a pad with one of the net's bond pins in front of it, between the pad
-    # and the die edge. Its feed is every segment that crosses its outer edge.
-    fronts = {}
-    for name, box in pad_boxes.items():
-        gaps = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
-        side = min(gaps, key=gaps.get)
-        front = {"west": (die[0], box[1], box[0], box[3]), "east": (box[2], box[1], die[2], box[3]),
-                 "south": (box[0], die[1], box[2], box[1]), "north": (box[0], box[3], box[2], die[3])}[side]
-        if any(pin[0] < front[2] and pin[2] > front[0] and pin[1] < front[3] and pin[3] > front[1] for pin in bond_pins):
-            fronts[name] = (front, box)
-    if not fronts:
-        stop(f"no pad of {net} has a bond pin of the net in front of it")
-    for name in fronts:
+    # SUPPLY FEEDS
+    # Sign-off feeds each rail at points on the pad straps beside the pads, so the solver puts
+    # no current in a pad's own metal. A pad's current is what leaves a square around its source
+    # points, and the segments that cross that square's edge are judged as the pad's feed.
+    feeds = []
+    for entry in sources.get(net, []):
+        try:
+            layer, x, y = entry[0], float(entry[1]), float(entry[2])
+        except (TypeError, ValueError, IndexError):
+            stop(f"{arguments.sources}: source {entry} of {net} is not [layer, x, y]")
+        distances = {name: math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
+                     for name, box in pad_boxes.items()}
+        if not distances or min(distances.values()) > PAD_REACH:
+            stop(f"{arguments.sources}: source {entry} of {net} lies more than {PAD_REACH:g} um from every pad of the net")
+        name = min(distances, key=distances.get)
+        square = (x - FEED_REACH, y - FEED_REACH, x + FEED_REACH, y + FEED_REACH)
+        feeds.append((name, square))
         pad_feeds[(net, name)] = {"current": 0.0, "ratio": 0.0, "text": ""}
+    if not feeds:
+        stop(f"{arguments.sources} gives {net} no source")
+    for name in sorted(set(pad_boxes) - {name for name, _ in feeds}):
+        print(f"NOTE current_density: {name} has no source of {net}, so its current is not judged")
 
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
@@ -298,14 +317,12 @@ for net in arguments.nets:
                 worst[layer] = (ratio, text)
 
             # PAD FEED
-            if layer0 == layer1:
-                for name, (front, box) in fronts.items():
-                    if inside(x0, y0, front, 0) != inside(x1, y1, front, 0) and \
-                       (inside(x0, y0, box, 0) or inside(x1, y1, box, 0)):
-                        feed = pad_feeds[(net, name)]
-                        feed["current"] += milliamps
-                        if ratio > feed["ratio"]:
-                            feed["ratio"], feed["text"] = ratio, f"{layer} {text}"
+            for name, square in feeds:
+                if inside(x0, y0, square, 0) != inside(x1, y1, square, 0):
+                    feed = pad_feeds[(net, name)]
+                    feed["current"] += milliamps
+                    if ratio > feed["ratio"]:
+                        feed["ratio"], feed["text"] = ratio, f"{layer} {text}"
 
 # PER LAYER
 layer_names = [layer.getName() for layer in order]
@@ -321,10 +338,10 @@ for layer in sorted(worst, key=layer_names.index):
 # PER SUPPLY PAD
 for (net, name), feed in sorted(pad_feeds.items()):
     if feed["current"] == 0.0:
-        report(f"current_density_{name}", False, f"no segment of {net} crosses the pad's outer edge")
+        report(f"current_density_{name}", False, f"no current of {net} leaves the pad's sources")
         continue
     report(f"current_density_{name}", feed["ratio"] <= 1.0,
-           f"{net} {feed['current']:.3g} mA through the pad edge, worst {100 * feed['ratio']:.1f}% of the limit, {feed['text']}")
+           f"{net} {feed['current']:.3g} mA from the pad's sources, worst {100 * feed['ratio']:.1f}% of the limit, {feed['text']}")
 
 print(f"Current density check: {failures} failed")
 sys.exit(1 if failures else 0)

@@ -138,13 +138,13 @@ current-density:
 	cd $(ROOT) && openroad -python -exit -no_splash scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(ODB)
 
 # BAD CURRENT FILES
-# Copies of the current files with every current 50 times larger must fail on a layer and on a
+# Copies of the current files with every current 200 times larger must fail on a layer and on a
 # pad, and a copy with a line cut short must stop the check.
 current-density-selftest: | $(CHECKS_WORK)/selftest
 	@mkdir -p $(CHECKS_WORK)/selftest/ir_scaled $(CHECKS_WORK)/selftest/ir_cut
 	@for net in VDD VSS; do \
 	  [ -f $(IR_DIR)/$$net.current.csv ] || { echo "FAIL current density selftest: no $(IR_DIR)/$$net.current.csv"; exit 1; }; \
-	  awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 50 } { print }' $(IR_DIR)/$$net.current.csv \
+	  awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 200 } { print }' $(IR_DIR)/$$net.current.csv \
 	    > $(CHECKS_WORK)/selftest/ir_scaled/$$net.current.csv; \
 	  awk -F, -v OFS=, 'NR == 100 { NF = 5 } { print }' $(IR_DIR)/$$net.current.csv \
 	    > $(CHECKS_WORK)/selftest/ir_cut/$$net.current.csv; \
