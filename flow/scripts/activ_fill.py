@@ -26,10 +26,11 @@ BOND_PAD = "bondpad"
 
 # FILL PATTERN
 # One cell holds an Activ:filler square crossed by a GatPoly:filler bar with 0.8 um end caps
-# (GFil.j). The cells sit on a 5 um grid whose columns are staggered by 2.5 um, which gives the
-# 1.6 um Activ:filler space and the 1.1 um and 3.6 um GatPoly:filler spaces of the kit's pattern.
+# (GFil.j). The cells sit on a 5 um grid whose columns are staggered by 2.5 um, which gives a
+# 1.6 um Activ:filler space and GatPoly:filler spaces of 0.9 um and 3.4 um. The bar is 1.6 um
+# high, since the kit's 1.4 um left global GatPoly at 14.81% of the die against 15% (GFil.g).
 ACTIV_BOX = pya.DBox(0.8, 0.0, 4.2, 3.4)
-GATPOLY_BOX = pya.DBox(0.0, 1.0, 5.0, 2.4)
+GATPOLY_BOX = pya.DBox(0.0, 0.9, 5.0, 2.5)
 ROW_STEP = pya.DVector(5.0, 2.5)
 COLUMN_STEP = pya.DVector(0.0, 5.0)
 
@@ -75,7 +76,7 @@ def micron(value):
     return round(value / layout.dbu)
 
 
-def merged_area(layers):
+def merged_area(layers, store):
     indexes = [layout.find_layer(*layer) for layer in layers]
     regions = [pya.Region(top.begin_shapes_rec(index), store) for index in indexes if index is not None]
     if not regions:
@@ -159,7 +160,7 @@ die = shapes(EDGESEAL_BOUNDARY)
 die_area = die.area() if not die.is_empty() else top.bbox().area()
 store = pya.DeepShapeStore()
 store.threads = 4
-activ_density = 100.0 * merged_area([ACTIV, ACTIV_MASK, ACTIV_FILLER]) / die_area
-gatpoly_density = 100.0 * merged_area([GATPOLY, GATPOLY_FILLER]) / die_area
+activ_density = 100.0 * merged_area([ACTIV, ACTIV_MASK, ACTIV_FILLER], store) / die_area
+gatpoly_density = 100.0 * merged_area([GATPOLY, GATPOLY_FILLER], store) / die_area
 print(f"activ_fill.py: {count} Activ:filler and {count} GatPoly:filler shapes in {top.name}, "
       f"Activ {activ_density:.2f}%, GatPoly {gatpoly_density:.2f}% of the die, {time.time() - start:.0f} s")
