@@ -92,7 +92,7 @@ final: route
 	    RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	    openroad -no_splash -exit -threads $(NUM_CORES) -log $(FLOW_WORK)/logs/6_0_extract.log \
 	    $(FLOW_SCRIPTS)/extract.tcl; \
-	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report'
 
 # The kit's seal ring and metal fill are added to the streamed layout in its top cell. The kit's
 # Activ and poly fill runs for over half an hour on a die of this size, so an own tiled fill of
