@@ -29,12 +29,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_print $inst]
 }
 
-# REPAIR CELLS
-# On the routed wires of the fourth run, the worst setup paths passed through sg13g2_buf_1
-# repeaters driving 140 to 460 fF, which had looked light on placement estimates, so the ECO
-# inserts and sizes nothing smaller than sg13g2_buf_2.
-set_dont_use [get_lib_cells sg13g2_buf_1]
-
 # FUNCTIONAL MODE
 # Slew and capacitance are repaired with the test inputs free, so that test_mode, which selects
 # every clock mux across the die, is buffered like any other net.
@@ -44,61 +38,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 # CLOCK WIRES
 repair_clock_nets
-
-# CLOCK SLEW AT THE REGISTERS
-# Registers that hang directly on the tree's upper nets, up to 1 mm from their driver, saw 450 to
-# 630 ps of clock slew at typical against the specification's 150 ps, and the stock wire limit of
-# 1483 um leaves those nets alone. The registers of each such net get one buffer beside them.
-# The threshold is taken at the slow corner, whose slews are about 1.5 times the typical ones.
-set clock_slew_limit 0.2
-set slow_clock_pins [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if { $slew != "" && $slew > $clock_slew_limit } {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-dict for {net_name pins} $slow_clock_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    set x [expr { $x + [lindex $location 0] / 1000.0 / [llength $pins] }]
-    set y [expr { $y + [lindex $location 1] / 1000.0 / [llength $pins] }]
-  }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_slew \
-    -net_name clock_slew_net -location [list $x $y]
-  puts "ECO: clock buffer for [llength $pins] registers on $net_name"
-}
-
-# PORT REGISTER SKEW
-# The egress and irq registers must sit within 0.5 ns of their mean clock arrival, and the tree
-# clocked the south end of the egress strip about 0.55 ns after its north end. Each leaf net of
-# the early registers gets a buffer in front of them, which brings them and the mean later.
-set port_registers [get_pins {core_eg_data*_reg/CLK core_eg_valid_reg/CLK core_irq_reg/CLK}]
-set arrival_sum 0
-foreach pin $port_registers {
-  set arrival_sum [expr { $arrival_sum + [get_property $pin arrival_max_rise] }]
-}
-set mean_arrival [expr { $arrival_sum / [llength $port_registers] }]
-set early_registers [dict create]
-foreach pin $port_registers {
-  if { [get_property $pin arrival_max_rise] < $mean_arrival - 0.05 } {
-    dict lappend early_registers [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-dict for {net_name pins} $early_registers {
-  set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name port_skew \
-    -net_name port_skew_net -location [list [expr { [lindex $location 0] / 1000.0 }] \
-    [expr { [lindex $location 1] / 1000.0 }]]
-  puts "ECO: clock buffer for [llength $pins] port registers on $net_name"
-}
-
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
-
-# The new route moves functional hold by up to 0.23 ns (fourth run), so hold gets a wider margin.
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 eco_report "functional mode repaired"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
@@ -119,27 +60,6 @@ set_input_delay -clock clk -min 1.0 -add_delay $tester_inputs
 set_output_delay -clock clk -min -1.0 -add_delay $tester_outputs
 eco_report "shift mode"
 repair_timing -hold -hold_margin 0.05
-
-# HOLD FROM THE TESTER'S INPUTS
-# Hold repair stops short on about 30 paths from the data pads to the first scan flops and the
-# capture flops (RSZ-0064), up to 1.5 ns short at slow. Delay cells go in front of each such
-# pin alone, so that the pad's other loads keep their timing.
-set data_inputs [get_ports {rx*_data* rx*_valid spi_mosi spi_cs_n}]
-for { set round 0 } { $round < 6 } { incr round } {
-  set paths [find_timing_paths -path_delay min -from $data_inputs -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max 0.05]
-  if { [llength $paths] == 0 } {
-    break
-  }
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name input_hold \
-      -net_name input_hold_net -location [list [expr { [lindex $location 0] / 1000.0 }] \
-      [expr { [lindex $location 1] / 1000.0 }]]
-  }
-  puts "ECO: round $round, delay cells on [llength $paths] input hold paths"
-}
 eco_report "shift mode repaired"
 
 # BACK TO THE FUNCTIONAL MODE
@@ -149,14 +69,8 @@ unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk]
 set_false_path -hold -from [get_ports {eg_ready rst_n}]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 eco_report "functional mode after the shift repair"
-
-# After the last setup pass, functional hold was 0.185 ns short in the ECO's own timing, so hold
-# is repaired once more.
-report_checks -path_delay min -digits 3
-repair_timing -hold -hold_margin 0.1
-eco_report "functional mode, hold repaired again"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so that legalization moves only the others.
