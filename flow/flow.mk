@@ -30,7 +30,7 @@ STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE)" $(ROOT)/
 FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER)" $(ROOT)/flow/stage.sh
 FLOW_SCRIPTS = $(ROOT)/flow/scripts
 
-.PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check
+.PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check eco-round2
 
 # SYNTHESIS
 synth:
@@ -117,6 +117,20 @@ gds: final
 	    klayout -b -r $(FLOW_SCRIPTS)/activ_fill.py -rd input=6_final_filled.gds -rd output=6_final_activ.gds \
 	      -rd box=$(FLOW_WORK)/reports/kept_corner.txt; \
 	    mv 6_final_activ.gds 6_final.gds; rm 6_final_sealed.gds 6_final_marked.gds 6_final_filled.gds'
+
+# SECOND ECO ROUND (TRIAL)
+# A second round on the final database with sign-off's parasitics of it, in a work folder of its
+# own. It is a trial and not yet part of make signoff: run make signoff first, then this target.
+ROUND2_WORK ?= $(ROOT)/build/eco_round2
+ROUND2_SPEF_DIR ?= $(ROOT)/build/signoff/crowbar_rsq/parasitics
+
+eco-round2:
+	mkdir -p $(ROUND2_WORK)/results $(ROUND2_WORK)/logs $(ROUND2_WORK)/reports $(ROUND2_WORK)/objects
+	cp $(FLOW_RESULTS)/6_final.odb $(ROUND2_WORK)/results/5_route.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ROUND2_WORK)/results/5_route.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ROUND2_WORK)/results/
+	ECO_SPEF_DIR=$(ROUND2_SPEF_DIR) $(subst $(FLOW_WORK),$(ROUND2_WORK),$(ORFS)) \
+	  POST_DENSITY_FILL_TCL=$(FLOW_SCRIPTS)/eco_round2.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # FLOORPLAN RULES
 # Global placement still overlaps blockage edges, so the rules are held against the legal placement.
