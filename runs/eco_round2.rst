@@ -49,11 +49,18 @@ and 1.66 ns of slew take 2.5 ns of it. The shift-mode hold misses at the data pa
 conflict described in the earlier record and were not touched. Clock slew and the SRAM mask
 pins' ties were not touched either.
 
+A third round, the same script on this round's own sign-off parasitics (``build/eco5_dev``,
+387 changed cells, 1,579 nets routed again), made setup worse again: -2.09 ns on 72 endpoints
+(TNS -75.0 ns), again at ``present_reg``, while functional hold then passed at every corner and
+antennas passed. Routing the touched nets again still moves the release loop's wires by more
+than the repair gains, so rounds do not converge by repetition alone, and the loop needs
+placement or logic work rather than another round.
+
 This round is not yet part of ``make signoff``. It needs sign-off's parasitics of the final
 database, so it belongs after a first sign-off run, and the whole run must then be repeated
 on its result, which was not done: DRC, LVS, IR drop, gate simulation and the project's own
-scripts have not been run on this layout. The next steps are a third round on this round's
-own parasitics for the release loop, and the round as a stage of the flow.
+scripts have not been run on this layout. The next step is the round as a stage of the flow,
+with the release loop's placement looked at before any further round.
 
 .. figure:: route_eco_round2.png
 

@@ -28,3 +28,4 @@ seal_ring_fixed,6 sign-off,-3.42,,-2.15,0,11 rules (density and TopVia2),818049,
 eco,6 sign-off,-1.93,-95.0,-1.24,0,9 rules (density over the kept corner, GatPoly 14.81%, TopVia2 at one strap),829100,whole sign-off run after the ECO on the routed database with own Activ and GatPoly fill: SIGNOFF OPEN; antenna lvs pass; slack electrical clocks drc open
 eco_second,6 sign-off (slack clocks electrical antenna only),-5.01,-92.4,-2.32,,not run,,second ECO version on the fourth run's routed database: setup hold capacitance port skew and antennas worse than the first ECO and clock slew better (478 ps); reverted
 eco_round2,6 sign-off (slack clocks electrical antenna only),-1.20,-5.72,-1.25,,not run,,second ECO round on sign-off's parasitics of the fourth run's final database with only the changed nets routed again: setup TNS -95.0 to -5.72; port skew and functional hold at slow pass; antennas pass; not part of make signoff yet
+eco_round3,6 sign-off (slack clocks electrical antenna only),-2.09,-75.0,-1.25,,not run,,third round: eco_round2.tcl on the second round's own sign-off parasitics; functional hold passes but setup worse again at the release loop; not adopted
