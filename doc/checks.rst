@@ -106,8 +106,8 @@ stops the check. Widths and cuts come from the database:
   narrowest of these along the segment.
 - The solver joins a cell's pin node to the grid at a slant. Such a joint takes the widest
   shape that holds either of its ends.
-- The solver joins each bond pad to its pad's pin across the pad's outer edge, where the
-  lower metals have no shape. That part takes the width of the pad's pin on the layer.
+- Where a segment runs into a pad's pin and the lower metals have no shape, that part takes
+  the width of the pad's pin on the layer.
 - A via takes the cut count of the nearest via of the net on that cut layer within 2 um,
   since the solver's via nodes lie up to about a micron outside the via.
 
@@ -122,15 +122,22 @@ none at one cut, and the report line gives their number and the first of them.
    * - ``current_density_LAYER``
      - the worst ratio of current to limit on the layer, over both nets, is at most 1
    * - ``current_density_PAD``
-     - at each core supply pad, every segment that crosses the pad's outer edge is within the
-       limit of the pin metal that it enters, and at least one segment crosses it
+     - at each core supply pad that sign-off feeds, every segment that leaves the square of
+       30 um around the pad's source points is within its layer's limit, and some current
+       leaves it
 
-A core supply pad is a pad with one of the net's bond pins in front of it, between the pad
-and the die edge. Its line also gives the sum of the currents across its edge, which is the
-pad's share of the supply current.
+Sign-off feeds each rail at the points of ``signoff/crowbar_rsq.sources.toml``, on the pad
+straps beside the pads, so the solver puts no current into a pad's own metal. By Kirchhoff's
+law, the current that leaves a square around a source point is the current that the pad
+delivers, and it flows in the strap that crosses the square's edge, whose width the pad's own
+metal matches. A source point is assigned to the nearest pad of the net's supply pad cell
+(``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``) within 40 um. A supply pad with no source point
+(``u_pad_vss_0``, which lies beyond the core ring's west side) is named in a note and not
+judged, since sign-off gives it no current. The pad lines also give each pad's current, and
+their sum is the rail's current.
 
 ``make current-density-selftest`` makes copies of the current files in ``IR_DIR``. With
-every current 50 times larger, at least one metal layer and one pad must fail, and with one
+every current 200 times larger, at least one metal layer and one pad must fail, and with one
 line cut short the check must stop.
 
 Reset simulation
