@@ -49,6 +49,13 @@ and 1.66 ns of slew take 2.5 ns of it. The shift-mode hold misses at the data pa
 conflict described in the earlier record and were not touched. Clock slew and the SRAM mask
 pins' ties were not touched either.
 
+On the database of the clean ``make signoff`` run (run record *make signoff from a clean
+checkout*), with that run's sign-off parasitics, the same round gave setup -1.19 ns on 83
+endpoints (TNS -19.5 ns, from -2.38 ns and -127.6 ns), hold passing in func at slow and
+-0.047 ns at fast on one endpoint, 30 slew and 32 capacitance pins over at slow (from 91 and
+69), and antennas passing, with 839 cells changed and 2,472 nets routed again. Port skew stayed
+at 0.598 ns there.
+
 A third round, the same script on this round's own sign-off parasitics (``build/eco5_dev``,
 387 changed cells, 1,579 nets routed again), made setup worse again: -2.09 ns on 72 endpoints
 (TNS -75.0 ns), again at ``present_reg``, while functional hold then passed at every corner and

@@ -29,3 +29,5 @@ eco,6 sign-off,-1.93,-95.0,-1.24,0,9 rules (density over the kept corner, GatPol
 eco_second,6 sign-off (slack clocks electrical antenna only),-5.01,-92.4,-2.32,,not run,,second ECO version on the fourth run's routed database: setup hold capacitance port skew and antennas worse than the first ECO and clock slew better (478 ps); reverted
 eco_round2,6 sign-off (slack clocks electrical antenna only),-1.20,-5.72,-1.25,,not run,,second ECO round on sign-off's parasitics of the fourth run's final database with only the changed nets routed again: setup TNS -95.0 to -5.72; port skew and functional hold at slow pass; antennas pass; not part of make signoff yet
 eco_round3,6 sign-off (slack clocks electrical antenna only),-2.09,-75.0,-1.25,,not run,,third round: eco_round2.tcl on the second round's own sign-off parasitics; functional hold passes but setup worse again at the release loop; not adopted
+make_signoff,6 sign-off,-2.38,-127.6,-1.42,0,6 rules (windows over the kept corner),829620,make signoff from a clean checkout (first attempt stopped at the final stage's missing quote; resumed at commit 7b62467): SIGNOFF FAIL on record alone; drc slack clocks electrical open; lvs antenna ir grid gatesim pass; own checks pass
+make_signoff_round2,6 sign-off (slack clocks electrical antenna only),-1.19,-19.5,-1.42,,not run,,make eco-round2 on the make signoff database: setup TNS -127.6 to -19.5; functional hold at slow and antennas pass; trial

@@ -9,19 +9,17 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![routed layout](runs/route_final.png)
+![routed layout](runs/route_make_signoff.png)
 
 ## Targets and results
 
-The design is **not signed off**. Four whole `signoff run`s have been made on routed, sealed
-and filled GDS (run records in runs/), and every miss stands in `signoff/pending` with its
-figure. Figures below come from the fourth (runs/signoff_run4.rst), made with `--record`, which
-wrote runs/signoff.csv. Its layout is the routed database of the flow of commit 3356d2a with
-the pad feed points of commit 7a0bc0e, taken through the ECO of commit 4776d1c and streamed with
-the seal ring of commit 0eeff64 and the Activ and GatPoly fill of commit 64d2e7e, in a work
-folder of its own; the RTL is that of commit 5b3d77c. The pad straps of commit 690666f have
-not yet been through a routed run. Coverage and mutant figures also come from the CI check on
-commit 64d2e7e.
+The design is **not signed off**. `make signoff` has been run from a clean checkout: it
+rebuilt every result to sealed and filled GDS and ended SIGNOFF FAIL, on the `record` check
+alone, with drc, slack, clocks and electrical open and every miss in `signoff/pending`
+(runs/make_signoff.rst). A whole `signoff run --record` on the same database then rewrote
+runs/signoff.csv. Figures below come from the `make signoff` run, on commit 7b62467 (later
+commits add only the trial second ECO round, documents and run records), unless the row says
+otherwise.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -32,17 +30,17 @@ commit 64d2e7e.
 | bench runs | all pass | 12 of 12 on RTL; gate simulation passes on both netlists | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -1.93 ns on the release controller (-3.42 before the ECO) | pending |
-| hold at fast | met | -0.08 ns (func), -0.08 ns (shift); at slow -1.24 ns in shift | pending |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | first egress path in each report: setup +1.19 ns slow, +0.81 ns fast; hold +1.26 ns slow | sign-off timing reports (func) |
-| utilization of the free L | 52% | 47.3% at placement, 57.9% routed with tree, repair and antenna cells | pending at placement |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -2.38 ns on the release loop; -1.19 ns after the trial second ECO round | pending |
+| hold at fast | met | -0.08 ns (func), -0.17 ns (shift); at slow -0.27 ns in func and -1.42 ns in shift | pending |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | first egress path in each report: setup +1.21 ns slow, +0.80 ns fast; hold +1.22 ns slow | sign-off timing reports (func) |
+| utilization of the free L | 52% | 47.3% at placement, 58.7% on the final database with tree, repair and antenna cells | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS, fill included | `make kept-corner kept-corner-gds` |
-| global route overflow | 0 | 0 | flow, runs/route_global_channel_b.rst |
+| global route overflow | 0 | 0 | flow, runs/make_signoff.rst |
 | static IR drop per rail, fed at the supply pads | within 3% | within 3% (sign-off ir passes, fed at 11 of the 12 core supply pads) | sign-off ir |
-| DC electromigration | none | grid passes (worst Metal1 at 44.5% of its limit); the supply pads read no current from sign-off's feed points, so their part judges nothing | `make current-density`, pending |
-| DRC, LVS | clean | DRC: 9 rules, GatPoly density 14.81% against 15%, Activ and metal windows over the kept corner, TopVia2 at one pad strap; LVS 25 of 25 items | sign-off drc (pending), lvs |
+| DC electromigration | none | none: worst Metal1 at 44.4% of its limit, supply pads at 0.9% to 2.8% | `make current-density` |
+| DRC, LVS | clean | DRC: 6 window rules (AFil.g2, M1Fil.h to M5Fil.h) over the kept corner, which must stay free of Metal1 to Metal5; LVS 25 of 25 items | sign-off drc (pending), lvs |
 | antennas | none | none | sign-off antenna |
-| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill (Activ 37.05%, GatPoly 14.81% of the die) | drc (pending) |
+| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill (Activ 37.05%, GatPoly 15.56% of the die) | sign-off drc |
 | cells | about 31,000 | 31,316 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 383 to 384 flops, shift simulation passes | `make scan-check scan-sim` |
 | power on the workload | - | 79.7 mW | sign-off power |
@@ -57,26 +55,28 @@ a failing test. The core outline is derived from the array and the 52% utilizati
 
 ## Open items
 
-- Timing after the ECO: setup misses by 1.93 ns at slow on 218 endpoints; the worst ends in the
-  release controller's bitmap, behind buffers that the ECO's repair_design added and that
-  drive up to 464 fF once routed.
-  Hold misses by 0.18 ns in func and by 1.24 ns in shift mode at the carrier data pins' first
-  scan flops. Slew, capacitance, clock slew (lane 3's CRC registers) and port skew (0.503 ns)
-  misses remain. The next step is a second ECO round on the ECO's own extraction.
+- Timing: setup misses by 2.38 ns at slow on 258 endpoints, worst in the release loop
+  (`pointer_plus_one` to `present_reg`). Hold misses by 0.27 ns in func and by 1.42 ns in
+  shift mode, the latter at the carrier data pads' first scan flops and capture flops, where
+  delay cells would break the carrier-to-clk scan-in setup in func. Slew, capacitance, clock
+  slew (lane 3's CRC registers, 585 ps at typical) and port skew (0.594 ns) misses remain.
+- A second ECO round on sign-off's own parasitics, which routes only the nets it touches
+  (`make eco-round2`, run record runs/eco_round2.rst), halves the setup miss to 1.19 ns and
+  clears functional hold at slow on the same database. It is a trial, not yet part of
+  `make signoff`, and no whole sign-off run has judged its layout. A third round made setup
+  worse again, so the release loop needs placement or logic work next. A second version of
+  the first ECO was tried and reverted (runs/eco_second.rst).
+- The SRAM mask pins of bank 5 shared a tie with a register of another bank on the fourth
+  run's layout (1.33 ns of slew at typical in `make signoff`); grouping the ties
+  by SRAM fixed that at the floorplan but left global route with 33 overflow edges, so it was
+  reverted.
 - One VSS pad (`u_pad_vss_0`) lies beyond the ends of the core ring's west side and has no
-  strap; it feeds the core only through the I/O ring's rail, and sign-off's IR check does not
-  count it as a source.
-- DRC: GatPoly density is 14.81% against 15%, since bond pads and the kept corner take no
-  fill. Activ and metal coverage fail only in the 800 um windows over the kept corner, which
-  must stay free of Metal1 to Metal5, so those rules stay open by the floorplan. TopVia2 width
-  and space fail at one pad strap's joint with the south core ring; the strap fix of commit
-  690666f has not yet been through a routed run.
-- The current-density check reads no current in the supply pads, because sign-off's IR
-  analysis feeds the rails at the pad straps' end points; its pad part judges nothing and its
-  selftest fails on that.
-- `make signoff` has not been run from a clean checkout; the four whole runs were made from
-  work folders of their own, and the flow as committed (ECO stage, front-end fill and pad strap
-  vias included) has not yet run end to end in one work folder.
+  strap; it feeds the core only through the I/O ring's rail, and sign-off's IR check and the
+  current-density check do not count it.
+- DRC: Activ and metal coverage fail only in the 800 um windows over the kept corner, which
+  must stay free of Metal1 to Metal5, so those rules stay open by the floorplan.
+- The `record` check of `make signoff` fails until runs/signoff.csv holds the figures of the
+  layout being judged; it was rewritten after this run by `signoff run --record`.
 - Utilization at placement is 47.3% of the free L against 52%. The bank array sets the core's
   width and height, and channel B is 130 um wide so that the release controller routes.
 - The release controller is not a compact block: global placement is kept out of channel A's
@@ -89,7 +89,7 @@ a failing test. The core outline is derived from the array and the 52% utilizati
   and the window does not drain after a lane soft reset when no other head is ahead; both are
   in the design review as open.
 - Hand-off views are built by `make handoff`; their SPEF and Liberty have not yet been read by
-  another tool, and the views of the final layout have not been built.
+  another tool, and the views of the `make signoff` layout have not been built.
 
 ## Layout of the repository
 
@@ -120,6 +120,7 @@ not run.
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan chain checks |
 | `make signoff` | every result from a clean checkout to sealed and filled GDS, the supply feed points, the whole `signoff run` and the project's own checks (hours, outside CI) |
 | `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on the routed database, seal ring, the kit's metal fill and the own Activ and GatPoly fill into build/crowbar_rsq/results |
+| `make eco-round2` | trial: a second ECO round on the final database with sign-off's parasitics of it, into build/eco_round2 (after `make signoff`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and a manifest into build/handoff |
 | `make scan-check scan-sim` | scan chain structure and a 25 MHz shift simulation through all sixteen chains |
 | `make clock-report` | insertion delay and skew per clock and at the port registers, and the `eg_clk` delay line, at each corner |
