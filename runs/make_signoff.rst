@@ -87,7 +87,13 @@ Recorded figures
 ----------------
 
 ``signoff run --record`` was run on the same database, from the same clone, with its own
-``--out`` folder and 12 jobs, and its ``runs/signoff.csv`` was copied into the repository.
+``--out`` folder and 12 jobs (55 minutes), and its ``runs/signoff.csv`` was copied into the
+repository::
+
+    SIGNOFF OPEN crowbar_rsq (not signed off): 25 passed; open: drc, slack, clocks,
+      electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its open items and figures are those of the ``make signoff`` run above.
 
 Second ECO round
 ----------------

@@ -16,8 +16,8 @@ north-west third is kept free for a later monitor.
 The design is **not signed off**. `make signoff` has been run from a clean checkout: it
 rebuilt every result to sealed and filled GDS and ended SIGNOFF FAIL, on the `record` check
 alone, with drc, slack, clocks and electrical open and every miss in `signoff/pending`
-(runs/make_signoff.rst). A whole `signoff run --record` on the same database then rewrote
-runs/signoff.csv. Figures below come from the `make signoff` run, on commit 7b62467 (later
+(runs/make_signoff.rst). A whole `signoff run --record` on the same database then ended
+SIGNOFF OPEN (25 checks pass) and rewrote runs/signoff.csv. Figures below come from the `make signoff` run, on commit 7b62467 (later
 commits add only the trial second ECO round, documents and run records), unless the row says
 otherwise.
 
