@@ -78,7 +78,7 @@ signoff:
 	$(MAKE) gds power-sources
 	status=0; \
 	signoff run signoff/crowbar_rsq.toml --out build/signoff/crowbar_rsq -j $(NUM_CORES) || status=1; \
-	for target in floorplan-check scan-check scan-sim clock-report kept-corner kept-corner-gds \
+	for target in floorplan-check scan-check scan-sim scan-case clock-report kept-corner kept-corner-gds \
 	    current-density reset-sim; do \
 	  $(MAKE) $$target FLOORPLAN_CHECK_DB=build/crowbar_rsq/results/6_final.odb \
 	    IR_DIR=build/signoff/crowbar_rsq/ir || { echo "make signoff: $$target failed"; status=1; }; \

@@ -32,6 +32,12 @@ foreach lane {0 1 2 3} {
   set_input_delay -clock rx${lane}_clk -min 1.0 $carrier_inputs
 }
 
+# Each scan chain starts at a carrier data pad, whose net also feeds the first flop's scan input. With
+# scan_en at 0 no scan flop selects its scan input, so no data crosses on these paths in this mode, and
+# their bound is the shift period instead of the lane crossings' 8 ns. The scan-case check proves that
+# every scan flop's enable is 0 under this file's case analysis.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rx*_data*] -to [get_pins -hierarchical */SCD]
+
 # EGRESS
 set egress_outputs [get_ports {eg_data* eg_valid}]
 set_output_delay -clock eg_clk -max 4.0 $egress_outputs
