@@ -32,6 +32,12 @@ export PLATFORM_TCL = $(FLOW_DIR)/scripts/setup.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
+# WIRE PARASITICS
+# Layer and wire RC fitted to the kit's extraction, with sign-off's capacitance spread per corner.
+# This ORFS reads LAYER_PARASITICS_FILE in place of the platform's file. SET_RC_TCL is documented
+# but read by no script. The stock detailed placement step still sources the platform's file.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk

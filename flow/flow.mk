@@ -56,6 +56,7 @@ floorplan: synth
 place_global: floorplan
 	@$(STAGE) place_global $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  $(STAMP_DIR)/floorplan $(ROOT)/flow/config.mk $(ROOT)/flow/place.mk $(SCAN_STITCH_TCL) \
+	  $(FLOW_SCRIPTS)/layer_rc.tcl \
 	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: place_global
