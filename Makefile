@@ -94,3 +94,4 @@ clean:
 -include scripts/checks.mk
 -include tests/reset/reset.mk
 -include flow/handoff.mk
+-include scripts/pads.mk
