@@ -3,12 +3,14 @@ CROWBAR-RSQ layout and reset checks
 
 The layout of ``crowbar_rsq`` keeps the north-west corner of its core free for a later
 monitor, draws its core supply current through six VDD and six VSS pads, and must leave
-``rst_n`` with its control outputs defined. Three project checks hold these rules where
+``rst_n`` with its control outputs defined. Four project checks hold these rules where
 sign-off does not: the kept corner on the final database and on the GDS, DC current density
-in the supply grid and at the supply pads, and a four-state reset simulation of the
-synthesized netlist. Each check exits non-zero on a miss and on any input that it cannot
-read, and each has a selftest target that feeds it a bad input and expects the failure. A
-rule whose key stands in ``signoff/pending`` is printed as pending and does not fail.
+in the supply grid and at the supply pads, a four-state reset simulation of the
+synthesized netlist, and the pad list and bond diagram against the placed pad ring. Each
+check exits non-zero on a miss and on any input that it cannot read, and each has a selftest
+target that feeds it a bad input and expects the failure. A rule whose key stands in
+``signoff/pending`` is printed as pending and does not fail, except in the pad checks, which
+do not read it.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +30,9 @@ rule whose key stands in ``signoff/pending`` is printed as pending and does not 
    * - ``reset-sim``, ``reset-selftest``
      - ``RESET_NETLIST``
      - ``build/crowbar_rsq/results/1_2_yosys.v``
+   * - ``pad-list``, ``bond-diagram``, ``pads-selftest``
+     - ``ODB``, ``PAD_RUN``
+     - the final database, which the page calls the flow's final database
 
 Kept corner
 -----------
@@ -186,3 +191,70 @@ fail.
 
 The bench sees the pins only. A flop without a working reset whose value reaches no output
 within the window, or reaches one only through traffic or a register write, is not found.
+
+Pad list and bond diagram
+-------------------------
+
+``make pad-list`` runs ``scripts/pad_list.py`` in OpenROAD's Python on the flow's pad list
+(``flow/pads.tsv``) and the database, and writes *CROWBAR-RSQ pad list* only when every key
+passes. ``PAD_RUN`` names the run in the page. A pad's side is the die edge nearest to the
+centre of its cell, and its place along the side is that centre's x on the north and south
+sides and its y on the east and west sides. The list must give each side exactly the
+positions 0 to 21, each instance once, in lines of four fields, and anything else stops the
+script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - rule
+   * - ``pad_instances``
+     - every listed pad is placed, and every placed pad cell is listed
+   * - ``pad_cells``
+     - every placed pad has its listed cell
+   * - ``pad_sides``
+     - every placed pad is on its listed side
+   * - ``pad_order_SIDE``
+     - along the side, the placed pads follow the list's positions
+   * - ``pad_slots_SIDE``
+     - the side's pads lie on one pitch within 1 um, and the middle between positions 10 and
+       11 lies within a quarter pitch of the middle of the side, so that moved no-connect
+       positions are found
+   * - ``bond_pads``
+     - every pad has its bond pad (``IO_BOND_`` and the pad's name)
+   * - ``pad_signals``
+     - an input pad's ``pad`` pin is on an input port and an output pad's on an output port,
+       with its bond pad on the same net. A supply pad's bond pad is on its own supply
+   * - ``pad_supplies``
+     - the ``vdd``, ``vss``, ``iovdd`` and ``iovss`` pins of every pad and of the four corner
+       cells are on VDD, VSS, IOVDD and IOVSS
+
+``make bond-diagram`` runs ``scripts/bond_diagram.py`` in Python with the klayout module on
+the bond pad centres that the pad list writes, with the package assumed in *CROWBAR-RSQ pad
+list*, section Package. It prints the longest wire and draws the diagram only when both keys
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - rule
+   * - ``bond_order``
+     - counter-clockwise round the die's edge from its north-west corner, the bonded pins rise
+   * - ``bond_crossings``
+     - no two straight wires from bond pad centre to bond point meet, touching included
+
+``make pads-selftest`` runs the pad list on the flow's own list, which must pass, and then on
+six copies with one fault each. Each must fail on its key and write no page:
+
+- two pads of the west side swapped (``pad_order_west``),
+- ``u_pad_irq`` given the 4 mA output cell (``pad_cells``),
+- ``u_pad_spi_miso`` and ``u_pad_eg_data_0`` swapped between the north and east sides
+  (``pad_sides``),
+- ``u_pad_eg_ready`` renamed (``pad_instances``),
+- the west side's no-connect positions moved from its north end to its south end
+  (``pad_slots_west``),
+- a line cut short, which stops the script.
+
+The bond diagram must then fail both keys on a pin list in which pins 10 and 11 exchange
+their pads. On the final database of the make signoff run every fault failed as required.

@@ -10,6 +10,7 @@ carrier modems and delivers their payloads to the network processor in sequence 
    interface
    spec
    floorplan
+   pads
    model_checking
    design_review
    integration
