@@ -3,7 +3,7 @@ CROWBAR-RSQ floorplan
 
 The die is 3540 um by 2422 um. Its core, 2799.36 um by 1527.12 um, is an L: the north-west
 third of the core's width and height is the kept corner, which holds no rows, cells, SRAMs
-or Metal1 to Metal5 shapes. The pad ring has 22 positions on each side, and the nine SRAMs
+or Metal1 to Metal5 routing, only dummy fill. The pad ring has 22 positions on each side, and the nine SRAMs
 stand in three rows along the south arm of the L with their pins on two channels. The
 arrangement of the units is described in *CROWBAR-RSQ specification*, section Floorplan.
 This note derives the outline and gives the rules that the floorplan check holds.
@@ -168,6 +168,14 @@ which feeds the row beneath, stays clear of the corner's Metal1 obstruction. On 
 itself pdngen cuts the rail, and the cells under it lose VSS. The rows in it are cut back to its east edge, a hard placement blockage
 covers it, and routing obstructions cover it on Metal1 to Metal5. The Metal5 stripes of the
 power grid stop at that obstruction, and the TopMetal1 and TopMetal2 mesh crosses it.
+
+The GDS is filled over the corner like the rest of the die: the kit's metal fill on Metal1 to
+TopMetal2 and the project's Activ and GatPoly fill. The kit's density rules for 800 um
+windows (AFil.g2, M1Fil.h to M5Fil.h) have no waiver, and without fill the windows that take
+in the corner fall below their 25% minimum. Fill is neither a cell nor routing, so the corner
+still meets the requirement. The next revision removes the fill in the corner when it places
+the monitor there, and the monitor's layout must then bring these windows to their minimum
+density on its own or with fill around it.
 
 Pad ring
 --------

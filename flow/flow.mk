@@ -97,6 +97,8 @@ final: route
 # The kit's seal ring and metal fill are added to the streamed layout in its top cell. The kit's
 # Activ and poly fill runs for over half an hour on a die of this size, so an own tiled fill of
 # the same pattern replaces it.
+# Both fills cover the kept corner as well, because the kit's 800 um density windows over it have
+# no waiver. The corner's routing blockages keep cells and wires out of it, not fill.
 # sealring.py hands its width to the PCell's Y axis and its height to X, so the die's height
 # goes in as width. Passed the other way, the ring crossed the core on a die wider than tall.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -104,19 +106,16 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 
 gds: final
 	@$(STAGE) gds $(FLOW_RESULTS)/6_final.gds \
-	  $(STAMP_DIR)/final $(ROOT)/flow/config.mk $(FLOW_SCRIPTS)/nofill.py $(FLOW_SCRIPTS)/activ_fill.py \
+	  $(STAMP_DIR)/final $(ROOT)/flow/config.mk $(FLOW_SCRIPTS)/activ_fill.py \
 	  -- $(SHELL) -ec '$(ORFS) do-gds; \
 	    cd $(FLOW_RESULTS); \
 	    read width height < <(awk "/^UNITS/ { units = \$$4 } /^DIEAREA/ { print \$$7 / units, \$$8 / units }" 6_final.def); \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	      -rd input=6_final.gds -rd output=6_final_sealed.gds; \
-	    klayout -b -r $(FLOW_SCRIPTS)/nofill.py -rd input=6_final_sealed.gds -rd output=6_final_marked.gds \
-	      -rd box=$(FLOW_WORK)/reports/kept_corner.txt; \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final_filled.gds -rd no_activ \
-	      6_final_marked.gds; \
-	    klayout -b -r $(FLOW_SCRIPTS)/activ_fill.py -rd input=6_final_filled.gds -rd output=6_final_activ.gds \
-	      -rd box=$(FLOW_WORK)/reports/kept_corner.txt; \
-	    mv 6_final_activ.gds 6_final.gds; rm 6_final_sealed.gds 6_final_marked.gds 6_final_filled.gds'
+	      6_final_sealed.gds; \
+	    klayout -b -r $(FLOW_SCRIPTS)/activ_fill.py -rd input=6_final_filled.gds -rd output=6_final_activ.gds; \
+	    mv 6_final_activ.gds 6_final.gds; rm 6_final_sealed.gds 6_final_filled.gds'
 
 # SECOND ECO ROUND (TRIAL)
 # A second round on the final database with sign-off's parasitics of it, in a work folder of its

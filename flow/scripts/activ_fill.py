@@ -112,18 +112,6 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(BOND_PAD):
         frame -= pya.Region(instance.bbox())
 
-# KEPT CORNER
-if "box" in globals():
-    try:
-        with open(box) as corner_file:  # noqa: F821
-            fields = corner_file.read().split()
-        x0, y0, x1, y1 = (float(value) for value in fields)
-    except (OSError, ValueError) as error:
-        fail(f"no kept corner (x0 y0 x1 y1 in um) in {box}: {error}")  # noqa: F821
-    if not x1 > x0 or not y1 > y0:
-        fail(f"empty kept corner {x0} {y0} {x1} {y1} in {box}")  # noqa: F821
-    frame -= pya.Region(pya.DBox(x0, y0, x1, y1).to_itype(layout.dbu))
-
 # KEEP-OUT
 # Only shapes near the frame are read, which leaves the core rows and macros out of the work.
 search = frame.sized(micron(max(SPACES.values()) + 1.0))
