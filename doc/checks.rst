@@ -54,8 +54,6 @@ inside of the box, so a shape that only touches an edge does not.
      - the same for the supply nets' special wires and vias
    * - ``kept_corner_pins``
      - no block pin shape on Metal1 to Metal5
-   * - ``kept_corner_fill``
-     - no metal fill on Metal1 to Metal5
    * - ``kept_corner_obstructions``
      - no obstruction besides the corner's own routing blockages, one per layer on exactly the
        corner's box
@@ -64,28 +62,44 @@ A via is judged by its own shapes and not by its bounding box. The via stacks on
 rail below the corner's south edge reach 0.13 um into the corner with the TopMetal1 enclosure
 of their TopVia1, while their Metal5 pad stays below the edge.
 
+Dummy fill may cover the corner (see *CROWBAR-RSQ floorplan*, section Kept corner), so it is
+no rule. The database's fill shapes on Metal1 to Metal5 in the corner are counted on a line
+of their own, ``INFO kept_corner_fill``. The flow adds its fill to the GDS only, so the final
+database holds none.
+
 ``make kept-corner-gds`` takes the box from the database and runs
-``scripts/check_kept_corner_gds.py`` on the GDS, which carries the kit's seal ring and metal
-fill. The layer numbers come from the kit's layer properties (``sg13g2.lyp``). Every shape of
-Metal1 to Metal5, Via1 to Via4 and TopVia1 in the box counts towards
-``kept_corner_gds_metal``, and every shape of Activ and GatPoly towards
-``kept_corner_gds_devices``, whatever its datatype, so fill counts too. Texts are left out,
-and so are nofill markers, which keep the kit's filler out of an area and make no mask. A
-boundary shape on exactly the corner's box is taken as the corner's routing blockage. Before
-it counts, the check requires the top cell to cover the core and each counted layer to have
-a shape in the core, so that a shifted layout or a wrong layer number cannot pass.
+``scripts/check_kept_corner_gds.py`` on the GDS, which carries the kit's seal ring, the kit's
+metal fill and the project's Activ and GatPoly fill, in the corner as everywhere else. The
+layer numbers and purposes come from the kit's layer properties (``sg13g2.lyp``). A shape on
+the kit's fill purpose (``filler``, datatype 22) is fill, whatever its size or cell, and every
+other shape is not.
 
-The kit's metal filler fills every free area inside the seal ring that no nofill marker
-covers. The corner therefore stays empty in the GDS only if nofill markers on Metal1 to
-Metal5 cover it when the filler runs. Activ and GatPoly get no marker, because a GatPoly
-nofill area over 400 um a side breaks GFil.i. The project's own front-end fill
-(``flow/scripts/activ_fill.py``) keeps the corner out by its box instead.
+.. list-table::
+   :header-rows: 1
 
-``make kept-corner-selftest`` writes a copy of the database with a row, a moved cell, a
-signal wire with a Via2, a Metal5 to TopMetal1 via of VDD, a Metal3 fill shape, a Metal4 block pin and a
-Metal2 obstruction in the corner, and every key must fail on it. ``make
-kept-corner-gds-selftest`` adds a Metal3 fill square, a Via2 cut and a GatPoly square to a
-copy of the GDS, and both keys must fail.
+   * - key
+     - rule
+   * - ``kept_corner_gds_metal``
+     - no shape of Metal1 to Metal5, Via1 to Via4 or TopVia1 in the corner other than fill
+   * - ``kept_corner_gds_devices``
+     - no shape of Activ or GatPoly in the corner other than fill
+
+Each key is followed by an ``INFO`` line (``kept_corner_gds_metal_fill``,
+``kept_corner_gds_devices_fill``) with the number of fill shapes in the corner on each layer
+and the share of the corner that they cover. Texts are left out. Every other purpose counts,
+nofill markers too, because a marker in the corner would keep the fill out and break the
+density windows. A boundary shape on exactly the corner's box is taken as the corner's routing
+blockage. Before it counts, the check requires the top cell to cover the core and each counted
+layer to have a drawing shape in the core, so that a shifted layout or a wrong layer number
+cannot pass.
+
+``make kept-corner-selftest`` first writes a copy of the database with a Metal3 fill shape in
+the corner, on which the check must pass and count the shape. A second copy adds a row, a
+moved cell, a signal wire with a Via2 on a new net, a Metal5 to TopMetal1 via of VDD, a Metal4
+block pin and a Metal2 obstruction in the corner, and every key must fail on it. ``make
+kept-corner-gds-selftest`` adds Metal3, Activ and GatPoly fill squares (datatype 22) to one
+copy of the GDS, on which the check must pass and count fill in both groups, and a Metal3
+wire, a Via2 cut and a GatPoly square (datatype 0) to another, on which both keys must fail.
 
 Current density
 ---------------

@@ -184,7 +184,7 @@ foreach net [$block getNets] {
 report kept_corner_supply_wires [expr { $supply_inside == 0 }] \
   "$supply_inside of $supply_seen special wire and via shapes in the corner [lrange $supply_nets 0 4]"
 
-# PINS AND FILL
+# PINS
 set pins_inside {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -200,6 +200,8 @@ foreach bterm [$block getBTerms] {
 report kept_corner_pins [expr { [llength $pins_inside] == 0 }] \
   "[llength $pins_inside] block pin shapes in the corner [lrange $pins_inside 0 4]"
 
+# FILL
+# Metal fill may cover the corner like the rest of the die, so it is counted and does not fail.
 set fill_inside 0
 set fill_seen 0
 foreach fill [$block getFills] {
@@ -210,7 +212,7 @@ foreach fill [$block getFills] {
     }
   }
 }
-report kept_corner_fill [expr { $fill_inside == 0 }] "$fill_inside of $fill_seen metal fill shapes in the corner"
+puts "INFO kept_corner_fill: $fill_inside of $fill_seen metal fill shapes in the corner"
 
 # OBSTRUCTIONS
 # Only the corner's own routing blockages, one per layer on exactly the corner's box, may lie

@@ -8,8 +8,9 @@ import klayout.db as kdb
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
 DEVICES = ["Activ", "GatPoly"]
 
-# A nofill marker keeps the kit's filler out and is no mask shape, so it may cover the corner.
-MARKERS = {"nofill"}
+# The corner takes the kit's metal fill and the own Activ and GatPoly fill like the rest of the die.
+# Fill is told from routing by the kit's fill purpose (datatype 22) and counted apart.
+FILL = "filler"
 
 failures = 0
 
@@ -135,9 +136,11 @@ print("Kept corner {:.2f} {:.2f} {:.2f} {:.2f} um".format(*boxes["corner"]))
 if not top.bbox().contains(core.p1) or not top.bbox().contains(core.p2):
     stop(f"the top cell's extent {top.dbbox()} does not cover the core {core.to_dtype(layout.dbu)}")
 
+corner_region = kdb.Region(corner)
 groups = {"kept_corner_gds_metal": METALS, "kept_corner_gds_devices": DEVICES}
 for key, layers in groups.items():
     found = {}
+    fill = {}
     for layer in layers:
         if (layer, "drawing") not in table:
             stop(f"no {layer}.drawing in {arguments.layers}")
@@ -153,16 +156,22 @@ for key, layers in groups.items():
             if info.layer != number:
                 continue
             purpose = purposes.get(info.datatype, str(info.datatype))
-            if purpose in MARKERS:
-                continue
             inside = shapes_in(layout, top, layer_index, corner)
             if purpose == "boundary":
                 inside = [polygon for polygon in inside if polygon.bbox() != corner]
-            if inside:
+            if inside and purpose == FILL:
+                covered = (kdb.Region(inside) & corner_region).merged()
+                fill[f"{layer}.{purpose}"] = (len(inside), 100.0 * covered.area() / corner.area())
+            elif inside:
                 found[f"{layer}.{purpose}"] = len(inside)
     total = sum(found.values())
     detail = ", ".join(f"{name} {count}" for name, count in sorted(found.items()))
     report(key, total == 0, f"{total} shapes of {', '.join(layers)} in the corner" + (f" ({detail})" if detail else ""))
+
+    # FILL IN THE CORNER
+    fill_total = sum(count for count, _ in fill.values())
+    detail = ", ".join(f"{name} {count} at {density:.1f}%" for name, (count, density) in sorted(fill.items()))
+    print(f"INFO {key}_fill: {fill_total} fill shapes in the corner" + (f" ({detail})" if detail else ""))
 
 print(f"Kept corner layout check: {failures} failed")
 sys.exit(1 if failures else 0)

@@ -28,8 +28,9 @@ kept-corner-gds: kept-corner-box $(if $(filter $(CHECKS_RESULTS)/6_final.gds,$(G
 	cd $(ROOT) && $(PYTHON_EXE) scripts/check_kept_corner_gds.py $(GDS) $(CORNER_BOX)
 
 # BAD DATABASE
-# One copy of the database gets a row, a cell, a signal wire with a via, a supply via, fill,
-# a pin and an obstruction in the corner, and every rule must fail on it.
+# One copy of the database gets a Metal3 fill square in the corner, which must be counted and
+# pass. A second copy adds a row, a cell, a signal wire with a via, a supply via, a pin and an
+# obstruction there, and every rule must fail on it.
 define KEPT_CORNER_FAULTS
 source flow/scripts/setup.tcl
 read_db $$::env(FAULT_DB)
@@ -38,6 +39,9 @@ set tech [[ord::get_db] getTech]
 lassign [kept_corner] x0 y0 x1 y1
 set x [dbu [snap_down [expr { ($$x0 + $$x1) / 2 }] $$::site_width]]
 set y [dbu [snap_down [expr { ($$y0 + $$y1) / 2 }] $$::row_height]]
+
+odb::dbFill_create $$block 0 0 [$$tech findLayer Metal3] $$x [expr { $$y + 60000 }] [expr { $$x + 2000 }] [expr { $$y + 62000 }]
+write_db $$::env(FAULT_FILL_OUT)
 
 set row [lindex [$$block getRows] 0]
 odb::dbRow_create $$block corner_row [$$row getSite] $$x $$y R0 HORIZONTAL 10 [$$row getSpacing]
@@ -49,23 +53,17 @@ foreach inst [$$block getInsts] {
   }
 }
 
-foreach net [$$block getNets] {
-  if { ![$$net isSpecial] && [$$net getWire] == "NULL" && [llength [$$net getITerms]] > 1 } {
-    set encoder [odb::dbWireEncoder]
-    $$encoder begin [odb::dbWire_create $$net]
-    $$encoder newPath [$$tech findLayer Metal2] ROUTED
-    $$encoder addPoint $$x $$y
-    $$encoder addTechVia [$$tech findVia Via2_XY]
-    $$encoder addPoint $$x [expr { $$y + 20000 }]
-    $$encoder end
-    break
-  }
-}
+# Every net of a routed database has its wire, so the wire goes on a net of its own.
+set encoder [odb::dbWireEncoder]
+$$encoder begin [odb::dbWire_create [odb::dbNet_create $$block corner_signal]]
+$$encoder newPath [$$tech findLayer Metal2] ROUTED
+$$encoder addPoint $$x $$y
+$$encoder addTechVia [$$tech findVia Via2_XY]
+$$encoder addPoint $$x [expr { $$y + 20000 }]
+$$encoder end
 
 set supply [odb::dbSWire_create [$$block findNet VDD] ROUTED]
 odb::dbSBox_create $$supply [$$block findVia via5_6_5000_440_1_5_840_840] [expr { $$x + 40000 }] $$y STRIPE
-
-odb::dbFill_create $$block 0 0 [$$tech findLayer Metal3] $$x [expr { $$y + 60000 }] [expr { $$x + 2000 }] [expr { $$y + 62000 }]
 
 set bterm [lindex [$$block getBTerms] 0]
 set pin [odb::dbBPin_create $$bterm]
@@ -77,7 +75,7 @@ write_db $$::env(FAULT_OUT)
 endef
 
 KEPT_CORNER_KEYS = kept_corner_rows kept_corner_instances kept_corner_signal_wires kept_corner_supply_wires \
-  kept_corner_pins kept_corner_fill kept_corner_obstructions
+  kept_corner_pins kept_corner_obstructions
 
 $(CHECKS_WORK)/selftest:
 	@mkdir -p $@
@@ -85,9 +83,15 @@ $(CHECKS_WORK)/selftest:
 kept-corner-selftest: $(if $(filter $(CHECKS_RESULTS)/6_final.odb,$(ODB)),final) | $(CHECKS_WORK)/selftest
 	$(file > $(CHECKS_WORK)/selftest/kept_corner_faults.tcl,$(KEPT_CORNER_FAULTS))
 	@cd $(ROOT) && FAULT_DB=$(ODB) FAULT_OUT=$(CHECKS_WORK)/selftest/kept_corner.odb \
+	  FAULT_FILL_OUT=$(CHECKS_WORK)/selftest/kept_corner_fill.odb \
 	  openroad -exit -no_splash -threads 1 $(CHECKS_WORK)/selftest/kept_corner_faults.tcl \
 	  > $(CHECKS_WORK)/selftest/kept_corner_faults.log 2>&1 \
 	  || { echo "FAIL kept corner selftest: could not write the bad database"; exit 1; }
+	@cd $(ROOT) && KEPT_CORNER_DB=$(CHECKS_WORK)/selftest/kept_corner_fill.odb openroad -exit -no_splash -threads 1 \
+	  scripts/check_kept_corner.tcl > $(CHECKS_WORK)/selftest/kept_corner_fill.log 2>&1 \
+	  || { echo "FAIL kept corner selftest: the check failed the database with fill alone in the corner"; exit 1; }
+	@grep -E "^INFO kept_corner_fill: [1-9]" $(CHECKS_WORK)/selftest/kept_corner_fill.log \
+	  || { echo "FAIL kept corner selftest: the fill square was not counted"; exit 1; }
 	@if cd $(ROOT) && KEPT_CORNER_DB=$(CHECKS_WORK)/selftest/kept_corner.odb openroad -exit -no_splash -threads 1 \
 	  scripts/check_kept_corner.tcl > $(CHECKS_WORK)/selftest/kept_corner.log 2>&1; then \
 	  echo "FAIL kept corner selftest: the check passed the bad database"; exit 1; \
@@ -96,15 +100,18 @@ kept-corner-selftest: $(if $(filter $(CHECKS_RESULTS)/6_final.odb,$(ODB)),final)
 	  grep "^FAIL $$key:" $(CHECKS_WORK)/selftest/kept_corner.log \
 	    || { echo "FAIL kept corner selftest: $$key did not fail"; exit 1; }; \
 	done
-	@echo "PASS kept corner selftest: every rule fails on the bad database"
+	@echo "PASS kept corner selftest: fill alone is counted and passes, every rule fails on the bad database"
 
 # BAD LAYOUT
-# A copy of the layout gets a Metal3 fill square, a Via2 cut and a GatPoly square in the corner.
+# One copy of the layout gets Metal3, Activ and GatPoly fill squares (datatype 22) in the
+# corner and must pass. A second copy gets a Metal3 wire, a Via2 cut and a GatPoly square
+# (datatype 0) there, and both rules must fail. Both copies keep the layout's own fill, so the
+# first must count exactly its added squares more fill than the second.
 define KEPT_CORNER_GDS_FAULTS
 import sys
 import klayout.db as kdb
 
-gds, box_file, output = sys.argv[1:4]
+gds, box_file, kind, output = sys.argv[1:5]
 boxes = {line.split()[0]: [float(value) for value in line.split()[1:]] for line in open(box_file)}
 x0, y0, x1, y1 = boxes["corner"]
 layout = kdb.Layout()
@@ -112,7 +119,8 @@ layout.read(gds)
 top = layout.top_cells()[0]
 x = (x0 + x1) / 2
 y = (y0 + y1) / 2
-for number, datatype in ((30, 22), (29, 0), (5, 0)):
+shapes = {"fill": ((30, 22), (1, 22), (5, 22)), "routing": ((30, 0), (29, 0), (5, 0))}[kind]
+for number, datatype in shapes:
     top.shapes(layout.layer(number, datatype)).insert(kdb.DBox(x, y, x + 2, y + 2))
     y += 10
 layout.write(output)
@@ -120,17 +128,30 @@ endef
 
 kept-corner-gds-selftest: kept-corner-box $(if $(filter $(CHECKS_RESULTS)/6_final.gds,$(GDS)),gds) | $(CHECKS_WORK)/selftest
 	$(file > $(CHECKS_WORK)/selftest/kept_corner_gds_faults.py,$(KEPT_CORNER_GDS_FAULTS))
-	@$(PYTHON_EXE) $(CHECKS_WORK)/selftest/kept_corner_gds_faults.py $(GDS) $(CORNER_BOX) \
-	  $(CHECKS_WORK)/selftest/kept_corner.gds || { echo "FAIL kept corner layout selftest: could not write the bad layout"; exit 1; }
-	@if cd $(ROOT) && $(PYTHON_EXE) scripts/check_kept_corner_gds.py $(CHECKS_WORK)/selftest/kept_corner.gds \
+	@for kind in fill routing; do \
+	  $(PYTHON_EXE) $(CHECKS_WORK)/selftest/kept_corner_gds_faults.py $(GDS) $(CORNER_BOX) $$kind \
+	    $(CHECKS_WORK)/selftest/kept_corner_$$kind.gds \
+	    || { echo "FAIL kept corner layout selftest: could not write the layout with $$kind"; exit 1; }; \
+	done
+	@cd $(ROOT) && $(PYTHON_EXE) scripts/check_kept_corner_gds.py $(CHECKS_WORK)/selftest/kept_corner_fill.gds \
+	  $(CORNER_BOX) > $(CHECKS_WORK)/selftest/kept_corner_gds_fill.log 2>&1 \
+	  || { echo "FAIL kept corner layout selftest: the check failed the layout with fill squares in the corner"; exit 1; }
+	@if cd $(ROOT) && $(PYTHON_EXE) scripts/check_kept_corner_gds.py $(CHECKS_WORK)/selftest/kept_corner_routing.gds \
 	  $(CORNER_BOX) > $(CHECKS_WORK)/selftest/kept_corner_gds.log 2>&1; then \
-	  echo "FAIL kept corner layout selftest: the check passed the bad layout"; exit 1; \
+	  echo "FAIL kept corner layout selftest: the check passed the layout with routing in the corner"; exit 1; \
 	fi
 	@for key in kept_corner_gds_metal kept_corner_gds_devices; do \
 	  grep "^FAIL $$key:" $(CHECKS_WORK)/selftest/kept_corner_gds.log \
 	    || { echo "FAIL kept corner layout selftest: $$key did not fail"; exit 1; }; \
 	done
-	@echo "PASS kept corner layout selftest: both rules fail on the bad layout"
+	@for pair in kept_corner_gds_metal:1 kept_corner_gds_devices:2; do \
+	  key=$${pair%:*}; added=$${pair#*:}; \
+	  with=$$(sed -n "s/^INFO $${key}_fill: \([0-9]*\) .*/\1/p" $(CHECKS_WORK)/selftest/kept_corner_gds_fill.log); \
+	  without=$$(sed -n "s/^INFO $${key}_fill: \([0-9]*\) .*/\1/p" $(CHECKS_WORK)/selftest/kept_corner_gds.log); \
+	  [ -n "$$with" ] && [ -n "$$without" ] && [ $$((with - without)) -eq $$added ] \
+	    || { echo "FAIL kept corner layout selftest: $$key counted $$with fill shapes against $$without, not $$added more"; exit 1; }; \
+	done
+	@echo "PASS kept corner layout selftest: fill in the corner is counted and passes, both rules fail on routing there"
 
 # DC CURRENT DENSITY
 # The current files come from sign-off's ir check, which runs on the routed database.
