@@ -46,7 +46,7 @@ inside of the box, so a shape that only touches an edge does not.
    * - ``kept_corner_rows``
      - no row overlaps the corner
    * - ``kept_corner_instances``
-     - no instance of any kind overlaps it (cells, SRAMs, fill, taps)
+     - no instance of any kind overlaps it (cells, SRAMs, filler cells, taps)
    * - ``kept_corner_signal_wires``
      - no signal wire on Metal1 to Metal5, and no signal via with a shape on Metal1 to Metal5
        or Via1 to Via4
@@ -98,8 +98,10 @@ the corner, on which the check must pass and count the shape. A second copy adds
 moved cell, a signal wire with a Via2 on a new net, a Metal5 to TopMetal1 via of VDD, a Metal4
 block pin and a Metal2 obstruction in the corner, and every key must fail on it. ``make
 kept-corner-gds-selftest`` adds Metal3, Activ and GatPoly fill squares (datatype 22) to one
-copy of the GDS, on which the check must pass and count fill in both groups, and a Metal3
-wire, a Via2 cut and a GatPoly square (datatype 0) to another, on which both keys must fail.
+copy of the GDS and a Metal3 wire, a Via2 cut and a GatPoly square (datatype 0) to another.
+The check must pass the first copy and fail both keys on the second. Since both copies keep
+the layout's own fill, the first must count exactly one more metal fill shape and two more
+Activ and GatPoly fill shapes than the second.
 
 Current density
 ---------------
