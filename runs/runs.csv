@@ -31,3 +31,4 @@ eco_round2,6 sign-off (slack clocks electrical antenna only),-1.20,-5.72,-1.25,,
 eco_round3,6 sign-off (slack clocks electrical antenna only),-2.09,-75.0,-1.25,,not run,,third round: eco_round2.tcl on the second round's own sign-off parasitics; functional hold passes but setup worse again at the release loop; not adopted
 make_signoff,6 sign-off,-2.38,-127.6,-1.42,0,6 rules (windows over the kept corner),829620,make signoff from a clean checkout (first attempt stopped at the final stage's missing quote; resumed at commit 7b62467): SIGNOFF FAIL on record alone; drc slack clocks electrical open; lvs antenna ir grid gatesim pass; own checks pass
 make_signoff_round2,6 sign-off (slack clocks electrical antenna only),-1.19,-19.5,-1.42,,not run,,make eco-round2 on the make signoff database: setup TNS -127.6 to -19.5; functional hold at slow and antennas pass; trial
+fill_corner,6 sign-off (drc only),,,,,0,,the make signoff layout refilled with the kept corner filled (seal ring and both fills again from its streamed GDS): every DRC rule passes where AFil.g2 and M1Fil.h to M5Fil.h failed over the corner; kept-corner checks pass with fill counted apart
