@@ -30,7 +30,7 @@ STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE)" $(ROOT)/
 FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER)" $(ROOT)/flow/stage.sh
 FLOW_SCRIPTS = $(ROOT)/flow/scripts
 
-.PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check eco-round2
+.PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check
 
 # SYNTHESIS
 synth:
@@ -82,17 +82,20 @@ route: route_global
 	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO AND FINAL DATABASE
-# The ECO runs as the hook of the stock fill step, whose metal fill the kit's script adds to the
-# GDS instead. Its parasitics are extracted from the routed database first, in a session of their own.
+# Sign-off extracts the routed database first, into a folder of its own, and the ECO reads its
+# SPEF files. The ECO runs as the hook of the stock fill step, whose metal fill the kit's script
+# adds to the GDS instead.
+ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
+
 final: route
 	@$(STAGE) final $(FLOW_RESULTS)/6_final.odb \
-	  $(STAMP_DIR)/route $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk $(FLOW_SCRIPTS)/extract.tcl \
+	  $(STAMP_DIR)/route $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk \
 	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/grt_pre.tcl \
-	  -- $(SHELL) -ec 'EXTRACT_DB=$(FLOW_RESULTS)/5_route.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_route.spef \
-	    RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	    openroad -no_splash -exit -threads $(NUM_CORES) -log $(FLOW_WORK)/logs/6_0_extract.log \
-	    $(FLOW_SCRIPTS)/extract.tcl; \
-	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report'
+	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml \
+	  $(ROOT)/signoff/crowbar_rsq.sources.toml $(ROOT)/design.json \
+	  -- $(SHELL) -ec 'signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
+	      -D odb=$(FLOW_RESULTS)/5_route.odb --out $(ECO_PARASITICS) -j $(NUM_CORES); \
+	    ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report'
 
 # The kit's seal ring and metal fill are added to the streamed layout in its top cell. The kit's
 # Activ and poly fill runs for over half an hour on a die of this size, so an own tiled fill of
@@ -117,20 +120,6 @@ gds: final
 	    klayout -b -r $(FLOW_SCRIPTS)/activ_fill.py -rd input=6_final_filled.gds -rd output=6_final_activ.gds \
 	      -rd box=$(FLOW_WORK)/reports/kept_corner.txt; \
 	    mv 6_final_activ.gds 6_final.gds; rm 6_final_sealed.gds 6_final_marked.gds 6_final_filled.gds'
-
-# SECOND ECO ROUND (TRIAL)
-# A second round on the final database with sign-off's parasitics of it, in a work folder of its
-# own. It is a trial and not yet part of make signoff: run make signoff first, then this target.
-ROUND2_WORK ?= $(ROOT)/build/eco_round2
-ROUND2_SPEF_DIR ?= $(ROOT)/build/signoff/crowbar_rsq/parasitics
-
-eco-round2:
-	mkdir -p $(ROUND2_WORK)/results $(ROUND2_WORK)/logs $(ROUND2_WORK)/reports $(ROUND2_WORK)/objects
-	cp $(FLOW_RESULTS)/6_final.odb $(ROUND2_WORK)/results/5_route.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ROUND2_WORK)/results/5_route.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ROUND2_WORK)/results/
-	ECO_SPEF_DIR=$(ROUND2_SPEF_DIR) $(subst $(FLOW_WORK),$(ROUND2_WORK),$(ORFS)) \
-	  POST_DENSITY_FILL_TCL=$(FLOW_SCRIPTS)/eco_round2.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # FLOORPLAN RULES
 # Global placement still overlaps blockage edges, so the rules are held against the legal placement.

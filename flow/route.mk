@@ -24,8 +24,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ECO
-# Slew, capacitance, setup and hold are repaired once more on the routed database's extracted
-# parasitics, and hold in shift mode too, which the flow's constraints leave out.
+# Slew, capacitance, setup and hold are repaired once more on sign-off's parasitics of the routed
+# database, and hold in shift mode too, which the flow's constraints leave out.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/eco.tcl
 # The stock flow drops the fill cell list after routing.
 export ECO_FILL_CELLS = $(FILL_CELLS)

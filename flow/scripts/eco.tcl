@@ -16,10 +16,22 @@ proc cell_print { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# PARASITICS FROM THE ROUTED WIRES
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# SIGN-OFF PARASITICS
+# Sign-off's own extraction of the routed database, one file a corner, so that the repair sees
+# the loads that sign-off will time. Nets that the repair adds or changes fall back to placement
+# estimates.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_route.spef
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 eco_report "routed database"
 
 # STARTING POINT
@@ -28,18 +40,23 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_print $inst]
 }
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+global_route -start_incremental
 
 # FUNCTIONAL MODE
-# Slew and capacitance are repaired with the test inputs free, so that test_mode, which selects
-# every clock mux across the die, is buffered like any other net.
+# Routed sg13g2_buf_1 repeaters drove 140 to 460 fF and made the worst setup paths, so repairs
+# use none. Slew and capacitance are repaired with test_mode free, so that the net that selects
+# every clock mux across the die is buffered like any other.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-
-# CLOCK WIRES
 repair_clock_nets
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 eco_report "functional mode repaired"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
@@ -48,8 +65,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3
 # 40 ns and the tester drives the inputs 1 ns after its edge, as in the shift mode's own
 # constraints, so the hold and removal paths from the pins and between the clock muxes' trees are
 # repaired here. The multicycle paths give clk's 10 ns setup the shift period and leave hold on
-# the same edge. The functional repair that follows removes no buffer, so that it keeps the hold
-# buffers of both modes.
+# the same edge.
 set tester_inputs [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
 set tester_outputs [get_ports {spi_miso irq}]
 set_case_analysis 1 [get_ports test_mode]
@@ -63,6 +79,7 @@ repair_timing -hold -hold_margin 0.05
 eco_report "shift mode repaired"
 
 # BACK TO THE FUNCTIONAL MODE
+# This setup pass removes no buffer, so that the hold buffers of both modes stay.
 unset_input_delay -clock clk -min $tester_inputs
 unset_output_delay -clock clk -min $tester_outputs
 unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks clk]
@@ -75,7 +92,7 @@ eco_report "functional mode after the shift repair"
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so that legalization moves only the others.
 set locked {}
-set changed 0
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $cells_before $name] && [dict get $cells_before $name] == [cell_print $inst]
@@ -83,40 +100,46 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
-    incr changed
+    dict set changed $name 1
   }
 }
-puts "ECO: $changed cells new, resized or moved"
+puts "ECO: [dict size $changed] cells new, resized or moved"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# ROUTE AGAIN
-# Routed again in part, the detailed router stopped on pins next to the moved cells whose stored
-# access points no longer served (DRT-1231), so every signal net is routed again from a new
-# global route.
+# ROUTE THE TOUCHED NETS
+# Only nets with a new, resized or moved cell, or with other pins than before, lose their wires.
+# A new route of every net moved some untouched nets by hundreds of fF.
+set rerouted 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { [$net isSpecial] } {
+    continue
+  }
+  set touched [expr { ![dict exists $nets_before [$net getName]]
+                      || [dict get $nets_before [$net getName]] != [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed [[$iterm getInst] getName]] } {
+      set touched 1
+      break
+    }
+  }
+  if { $touched } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
 }
-global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
-for { set round 0 } { $round < 2 } { incr round } {
-  global_route -start_incremental
-  set diodes [repair_antennas]
-  detailed_placement
-  global_route -end_incremental
-  if { !$diodes } {
-    break
-  }
-}
+puts "ECO: $rerouted nets routed again"
+global_route -end_incremental
 
-# DETAILED ROUTE
+# DETAILED ROUTE AND ANTENNAS
 set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_args
-for { set round 0 } { $round < 2 && [check_antennas] } { incr round } {
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   repair_antennas
   detailed_route {*}$route_args
 }
