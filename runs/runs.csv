@@ -31,3 +31,4 @@ eco_round2,6 sign-off (slack clocks electrical antenna only),-1.20,-5.72,-1.25,,
 eco_round3,6 sign-off (slack clocks electrical antenna only),-2.09,-75.0,-1.25,,not run,,third round: eco_round2.tcl on the second round's own sign-off parasitics; functional hold passes but setup worse again at the release loop; not adopted
 make_signoff,6 sign-off,-2.38,-127.6,-1.42,0,6 rules (windows over the kept corner),829620,make signoff from a clean checkout (first attempt stopped at the final stage's missing quote; resumed at commit 7b62467): SIGNOFF FAIL on record alone; drc slack clocks electrical open; lvs antenna ir grid gatesim pass; own checks pass
 make_signoff_round2,6 sign-off (slack clocks electrical antenna only),-1.19,-19.5,-1.42,,not run,,make eco-round2 on the make signoff database: setup TNS -127.6 to -19.5; functional hold at slow and antennas pass; trial
+eco_stage,6 sign-off (slack clocks electrical antenna only),-1.43,-85.6,-1.55,,not run,,one ECO stage in make final on sign-off's own SPEF of the routed database with only the touched nets routed again (make signoff database copied; 2735 s at 4 threads): setup TNS -127.6 to -85.6; functional hold met at every corner; shift removal and port skew pass; shift hold -1.42 to -1.55 on 74 endpoints; antennas pass

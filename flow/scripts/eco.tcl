@@ -55,7 +55,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_clock_nets
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+
+# With buffer removal allowed, the first setup pass stopped at once on GRT-0703, a pin without a
+# global route segment, so no setup pass removes buffers.
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 eco_report "functional mode repaired"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
@@ -79,7 +82,6 @@ repair_timing -hold -hold_margin 0.05
 eco_report "shift mode repaired"
 
 # BACK TO THE FUNCTIONAL MODE
-# This setup pass removes no buffer, so that the hold buffers of both modes stay.
 unset_input_delay -clock clk -min $tester_inputs
 unset_output_delay -clock clk -min $tester_outputs
 unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks clk]
