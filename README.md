@@ -17,9 +17,11 @@ The design is **not signed off**. `make signoff` has been run from a clean check
 rebuilt every result to sealed and filled GDS and ended SIGNOFF FAIL, on the `record` check
 alone, with drc, slack, clocks and electrical open and every miss in `signoff/pending`
 (runs/make_signoff.rst). A whole `signoff run --record` on the same database then ended
-SIGNOFF OPEN (25 checks pass) and rewrote runs/signoff.csv. Figures below come from the `make signoff` run, on commit 7b62467 (later
-commits add only the trial second ECO round, documents and run records), unless the row says
-otherwise.
+SIGNOFF OPEN (25 checks pass) and rewrote runs/signoff.csv. Figures below come from the
+`make signoff` run, on commit 7b62467, unless the row says otherwise. Later commits replace its
+ECO by a single ECO stage on sign-off's own parasitics, which has so far been judged only by
+sign-off's slack, clocks, electrical and antenna checks (run record *ECO stage on sign-off's
+parasitics*).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -30,8 +32,8 @@ otherwise.
 | bench runs | all pass | 12 of 12 on RTL; gate simulation passes on both netlists | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -2.38 ns on the release loop; -1.19 ns after the trial second ECO round | pending |
-| hold at fast | met | -0.08 ns (func), -0.17 ns (shift); at slow -0.27 ns in func and -1.42 ns in shift | pending |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -2.38 ns on the release loop; -1.43 ns with the ECO stage now in the flow | pending |
+| hold at fast | met | -0.08 ns (func), -0.17 ns (shift); at slow -0.27 ns in func and -1.42 ns in shift. With the ECO stage: func met at every corner, shift -0.31 ns at fast and -1.55 ns at slow | pending |
 | egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | first egress path in each report: setup +1.21 ns slow, +0.80 ns fast; hold +1.22 ns slow | sign-off timing reports (func) |
 | utilization of the free L | 52% | 47.3% at placement, 58.7% on the final database with tree, repair and antenna cells | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS, fill included | `make kept-corner kept-corner-gds` |
@@ -60,12 +62,13 @@ a failing test. The core outline is derived from the array and the 52% utilizati
   shift mode, the latter at the carrier data pads' first scan flops and capture flops, where
   delay cells would break the carrier-to-clk scan-in setup in func. Slew, capacitance, clock
   slew (lane 3's CRC registers, 585 ps at typical) and port skew (0.594 ns) misses remain.
-- A second ECO round on sign-off's own parasitics, which routes only the nets it touches
-  (`make eco-round2`, run record runs/eco_round2.rst), halves the setup miss to 1.19 ns and
-  clears functional hold at slow on the same database. It is a trial, not yet part of
-  `make signoff`, and no whole sign-off run has judged its layout. A third round made setup
-  worse again, so the release loop needs placement or logic work next. A second version of
-  the first ECO was tried and reverted (runs/eco_second.rst).
+- The `final` stage now runs one ECO on sign-off's own parasitics of the routed database and
+  routes only the nets it touches. On the `make signoff` routed database it gave setup -1.43 ns
+  on 216 endpoints, functional hold met at every corner, and shift-mode hold -1.55 ns at slow on
+  74 endpoints. No whole sign-off run has judged its layout yet. The old ECO with a second round
+  on top reached -1.19 ns, and a third round made setup worse again, so the release loop needs
+  placement or logic work next rather than more rounds. A second version of the first ECO was
+  tried and reverted (run record *Second ECO version, not adopted*).
 - The SRAM mask pins of bank 5 shared a tie with a register of another bank on the fourth
   run's layout (1.33 ns of slew at typical in `make signoff`); grouping the ties
   by SRAM fixed that at the floorplan but left global route with 33 overflow edges, so it was
@@ -119,8 +122,7 @@ not run.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan chain checks |
 | `make signoff` | every result from a clean checkout to sealed and filled GDS, the supply feed points, the whole `signoff run` and the project's own checks (hours, outside CI) |
-| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on the routed database, seal ring, the kit's metal fill and the own Activ and GatPoly fill into build/crowbar_rsq/results |
-| `make eco-round2` | trial: a second ECO round on the final database with sign-off's parasitics of it, into build/eco_round2 (after `make signoff`) |
+| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on sign-off's parasitics of the routed database, seal ring, the kit's metal fill and the own Activ and GatPoly fill into build/crowbar_rsq/results |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and a manifest into build/handoff |
 | `make scan-check scan-sim` | scan chain structure and a 25 MHz shift simulation through all sixteen chains |
 | `make clock-report` | insertion delay and skew per clock and at the port registers, and the `eg_clk` delay line, at each corner |
