@@ -30,27 +30,33 @@ placed-timing:
 	openroad -exit -no_splash -threads 4 scripts/placed_timing.tcl
 
 # CLOCK TREES
-# Insertion delay and skew per clock and at the port registers, one corner per session, from the
-# final database with sign-off's parasitics where they exist.
+# Insertion delay and skew per clock and at the port registers, and the slew at every pin of the
+# trees, one corner and mode per session, from the final database with sign-off's parasitics where
+# they exist.
 CLOCK_DB ?= build/crowbar_rsq/results/6_final.odb
 CLOCK_SPEF_DIR ?= build/signoff/crowbar_rsq/parasitics
 clock-report:
 	mkdir -p build/clock
-	for corner in slow typ fast; do \
-	  case $$corner in \
-	    slow) suffix=slow_1p08V_125C; io=slow_1p08V_3p0V_125C; sram=slow_1p08V_125C;; \
-	    typ) suffix=typ_1p20V_25C; io=typ_1p2V_3p3V_25C; sram=typ_1p20V_25C;; \
-	    fast) suffix=fast_1p32V_m40C; io=fast_1p32V_3p6V_m40C; sram=fast_1p32V_m55C;; \
-	  esac; \
-	  spef=$$(ls $(CLOCK_SPEF_DIR)/*$$corner*.spef 2>/dev/null | head -1); \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=flow/constraints/crowbar_rsq_func.sdc \
-	  CLOCK_SPEF=$$spef CLOCK_REPORT=build/clock/$$corner.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  CLOCK_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$$suffix.lib \
-	    $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$$io.lib \
-	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
-	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
-	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || exit 1; \
-	done
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    case $$corner in \
+	      slow) suffix=slow_1p08V_125C; io=slow_1p08V_3p0V_125C; sram=slow_1p08V_125C;; \
+	      typ) suffix=typ_1p20V_25C; io=typ_1p2V_3p3V_25C; sram=typ_1p20V_25C;; \
+	      fast) suffix=fast_1p32V_m40C; io=fast_1p32V_3p6V_m40C; sram=fast_1p32V_m55C;; \
+	    esac; \
+	    report=build/clock/$$corner.txt; \
+	    if [ $$mode = shift ]; then report=build/clock/shift_$$corner.txt; fi; \
+	    spef=$$(ls $(CLOCK_SPEF_DIR)/*$$corner*.spef 2>/dev/null | head -1); \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=flow/constraints/crowbar_rsq_$$mode.sdc \
+	    CLOCK_SPEF=$$spef CLOCK_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    CLOCK_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$$suffix.lib \
+	      $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$$io.lib \
+	      $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
+	      $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
+	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
+	  done; \
+	done; \
+	exit $${status:-0}
 
 # A database timed without constraints has no clocked register, so the report must fail.
 clock-report-selftest:
@@ -64,7 +70,19 @@ clock-report-selftest:
 	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > build/clock/selftest.log 2>&1; then \
 	  echo "FAIL clock report selftest: the report passed without constraints"; exit 1; \
 	fi
-	@echo "PASS clock report selftest: the report fails without constraints"
+	printf 'source flow/constraints/crowbar_rsq_func.sdc\nset_max_transition 0.01 -clock_path [all_clocks]\n' \
+	  > build/clock/selftest_slew.sdc
+	if CLOCK_CORNER=slow CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=build/clock/selftest_slew.sdc CLOCK_SPEF= \
+	  CLOCK_REPORT=build/clock/selftest_slew.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  CLOCK_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib" \
+	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > build/clock/selftest_slew.log 2>&1; then \
+	  echo "FAIL clock report selftest: the report passed a clock-path limit of 10 ps"; exit 1; \
+	fi
+	grep -q 'clock-path pins over' build/clock/selftest_slew.log
+	@echo "PASS clock report selftest: the report fails without constraints and on a clock-path limit of 10 ps"
 
 # SUPPLY FEEDS
 # Sign-off feeds each rail where the flow's pad straps meet the pads.

@@ -112,9 +112,85 @@ if { [llength $delay_in] != 1 || [llength $delay_out] != 1 } {
   puts $out [format "%-34s %6.3f ns (inverter and two delay cells)" "eg_clk delay line" $line_delay]
   puts $out [format "%-34s %6.3f ns (falling clk edge to eg_clk pin)" "eg_clk port latency" $port_latency]
 }
+# CLOCK PATH SLEW
+# Every pin of every clock's tree, from the clock pads through buffers, inverters, muxes, clock
+# gates and the forwarded clock's delay line to the clock pins, against the SDC's clock-path limit.
+set limit ""
+set sdc_text [read [set sdc_channel [open $sdc_file]]]
+close $sdc_channel
+regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text -> limit
+if { $limit == "" } {
+  puts $out "clock-path slew: no set_max_transition -clock_path in [file tail $sdc_file]"
+  incr failures
+} else {
+  set visited [dict create]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports -quiet [get_full_name $source]]
+      if { [llength $port] == 1 && [get_property $port direction] == "input" } {
+        lappend pending [get_nets [get_full_name $port]]
+      }
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set name [get_full_name $pin]
+      if { [dict exists $visited $name] } {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      # Bond pads have no timing pins.
+      if { $cell == "" || ![regexp {^(sg13g2_|RM_IHPSG13_)} [get_property $cell ref_name]] } {
+        continue
+      }
+      dict set visited $name $pin
+      if { [get_property $pin direction] != "input" } {
+        continue
+      }
+      if { [get_property $pin is_clock] && ![string match *lgcp* [get_property $cell ref_name]] } {
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend pending [get_nets -of_objects $output]
+      }
+    }
+  }
+  set over {}
+  set worst 0.0
+  set count 0
+  dict for {name pin} $visited {
+    set cell [get_cells -of_objects $pin]
+    # A pad's board-side pin drives the board's load, not the tree.
+    if { [string match sg13g2_IOPad* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] == "pad" } {
+      continue
+    }
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    incr count
+    set worst [expr { max($worst, $slew) }]
+    if { $slew > $limit } {
+      lappend over [list $slew $name]
+    }
+  }
+  puts $out [format "%-34s %6d pins  worst %6.3f ns  limit %.3f ns  over %d" "clock-path slew" $count $worst \
+    $limit [llength $over]]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    puts $out [format "  over %6.3f ns  %s" {*}$entry]
+  }
+  if { $count == 0 } {
+    incr failures
+  }
+}
+
 close $out
 puts [exec cat $report_file]
 if { $failures > 0 } {
   puts "CLOCK REPORT FAIL: $failures sections could not be measured"
+  exit 1
+}
+if { [info exists over] && [llength $over] > 0 } {
+  puts "CLOCK REPORT FAIL: [llength $over] clock-path pins over $limit ns"
   exit 1
 }

@@ -12,6 +12,9 @@ create_generated_clock -name eg_clk -source [get_ports clk] -divide_by 1 -invert
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The clock trees are built for this slew at every pin at the slow corner.
+set_max_transition 0.2 -clock_path [all_clocks]
+
 # MODE
 # Functional mode: the test clock muxes pass the carrier and SPI clocks, and scan is off.
 set_case_analysis 0 [get_ports test_mode]
