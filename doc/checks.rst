@@ -3,10 +3,11 @@ CROWBAR-RSQ layout and reset checks
 
 The layout of ``crowbar_rsq`` keeps the north-west corner of its core free for a later
 monitor, draws its core supply current through six VDD and six VSS pads, and must leave
-``rst_n`` with its control outputs defined. Four project checks hold these rules where
+``rst_n`` with its control outputs defined. Six project checks hold these rules where
 sign-off does not: the kept corner on the final database and on the GDS, DC current density
 in the supply grid and at the supply pads, a four-state reset simulation of the
-synthesized netlist, and the pad list and bond diagram against the placed pad ring. Each
+synthesized netlist, the pad list and bond diagram against the placed pad ring, the clock
+trees' skew and slew, and the case analysis behind the functional mode's scan-input bound. Each
 check exits non-zero on a miss and on any input that it cannot read, and each has a selftest
 target that feeds it a bad input and expects the failure. A rule whose key stands in
 ``signoff/pending`` is printed as pending and does not fail, except in the pad checks, which
@@ -33,6 +34,12 @@ do not read it.
    * - ``pad-list``, ``bond-diagram``, ``pads-selftest``
      - ``ODB``, ``PAD_RUN``
      - the final database, which the page calls the flow's final database
+   * - ``clock-report``, ``clock-report-selftest``
+     - ``CLOCK_DB``, ``CLOCK_SPEF_DIR``
+     - the final database and sign-off's SPEF files
+   * - ``scan-case``, ``scan-case-selftest``
+     - ``SCAN_CASE_DB``
+     - the final database
 
 Kept corner
 -----------
@@ -274,3 +281,33 @@ six copies with one fault each. Each must fail on its key and write no page:
 
 The bond diagram must then fail both keys on a pin list in which pins 10 and 11 exchange
 their pads. On the final database of the make signoff run every fault failed as required.
+
+Clock trees
+-----------
+
+``make clock-report`` times the final database once for each mode (``func``, ``shift``) and
+corner, with that corner's SPEF from sign-off, and writes ``build/clock/CORNER.txt`` (func) and
+``build/clock/shift_CORNER.txt``. Each report gives the insertion delay and skew of every
+clock's registers, of the SRAM clock pins, of the capture registers of each carrier port and of
+the egress output registers, the delay of the ``eg_clk`` delay line and the forwarded clock's
+latency at its pin.
+
+It then reads the slew at every pin of every clock tree against the clock-path limit that the
+mode's constraints state with ``set_max_transition -clock_path`` (0.2 ns). The walk starts at
+each clock's input port and follows every net through pads, buffers, inverters, muxes, clock
+gates and the delay line, and stops at register and SRAM clock pins. A pad's board-side pin is
+left out, since it drives the board's load. The report fails when a section cannot be measured,
+when the constraints state no clock-path limit, or when any pin is over it, and lists the ten
+worst. ``make clock-report-selftest`` runs it once without constraints and once with a limit of
+10 ps, and both runs must fail.
+
+Scan inputs in the functional mode
+----------------------------------
+
+Each chain's first scan input shares its net with a carrier data pad, so the functional
+constraints bound the paths from the carrier pads to the scan inputs by the shift period
+instead of the lane crossings' 8 ns. That holds only if no scan flop can select its scan input
+in that mode. ``make scan-case`` reads the final database with the functional constraints and
+requires the logic value of the scan enable of every flop with a scan input to be 0 under their
+case analysis (``scan_en`` and ``test_mode`` at 0). ``make scan-case-selftest`` frees
+``scan_en`` again, and the check must then fail on every flop.
