@@ -263,8 +263,8 @@ claim is checked and acknowledged. It is refused as
 Until releases start, the base is P. After that it is the older egress hold when there is
 one, else ``rel_seq`` when ``rel_valid`` is high, else P. Lateness is judged against P and
 overrun against the base. A released slot keeps its presence bit until the end of the
-``rel_valid`` cycle and shows in the egress holds from the next cycle, so it counts as
-busy throughout, and in the ``rel_valid`` cycle it is the base.
+cycle after ``rel_valid`` (section Presence set) and shows in the egress holds from that
+cycle, so it counts as busy throughout, and in the ``rel_valid`` cycle it is the base.
 
 Holds of records released before a return to unset still block their slot indices but set
 no base, so a new stream is checked against its own window while a stalled egress still
@@ -277,8 +277,9 @@ While the pointer is unset, the first accepted header sets P. Until releases sta
 behind P is accepted only if it lies less than ``W`` behind the highest accepted sequence
 number, and P is then lowered to it. This keeps every accepted slot within the window after
 P has moved down. The start is registered only in a cycle in which no claim sets or lowers
-P. A move of P leaves the loss flag computed for the old P for one cycle, and the flag has
-been loaded for the new P before any skip can use it.
+P and the presence window holds the words of P and P + 1. A move of P leaves the loss flag
+computed for the old P for one cycle, and the flag has been loaded for the new P before any
+skip can use it.
 
 Presence set
 ~~~~~~~~~~~~
@@ -288,15 +289,65 @@ ready claim per cycle, the lowest lane first, is taken into a register, and at t
 edge the presence bit is written, the head is loaded and the claim is cleared together. A
 claim that waits keeps its slot, so P cannot pass it.
 
-The bitmap has one write port. A release clears its bit in the ``rel_valid`` cycle, from
-``rel_seq``, and a set due in that cycle waits one cycle. Since ``rel_valid`` never comes in
-two cycles in a row, a set waits at most one cycle for a release.
+The bitmap has one write port for sets and clears. It is driven from the set register and
+from a clear register of its own (``clear_valid``, ``clear_slot``), which loads ``rel_valid``
+and the slot index of ``rel_seq`` at every edge. A release therefore clears its bit in the
+cycle after ``rel_valid``, and the bit reads clear from the third edge after the decision.
+The clear takes the port first, and a set due in that cycle waits one cycle. ``rel_valid``
+never comes in two cycles in a row and neither does a clear, so a set waits at most one
+cycle. Every copy of a bitmap word in the presence window takes the same write (section
+Presence window).
+
+The clear comes late so that the port's select and its 10-to-1024 decode start from
+registers that the loop does not drive. ``rel_valid`` then loads only the clear register
+beyond the decision. For slot S released by the decision in cycle t, P is S + 1 or later
+from cycle t + 1 on, and the bit stands as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - presence bit of S
+     - egress
+     - base for a claim
+   * - t
+     - set
+     - \-
+     - P, which is S, or an older hold
+   * - t + 1
+     - set
+     - ``rel_valid``, read of word 0
+     - ``rel_seq``, which is S, or an older hold
+   * - t + 2
+     - set, cleared at the end of the cycle
+     - holds S
+     - S or an older hold
+   * - t + 3 to the end of the hold
+     - clear
+     - holds S
+     - S or an older hold
+
+No reader can act on the bit of S in cycles t + 1 and t + 2:
+
+- The loop reads presence only at P and P + 1, which lie ahead of S from t + 1 on. P comes
+  back to the slot index of S only after W advances.
+- Any other sequence number with the slot index of S lies either behind P, and is late, or
+  at least ``W`` ahead of S. The base is S or older in both cycles, so the latter is refused
+  as overrun before the duplicate test reads the bit. A return to unset in these cycles clears the bitmap, so old
+  holds, which set no base, never meet a stale bit.
+- A set needs an accepted claim for the slot index, and the set bit refuses every such
+  claim up to t + 2. The first claim that can be accepted is checked in t + 3, so a clear
+  never meets a set of its slot index or overwrites a newer one.
+
+From t + 3 the bit is clear and the hold of S keeps the slot index busy until the reads of S
+have returned, at least ten cycles after ``rel_valid``.
 
 A claim turns stale on a return to unset. Its ok completion is counted late, one per cycle
 in a cycle without a late refusal, and clears the claim.
 
 P never passes a slot that a lane holds, counting every pending claim request. A presence
-set can therefore never meet a skip of the same slot, and no presence bit is left behind P.
+set can therefore never meet a skip of the same slot. Behind P the bitmap holds no presence
+bit except that of the last released slot, from its release to its clear.
 
 Heads, history and skew
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,12 +398,20 @@ select fanout:
    lost_flag <= advance ? lost(P + 1) : lost(P)
    present   <= advance ? bit(P + 1) : bit(P)
 
-A claim that sets or lowers P loads P, P + 1 and the presence bit from the claimed slot
-instead, and a return to unset loads P with 0. P + 1 is kept in its own register, so no
-incrementer stands before the compares for P + 1. ``bit(x)`` is the bitmap at slot x with
-this cycle's write applied. It and ``lost(x)`` are computed for P and P + 1 in parallel from
-registered state: P and P + 1, the bitmap, the heads and ``ahead`` flags, the registered
-history entries and the claims. For slot x,
+``bit(x)`` is the presence bit of slot x taken from the presence window, with this cycle's
+bitmap write applied, and ``bit(P)`` is 0 while the window does not hold the word of P. It
+and ``lost(x)`` are computed for P and P + 1 in parallel from registered state: P and
+P + 1, the window, the heads and ``ahead`` flags, the registered history entries and the
+claims. The presence and loss paths into the loop's registers read no bitmap. They hold the
+local select of the presence bit, the four head compares, the timeout compares and the
+claim matches. The only bitmap read that still reaches a loop register is the claim
+check's, through the select of a jump of P (section Release loop timing).
+
+A claim that sets or lowers P loads P and P + 1 from the claimed slot and ``present`` with
+0, and a return to unset loads P and ``present`` with 0. An accepted claim's bit is clear,
+so ``present`` still equals the bitmap bit at P. Both moves happen only before the start.
+P + 1 is kept in its own register, so no incrementer stands before the compares for P + 1.
+For slot x,
 
 .. code-block:: text
 
@@ -372,6 +431,134 @@ A skip adds one to the lost count and to ``lost_before``, which saturates at 63,
 the next release and is then cleared. The counts are taken from the registered skip, which
 keeps the fanout of ``advance`` small.
 
+Presence window
+~~~~~~~~~~~~~~~
+
+The bitmap is read as ``W / 32`` words of 32 bits, word k holding slots 32k to 32k + 31. The
+loop takes presence from a window of two word registers placed beside it, which hold the
+word of P and the word after it. Word k is always kept in register k mod 2, so the 64
+window bits are indexed by the low six bits of the slot. ``bit(x)`` is a 32:1 select by
+x[4:0] in each register and a 2:1 select by x[5]. When P moves into word k + 1, the
+register that held word k is next loaded with word k + 2, and nothing is shifted. Word
+indices count modulo ``W / 32``, so word 0 follows the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - content
+   * - ``window_word[0..1]``
+     - 2 x 32
+     - bitmap word k, with k mod 2 equal to the register's index
+   * - ``window_tag[0..1]``
+     - 2 x 4
+     - k / 2 of the word held
+   * - ``window_valid[0..1]``
+     - 2 x 1
+     - the register holds a copy
+   * - ``fetch_word``, ``fetch_read_valid``
+     - 5 + 1
+     - word in the read stage
+   * - ``fetch_half[0..1]``
+     - 2 x 32
+     - words ``fetch_word[3:0]`` and ``fetch_word[3:0]`` + 16, one from each half of the bitmap
+   * - ``fetch_land_word``, ``fetch_land_valid``
+     - 5 + 1
+     - word in the land stage
+   * - ``clear_valid``, ``clear_slot``
+     - 1 + 10
+     - the due clear (section Presence set)
+
+Widths are given for ``W`` = 1024. At 512 slots the tags and word indices lose a bit and each
+half of the bitmap holds eight words.
+
+Words reach the window through a fetch pipeline of three one-cycle steps:
+
+1. Issue. The word of P, or else the word after it, that the window does not hold and the
+   pipeline does not carry is loaded into ``fetch_word``. At most one word is issued per
+   cycle. The issue reads the P register and the tags, not the decision, so it adds no load
+   to ``advance``.
+2. Read. Each half of the bitmap selects its word at ``fetch_word[3:0]`` with a 16:1 select,
+   and ``fetch_half`` loads both.
+3. Land. The half chosen by ``fetch_land_word[4]`` is loaded into window register
+   ``fetch_land_word[0]``, with its tag and valid bit.
+
+The read starts from ``fetch_word``, a register that changes only at an issue, so the
+bitmap read has a whole cycle from a settled address and no path from the loop.
+
+In normal operation P enters word k at an edge, word k + 1 is issued in the next cycle and
+lands at the end of the third. It is first read when P reaches 32k + 31, at least 31 cycles
+after that edge, so the fetch has about 28 cycles to spare.
+
+A jump of P (the first header, or a lowering before the start) invalidates nothing, because
+the window's words stay exact copies and their tags say which words they are. If the new P
+lies in held words, nothing is fetched. Otherwise the word of P and the next word are issued
+in consecutive cycles, and both have landed by the end of the fourth cycle after the jump.
+The start is registered only in a cycle in which the window holds both words, so
+``present`` has been loaded from the window before the first decision, and from the start
+on the window holds both words at every edge. The slot at a new P is the one whose claim
+moved P, and it stays held until that fragment completes or fails. The start's wait of up
+to four cycles therefore delays no release or skip, unless the lane's soft reset drops that
+claim within those cycles.
+
+A return to unset and ``rst_n`` clear the valid bits of the window and of both pipeline
+stages, because a read in flight may have taken the bitmap before it was cleared. The first
+header after a return to unset refills the window as above. A clear that is due is still
+written, over a bit that is already clear.
+
+Every register that holds or loads a copy of a bitmap word takes the bitmap write of the
+cycle when the write falls in its word, in the same way as the bitmap:
+
+- each valid window register, matched by its tag and index,
+- both ``fetch_half`` registers as they load, matched against the words they read, since
+  they read the bitmap as it stood at the start of the cycle,
+- the window register that a land loads, matched against ``fetch_land_word``,
+- ``present``, through ``bit(P)`` and ``bit(P + 1)``, matched against P and P + 1.
+
+Each valid copy therefore equals its bitmap word at every edge, and a word in the pipeline
+misses no write made after its read began. A set at P reaches ``present`` at the edge that
+writes it, so the ingress latency of section Latency is unchanged. A clear never falls on P
+or P + 1, but the window applies it like a set, so that one rule covers every copy.
+
+Release controller assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window, its bypasses and the late clear add rules that no port shows. The testbench
+asserts each of them at every ``clk`` edge while ``rst_n`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - rule
+   * - window copy
+     - each valid window register equals the bitmap word named by its tag and index
+   * - fetch copy
+     - while the land stage is valid, each ``fetch_half`` register equals the bitmap word that it read
+   * - window ready
+     - while releases have started, the window holds the word of P and the word after it
+   * - presence at P
+     - ``present`` equals the bitmap bit at P
+   * - P + 1
+     - the P + 1 register equals P + 1
+   * - fetch issue
+     - a word is issued only when the window does not hold it and the pipeline does not carry it
+   * - clear timing
+     - ``clear_valid`` equals the previous cycle's ``rel_valid``, and ``clear_slot`` the slot index of its ``rel_seq``
+   * - clear target
+     - a clear finds its bit set, unless a return to unset came after the release
+   * - clear position
+     - a clear falls neither on P nor on P + 1
+   * - clear against set
+     - no held claim and no set in the set register has the slot index of a due clear
+   * - stale bit
+     - a claim with the slot index of a released slot whose bit is still set is refused as late or overrun
+   * - behind P
+     - every set presence bit belongs to a slot at or ahead of P and less than ``W`` ahead of the base, except that of the last released slot until its clear
+   * - set wait
+     - a set held back by a clear is written in the next cycle
+
 Return to unset
 ~~~~~~~~~~~~~~~
 
@@ -379,7 +566,8 @@ Each lane keeps whether its last claim was refused as late and lay more than ``W
 the base. An ok completion of such a claim counts towards a restart. Two such completions
 in succession over all lanes, with no ok completion of an accepted claim between, return
 the pointer to unset, clear the bitmap, the heads, the history and the skews, and mark the
-held claims stale.
+held claims stale. The return also invalidates the presence window (section Presence
+window).
 
 A stream that restarts between ``W`` and 32,767 slots ahead of the base is refused as overrun,
 and since refused fragments move no head, it stays refused until its numbers lie more than
@@ -639,7 +827,7 @@ Budgets
      - about 1.6 ns
    * - release loop
      - about 8.5 ns for every path into the loop's registers
-     - about 3 ns in the loop on a quick placement at slow, about 1.7 ns estimated for the bitmap read
+     - about 3 ns in the loop on a quick placement at slow, about 3.5 ns estimated for the loss flags and 4 ns for the window's select, and outside the loop 3.7 ns for the fetch's bitmap read and 0.7 ns for the claim check's
    * - carrier inputs
      - 4.5 ns max, 1.0 ns min to ``rxN_clk`` at the pins
      - about 5 ns setup, hold limits the carrier clock insertion delay to about 0.8 ns
@@ -694,16 +882,44 @@ Release loop timing
 From 10 ns we take 0.3 ns uncertainty, 5% derate and the scan flop's extra setup, which
 leaves about 8.5 ns. The loop itself runs from the registered presence bit, loss flag,
 ``rel_ready`` and ``rel_valid`` through the decision to the selects of the 2:1 muxes of P,
-P + 1 and the two flags, about 35 loads. Beside the loop, each of the paths into those muxes
-has the whole cycle:
+P + 1 and the two flags, about 35 loads. The window adds no load to the decision. On a quick
+placement of the design with the 1024:1 reads the loop came to about 5.3 ns at slow.
 
-- the bitmap read for P and P + 1, about 0.45 ns clock to output, 0.8 ns to buffer the low
-  bits to the 1024:1 read, 5 ns for five levels of 4:1 muxes and 0.5 ns for the write
-  bypass, about 6.8 ns,
+Each path into those muxes has the whole cycle and now stays beside the loop:
+
+- the presence select for P + 1, about 0.45 ns clock to output, 0.5 ns to buffer the six
+  low bits of P + 1 to the window's select, 3 ns for three levels of 4:1 muxes and 0.5 ns
+  for the write bypass, about 4.5 ns,
 - the loss flags, a 16-bit difference per head and per history entry, its compares, the
-  claim matches on the slot index and the and-or of the rule, about 5 ns.
+  claim matches on the slot index and the and-or of the rule, about 5 ns, now the longest.
 
-On a quick placement the loop came to about 5.3 ns at slow.
+The bitmap is read only by the fetch and by the claim check, from registers that the loop
+does not drive. Their paths are:
+
+- issue, from P's word bits through a 5-bit increment and the tag and pipeline compares to
+  ``fetch_word``, about 2.5 ns,
+- read, about 0.45 ns clock to output, 0.8 ns to buffer four address bits to the 320 4:1
+  muxes, 2 ns for two levels of 4:1 muxes, 0.5 ns for the write bypass and 1 ns of
+  wire within a half of the bitmap, about 4.8 ns,
+- land, about 0.45 ns clock to output, 1.5 ns of buffered wire for up to 1.5 mm to the
+  window, 0.3 ns for the 2:1 and 0.5 ns for the write bypass, about 2.8 ns,
+- the write port, from the set and clear registers through the slot mux, the 10-to-1024
+  decode and the data mux of each bitmap flop, about 4.5 ns,
+- the claim check, unchanged, the 1024:1 read at ``stage_seq`` (about 6.3 ns) and the
+  result logic to the claim result, ``highest`` and the select of P's jump, about 7.8 ns.
+
+Routing costs these spread paths far more than the estimate. The 1024:1 read at
+``pointer_plus_one`` was estimated at 6.8 ns and missed setup by 3.42 ns on the routed
+layout (run record *Whole sign-off run with pad straps*), so routing added about 5 ns to a
+read spread over 1.5 mm. The fetch's read keeps 3.7 ns of estimated margin, and the land
+stage crosses the distance with only a 2:1. If the routed read still misses,
+``fetch_word`` can be registered once more beside each half, so that the address wire has a
+cycle of its own, at the cost of about ten flops and one of the 28 cycles to spare.
+
+The claim check's read has about 0.7 ns of estimated margin and already came to -0.33 ns
+after clock tree synthesis (run record *Global route with channel A kept free of
+placement*, trial A). It no longer reaches ``present``, but it is expected to miss on the
+routed layout and is an open item.
 
 Carrier inputs
 ~~~~~~~~~~~~~~
