@@ -482,10 +482,15 @@ Words reach the window through a fetch pipeline of three one-cycle steps:
 2. Read. Each half of the bitmap selects its word at ``fetch_word[3:0]`` with a 16:1 select,
    and ``fetch_half`` loads both.
 3. Land. The half chosen by ``fetch_land_word[4]`` is loaded into window register
-   ``fetch_land_word[0]``, with its tag and valid bit.
+   ``fetch_land_word[0]``, with its tag and valid bit. The land is dropped when its word is
+   no longer the word of P or the word after it.
 
 The read starts from ``fetch_word``, a register that changes only at an issue, so the
 bitmap read has a whole cycle from a settled address and no path from the loop.
+
+The two words that P needs have different parities, so a land can only replace a word that
+P no longer needs. Without the drop, a word issued before a jump could land after it and
+replace a word of the new P.
 
 In normal operation P enters word k at an edge, word k + 1 is issued in the next cycle and
 lands at the end of the third. It is first read when P reaches 32k + 31, at least 31 cycles
@@ -544,6 +549,8 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
      - the P + 1 register equals P + 1
    * - fetch issue
      - a word is issued only when the window does not hold it and the pipeline does not carry it
+   * - land
+     - a land loads only the word of P or the word after it
    * - clear timing
      - ``clear_valid`` equals the previous cycle's ``rel_valid``, and ``clear_slot`` the slot index of its ``rel_seq``
    * - clear target
