@@ -10,10 +10,13 @@ const
   FIX_FLAG_ON_LOAD: true;    -- lost flag cleared when a claim sets or lowers P
   FIX_RELEASE_GAP: true;     -- no release in the cycle after a release
   FIX_FAIL_DRAIN: true;      -- a failed accepted fragment waits for its writes like an ok one
+  WINDOW: true;              -- presence from the two-word window, late clear, start waits for the window
+  FIX_WINDOW_DROP: true;     -- a land is dropped unless its word is the word of P or of P + 1
 
 type
   seq_t: 0..SEQS-1;
-  slot_t: 0..SLOTS-1;
+  slot_t: 0..SLOTS-1;        -- also the bitmap word: one slot a word at this size
+  half_t: 0..1;              -- window register (word mod 2) and bitmap half (word / 2)
   bank_t: 0..1;              -- bank = seq[0], row = seq[1]
   lap_t: 0..LAPS-1;
   lane_t: scalarset(LANES);
@@ -83,6 +86,21 @@ var
   rel_seq: seq_t;
   head: array [lane_t] of seq_flag_t;
   accepted_once: array [lane_t] of boolean;
+  claim_ok: array [lane_t] of boolean;
+  samples_done: boolean;
+  present_reg: boolean;
+
+  -- presence window, fetch and late clear
+  window_valid: array [half_t] of boolean;
+  window_tag: array [half_t] of half_t;
+  window_bit: array [half_t] of boolean;
+  fetch_read_valid: boolean;
+  fetch_word: slot_t;
+  fetch_half: array [half_t] of boolean;
+  fetch_land_valid: boolean;
+  fetch_land_word: slot_t;
+  clear_valid: boolean;
+  clear_slot: slot_t;
 
   -- lanes, crossbar, bank and metadata ports
   lane: array [lane_t] of lane_state_t;
@@ -190,6 +208,17 @@ begin
          (buffer[b].valid & buffer[b].tag.lane = l)
          | (bank_input[b].valid & !bank_input[b].read & bank_input[b].tag.lane = l)
        end);
+end;
+
+-- PRESENCE WINDOW
+function word_held(w: slot_t): boolean;
+begin
+  return window_valid[w % 2] & window_tag[w % 2] = w / 2;
+end;
+
+function word_carried(w: slot_t): boolean;
+begin
+  return (fetch_read_valid & fetch_word = w) | (fetch_land_valid & fetch_land_word = w);
 end;
 
 -- STATE REDUCTION
@@ -317,10 +346,14 @@ ruleset l: lane_t do
 endruleset;
 
 rule "C samples after the pointer was set"
-  env_phase = 1 & pointer_set & !started
+  env_phase = 1 & pointer_set & !started & !samples_done
 ==>
 begin
-  started := true;
+  if WINDOW then
+    samples_done := true;
+  else
+    started := true;
+  end;
   env_phase := 2;
 end;
 
@@ -349,7 +382,7 @@ end;
 
 -- CLOCK EDGE
 -- Each arbiter's first choice is free, which covers every order that round robin gives.
-ruleset pick_next: lane_t; grant_next: lane_t; meta_next: lane_t do
+ruleset pick_next: lane_t; grant_next: lane_t; meta_next: lane_t; set_next: lane_t do
 rule "clock"
   env_phase = 2
 ==>
@@ -384,6 +417,23 @@ var
   n_meta: array [slot_t] of tag_t;
   n_meta_written: stage_t;
   p_next: seq_t;
+  write_valid: boolean;
+  write_slot: slot_t;
+  write_value: boolean;
+  set_write: boolean;
+  set_blocked: boolean;
+  window_ready: boolean;
+  start_now: boolean;
+  issue_valid: boolean;
+  issue_word: slot_t;
+  land: boolean;
+  n_window_valid: array [half_t] of boolean;
+  n_window_tag: array [half_t] of half_t;
+  n_window_bit: array [half_t] of boolean;
+  n_fetch_half: array [half_t] of boolean;
+  n_claim_ok: array [lane_t] of boolean;
+  n_present_reg: boolean;
+  w: slot_t;
 begin
   n_lane := lane;
   n_claim := claim;
@@ -394,19 +444,66 @@ begin
   n_buffer := buffer;
   n_current := current;
   n_following := following;
+  n_claim_ok := claim_ok;
+  n_window_valid := window_valid;
+  n_window_tag := window_tag;
+  n_window_bit := window_bit;
+  undefine n_fetch_half;
   undefine n_set;
   n_set.valid := false;
   undefine n_meta_written;
   n_meta_written.valid := false;
   p_loaded := false;
 
+  -- BITMAP WRITE PORT
+  -- The due clear takes the port first and a set waits a cycle.
+  set_blocked := WINDOW & set_pending.valid & clear_valid;
+  set_write := set_pending.valid & !set_blocked;
+  write_valid := false;
+  undefine write_slot;
+  undefine write_value;
+  if WINDOW & clear_valid then
+    write_valid := true;
+    write_slot := clear_slot;
+    write_value := false;
+  elsif set_pending.valid then
+    write_valid := true;
+    write_slot := slot_of(set_pending.seq);
+    write_value := true;
+  end;
+  if set_blocked then
+    assert !rel_valid "set held back by a clear waits a second cycle";
+  end;
+
+  -- WINDOW CHECKS
+  if WINDOW & clear_valid then
+    assert present[clear_slot] "clear finds its bit clear";
+    n_present[clear_slot] := false;
+    assert !pointer_set | (clear_slot != slot_of(P) & clear_slot != slot_of(next_seq(P)))
+      "clear falls on P or P + 1";
+    assert forall l: lane_t do !(claim[l].valid & slot_of(claim[l].seq) = clear_slot) end
+      "a held claim has the slot index of a due clear";
+    assert !(set_pending.valid & slot_of(set_pending.seq) = clear_slot)
+      "a set has the slot index of a due clear";
+  end;
+
   -- RELEASE LOOP
+  -- At full size P stays at least 32 cycles in a word, so the window holds the word of P + 1
+  -- long before P needs it. With one slot a word the model lets the loop wait for it instead.
+  window_ready := true;
+  if WINDOW & pointer_set then
+    window_ready := word_held(slot_of(P)) & word_held(slot_of(next_seq(P)));
+  end;
   advance := false;
   release := false;
   if started then
-    present_at_p := present[slot_of(P)];
-    release := present_at_p & rel_ready & !(FIX_RELEASE_GAP & rel_valid);
-    skip := !present_at_p & lost_flag;
+    if WINDOW then
+      present_at_p := present_reg;
+    else
+      present_at_p := present[slot_of(P)];
+    end;
+    release := present_at_p & rel_ready & !(FIX_RELEASE_GAP & rel_valid) & window_ready;
+    skip := !present_at_p & lost_flag & window_ready;
     advance := release | skip;
     if advance then
       lost_next := lost(next_seq(P));
@@ -420,7 +517,7 @@ begin
     else
       lost_next := lost(P);
     end;
-    if release then
+    if release & !WINDOW then
       n_present[slot_of(P)] := false;
     end;
   elsif pointer_set then
@@ -431,6 +528,14 @@ begin
   new_rel := release;
   if release then
     new_rel_seq := P;
+  end;
+
+  -- START
+  -- Registered only in a cycle without a move of P and with both words in the window.
+  start_now := false;
+  if WINDOW & pointer_set & !started & window_ready
+     & (samples_done | forall c: lane_t do accepted_once[c] end) then
+    start_now := true;
   end;
 
   -- CLAIM CHECK
@@ -465,6 +570,9 @@ begin
       end;
     end;
     assert lane[stage.lane].phase = ASKING "claim ack without a request";
+    if WINDOW & ((rel_valid & slot_of(rel_seq) = slot_of(s)) | (clear_valid & clear_slot = slot_of(s))) then
+      assert result = LATE | result = OVERRUN "claim for a released slot with its bit set is not refused as late or overrun";
+    end;
     if result = ACCEPTED then
       if !pointer_set then
         p_next := s;
@@ -481,6 +589,7 @@ begin
       end;
       n_claim[stage.lane].valid := true;
       n_claim[stage.lane].seq := s;
+      n_claim_ok[stage.lane] := false;
       accepted_once[stage.lane] := true;
       n_lane[stage.lane].phase := STORING;
       n_lane[stage.lane].out.valid := true;
@@ -497,6 +606,9 @@ begin
   if FIX_FLAG_ON_LOAD & p_loaded then
     lost_next := false;
   end;
+  if p_loaded then
+    start_now := false;
+  end;
 
   -- CLAIM PICK
   undefine picked;
@@ -506,7 +618,7 @@ begin
       if (first = 0) = (l2 = pick_next) then
         if !picked.valid then
           if lane[l2].phase = ASKING
-             & !(stage.valid & stage.lane = l2) then
+             & !(stage.valid & stage.lane = l2) & !claim[l2].valid then
             picked.valid := true;
             picked.lane := l2;
             picked.seq := lane[l2].seq;
@@ -517,7 +629,7 @@ begin
   end;
 
   -- PRESENCE SET
-  if set_pending.valid then
+  if set_write then
     s := claim[set_pending.lane].seq;
     assert claim[set_pending.lane].valid "presence set without a claim";
     assert !ahead(P, s) "presence set behind P";
@@ -528,6 +640,7 @@ begin
     n_present[slot_of(s)] := true;
     n_claim[set_pending.lane].valid := false;
     undefine n_claim[set_pending.lane].seq;
+    n_claim_ok[set_pending.lane] := false;
     n_head[set_pending.lane].valid := true;
     n_head[set_pending.lane].seq := s;
   end;
@@ -536,9 +649,13 @@ begin
   for l: lane_t do
     if lane[l].phase = DONE then
       if lane[l].done_ok & claim[l].valid then
-        n_set.valid := true;
-        n_set.lane := l;
-        n_set.seq := claim[l].seq;
+        if WINDOW then
+          n_claim_ok[l] := true;
+        else
+          n_set.valid := true;
+          n_set.lane := l;
+          n_set.seq := claim[l].seq;
+        end;
       elsif claim[l].valid then
         n_claim[l].valid := false;
         undefine n_claim[l].seq;
@@ -551,6 +668,100 @@ begin
       n_lane[l].crc := PENDING;
       n_lane[l].done_ok := false;
       n_lane[l].meta_acked := false;
+    end;
+  end;
+
+  -- SET REGISTER
+  -- One ready claim a cycle; a set held back by a clear stays in the register.
+  if WINDOW then
+    if set_blocked then
+      n_set := set_pending;
+    else
+      for first: 0..1 do
+        for l2: lane_t do
+          if (first = 0) = (l2 = set_next) then
+            if !n_set.valid & claim[l2].valid
+               & (claim_ok[l2] | (lane[l2].phase = DONE & lane[l2].done_ok))
+               & !(set_pending.valid & set_pending.lane = l2) then
+              n_set.valid := true;
+              n_set.lane := l2;
+              n_set.seq := claim[l2].seq;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- PRESENCE WINDOW
+  if WINDOW then
+    -- issue, from P and the tags
+    issue_valid := false;
+    undefine issue_word;
+    if pointer_set then
+      w := slot_of(P);
+      if !word_held(w) & !word_carried(w) then
+        issue_valid := true;
+        issue_word := w;
+      else
+        w := (slot_of(P) + 1) % SLOTS;
+        if !word_held(w) & !word_carried(w) then
+          issue_valid := true;
+          issue_word := w;
+        end;
+      end;
+    end;
+
+    -- read, both halves with this cycle's write
+    if fetch_read_valid then
+      for h: half_t do
+        w := h * 2 + fetch_word % 2;
+        if write_valid & write_slot = w then
+          n_fetch_half[h] := write_value;
+        else
+          n_fetch_half[h] := present[w];
+        end;
+      end;
+    end;
+
+    -- valid copies take this cycle's write
+    for r: half_t do
+      if window_valid[r] & write_valid & write_slot % 2 = r & write_slot / 2 = window_tag[r] then
+        n_window_bit[r] := write_value;
+      end;
+    end;
+
+    -- land, dropped unless its word is still needed
+    if fetch_land_valid then
+      w := fetch_land_word;
+      land := !FIX_WINDOW_DROP
+              | (pointer_set & (w = slot_of(P) | w = (slot_of(P) + 1) % SLOTS));
+      if land then
+        n_window_valid[w % 2] := true;
+        n_window_tag[w % 2] := w / 2;
+        if write_valid & write_slot = w then
+          n_window_bit[w % 2] := write_value;
+        else
+          n_window_bit[w % 2] := fetch_half[w / 2];
+        end;
+      end;
+    end;
+
+    -- presence at the next P, with this cycle's write
+    n_present_reg := false;
+    if pointer_set & !p_loaded then
+      if advance then
+        w := slot_of(next_seq(P));
+      else
+        w := slot_of(P);
+      end;
+      if !word_held(w) then
+        n_present_reg := false;
+      elsif write_valid & write_slot = w then
+        n_present_reg := write_value;
+      else
+        n_present_reg := window_bit[w % 2];
+      end;
     end;
   end;
 
@@ -709,8 +920,45 @@ begin
   end;
 
   -- REGISTER UPDATE
-  if stage.valid & result = ACCEPTED & forall c: lane_t do accepted_once[c] end then
+  if WINDOW then
+    if start_now then
+      started := true;
+    end;
+  elsif stage.valid & result = ACCEPTED & forall c: lane_t do accepted_once[c] end then
     started := true;
+  end;
+  if WINDOW then
+    claim_ok := n_claim_ok;
+    window_valid := n_window_valid;
+    window_tag := n_window_tag;
+    window_bit := n_window_bit;
+    for r: half_t do
+      if !window_valid[r] then
+        undefine window_tag[r];
+        undefine window_bit[r];
+      end;
+    end;
+    fetch_land_valid := fetch_read_valid;
+    if fetch_read_valid then
+      fetch_land_word := fetch_word;
+      fetch_half := n_fetch_half;
+    else
+      undefine fetch_land_word;
+      undefine fetch_half;
+    end;
+    fetch_read_valid := issue_valid;
+    if issue_valid then
+      fetch_word := issue_word;
+    else
+      undefine fetch_word;
+    end;
+    clear_valid := rel_valid;
+    if rel_valid then
+      clear_slot := slot_of(rel_seq);
+    else
+      undefine clear_slot;
+    end;
+    present_reg := n_present_reg;
   end;
   if p_loaded | advance then
     pointer_set := true;
@@ -763,6 +1011,24 @@ begin
     P := 0;
   end;
   undefine highest;
+  samples_done := false;
+  present_reg := false;
+  for r: half_t do
+    undefine window_tag[r];
+    undefine window_bit[r];
+    undefine fetch_half[r];
+    window_valid[r] := !STARTUP & WINDOW;
+    if !STARTUP & WINDOW then
+      window_tag[r] := 0;
+      window_bit[r] := false;
+    end;
+  end;
+  fetch_read_valid := false;
+  undefine fetch_word;
+  fetch_land_valid := false;
+  undefine fetch_land_word;
+  clear_valid := false;
+  undefine clear_slot;
   for s: slot_t do
     present[s] := false;
     undefine data[s];
@@ -774,6 +1040,7 @@ begin
     head[l].valid := false;
     undefine head[l].seq;
     accepted_once[l] := false;
+    claim_ok[l] := false;
     lane[l].phase := IDLE;
     undefine lane[l].seq;
     lane[l].crc := PENDING;
@@ -817,7 +1084,22 @@ end;
 invariant "no presence bit behind P"
   forall s: slot_t do
     present[s] -> (pointer_set & diff(data[s].lap * SLOTS + s, P) < SLOTS)
+                  | (WINDOW & ((rel_valid & slot_of(rel_seq) = s) | (clear_valid & clear_slot = s)))
   end;
+
+invariant "window copy equals its bitmap word"
+  forall r: half_t do
+    window_valid[r] -> window_bit[r] = present[window_tag[r] * 2 + r]
+  end;
+
+invariant "fetch copy equals its bitmap word"
+  fetch_land_valid -> forall h: half_t do fetch_half[h] = present[h * 2 + fetch_land_word % 2] end;
+
+invariant "presence at P equals the bitmap"
+  (WINDOW & pointer_set) -> present_reg = present[slot_of(P)];
+
+invariant "window holds the word of P once started"
+  (WINDOW & started) -> word_held(slot_of(P));
 
 invariant "P never passes a slot a lane holds"
   forall l: lane_t do
