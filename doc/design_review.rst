@@ -4,8 +4,8 @@ CROWBAR-RSQ design review
 Each row is a fault shown in the plan by a concrete case, with its severity, the fix that
 the specification now carries (or the reason there is none) and the run that covers it. R1
 to R12 were found in the first plan, R13 to R18 in the revised plan, S1 to S5 while the
-specification was written, and S6 to S9 while the units were built, model-checked and
-timed.
+specification was written, S6 to S9 while the units were built, model-checked and timed,
+and S10 to S19 in the release loop with the presence window and the late clear.
 
 Bench runs are named by their ``+test`` value. The message and pipeline models are the
 Murphi models that ``make model`` runs.
@@ -251,3 +251,101 @@ Murphi models that ``make model`` runs.
        16 mA pad.
      - signoff timing, ``func``, ``spi_miso`` output at slow and fast, bench ``spi``
        (read-back at the pins)
+   * - S10
+     - A release is decided in cycle t, and a return to unset takes effect at the end of t. The
+       bitmap clear removes the bit of S while the hold of S shows only from t + 2, so in
+       t + 1 a first header of the new stream with the slot index of S finds no bit, no claim
+       and no hold, is accepted, and its payload is written over record S while the egress
+       reads it.
+     - high
+     - No release is decided in a cycle at whose end a return to unset takes effect, so a
+       return can only come in the ``rel_valid`` cycle or later, when P is still set in
+       t + 1 and the hold covers S from t + 2. That record counts among the old holds. The
+       clear assertions allow for the return.
+     - bench ``protocol`` (return to unset swept over the cycles of a release), assertions
+       *clear target* and *stale bit* in every run
+   * - S11
+     - A set waits behind a clear, and a return to unset takes effect in that cycle. If the set
+       register kept its entry, it would write a bit and load a head of the old stream into the
+       cleared bitmap, so a fragment of the new stream with that slot index would be refused
+       as a duplicate and the old payload released under a new number.
+     - high
+     - A return to unset drops the set register's entry with no write and no head load, and
+       the stale claim is counted late. *Set wait* allows for it, and *behind P* also asks
+       that no bit is set while the pointer is unset.
+     - assertions *set wait* and *behind P* in every run, bench ``protocol`` and
+       ``window_edges`` (returns to unset); no run targets a set waiting in the cycle of a
+       return
+   * - S12
+     - P waits at X, which every head has passed. X completes and enters the set register, the
+       lane's soft reset withdraws its claim, and the set waits behind a clear. ``claimed(X)``
+       is then 0, X is skipped, and the waiting set writes its bit behind P. W slots later its
+       payload is released as X + W.
+     - high
+     - A lane in soft reset is not taken into the set register, and the entry of a lane is
+       dropped in every cycle in which its soft reset is asserted, together with the claim,
+       so no bit is written for a claim that ``claimed(x)`` no longer counts.
+     - assertions *set wait* and *behind P* in every run, bench ``protocol`` (soft reset just
+       after a fragment was stored) and ``resets_midfragment``; no run targets the exact edge
+   * - S13
+     - The *window ready* rule asked for the word of P and the word after it. After P enters
+       word k + 1, word k + 2 lands only at the third edge, so the rule failed at every word
+       crossing, and the start condition was written two ways (words of P and P + 1, or the
+       word of P and the next word).
+     - medium
+     - The start needs the word of P and the word after it. After the start the window must
+       hold the words of P and of P + 1 at every edge. ``bit(x)`` is 0 for every word that the
+       window does not hold.
+     - assertion *window ready* in every run (with the first wording it fails in every run
+       that releases), pipeline model
+   * - S14
+     - A set waits behind a clear while another claim becomes ready. The text did not say
+       whether the set register takes the new claim, so the waiting set could be lost and its
+       claim held forever, or cleared with no bit.
+     - medium
+     - The set register holds its entry while it waits and takes no other claim. The claim is
+       cleared and the head loaded at the edge of the write.
+     - assertion *set wait* in every run, bench ``workload`` (sets meet clears at full load),
+       pipeline model
+   * - S15
+     - A claim is accepted in the cycle at whose end a return to unset takes effect. The text
+       did not say whether it becomes stale, and if not, its completion sets an old-stream bit
+       and head in the new stream.
+     - medium
+     - A claim accepted in the cycle of a return is held as stale.
+     - bench ``protocol`` (returns to unset with fragments in flight); no run targets that cycle
+   * - S16
+     - A skip in cycle a and a release in a + 1. The skip is counted from its register in
+       a + 1, so if ``lost_before`` were captured at the decision edge without it, the skip
+       would be sent with the following release or lost.
+     - medium
+     - ``lost_before`` loaded with a release includes the registered skip of its own decision
+       cycle, which the implementation already did. The text now says so.
+     - bench ``window_edges`` and ``protocol`` (the reference model checks ``lost_before``
+       against the slots between records)
+   * - S17
+     - While the pointer is unset, the P + 1 register was not said to be reloaded, and a clear
+       due just after a return to unset can fall on the unset P (0), so *P + 1* and *clear
+       position* would fail with no fault in function.
+     - low
+     - A return to unset loads P + 1 with 1, and *clear position* applies while the pointer is
+       set.
+     - assertions *P + 1* and *clear position* in every run, bench ``protocol`` and
+       ``window_edges`` (returns to unset)
+   * - S18
+     - The read from a settled address was estimated at 4.8 ns with 1 ns of wire within a half,
+       while the 1024:1 read at P + 1 missed its estimate by about 5 ns of routing. With a
+       similar excess the fetch's read and the write port would miss.
+     - low
+     - None yet. The margins are stated as hand estimates. Registering ``fetch_word`` again
+       beside each half stays the fallback until a routed run of this structure shows the
+       need.
+     - none yet (no routed run of this structure)
+   * - S19
+     - The start waits for the window, so when a lane's soft reset drops the claim at a newly
+       moved P within those four cycles, the first skip comes up to four cycles after the
+       interface's start condition.
+     - low
+     - None. The specification names the case, and the delay is four cycles at most and only
+       follows a soft reset that drops the claim at P.
+     - none

@@ -277,9 +277,9 @@ While the pointer is unset, the first accepted header sets P. Until releases sta
 behind P is accepted only if it lies less than ``W`` behind the highest accepted sequence
 number, and P is then lowered to it. This keeps every accepted slot within the window after
 P has moved down. The start is registered only in a cycle in which no claim sets or lowers
-P and the presence window holds the words of P and P + 1. A move of P leaves the loss flag
-computed for the old P for one cycle, and the flag has been loaded for the new P before any
-skip can use it.
+P and the presence window holds the word of P and the word after it. A move of P leaves the
+loss flag computed for the old P for one cycle, and the flag has been loaded for the new P
+before any skip can use it.
 
 Presence set
 ~~~~~~~~~~~~
@@ -295,8 +295,18 @@ and the slot index of ``rel_seq`` at every edge. A release therefore clears its 
 cycle after ``rel_valid``, and the bit reads clear from the third edge after the decision.
 The clear takes the port first, and a set due in that cycle waits one cycle. ``rel_valid``
 never comes in two cycles in a row and neither does a clear, so a set waits at most one
-cycle. Every copy of a bitmap word in the presence window takes the same write (section
-Presence window).
+cycle. While its set waits, the set register holds its entry and takes no other ready claim.
+The claim is cleared and the head loaded at the edge that writes the bit. Every copy of a
+bitmap word in the presence window takes the same write (section Presence window).
+
+Two events withdraw an entry of the set register without a write:
+
+- A return to unset. The entry is dropped, no head is loaded, and the claim, now stale, is
+  counted late like any other stale claim. The register takes no claim in the cycle of the
+  return, and a claim accepted in that cycle is held as stale.
+- The lane's soft reset. A lane in soft reset is not taken into the register, and its entry
+  is dropped in every cycle in which the soft reset is asserted, in the same cycle as its
+  claim. ``claimed(x)`` therefore never loses a claim whose bit is still to be written.
 
 The clear comes late so that the port's select and its 10-to-1024 decode start from
 registers that the loop does not drive. ``rel_valid`` then loads only the clear register
@@ -327,7 +337,10 @@ from cycle t + 1 on, and the bit stands as follows:
      - holds S
      - S or an older hold
 
-No reader can act on the bit of S in cycles t + 1 and t + 2:
+No release is decided in a cycle at whose end a return to unset takes effect. A return in
+cycle t + 1 clears the bit of S one cycle early, but S is then still refused by the late and
+overrun tests of the old P in t + 1 and shows as a hold from t + 2, and its record counts
+among the old holds. No reader can act on the bit of S in cycles t + 1 and t + 2:
 
 - The loop reads presence only at P and P + 1, which lie ahead of S from t + 1 on. P comes
   back to the slot index of S only after W advances.
@@ -390,16 +403,17 @@ select fanout:
 
 .. code-block:: text
 
-   release   = started & present & rel_ready & !rel_valid
-   skip      = started & !present & lost_flag
+   release   = started & !unset & present & rel_ready & !rel_valid
+   skip      = started & !unset & !present & lost_flag
    advance   = release | skip
    P         <= advance ? P + 1 : P
    P + 1     <= advance ? P + 2 : P + 1
    lost_flag <= advance ? lost(P + 1) : lost(P)
    present   <= advance ? bit(P + 1) : bit(P)
 
+``unset`` is the registered return to unset, which takes effect at the end of the cycle.
 ``bit(x)`` is the presence bit of slot x taken from the presence window, with this cycle's
-bitmap write applied, and ``bit(P)`` is 0 while the window does not hold the word of P. It
+bitmap write applied, and 0 while the window does not hold the word of x. It
 and ``lost(x)`` are computed for P and P + 1 in parallel from registered state: P and
 P + 1, the window, the heads and ``ahead`` flags, the registered history entries and the
 claims. The presence and loss paths into the loop's registers read no bitmap. They hold the
@@ -408,8 +422,9 @@ claim matches. The only bitmap read that still reaches a loop register is the cl
 check's, through the select of a jump of P (section Release loop timing).
 
 A claim that sets or lowers P loads P and P + 1 from the claimed slot and ``present`` with
-0, and a return to unset loads P and ``present`` with 0. An accepted claim's bit is clear,
-so ``present`` still equals the bitmap bit at P. Both moves happen only before the start.
+0, and a return to unset loads P with 0, P + 1 with 1 and ``present`` with 0. An accepted
+claim's bit is clear, so ``present`` still equals the bitmap bit at P. Both moves happen only
+before the start.
 P + 1 is kept in its own register, so no incrementer stands before the compares for P + 1.
 For slot x,
 
@@ -429,7 +444,9 @@ follows another in the next cycle. A record takes 33 cycles, so this costs no th
 
 A skip adds one to the lost count and to ``lost_before``, which saturates at 63, is sent with
 the next release and is then cleared. The counts are taken from the registered skip, which
-keeps the fanout of ``advance`` small.
+keeps the fanout of ``advance`` small. The ``lost_before`` loaded with a release includes the
+registered skip of its own decision cycle, so a skip directly ahead of a release is sent with
+it.
 
 Presence window
 ~~~~~~~~~~~~~~~
@@ -501,11 +518,12 @@ the window's words stay exact copies and their tags say which words they are. If
 lies in held words, nothing is fetched. Otherwise the word of P and the next word are issued
 in consecutive cycles, and both have landed by the end of the fourth cycle after the jump.
 The start is registered only in a cycle in which the window holds both words, so
-``present`` has been loaded from the window before the first decision, and from the start
-on the window holds both words at every edge. The slot at a new P is the one whose claim
-moved P, and it stays held until that fragment completes or fails. The start's wait of up
-to four cycles therefore delays no release or skip, unless the lane's soft reset drops that
-claim within those cycles.
+``present`` has been loaded from the window before the first decision. From the start on the
+window holds the words of P and of P + 1 at every edge. After P enters a word, the word after
+it is missing for three edges, while P needs it only 31 advances later. The slot at a new P
+is the one whose claim moved P, and it stays held until that fragment completes or fails.
+The start's wait of up to four cycles therefore delays no release or skip, unless the lane's
+soft reset drops that claim within those cycles.
 
 A return to unset and ``rst_n`` clear the valid bits of the window and of both pipeline
 stages, because a read in flight may have taken the bitmap before it was cleared. The first
@@ -542,7 +560,7 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
    * - fetch copy
      - while the land stage is valid, each ``fetch_half`` register equals the bitmap word that it read
    * - window ready
-     - while releases have started, the window holds the word of P and the word after it
+     - while releases have started, the window holds the word of P and the word of P + 1
    * - presence at P
      - ``present`` equals the bitmap bit at P
    * - P + 1
@@ -554,17 +572,17 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
    * - clear timing
      - ``clear_valid`` equals the previous cycle's ``rel_valid``, and ``clear_slot`` the slot index of its ``rel_seq``
    * - clear target
-     - a clear finds its bit set, unless a return to unset came after the release
+     - a clear finds its bit set, unless a return to unset took effect in its ``rel_valid`` cycle
    * - clear position
-     - a clear falls neither on P nor on P + 1
+     - while the pointer is set, a clear falls neither on P nor on P + 1
    * - clear against set
      - no held claim and no set in the set register has the slot index of a due clear
    * - stale bit
      - a claim with the slot index of a released slot whose bit is still set is refused as late or overrun
    * - behind P
-     - every set presence bit belongs to a slot at or ahead of P and less than ``W`` ahead of the base, except that of the last released slot until its clear
+     - every set presence bit belongs to a slot at or ahead of P and less than ``W`` ahead of the base, except that of the last released slot until its clear, and no bit is set while the pointer is unset
    * - set wait
-     - a set held back by a clear is written in the next cycle
+     - a set held back by a clear is written in the next cycle, unless a return to unset or the lane's soft reset withdraws it
 
 Return to unset
 ~~~~~~~~~~~~~~~
@@ -922,6 +940,8 @@ read spread over 1.5 mm. The fetch's read keeps 3.7 ns of estimated margin, and 
 stage crosses the distance with only a 2:1. If the routed read still misses,
 ``fetch_word`` can be registered once more beside each half, so that the address wire has a
 cycle of its own, at the cost of about ten flops and one of the 28 cycles to spare.
+
+These margins are hand estimates, and only a routed run of this structure can confirm them.
 
 The claim check's read has about 0.7 ns of estimated margin and already came to -0.33 ns
 after clock tree synthesis (run record *Global route with channel A kept free of
