@@ -51,6 +51,9 @@ module rsq_release #(
   localparam logic [15:0] FAR_LIMIT = 16'(WINDOW_SLOTS * 15 / 16);
   localparam logic [15:0] HALF = 16'h8000;
   localparam logic [5:0] START_SAMPLES = 6'(SAMPLES);
+  localparam int WORD_BITS = SLOT_BITS - 5;           // bitmap words of 32 slots
+  localparam int TAG_BITS = WORD_BITS - 1;
+  localparam int HALF_WORDS = WINDOW_SLOTS / 64;
 
   localparam logic [1:0] ACCEPTED = 2'd0;
   localparam logic [1:0] LATE = 2'd1;
@@ -127,7 +130,30 @@ module rsq_release #(
   // bitmap
   logic [WINDOW_SLOTS-1:0] bitmap;
   logic [SLOT_BITS-1:0]    write_slot;
+  logic                    write_value;
   logic [WINDOW_SLOTS-1:0] write_select;
+  logic                    clear_valid;        // release of the cycle before, cleared now
+  logic [SLOT_BITS-1:0]    clear_slot;
+
+  // presence window and fetch
+  logic [31:0]          window_word [2];
+  logic [TAG_BITS-1:0]  window_tag [2];
+  logic [1:0]           window_valid;
+  logic [1:0]           window_land;
+  logic [WORD_BITS-1:0] pointer_word;
+  logic [WORD_BITS-1:0] pointer_word_next;   // the word after the word of P
+  logic                 word_held_now;
+  logic                 word_held_next;
+  logic                 fetch_now;
+  logic                 fetch_next;
+  logic                 fetch_issue;
+  logic [WORD_BITS-1:0] fetch_word;
+  logic                 fetch_read_valid;
+  logic [31:0]          fetch_half [2];
+  logic [WORD_BITS-1:0] fetch_land_word;
+  logic                 fetch_land_valid;
+  logic                 fetch_keep;
+  logic                 present_now;
 
   // heads and loss flags
   logic [15:0] head_seq [4];
@@ -153,6 +179,7 @@ module rsq_release #(
   logic        present_next;
   logic        present_hold;
   logic        write_enable;
+  logic        window_ready;
   logic        release_allowed;
   logic        skip_allowed;
   logic        release_slot;
@@ -384,8 +411,8 @@ module rsq_release #(
     end
   end
 
-  assign set_blocked = set_valid && rel_valid && !lane_reset[set_lane] && !restart;
-  assign set_write = set_valid && !rel_valid && !lane_reset[set_lane] && !restart;
+  assign set_blocked = set_valid && clear_valid && !lane_reset[set_lane] && !restart;
+  assign set_write = set_valid && !clear_valid && !lane_reset[set_lane] && !restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -406,9 +433,24 @@ module rsq_release #(
   end
 
   // BITMAP
-  // One write port. A release clears its bit in the rel_valid cycle, from rel_seq, and a set
-  // waits for the next cycle; rel_valid is never high twice in a row.
-  assign write_slot = rel_valid ? rel_seq[SLOT_BITS-1:0] : set_seq[SLOT_BITS-1:0];
+  // One write port. A release clears its bit one cycle after rel_valid, from the clear register,
+  // so the decode starts from registers that the loop does not drive. A set due in the clear's
+  // cycle waits one cycle; clear_valid is never high twice in a row.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= rel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_slot <= rel_seq[SLOT_BITS-1:0];
+  end
+
+  assign write_enable = clear_valid || set_write;
+  assign write_value = !clear_valid;
+  assign write_slot = clear_valid ? clear_slot : set_seq[SLOT_BITS-1:0];
 
   rsq_release_decoder #(
     .WINDOW_SLOTS (WINDOW_SLOTS)
@@ -424,7 +466,7 @@ module rsq_release #(
     end else begin
       for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
         if (write_select[slot]) begin
-          bitmap[slot] <= !rel_valid;
+          bitmap[slot] <= write_value;
         end else if (restart) begin
           bitmap[slot] <= 1'b0;
         end
@@ -523,21 +565,108 @@ module rsq_release #(
   assign lost_now = !claimed_now && ((|passed_now && &(passed_now | overdue_now)) || |far_now);
   assign lost_next = !claimed_next && ((|passed_next && &(passed_next | overdue_next)) || |far_next);
 
-  // PRESENCE AT P
-  // The presence bit of the next P is read like the loss flags: for P and P + 1 in parallel,
-  // with this cycle's bitmap write applied, so the loop itself holds no bitmap read.
-  assign write_enable = rel_valid || set_write;
-  assign present_next = (write_enable && write_slot == pointer_plus_one[SLOT_BITS-1:0]) ? !rel_valid
-                      : bitmap[pointer_plus_one[SLOT_BITS-1:0]];
+  // PRESENCE WINDOW
+  // Word k of the bitmap is copied into register k mod 2. Every copy, in the window or on its
+  // way there, takes the bitmap write of its cycle, and a word that is not held reads 0.
+  function automatic logic window_held(input logic [WORD_BITS-1:0] word);
+    window_held = window_valid[word[0]] && window_tag[word[0]] == word[WORD_BITS-1:1];
+  endfunction
+
+  function automatic logic fetch_carries(input logic [WORD_BITS-1:0] word);
+    fetch_carries = (fetch_read_valid && fetch_word == word) || (fetch_land_valid && fetch_land_word == word);
+  endfunction
+
+  function automatic logic [31:0] with_write(input logic [31:0] word, input logic [WORD_BITS-1:0] index);
+    with_write = word;
+    if (write_enable && write_slot[SLOT_BITS-1:5] == index) begin
+      with_write[write_slot[4:0]] = write_value;
+    end
+  endfunction
+
+  function automatic logic window_bit(input logic [SLOT_BITS-1:0] slot);
+    logic [31:0] word;
+    word = with_write(window_word[slot[5]], slot[SLOT_BITS-1:5]);
+    window_bit = window_held(slot[SLOT_BITS-1:5]) && word[slot[4:0]];
+  endfunction
+
+  assign pointer_word = pointer[SLOT_BITS-1:5];
+  assign pointer_word_next = pointer_word + 1'b1;
 
   always_comb begin
-    if (restart) begin
-      present_hold = 1'b0;
-    end else if (pointer_first || pointer_lower) begin
-      present_hold = (write_enable && write_slot == stage_slot) ? !rel_valid : slot_present;
+    word_held_now = window_held(pointer_word);
+    word_held_next = window_held(pointer_word_next);
+    window_ready = word_held_now && window_held(pointer_plus_one[SLOT_BITS-1:5]);
+    fetch_now = !word_held_now && !fetch_carries(pointer_word);
+    fetch_next = !word_held_next && !fetch_carries(pointer_word_next);
+    present_now = window_bit(pointer[SLOT_BITS-1:0]);
+    present_next = window_bit(pointer_plus_one[SLOT_BITS-1:0]);
+  end
+
+  // fetch issue, from P and the tags alone
+  assign fetch_issue = pointer_valid && !restart && (fetch_now || fetch_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_read_valid <= 1'b0;
+      fetch_land_valid <= 1'b0;
     end else begin
-      present_hold = (write_enable && write_slot == pointer[SLOT_BITS-1:0]) ? !rel_valid
-                   : bitmap[pointer[SLOT_BITS-1:0]];
+      fetch_read_valid <= fetch_issue;
+      fetch_land_valid <= fetch_read_valid && !restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      fetch_word <= fetch_now ? pointer_word : pointer_word_next;
+    end
+  end
+
+  // fetch read, one word from each half of the bitmap
+  always_ff @(posedge clk) begin
+    if (fetch_read_valid) begin
+      fetch_land_word <= fetch_word;
+      for (int half = 0; half < 2; half++) begin
+        fetch_half[half] <= with_write(bitmap[32 * (half * HALF_WORDS + int'(fetch_word[WORD_BITS-2:0])) +: 32],
+                                       {1'(half), fetch_word[WORD_BITS-2:0]});
+      end
+    end
+  end
+
+  // The land is dropped unless its word is still the word of P or the one after, since a word
+  // issued before a jump of P could otherwise replace a word of the new P.
+  assign fetch_keep = fetch_land_word == pointer_word || fetch_land_word == pointer_word_next;
+  assign window_land[0] = fetch_land_valid && fetch_keep && !fetch_land_word[0];
+  assign window_land[1] = fetch_land_valid && fetch_keep && fetch_land_word[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else if (restart) begin
+      window_valid <= '0;
+    end else begin
+      window_valid <= window_valid | window_land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (window_land[index]) begin
+        window_word[index] <= with_write(fetch_half[fetch_land_word[WORD_BITS-1]], fetch_land_word);
+        window_tag[index] <= fetch_land_word[WORD_BITS-1:1];
+      end else begin
+        window_word[index] <= with_write(window_word[index], {window_tag[index], 1'(index)});
+      end
+    end
+  end
+
+  // PRESENCE AT P
+  // The bit for P and for P + 1 comes from the window alone, and a claim that moves P loads 0,
+  // since its slot's bit is clear. So no bitmap read reaches the loop's registers.
+  always_comb begin
+    if (restart || pointer_first || pointer_lower) begin
+      present_hold = 1'b0;
+    end else begin
+      present_hold = present_now;
     end
   end
 
@@ -639,8 +768,10 @@ module rsq_release #(
       if (accept) begin
         accepted_once[stage_lane] <= 1'b1;
       end
-      // A start waits for a cycle without a pointer move, so the loss flag matches P.
-      if (pointer_valid && !pointer_lower && (&accepted_once || start_samples == START_SAMPLES)) begin
+      // A start waits for a cycle without a pointer move, so the loss flag matches P, and
+      // for both words in the window.
+      if (pointer_valid && !pointer_lower && word_held_now && word_held_next
+          && (&accepted_once || start_samples == START_SAMPLES)) begin
         started <= 1'b1;
       end
       if (pointer_valid && !started && sample_tick && start_samples != START_SAMPLES) begin
@@ -660,5 +791,60 @@ module rsq_release #(
   assert property (@(posedge clk) disable iff (!rst_n) present == bitmap[pointer[SLOT_BITS-1:0]]);
   assert property (@(posedge clk) disable iff (!rst_n) pointer_plus_one == pointer + 16'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && stage_valid && claim_valid[stage_lane]));
+
+  // presence window and fetch
+  for (genvar index = 0; index < 2; index++) begin : g_window_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      window_valid[index] |-> window_word[index] == bitmap[32 * {window_tag[index], 1'(index)} +: 32]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      fetch_land_valid |-> fetch_half[index] == bitmap[32 * (index * HALF_WORDS + int'(fetch_land_word[WORD_BITS-2:0])) +: 32]);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) started |-> window_ready);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    fetch_read_valid |-> !window_held(fetch_word) && !(fetch_land_valid && fetch_land_word == fetch_word));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    |window_land |-> fetch_land_word == pointer[SLOT_BITS-1:5] || fetch_land_word == WORD_BITS'(pointer[SLOT_BITS-1:5] + 1'b1));
+
+  // late clear
+  assert property (@(posedge clk) disable iff (!rst_n) clear_valid == $past(rel_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) clear_valid |-> clear_slot == $past(rel_seq[SLOT_BITS-1:0]));
+  assert property (@(posedge clk) disable iff (!rst_n) clear_valid |-> bitmap[clear_slot] || $past(restart));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    clear_valid && pointer_valid |-> clear_slot != pointer[SLOT_BITS-1:0] && clear_slot != pointer_plus_one[SLOT_BITS-1:0]);
+  for (genvar lane = 0; lane < 4; lane++) begin : g_clear_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      clear_valid && claim_valid[lane] |-> claim_held_seq[lane][SLOT_BITS-1:0] != clear_slot);
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) clear_valid && set_valid |-> set_seq[SLOT_BITS-1:0] != clear_slot);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stage_live && bitmap[stage_slot] && ((rel_valid && stage_slot == rel_seq[SLOT_BITS-1:0]) || (clear_valid && stage_slot == clear_slot))
+    |-> result == LATE || result == OVERRUN);
+  assert property (@(posedge clk) disable iff (!rst_n) set_blocked |=> set_write || restart || lane_reset[set_lane]);
+
+  // Each set bit belongs to a slot from P to less than W ahead of the base, apart from the last
+  // release until its clear. The sequence number of each set is kept here for the check alone.
+  logic [15:0] bit_seq [WINDOW_SLOTS];
+  logic        bit_misplaced;
+
+  always_ff @(posedge clk) begin
+    if (set_write) begin
+      bit_seq[set_seq[SLOT_BITS-1:0]] <= set_seq;
+    end
+  end
+
+  always_comb begin
+    bit_misplaced = 1'b0;
+    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+      if (bitmap[slot] && !(rel_valid && rel_seq[SLOT_BITS-1:0] == SLOT_BITS'(slot))
+          && !(clear_valid && clear_slot == SLOT_BITS'(slot))) begin
+        if (!pointer_valid || seq_ahead(pointer, bit_seq[slot]) || seq_diff(bit_seq[slot], base) >= WINDOW) begin
+          bit_misplaced = 1'b1;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !bit_misplaced);
 
 endmodule
