@@ -66,12 +66,12 @@ its first claims.
      - everything except fragments more than W behind the base (no return to unset)
      - whole state space
      - 1 918 572
-     - 55 s
+     - 61 s
    * - ``messages_restart``
      - return to unset, without lane soft reset and without the drain check
      - 30 steps
-     - 5 769 235
-     - 64 s
+     - 5 621 764
+     - 67 s
 
 Pipeline model
 --------------
@@ -86,13 +86,32 @@ the start timer may expire. The model contains:
   one-word buffer and an SRAM input register per bank (two banks, bank = seq[0]), with the
   egress read taking priority, and writes_pending per lane
 - the metadata write, its SRAM input register and an ack one cycle after the SRAM edge
-- done after the CRC, the writes and the metadata ack, and the presence set two cycles later,
-  which also clears the claim and moves the head
-- the release loop with the registered lost flag loaded with lost(P + 1) or lost(P), so heads,
-  claims and the check stage are one cycle stale
+- done after the CRC, the writes and the metadata ack, which makes the claim ready, and a set
+  register that takes one ready claim a cycle (any lane first) and writes the presence bit at
+  the next edge, clearing the claim and moving the head; a lane is not picked while its
+  previous claim waits
+- the bitmap's single write port, with the clear register loaded from ``rel_valid`` and
+  ``rel_seq`` and written one cycle later, ahead of a set, which then waits in its register
+- the presence window of the specification (section Presence window) at one slot a word:
+  four words, two window registers by word parity with a one-bit tag, the issue from P and
+  the tags, the read of both halves with the write bypass, the land with its bypass and the
+  drop rule, and ``present`` loaded from the window with this cycle's write applied
+- the release loop with the registered presence bit and the registered lost flag loaded with
+  lost(P + 1) or lost(P), so heads, claims and the check stage are one cycle stale
+- the start, registered in a cycle without a move of P once every lane has had a claim
+  accepted or the C samples have passed, and the window holds the words of P and P + 1
 - the egress with a registered rel_ready, a current and a following record, the read of a record
   issued in the cycle of rel_valid, the hold until the read has returned (three cycles), and the
   look-ahead point of six words left
+
+At full size P stays at least 32 cycles in a word, and the word of P + 1 has landed about 28
+cycles before P needs it. With one slot a word the fetch cannot keep up with an advance each
+cycle, so the model lets the loop wait while the window lacks the word of P or of P + 1. This
+stands in for the full-size margin, which the testbench checks with the *window ready*
+assertion in every run, and it spaces advances by four cycles, so the window model does not
+reach two advances in consecutive cycles. The findings that need them are reproduced with the
+window turned off (constant ``WINDOW``), which keeps the direct read and the immediate clear
+of the first structure.
 
 Round-robin arbiters are modelled as a free choice of the first lane, which covers every order
 that round robin gives. Return to unset, lane soft reset and the timeout path are left out, and
@@ -100,7 +119,12 @@ loss comes from the heads alone (every carrier passed, or the far rule). Headers
 three slots of the window, or one behind P before the start, because the acceptance table itself
 is covered by the message model. The pipeline model checks the data and metadata tag of every
 record read, the presence set against the SRAM contents, the egress capacity, and the two
-invariants of the message model.
+invariants of the message model, the second allowing the bit of the last release until its
+clear. With the window it also checks these rules of the specification's release controller
+assertions: window copy, fetch copy, presence at P, the word of P held after the start,
+clear target, clear position, clear against set, stale bit and set wait. Since return to unset
+and lane soft reset are left out, the exceptions that they add to *clear target*, *set wait*
+and *behind P* are checked only by the testbench's assertions.
 
 The whole state space does not fit in five minutes, so both runs are searched to a depth of 200
 steps (50 clock cycles, four steps a cycle). Every counterexample found lies within 20 cycles.
@@ -114,18 +138,20 @@ steps (50 clock cycles, four steps a cycle). Every counterexample found lies wit
      - states
      - time
    * - ``pipeline``
-     - from P = 0 with releases started
+     - from P = 0 with releases started and the window holding words 0 and 1
      - 50 cycles
-     - 6 397 615
-     - 115 s
+     - 2 897 447
+     - 123 s
    * - ``pipeline_startup``
      - from reset, pointer unset, new headers stop three cycles after the start
      - 50 cycles
-     - 2 057 333
-     - 33 s
+     - 3 396 820
+     - 126 s
 
-Times are for two threads. ``make model`` takes about five minutes and ``make model-findings``
-about six.
+Times are for two threads, from one ``make model`` run of the release loop's window structure,
+which took 6 min 38 s in all. ``make model-findings`` took 6 min 50 s and reproduced all six
+findings below. A bounded search with two threads does not repeat its state
+count exactly from run to run.
 
 Findings
 --------
@@ -150,14 +176,29 @@ in place.
      - pipeline, ``FIX_PICK_CLAIMS``
      - P never passes a slot that a lane holds
    * - the lost flag of the old P is used after a claim lowers P
-     - pipeline (start-up), ``FIX_FLAG_ON_LOAD``
+     - pipeline (start-up, direct read), ``FIX_FLAG_ON_LOAD``
      - P never passes a slot that a lane holds
    * - two releases in consecutive cycles overrun the egress
-     - pipeline, ``FIX_RELEASE_GAP``
+     - pipeline (direct read), ``FIX_RELEASE_GAP``
      - egress capacity
    * - a failed fragment's bank word lands after a new writer of its slot
      - pipeline, ``FIX_FAIL_DRAIN``
      - presence set before the data is in the bank
+
+With the window, the start waits for a cycle without a move of P, so the lost flag of the
+old P can no longer meet a start, and the loop cannot advance in consecutive cycles at the
+model's size. These two findings are therefore reproduced with ``WINDOW`` off
+(``pipeline_direct`` and ``pipeline_direct_startup``, built for ``make model-findings``
+alone). The drop rule of the land (``FIX_WINDOW_DROP``) has no counterexample at this size:
+a lowering before the start moves P back by one slot, and with four words the new P's word
+and a stale word in flight share a register but never both stand in it, so a stale land
+always comes before the new word's. The testbench's *land* and *window ready* assertions
+remain its only check.
+
+The pipeline model with the window found no counterexample of the specification. Its first
+run stopped on a defect of the model itself: once a set can wait, a lane whose claim was
+still waiting could be picked again, which the specification's pick rule forbids, and the
+model now masks such a lane.
 
 Old holds and the base
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -12,15 +12,20 @@ MURPHI_BOUND_messages := 0
 MURPHI_BOUND_messages_restart := 30
 MURPHI_BOUND_pipeline := 200
 MURPHI_BOUND_pipeline_startup := 200
+MURPHI_BOUND_pipeline_direct := 200
+MURPHI_BOUND_pipeline_direct_startup := 200
 
-# Each finding is a model with one proposed change turned off and the property it then breaks
+# Each finding is a model with one proposed change turned off and the property it then breaks.
+# The window spaces advances in the model, so findings that need consecutive advances or a start
+# in the cycle of a lowering use the direct read of the first structure.
 MURPHI_FINDINGS := \
   messages_restart:FIX_HOLD_EPOCH:no_presence_bit_behind_P \
   messages:FIX_STREAM_HEAD:window_drains_once_the_carriers_stop \
   pipeline:FIX_PICK_CLAIMS:P_never_passes_a_slot_a_lane_holds \
-  pipeline_startup:FIX_FLAG_ON_LOAD:P_never_passes_a_slot_a_lane_holds \
-  pipeline:FIX_RELEASE_GAP:record_released_with_no_room_in_the_egress \
+  pipeline_direct_startup:FIX_FLAG_ON_LOAD:P_never_passes_a_slot_a_lane_holds \
+  pipeline_direct:FIX_RELEASE_GAP:record_released_with_no_room_in_the_egress \
   pipeline:FIX_FAIL_DRAIN:presence_set_before_the_data_is_in_the_bank
+MURPHI_FINDING_MODELS := $(MURPHI_RUNS) pipeline_direct pipeline_direct_startup
 
 .PHONY: model model-findings
 
@@ -48,6 +53,18 @@ $(MURPHI_BUILD)/pipeline_startup.m: $(MURPHI_SOURCE)/pipeline.m
 	sed 's/^\( *STARTUP:\) false;/\1 true;/' $< > $@
 	grep -q "STARTUP: true;" $@
 
+# Presence read straight from the bitmap and cleared at the release, for findings alone
+$(MURPHI_BUILD)/pipeline_direct.m: $(MURPHI_SOURCE)/pipeline.m
+	mkdir -p $(MURPHI_BUILD)
+	sed 's/^\( *WINDOW:\) true;/\1 false;/' $< > $@
+	grep -q "WINDOW: false;" $@
+
+$(MURPHI_BUILD)/pipeline_direct_startup.m: $(MURPHI_SOURCE)/pipeline.m
+	mkdir -p $(MURPHI_BUILD)
+	sed 's/^\( *WINDOW:\) true;/\1 false;/; s/^\( *STARTUP:\) false;/\1 true;/' $< > $@
+	grep -q "WINDOW: false;" $@
+	grep -q "STARTUP: true;" $@
+
 $(MURPHI_BUILD)/%.c: $(MURPHI_BUILD)/%.m
 	$(MURPHI_RUMUR) --bound $(MURPHI_BOUND_$*) --output $@ $<
 
@@ -63,7 +80,7 @@ $(MURPHI_BUILD)/%.pass: $(MURPHI_BUILD)/%.bin
 	cat $@
 
 # Each variant must break the property named in its finding
-model-findings: $(MURPHI_RUNS:%=$(MURPHI_BUILD)/%.m)
+model-findings: $(MURPHI_FINDING_MODELS:%=$(MURPHI_BUILD)/%.m)
 	mkdir -p $(MURPHI_BUILD)/findings
 	set -e; for finding in $(MURPHI_FINDINGS); do \
 	  name=$${finding%%:*}; rest=$${finding#*:}; fix=$${rest%%:*}; \
@@ -73,7 +90,9 @@ model-findings: $(MURPHI_RUNS:%=$(MURPHI_BUILD)/%.m)
 	  grep -q "$$fix: false;" $$variant.m; \
 	  bound=$$(case $$name in messages) echo $(MURPHI_BOUND_messages);; \
 	    messages_restart) echo $(MURPHI_BOUND_messages_restart);; \
-	    pipeline) echo $(MURPHI_BOUND_pipeline);; pipeline_startup) echo $(MURPHI_BOUND_pipeline_startup);; esac); \
+	    pipeline) echo $(MURPHI_BOUND_pipeline);; pipeline_startup) echo $(MURPHI_BOUND_pipeline_startup);; \
+	    pipeline_direct) echo $(MURPHI_BOUND_pipeline_direct);; \
+	    pipeline_direct_startup) echo $(MURPHI_BOUND_pipeline_direct_startup);; esac); \
 	  $(MURPHI_RUMUR) --bound $$bound --output $$variant.c $$variant.m; \
 	  $(CC) $(MURPHI_CFLAGS) -o $$variant.bin $$variant.c -lpthread; \
 	  timeout $(MURPHI_TIMEOUT) $$variant.bin > $$variant.log 2>&1 || true; \
