@@ -262,8 +262,9 @@ Murphi models that ``make model`` runs.
        return can only come in the ``rel_valid`` cycle or later, when P is still set in
        t + 1 and the hold covers S from t + 2. That record counts among the old holds. The
        clear assertions allow for the return.
-     - bench ``protocol`` (return to unset swept over the cycles of a release), assertions
-       *clear target* and *stale bit* in every run
+     - bench ``protocol`` (return to unset swept over the cycles of a release), bench
+       ``window_edges`` (a header one window ahead of a slot in its ``rel_valid`` and clear
+       cycles), assertions *clear target* and *stale bit* in every run
    * - S11
      - A set waits behind a clear, and a return to unset takes effect in that cycle. If the set
        register kept its entry, it would write a bit and load a head of the old stream into the

@@ -1183,7 +1183,7 @@ has these runs:
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, an access in the first cycle after each reset
    * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, and a header one window ahead of a slot in the cycles after its release
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
