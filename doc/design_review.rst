@@ -229,8 +229,9 @@ Murphi models that ``make model`` runs.
      - high
      - A measurement of 0 taken while no other carrier's head is ahead of the slot keeps the
        previous skew, and an unmeasured carrier stays unmeasured.
-     - bench ``idle_lag`` (no loss allowed), which passes also without the rule, so a case
-       that fails without it is still to be added
+     - bench ``idle_lag`` (no loss allowed). In its last four packets carrier 2 lags by 28 to 35 us
+       and delivers last before a gap. With the rule disabled the run loses that carrier's next
+       fragment and reads ``SKEW2`` as 0
    * - S8
      - ``rel_ready`` is registered. With six words of a record left and no next record held it
        is high, and a release in cycle t shows as ``rel_valid`` only in t + 1, while

@@ -930,7 +930,7 @@ has these runs:
    * - ``fast_carrier``
      - one carrier 1% faster than ``clk`` at full load, no drops
    * - ``idle_lag``
-     - idle gaps between packets at low load and one carrier lagging by 20 us, no loss
+     - idle gaps between packets at low load and one carrier lagging by 20 us, then by 35 us with that carrier last before a gap, no loss
    * - ``ready``
      - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record
    * - ``resets_midfragment``
