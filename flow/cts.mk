@@ -1,10 +1,6 @@
-# The Liberty fanout limit of 8 holds on clock nets too, so leaves take at most eight sinks and
-# the root is buffered every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
-# SRAM clock pins are taken off the clock before the tree is built, so that the tree builder puts
-# no SRAM on a macro tree of its own, and are hung on the leaves of their capture registers after.
+# The tree of clk is built by script ahead of the tree builder, which then takes only the carrier
+# and SPI clocks' nets (its arguments are set there). The Liberty fanout limit of 8 holds on clock
+# nets too, so its leaves take at most eight sinks and its root is buffered every 100 um.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 
 # Port budgets count from the built tree, so the SDC is read again once the tree stands and timing

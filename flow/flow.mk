@@ -30,7 +30,7 @@ STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE)" $(ROOT)/
 FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER)" $(ROOT)/flow/stage.sh
 FLOW_SCRIPTS = $(ROOT)/flow/scripts
 
-.PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check
+.PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check unit-picture
 
 # SYNTHESIS
 synth:
@@ -47,7 +47,8 @@ floorplan: synth
 	  $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl \
 	  $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/ties.tcl \
 	  $(FLOW_SCRIPTS)/keepout.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/post_pdn.tcl $(FLOW_SCRIPTS)/pad_straps.tcl \
-	  $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
+	  $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/sram_ports.tcl $(FLOW_SCRIPTS)/release_home.tcl \
+	  $(FLOW_SCRIPTS)/unit_cells.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
 	  -- $(SHELL) -ec '$(ORFS) do-2_1_floorplan; \
 	    cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb; \
 	    $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
@@ -56,7 +57,7 @@ floorplan: synth
 place_global: floorplan
 	@$(STAGE) place_global $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  $(STAMP_DIR)/floorplan $(ROOT)/flow/config.mk $(ROOT)/flow/place.mk $(SCAN_STITCH_TCL) \
-	  $(FLOW_SCRIPTS)/layer_rc.tcl \
+	  $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/place_gp_post.tcl \
 	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: place_global
@@ -68,6 +69,7 @@ place: place_global
 cts: place
 	@$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb \
 	  $(STAMP_DIR)/place $(ROOT)/flow/config.mk $(ROOT)/flow/cts.mk $(FLOW_SCRIPTS)/cts_pre.tcl \
+	  $(FLOW_SCRIPTS)/clock_tree.tcl \
 	  $(FLOW_SCRIPTS)/cts_post.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
@@ -120,6 +122,17 @@ gds: final
 	      6_final_sealed.gds; \
 	    klayout -b -r $(FLOW_SCRIPTS)/activ_fill.py -rd input=6_final_filled.gds -rd output=6_final_activ.gds; \
 	    mv 6_final_activ.gds 6_final.gds; rm 6_final_sealed.gds 6_final_filled.gds'
+
+# PLACEMENT BY UNIT
+UNITS_DB ?= $(FLOW_RESULTS)/3_place.odb
+UNITS_PNG ?= $(FLOW_WORK)/reports/units.png
+
+unit-picture: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(UNITS_DB)),place)
+	cd $(ROOT) && UNITS_DB=$(UNITS_DB) UNITS_OUT=$(FLOW_WORK)/reports/units.txt UNITS_DEF=$(FLOW_WORK)/reports/units.def \
+	  openroad -exit -no_splash -threads 1 -log $(FLOW_WORK)/logs/units.log $(FLOW_SCRIPTS)/units.tcl
+	cd $(ROOT) && klayout -b -r $(FLOW_SCRIPTS)/layout_image.py -rd src=$(FLOW_WORK)/reports/units.def \
+	  -rd units=$(FLOW_WORK)/reports/units.txt -rd out=$(UNITS_PNG) -rd width=1200 \
+	  -rd corner="$$(cat $(FLOW_WORK)/reports/kept_corner.txt)"
 
 # FLOORPLAN RULES
 # Global placement still overlaps blockage edges, so the rules are held against the legal placement.

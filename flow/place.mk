@@ -2,6 +2,7 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 
 # Every port sits on a placed bond pad, so ORFS skips the global placement without IOs. Chains
-# are therefore stitched by location after the full global placement.
-export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
+# are therefore stitched by location after the full global placement, and the SRAM port cells,
+# fixed for it, are freed then.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_gp_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply.tcl

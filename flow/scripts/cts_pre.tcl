@@ -9,43 +9,44 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# SRAM CLOCK PINS
-# Each SRAM's clock pin and the capture registers of its read data are kept for the reconnection
-# after the tree.
-set ::sram_clocks {}
-foreach inst [concat [macro_insts $::bank_master] [macro_insts $::meta_master]] {
-  set clock_pin [$inst findITerm A_CLK]
-  set clock_net [$clock_pin getNet]
-  set captures {}
-  foreach bit [$inst getITerms] {
-    if { ![string match A_DOUT* [[$bit getMTerm] getName]] || [$bit getNet] == "NULL" } {
-      continue
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+# OTHER CLOCKS
+# The carrier and SPI clocks reach their registers through the test clock muxes and the lane
+# FIFOs' row gates. The tree builder gets those nets alone, since clk's tree stands already.
+set other_nets {}
+foreach port {rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
+  set pending {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set core_side [[$iterm getInst] findITerm p2c]
+    if { $core_side != "NULL" } {
+      lappend pending [$core_side getNet]
     }
-    # Placement may buffer a long read data net, so buffers are followed to the registers.
-    set nets [list [$bit getNet]]
-    while { [llength $nets] > 0 } {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if { $load_inst == $inst || ![$load isInputSignal] } {
-          continue
-        }
-        if { [[$load_inst getMaster] isSequential] } {
-          lappend captures [$load_inst getName]
-        } elseif { [string match sg13g2_buf_* [[$load_inst getMaster] getName]] } {
-          set output [[$load_inst findITerm X] getNet]
-          if { $output != "NULL" } {
-            lappend nets $output
-          }
-        }
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_mux2* $master] } {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif { [string match $gate_pattern $master] } {
+        lappend pending [[$inst findITerm GCLK] getNet]
+        incr registers
+      } elseif { [[$inst getMaster] isSequential] } {
+        incr registers
       }
     }
+    if { $registers > 0 } {
+      lappend other_nets [$net getName]
+    }
   }
-  if { [llength $captures] == 0 } {
-    utl::error FLW 831 "[$inst getName] has no capture register on its read data."
-  }
-  lappend ::sram_clocks [list [$inst getName] [$clock_net getName] $captures]
-  $clock_pin disconnect
 }
-puts "SRAM clock pins taken off the clock: [llength $::sram_clocks]"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -clk_nets [join $other_nets " "]]
+puts "Tree builder nets: [llength $other_nets]"

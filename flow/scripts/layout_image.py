@@ -23,11 +23,14 @@ top = source.top_cell()
 picture = db.Layout()
 picture.dbu = source.dbu
 cell = picture.create_cell("floorplan")
-kinds = ["die", "pad", "sram", "cell", "corner", "band0", "band1", "band2", "band3", "band4"]
+kinds = ["die", "pad", "sram", "cell", "corner", "band0", "band1", "band2", "band3", "band4",
+         "lane0", "lane1", "lane2", "lane3", "crossbar", "metadata", "release", "egress", "registers",
+         "clocks", "other"]
 layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds)}
 cell.shapes(layers["die"]).insert(top.bbox())
 heatmap = globals().get("heatmap")
 overflow = globals().get("overflow")
+units = globals().get("units")
 for inst in top.each_inst():
     name = inst.cell.name
     if name.startswith("RM_IHPSG13"):
@@ -35,7 +38,7 @@ for inst in top.each_inst():
     elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         kind = "pad"
     elif name.startswith("sg13g2_") and "fill" not in name and "decap" not in name \
-            and not heatmap and not overflow:
+            and not heatmap and not overflow and not units:
         kind = "cell"
     else:
         continue
@@ -57,6 +60,11 @@ if overflow:
                 band = "band%d" % min(4, edges)
                 cell.shapes(layers[band]).insert(db.DBox(*[float(value) for value in found.groups()]))
                 edges = None
+if units:
+    with open(units) as table:
+        for line in table:
+            label, x0, y0, x1, y1 = line.split()
+            cell.shapes(layers[label]).insert(db.DBox(float(x0), float(y0), float(x1), float(y1)))
 if heatmap:
     with open(heatmap) as table:
         next(table)
@@ -69,7 +77,11 @@ if heatmap:
 # STYLES
 styles = {"die": (0x404040, 1), "pad": (0x909090, 2), "sram": (0xc04020, 3), "cell": (0x2050c0, 0),
           "corner": (0x20a040, 5), "band0": (0xc8e0ff, 0), "band1": (0x60a0ff, 0),
-          "band2": (0xffd040, 0), "band3": (0xff8020, 0), "band4": (0xd00000, 0)}
+          "band2": (0xffd040, 0), "band3": (0xff8020, 0), "band4": (0xd00000, 0),
+          "lane0": (0x1f77b4, 0), "lane1": (0x17becf, 0), "lane2": (0x2ca02c, 0), "lane3": (0x98df8a, 0),
+          "crossbar": (0xff7f0e, 0), "metadata": (0x8c564b, 0), "release": (0xd62728, 0),
+          "egress": (0x9467bd, 0), "registers": (0xe377c2, 0), "clocks": (0x000000, 0),
+          "other": (0xc7c7c7, 0)}
 scratch = out + ".gds"
 picture.write(scratch)
 view = lay.LayoutView()

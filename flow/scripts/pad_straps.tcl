@@ -187,10 +187,35 @@ foreach inst [$block getInsts] {
       set ring [list $distance [lrange $shape 1 4]]
     }
   }
-  # A pad beyond the ring's ends is fed through the I/O ring's rail from its neighbours.
+  # A pad beyond the ends of its ring side gets that side drawn on past its end, as far as the
+  # pad's far edge, and its strap lands there. The other net's ring crosses the extension on the
+  # other layer only.
   if { $ring == "" } {
-    puts [format "Pad strap %-16s %-3s %-5s none, no ring side faces the pad" [$inst getName] $net_name $side]
-    continue
+    foreach shape [shapes_of $net_name $ring_layer] {
+      lassign $shape type sx0 sy0 sx1 sy1
+      if { $type != "RING" } {
+        continue
+      }
+      if { $vertical && $sy1 - $sy0 < $sx1 - $sx0 } {
+        set distance [expr { $side == "south" ? $sy0 - $py1 : $py0 - $sy1 }]
+        set extension [list [expr { min($sx0, $px0) }] $sy0 [expr { max($sx1, $px1) }] $sy1]
+      } elseif { !$vertical && $sx1 - $sx0 < $sy1 - $sy0 } {
+        set distance [expr { $side == "west" ? $sx0 - $px1 : $px0 - $sx1 }]
+        set extension [list $sx0 [expr { min($sy0, $py0) }] $sx1 [expr { max($sy1, $py1) }]]
+      } else {
+        continue
+      }
+      if { $distance > 0 && ($ring == "" || $distance < [lindex $ring 0]) } {
+        set ring [list $distance $extension]
+      }
+    }
+    if { $ring == "" } {
+      utl::error FLW 844 "No ring side of $net_name on the $side side for [$inst getName]."
+    }
+    lassign [lindex $ring 1] ex0 ey0 ex1 ey1
+    odb::dbSBox_create [dict get $swires $net_name] $ring_layer $ex0 $ey0 $ex1 $ey1 STRIPE
+    puts [format "Pad strap %-16s %-3s %-5s ring side drawn on to %.2f %.2f %.2f %.2f" [$inst getName] \
+      $net_name $side [microns $ex0] [microns $ey0] [microns $ex1] [microns $ey1]]
   }
   set ring [lindex $ring 1]
 

@@ -1,7 +1,7 @@
 # TIE CELLS
 # Synthesis leaves one tie of each kind. It is split here into ties of eight loads, the Liberty
-# fanout limit. SRAM pins are taken along each SRAM's edge, so that a tie serves neighbouring pins,
-# and other loads in name order, so that the bits of a register share one. The stock repair
+# fanout limit. SRAM pins are taken along each SRAM's edge, so that a tie serves neighbouring pins
+# of one SRAM, and other loads in name order, so that the bits of a register share one. The stock repair
 # gives every load a tie of its own (one per flop without a reset), and places the new ties at
 # their loads, which for SRAM pins lies inside the SRAM.
 set block [ord::get_db_block]
@@ -14,30 +14,44 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
     if { $net == "NULL" } {
       continue
     }
-    set loads {}
+    # Each SRAM's pins form a group of their own, since a tie shared with a register elsewhere
+    # was placed between the two, 1.5 mm from the SRAM pins of bank 5 (1.2 ns of slew at typical).
+    set groups [dict create]
     foreach iterm [$net getITerms] {
-      if { [$iterm getInst] != $tie } {
-        set load_inst [$iterm getInst]
-        if { [$load_inst isFixed] } {
-          set key [format "%s/%012d" [$load_inst getName] [[$iterm getBBox] xMin]]
-        } else {
-          set key [$load_inst getName]/[[$iterm getMTerm] getName]
-        }
-        lappend loads [list $key $iterm]
+      set load_inst [$iterm getInst]
+      if { $load_inst == $tie } {
+        continue
       }
+      if { [$load_inst isFixed] } {
+        set group [$load_inst getName]
+        set key [format "%012d" [[$iterm getBBox] xMin]]
+      } else {
+        set group ""
+        set key [$load_inst getName]/[[$iterm getMTerm] getName]
+      }
+      dict lappend groups $group [list $key $iterm]
     }
     if { [llength [$net getBTerms]] > 0 } {
       utl::error FLW 821 "Tie net [$net getName] drives a port."
     }
-    set loads [lsort -index 0 $loads]
-    for { set first $tie_fanout } { $first < [llength $loads] } { incr first $tie_fanout } {
+
+    set chunks {}
+    foreach group [lsort [dict keys $groups]] {
+      set loads [lsort -index 0 [dict get $groups $group]]
+      for { set first 0 } { $first < [llength $loads] } { incr first $tie_fanout } {
+        lappend chunks [lrange $loads $first [expr { $first + $tie_fanout - 1 }]]
+      }
+    }
+
+    # The first chunk stays on the synthesized tie
+    for { set index 1 } { $index < [llength $chunks] } { incr index } {
       # The net takes a name of its own, since a SPEF reader takes a net named like a cell for
       # that cell's pins.
-      set name [$tie getName]_$first
+      set name [$tie getName]_$index
       set new_tie [odb::dbInst_create $block $master $name]
       set new_net [odb::dbNet_create $block ${name}_net]
       [$new_tie findITerm $port] connect $new_net
-      foreach load [lrange $loads $first [expr { $first + $tie_fanout - 1 }]] {
+      foreach load [lindex $chunks $index] {
         set iterm [lindex $load 1]
         $iterm disconnect
         $iterm connect $new_net
