@@ -27,13 +27,14 @@ if { [llength $meta_insts] != 1 } {
 
 # COLUMNS
 # Rows 1 and 2 end at the egress strip. Row 3 runs to the core's east edge, the metadata SRAM
-# outermost and banks 6 and 7 west of it, all east of the kept corner.
+# outermost and banks 6 and 7 west of it, all east of the kept corner. Row 3's SRAMs share one
+# halo between neighbours, since no pin or cell lies between them.
 set column_x(2) [snap_down [expr { $core_x1 - $::egress_strip - $halo - $bank_width }] $::site_width]
 set column_x(1) [expr { $column_x(2) - $bank_pitch }]
 set column_x(0) [expr { $column_x(1) - $bank_pitch }]
-set meta_x [snap_down [expr { $core_x1 - $halo - $meta_width }] $::site_width]
-set row3_x(7) [snap_down [expr { $meta_x - 2 * $halo - $bank_width }] $::site_width]
-set row3_x(6) [expr { $row3_x(7) - $bank_pitch }]
+set meta_x [snap_down [expr { $core_x1 - $meta_width }] $::site_width]
+set row3_x(7) [snap_down [expr { $meta_x - $halo - $bank_width }] $::site_width]
+set row3_x(6) [snap_down [expr { $row3_x(7) - $halo - $bank_width }] $::site_width]
 
 # ROWS
 # Pins lie on the bottom edge, so the pin edge of each row is put on a Metal3 track. Row 1 is
@@ -67,8 +68,8 @@ foreach number {6 7} {
 place_sram [lindex $meta_insts 0] $meta_x $row_y(3) $orient(3) $halo
 
 # CHECKS
-if { $row3_x(6) - $halo < $corner_x1 } {
-  utl::error FLW 814 "Row 3 reaches into the kept corner ([expr { $row3_x(6) - $halo }] < $corner_x1)."
+if { $row3_x(6) < $corner_x1 } {
+  utl::error FLW 814 "Row 3 reaches into the kept corner ($row3_x(6) < $corner_x1)."
 }
 if { $row_y(3) - $halo > $corner_y0 } {
   utl::error FLW 815 "Channel B ends at [expr { $row_y(3) - $halo }], above the kept corner's south edge $corner_y0."

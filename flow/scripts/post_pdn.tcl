@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] pad_straps.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] sram_ports.tcl]
-source [file join [file dirname [info script]] release_home.tcl]
 source [file join [file dirname [info script]] supply.tcl]

@@ -2,7 +2,7 @@
 set ::macro_halo 10.0
 set ::south_strip 60.0
 set ::channel_a_width 110.0               ;# six banks' write bus, read bus and ports
-set ::channel_b_width 130.0               ;# banks 6, 7, the metadata SRAM and the release controller
+set ::channel_b_width 170.0               ;# banks 6, 7, the metadata SRAM and the release controller
 set ::channel_a_port_band 30.0            ;# bank port cells along each pin edge of channel A
 if { [info exists ::env(CHANNEL_WIDTHS)] && $::env(CHANNEL_WIDTHS) != "" } {
   lassign $::env(CHANNEL_WIDTHS) ::channel_a_width ::channel_b_width
@@ -11,7 +11,7 @@ if { [info exists ::env(CHANNEL_A_PORT_BAND)] && $::env(CHANNEL_A_PORT_BAND) != 
   set ::channel_a_port_band $::env(CHANNEL_A_PORT_BAND)
 }
 set ::west_strip 100.0
-set ::north_strip 260.0               ;# release controller home, registers and SPI
+set ::north_strip 100.0
 set ::egress_strip 120.0
 set ::pad_clearance 50.0
 set ::pads_per_side 22
