@@ -5,7 +5,8 @@ Each row is a fault shown in the plan by a concrete case, with its severity, the
 the specification now carries (or the reason there is none) and the run that covers it. R1
 to R12 were found in the first plan, R13 to R18 in the revised plan, S1 to S5 while the
 specification was written, S6 to S9 while the units were built, model-checked and timed,
-and S10 to S19 in the release loop with the presence window and the late clear.
+S10 to S19 in the release loop with the presence window and the late clear, and S20 from
+the timing of the claim check.
 
 Bench runs are named by their ``+test`` value. The message and pipeline models are the
 Murphi models that ``make model`` runs.
@@ -351,3 +352,11 @@ Murphi models that ``make model`` runs.
      - None. The specification names the case, and the delay is four cycles at most and only
        follows a soft reset that drops the claim at P.
      - none
+   * - S20
+     - The claim check read the bitmap at ``stage_seq`` and judged the claim in the same
+       cycle. After clock tree synthesis at slow the path from ``stage_seq`` through the 1024:1
+       read and the result to P + 1, ``highest`` and P missed setup by 2.0 ns.
+     - high
+     - The bit is read in the pick cycle from the picked claim's slot index, with that cycle's
+       bitmap write and return to unset applied, and registered beside ``stage_seq``.
+     - assertion *claim read* in every run, all bench runs

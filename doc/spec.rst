@@ -260,6 +260,11 @@ claim is checked and acknowledged. It is refused as
 - duplicate when the slot index has its presence bit set, or matches another lane's held
   claim or an egress hold.
 
+The presence bit of the claimed slot is read in the pick cycle, from the claim's slot index
+behind the pick, with that cycle's bitmap write and return to unset applied, and is
+registered beside ``stage_seq``. The check cycle then sees exactly the bit that the bitmap
+holds in that cycle, and the 1024:1 read has a cycle of its own.
+
 Until releases start, the base is P. After that it is the older egress hold when there is
 one, else ``rel_seq`` when ``rel_valid`` is high, else P. Lateness is judged against P and
 overrun against the base. A released slot keeps its presence bit until the end of the
@@ -563,6 +568,8 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
      - while releases have started, the window holds the word of P and the word of P + 1
    * - presence at P
      - ``present`` equals the bitmap bit at P
+   * - claim read
+     - while a claim is in the check stage, the bit read in its pick cycle equals the bitmap bit of its slot
    * - P + 1
      - the P + 1 register equals P + 1
    * - fetch issue
@@ -930,8 +937,10 @@ does not drive. Their paths are:
   window, 0.3 ns for the 2:1 and 0.5 ns for the write bypass, about 2.8 ns,
 - the write port, from the set and clear registers through the slot mux, the 10-to-1024
   decode and the data mux of each bitmap flop, about 4.5 ns,
-- the claim check, unchanged, the 1024:1 read at ``stage_seq`` (about 6.3 ns) and the
-  result logic to the claim result, ``highest`` and the select of P's jump, about 7.8 ns.
+- the claim check's read, in the pick cycle, from the pick's lane select through a 4:1 of
+  the slot index, the 1024:1 read (about 6.3 ns) and the write bypass, about 8 ns, and in
+  the check cycle the result logic from registers to the claim result, ``highest`` and the
+  select of P's jump, about 2.5 ns.
 
 Routing costs these spread paths far more than the estimate. The 1024:1 read at
 ``pointer_plus_one`` was estimated at 6.8 ns and missed setup by 3.42 ns on the routed
@@ -943,10 +952,10 @@ cycle of its own, at the cost of about ten flops and one of the 28 cycles to spa
 
 These margins are hand estimates, and only a routed run of this structure can confirm them.
 
-The claim check's read has about 0.7 ns of estimated margin and already came to -0.33 ns
-after clock tree synthesis (run record *Global route with channel A kept free of
-placement*, trial A). It no longer reaches ``present``, but it is expected to miss on the
-routed layout and is an open item.
+With the read in the check cycle, the claim check came to -2.0 ns after clock tree
+synthesis at slow (run record *Outline attempts*), from ``stage_seq`` through the read and
+the result to P + 1, ``highest`` and P. The read therefore moved to the pick cycle (design
+review S20).
 
 Carrier inputs
 ~~~~~~~~~~~~~~

@@ -81,7 +81,9 @@ module rsq_release #(
   logic [15:0] stage_seq;
   logic        stage_live;
   logic [SLOT_BITS-1:0] stage_slot;
-  logic        slot_present;
+  logic [SLOT_BITS-1:0] pick_slot;
+  logic        pick_present;
+  logic        slot_present;           // bitmap[stage_slot], read in the pick cycle
   logic        slot_claimed;
   logic        slot_held;
   logic        slot_busy;
@@ -227,10 +229,31 @@ module rsq_release #(
     end
   end
 
+  // PICK-CYCLE PRESENCE READ
+  // The slot's bit is read a cycle ahead of the check, with the bitmap write and the return to
+  // unset of the pick cycle applied, so the register holds the bit as the check cycle sees it and
+  // the 1024:1 read stays off the paths from stage_seq.
+  assign pick_slot = claim_seq[16*pick_lane +: SLOT_BITS];
+
+  always_comb begin
+    if (write_enable && write_slot == pick_slot) begin
+      pick_present = write_value;
+    end else if (restart) begin
+      pick_present = 1'b0;
+    end else begin
+      pick_present = bitmap[pick_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      slot_present <= pick_present;
+    end
+  end
+
   // CLAIM CHECK
   assign stage_live = stage_valid && !lane_reset[stage_lane];
   assign stage_slot = stage_seq[SLOT_BITS-1:0];
-  assign slot_present = bitmap[stage_slot];
 
   always_comb begin
     slot_claimed = 1'b0;
@@ -791,6 +814,7 @@ module rsq_release #(
   assert property (@(posedge clk) disable iff (!rst_n) present == bitmap[pointer[SLOT_BITS-1:0]]);
   assert property (@(posedge clk) disable iff (!rst_n) pointer_plus_one == pointer + 16'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && stage_valid && claim_valid[stage_lane]));
+  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> slot_present == bitmap[stage_slot]);
 
   // presence window and fetch
   for (genvar index = 0; index < 2; index++) begin : g_window_check
