@@ -84,7 +84,8 @@ set tech [[ord::get_db] getTech]
 puts "Floorplan check of $database"
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set corner [kept_corner]
+# The blockages were drawn on the database grid, so the corner is compared on that grid too.
+set corner [lmap value [kept_corner] { microns [dbu $value] }]
 lassign $corner corner_x0 corner_y0 corner_x1 corner_y1
 set core_width [expr { $core_x1 - $core_x0 }]
 set core_height [expr { $core_y1 - $core_y0 }]
