@@ -3,9 +3,11 @@ set db [ord::get_db]
 
 # DELAY CELLS
 # The forwarded clock's delay cells are buffers by function, and the floorplan step's
-# remove_buffers would take them out of the delay line.
+# remove_buffers would take them out of the delay line. ABC also maps a few plain buffers of the
+# logic to delay cells, and those must stay free for repair, so only the delay line's own cells
+# are held.
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] && [string match *.u_delay.* [$inst getName]] } {
     $inst setDoNotTouch 1
   }
 }
