@@ -359,4 +359,5 @@ Murphi models that ``make model`` runs.
      - high
      - The bit is read in the pick cycle from the picked claim's slot index, with that cycle's
        bitmap write and return to unset applied, and registered beside ``stage_seq``.
-     - assertion *claim read* in every run, all bench runs
+     - assertion *claim read* in every run, all bench runs. With the write bypass removed from
+       the pick-cycle read, bench ``window_edges`` stops on that assertion

@@ -33,3 +33,6 @@ make_signoff,6 sign-off,-2.38,-127.6,-1.42,0,6 rules (windows over the kept corn
 make_signoff_round2,6 sign-off (slack clocks electrical antenna only),-1.19,-19.5,-1.42,,not run,,make eco-round2 on the make signoff database: setup TNS -127.6 to -19.5; functional hold at slow and antennas pass; trial
 fill_corner,6 sign-off (drc only),,,,,0,,the make signoff layout refilled with the kept corner filled (seal ring and both fills again from its streamed GDS): every DRC rule passes where AFil.g2 and M1Fil.h to M5Fil.h failed over the corner; kept-corner checks pass with fill counted apart
 eco_stage,6 sign-off (slack clocks electrical antenna only),-1.43,-85.6,-1.55,,not run,,one ECO stage in make final on sign-off's own SPEF of the routed database with only the touched nets routed again (make signoff database copied; 2735 s at 4 threads): setup TNS -127.6 to -85.6; functional hold met at every corner; shift removal and port skew pass; shift hold -1.42 to -1.55 on 74 endpoints; antennas pass
+outline_old_trial_a,5_1 global route,-2.00,-463.2,,0 after 25 iterations,,,trial on the merged release loop RTL with SRAM port cells and ties at the pin edges and the scripted clk tree on the old outline: setup after the tree -2.00 ns (own slow analysis) on the claim check's read; 6.97 m of wire; stopped after routing
+release_home_north,3_3 global placement,,,,,,,the release controller's region at the east end of a 260 um north strip: RSZ-2008 in timing-driven placement; GPL-0305 with it off; FLW-0851 at a density of 0.45 (2427 um wide); region dropped
+outline_attempt2_trial_c,5_1 global route,0.27,0.0,,0 after 15 iterations,,,shared halos in row 3 and channel B at 170 um (die 3482 by 2422 um): setup +0.27 ns at slow after global-route repair (own analysis; flow's two-corner report -0.28); 5.30 m of wire; 218 hold buffers; adopted
