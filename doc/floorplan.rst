@@ -1,7 +1,7 @@
 CROWBAR-RSQ floorplan
 =====================
 
-The die is 3540 um by 2422 um. Its core, 2799.36 um by 1527.12 um, is an L: the north-west
+The die is 3482 um by 2422 um. Its core, 2741.76 um by 1587.60 um, is an L: the north-west
 third of the core's width and height is the kept corner, which holds no rows, cells, SRAMs
 or Metal1 to Metal5 routing, only dummy fill. The pad ring has 22 positions on each side, and the nine SRAMs
 stand in three rows along the south arm of the L with their pins on two channels. The
@@ -31,7 +31,7 @@ it. All sizes are in um.
    * - channel A, between halos
      - 110
    * - channel B, between halos
-     - 130
+     - 170
    * - west strip (lanes 0 and 1), at least
      - 100
    * - egress strip, east of rows 1 and 2
@@ -43,24 +43,27 @@ it. All sizes are in um.
    * - clearance from core to pads, at least
      - 50
 
-A bank with its halos takes 804.48 by 356.46, and the metadata SRAM 256.8 by 356.46.
+A bank with its halos takes 804.48 by 356.46, and the metadata SRAM 256.8 by 356.46. In row 3
+the SRAMs abut with one halo between neighbours, since no pin or cell lies between them.
 
 *Array.* Rows 1 and 2 hold three banks each between the west strip and the egress strip:
 100 + 3 x 804.48 + 120 = 2633.44. Row 3 holds banks 6 and 7 and the metadata SRAM and runs
 to the core's east edge. It must lie east of the kept corner, so it fills at most two thirds
-of the width, which gives 1.5 x (2 x 804.48 + 256.8 + 0.48) = 2799.36 (one site covers the
+of the width. Its SRAMs share their inner halos, the metadata SRAM stands flush with the core's
+east edge and bank 6's west halo lies inside the kept corner, which is blocked anyway. That
+gives 1.5 x (2 x 784.48 + 236.8 + 2 x 10 + 4 x 0.48) = 2741.52 (four sites cover the
 snapping of the corner and the SRAMs). In height the three rows, two channels and the south
-and north strips stack to 60 + 3 x 356.46 + 110 + 130 + 100 = 1469.38. Channel B's mouth must
+and north strips stack to 60 + 3 x 356.46 + 110 + 170 + 100 = 1509.38. Channel B's mouth must
 lie below the kept corner, whose south edge is at two thirds of the height, so
-1.5 x (60 + 2 x 356.46 + 110 + 130) + 2 x 3.78 = 1526.94 binds instead (two rows cover the
+1.5 x (60 + 2 x 356.46 + 110 + 170) + 2 x 3.78 = 1586.94 binds instead (two rows cover the
 snapping of the corner's edge).
 
 *Utilization.* The free L is the core less the kept corner (a ninth) and the SRAMs with
 their halos (2,385,658 um²). At 52% it must hold the standard cells of the synthesized
 netlist, counted without the buffers that ABC adds, since the floorplan step removes them.
 The rows set the width, so the height takes any extra area:
-H = 9/8 x (A / 0.52 + 2,385,658) / W. The netlist has A = 526,459 um², which gives a height
-of 1365.61.
+H = 9/8 x (A / 0.52 + 2,385,658) / W. The netlist has A = 534,597 um², which gives a height
+of 1400.85.
 
 *Pad ring.* The pads are spread evenly along each side, and every gap must take at least
 the 1 um filler (see Pad ring below). A side then needs 22 x 81 = 1782 between the corner
@@ -76,20 +79,24 @@ clearance).
      - width
      - height
    * - array
-     - 2799.36
-     - 1526.94
+     - 2741.52
+     - 1586.94
    * - 52% utilization
      - ``-``
-     - 1365.61
+     - 1400.85
    * - core, on the site and row grids
-     - 2799.36
-     - 1527.12
+     - 2741.76
+     - 1587.60
    * - die
-     - 3540 (core)
+     - 3482 (core)
      - 2422 (pad ring)
 
-The core stands at (370.08, 446.04), centred in the die, so 126 um lie between it and the
-north and south pads and 50 um between it and the east and west pads.
+The core stands at (370.08, 415.80), centred in the die, so 96 um lie between it and the
+north and south pads and 50 um between it and the east and west pads. The die is
+3482 x 2422 = 8,433,404 um², within the specification's outline goal of 8,457,200 um².
+The earlier outline, with a halo on each side of every SRAM in row 3 and channel B at 130 um,
+had a core of 2799.36 by 1527.12 um in a die of 3540 by 2422 um (run record *Outline attempts
+and the release controller's home*).
 
 At placement the standard cells, with tie cells and repair buffers, take 579,225 um² of
 the 1,335,997 um² free L, which is 43.4%. The array binds in both directions: row 3 beside
@@ -99,10 +106,16 @@ the floorplan check reports the miss as ``floorplan_utilization``.
 
 Synthesis leaves one tie cell of each kind. The floorplan step splits each into ties of
 eight loads, the Liberty fanout limit (712 ties, where one a load gave 5,686). SRAM pins are
-taken in order along each SRAM's pin edge, so that a tie serves eight neighbouring pins, and
-other loads in name order, so that the bits of a register share a tie. In name order a tie's
-loads spread over several hundred micrometres of the pin edge, and at the middle of channel A
-60 of the crossing nets were such tie nets.
+taken in order along each SRAM's pin edge, so that a tie serves eight neighbouring pins of
+one SRAM, and other loads in name order, so that the bits of a register share a tie.
+
+The registers that drive an SRAM's inputs, the registers that capture its read data and the
+ties of its test and mask pins are placed by script along its pin edge, each at its own pin:
+two rows of input registers, one row of ties and two rows of capture registers, nearest the
+pins first. Left to the placer, bank 6's write data registers had landed in the north strip,
+their wires ran round the bank, and bank 5's mask pins shared a tie with a register of
+another bank 1.5 mm away. The cells are fixed for global placement only, so repair and
+legalization may still resize and move them.
 
 Channels
 --------
@@ -115,12 +128,13 @@ leaving a band of 30 um along each pin edge (inside the halos) for the bank port
 global placement honours it, so repair buffers and legalization may still use the middle.
 The release controller's control logic then lies in channel B, which has pins on one side
 only, between the lane mouths in the west and the egress strip in the east, and its bitmap
-spreads from there over the egress strip. Channel B is therefore 20 um wider than channel A.
-At 110 um the global route still overflowed by 69 to 97 edges of one track at channel B's
-mouth and east end. At 130 um it routed without overflow, the wire length fell from 7.3 m to
-5.2 m, and the setup slack after the tree rose from -0.30 to +0.05 ns. Channel B's mouth
-sets the core's height, so the core grew by 30 um, which costs about two points of
-utilization. Signal routing uses Metal2 to
+spreads from there over the egress strip and the north strip. Channel B is therefore wider
+than channel A. At 110 um the global route still overflowed by 69 to 97 edges of one track at
+channel B's mouth and east end. At 130 um it routed without overflow, the wire length fell
+from 7.3 m to 5.2 m, and the setup slack after the tree rose from -0.30 to +0.05 ns. With
+row 3 narrowed by its shared halos, the first global routing pass overflowed at channel B's
+west mouth again, and channel B became 170 um. Its mouth sets the core's height, which the
+pad-limited die had to spare, so the die did not grow. Signal routing uses Metal2 to
 TopMetal2, the limit of the specification.
 
 SRAM placement
@@ -189,7 +203,7 @@ hold I/O filler only.
    :delim: tab
    :header-rows: 1
 
-North and south pads stand on a 131 um pitch, east and west pads on an 81 um pitch. Abutted
+North and south pads stand on a 129 um pitch, east and west pads on an 81 um pitch. Abutted
 to another pad, the kit's VDD and IOVDD pads break Cnt.b at the common edge (seen with the
 kit's DRC deck on a row of abutted pads, and clean with a 1 um filler in every gap). Even
 spreading leaves at least 1 um in every gap, and the fillers close all gaps.

@@ -707,6 +707,39 @@ In test mode the ``rxN_clk`` and ``spi_sclk`` registers are switched onto ``clk`
      - ``clk`` to ``rxN_clk``
      - register output joined with ``rst_n`` into the lane's reset synchronizer
 
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` is built by script before the tree builder runs, from the placed sinks.
+It is built for 0.2 ns of slew at every clock pin at slow, which both modes' constraints state
+(``set_max_transition -clock_path``). Every sink is reached through the same number of
+levels, so the tree is balanced by structure rather than by delay tuning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - design
+   * - root
+     - one ``sg13g2_buf_16`` at the core's north edge below the ``clk`` pad
+   * - trunk
+     - ``sg13g2_buf_16`` repeaters every 300 um, south from the root and then along the row to the top of the tree
+   * - branch levels
+     - groups of at most four drivers, split along the wider side of their spread and through the widest gap over 40 um, so that no group straddles an SRAM row, each driven by a ``sg13g2_buf_16`` at its centre
+   * - free-running leaves
+     - at most eight sinks (the Liberty fanout limit) within 100 um, driven by a ``sg13g2_buf_16``; an SRAM's clock pin is grouped by the SRAM's centre like any other sink
+   * - gated leaves
+     - each clock gate's registers split into groups of at most four within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer
+   * - buffer list
+     - ``sg13g2_buf_16`` alone, so that every level has the same drive
+
+The carrier clocks and ``spi_sclk`` reach only their lanes' capture, packer and FIFO write
+registers and the SPI shift register, near their pads, and their trees are left to the tree
+builder with leaves of at most eight sinks and a buffer every 100 um. The trunk gets no
+non-default rule, an SRAM's clock pin is not put on the leaf of its capture registers, and the
+egress output registers and the ``eg_clk`` delay line get no branch of their own: they join the
+leaves nearest to them in the egress strip. These three were asked of the tree and are open.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -817,8 +850,8 @@ The arrangement, from south to north:
   read multiplexers need about 0.15 mm², more than any strip near the egress holds. When
   global placement was free to spread them over channel A, their wires overflowed it, so a
   soft blockage keeps global placement out of the middle of channel A, and channel B is
-  130 um wide against channel A's 110. The bitmap then lies in channel B and the egress strip
-  (614 and 346 of its 1,024 flops in the first placement at that width).
+  170 um wide against channel A's 110. The bitmap then lies in channel B and the egress strip
+  (614 and 346 of its 1,024 flops in the first placement at 130 um).
 - SPI, registers, the release controller's head history and the reset synchronizers lie
   under the north pads, east of the kept corner.
 - Lanes 0 and 1 lie along the west pads below the kept corner. The core sides of all four
