@@ -1,44 +1,53 @@
 CROWBAR-RSQ integration notes
 =============================
 
-CROWBAR-RSQ is delivered as a complete die, ``crowbar_rsq``, with its pad ring, seal ring
-and fill, for an 88-pin QFN with 22 leads a side. These notes list what the board and the
-host software need beyond *CROWBAR-RSQ interface*, which defines the pins and registers.
+CROWBAR-RSQ is delivered as one die, ``crowbar_rsq``, in IHP SG13G2. The die is 3482 um by
+2422 um. Its pad ring has 22 positions a side, which hold 80 pads and 8 no-connect positions,
+and it is bonded into an 88-lead QFN. The core, 2741.76 um by 1587.60 um, is an L, because its
+north-west third is kept for a monitor of the next revision. Four carrier modems feed the chip
+on 4-bit source-synchronous ports, the payloads leave in sequence order on a 16-bit egress
+port with a forwarded clock, and the host reaches the registers over SPI. The pins, formats
+and registers are defined in *CROWBAR-RSQ interface*, and the delivered views in
+*CROWBAR-RSQ hand-off*.
 
-Pads
-----
+Status
+------
 
-The pad list (side, position, instance and pad cell for all 88 positions) is kept with the
-flow as ``flow/pads.tsv``, and the pad script places the ring from it. In short:
+The design is not signed off. Each item below gives the specification's figure and, where one
+exists, a measured figure with the run that made it. These runs are named:
 
 .. list-table::
    :header-rows: 1
 
-   * - side
-     - signals
-     - supply
-     - no-connect
-   * - west
-     - carriers 0 and 1 (12)
-     - 6
-     - 4, at the north end
-   * - north
-     - ``clk``, ``rst_n``, SPI, ``irq``, ``test_mode``, ``scan_en`` (9)
-     - 9
-     - 4, at the west end
-   * - east
-     - ``eg_clk``, ``eg_data[15:0]``, ``eg_valid``, ``eg_ready`` (19)
-     - 3
-     - none
-   * - south
-     - carriers 2 and 3 (12)
-     - 10
-     - none
+   * - run
+     - run record
+     - layout
+   * - make signoff
+     - *make signoff from a clean checkout*
+     - earlier outline (die 3540 um by 2422 um), whole sign-off run and the project's checks
+   * - ECO stage
+     - *ECO stage on sign-off's parasitics*
+     - routed database of make signoff, timing and electrical checks only
+   * - corner fill
+     - *Fill over the kept corner*
+     - layout of make signoff refilled, DRC and kept-corner checks only
+   * - placement with scan
+     - *Placement with scan*
+     - earlier outline, detailed placement
+   * - outline trial C
+     - *Outline attempts and the release controller's home*
+     - present outline, through global routing
 
-The output group (``eg_*`` outputs) uses 16 mA pads and switches 18 pads into 10 pF. Its IO
-supplies are the east side's three supply positions and the four east-end positions of the
-north and south sides. ``spi_miso`` and ``irq`` also use 16 mA pads, sized for 10 pF.
-No-connect positions hold I/O filler only.
+Figures from the first four runs come from the earlier outline and are marked so. The present
+outline has been taken through global routing only, so no sign-off figure exists for it yet.
+The make signoff run also predates the present release controller RTL (presence window and
+claim check).
+
+The core clock does not yet reach 100 MHz at the slow corner. Setup missed by 2.38 ns in the
+release loop in make signoff and by 1.43 ns after the ECO stage, both on the earlier outline.
+Outline trial C read +0.27 ns after global-route repair in a single-corner analysis of its own
+(the flow's two-corner report read -0.28 ns), before detailed routing. The hand-off views have
+not been built from the layout of make signoff.
 
 Clocks
 ------
@@ -47,91 +56,389 @@ Clocks
    :header-rows: 1
 
    * - clock
+     - pin
      - frequency
-     - requirement
+     - notes
    * - ``clk``
+     - 77
      - 100 MHz, 25 MHz in scan shift
-     - duty cycle 45% to 55%, because ``eg_clk`` is launched from its falling edge
+     - core clock
    * - ``rx0_clk`` to ``rx3_clk``
+     - 19, 12, 27, 35
      - 100 MHz, up to 1% faster than ``clk``
-     - forwarded by the modem with its data, asynchronous to ``clk`` and to each other
+     - forwarded by each modem with its data, asynchronous to ``clk`` and to each other
    * - ``spi_sclk``
+     - 76
      - 25 MHz at most
      - runs only while ``spi_cs_n`` is low
+   * - ``eg_clk`` (output)
+     - 55
+     - as ``clk``
+     - ``clk`` inverted and delayed
 
-A carrier clock may stop. Its lane's carrier side then stays in reset, and the carrier
-counts as silent.
+A carrier clock may stop. A lane whose clock is stopped when ``rst_n`` rises stays in reset
+until the clock runs, and a fragment whose nibbles stop for 32 core cycles is abandoned.
 
-Reset sequence
---------------
+``eg_clk`` is ``clk`` inverted and delayed by a short delay line (an inverter and two delay
+cells), and it leaves through the same 16 mA pad type as ``eg_data`` and ``eg_valid``. The
+receiver samples on its rising edge, which therefore comes near the middle of the ``clk``
+period after the data change. The window is specified at the chip's pins, so the board traces
+of ``eg_clk``, ``eg_data`` and ``eg_valid`` must be matched in length. ``eg_clk`` runs whenever
+``clk`` runs, in reset and in scan shift too.
 
-1. Hold ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high.
-2. Start ``clk``. Carrier clocks may start at any time.
-3. Hold ``rst_n`` low for at least 100 ns and release it with ``spi_cs_n`` still high.
-4. Each clock domain leaves reset two of its own clock edges later. The lanes then hunt for
-   fragment boundaries, the pointer is unset and ``eg_valid`` stays low until the first
-   record.
+The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the high phase
+falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
-SPI bring-up
-------------
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
 
-The SPI port runs in mode 0. ``spi_miso`` changes just after each rising edge of
-``spi_sclk`` and holds each read data bit for the whole following period, so the host
-samples it on the next rising edge as usual, with up to 16 ns of board and host input delay.
-
-The first SPI frame after ``rst_n`` rises is taken. A usual order is:
-
-1. Read ``ID`` and expect 0x5253, which checks the SPI link.
-2. Write ``GUARD`` if a timeout guard other than 2 samples is wanted.
-3. Clear ``IRQ_STATUS`` (write 0x000F) and the counters, then write ``IRQ_ENABLE``.
-4. Read ``STATUS`` until the lanes in use have stopped hunting, the pointer is set and
-   releases have started.
-
-A lane is taken out of service by setting its ``CONTROL`` bit and returned by clearing it.
-A set and a clear in consecutive frames keep the bit set for at least 1.28 us, far longer
-than the soft reset's minimum of 16 core cycles. Read ``LOST_LOW`` before ``LOST_HIGH``,
-because the read of ``LOST_LOW`` copies the upper half.
-
-Egress clock
-------------
-
-The receiver samples ``eg_data`` and ``eg_valid`` on the rising edge of ``eg_clk``. At the
-chip's pins the data is valid at least 4.0 ns before and 1.0 ns after that edge, into 10 pF.
-The window is defined at the pins, so the board traces of ``eg_clk``, ``eg_data`` and
-``eg_valid`` must be matched in length. ``eg_clk`` runs whenever ``clk`` runs, also in reset
-and in scan shift. ``eg_ready`` is asynchronous and may come from the receiver's own clock
-domain.
-
-Scan test
----------
-
-Scan is not stitched yet. The plan is sixteen chains from the ``rxN_data`` pads (scan in) to
-the ``eg_data`` output flops (scan out). With ``test_mode`` high every flop is clocked by
-``clk`` and the reset synchronizers are bypassed to ``rst_n``. ``scan_en`` high shifts, at
-25 MHz. A capture mode is still open. The SRAMs are not in the chains and their BIST inputs
-are tied off inside the core, so they are tested through the functional path only.
-
-Hand-off views
---------------
+Every output drives 10 pF. The estimated margins are the specification's hand estimates at
+the slow corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - sealed and filled layout of the die
-   * - LEF
-     - abstract of the die with its pad pins
-   * - Liberty
-     - timing model of the die at the slow, typical and fast corners
-   * - netlist
-     - final Verilog netlist of ``crowbar_rsq``, with pads and SRAM instances
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints by mode (``func`` and ``shift``, capture to follow)
+   * - pins
+     - reference
+     - specification
+     - estimated margin
+     - measured
+   * - ``rxN_data``, ``rxN_valid``
+     - rising edge of the lane's own ``rxN_clk``
+     - input delay 4.5 ns max, 1.0 ns min
+     - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
+     - not reported on their own
+   * - ``eg_data``, ``eg_valid``
+     - rising edge of ``eg_clk``
+     - 4.0 ns setup, 1.0 ns hold
+     - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
+     - setup +1.21 ns at slow and +0.80 ns at fast, hold +1.22 ns at slow (make signoff, earlier outline)
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising edge of ``spi_sclk``
+     - input delay 16 ns max, 0 ns min
+     - \-
+     - not reported on their own
+   * - ``spi_miso``
+     - rising edge of ``spi_sclk``
+     - output delay 16 ns max, 0 ns min
+     - about 17 ns
+     - not reported on its own
 
-They are built from a clean checkout under ``build/`` and are not kept in the repository.
-``make gds`` builds the sealed and filled layout from the final database. The targets for
-the other views are not in the Makefile yet.
+The ``eg_clk`` delay line measured 1.559 ns at slow and 0.655 ns at fast in the clock report
+of make signoff (earlier outline). The egress hold at fast was not recorded.
+
+Egress flow control
+-------------------
+
+``eg_ready`` is level-sensitive and asynchronous, so it may come from the receiver's own clock
+domain. It enters through a two-flop synchronizer on ``clk``. After it falls, at most 12 more
+words are sent, which is the specification's limit. Sending resumes after it rises, with no
+word lost or repeated, and ``eg_valid`` may go low between any two words.
+
+By design at most three words follow the fall, because the synchronizer output falls at the
+second or third ``clk`` edge and the output flops take no new word from the next edge on. The
+bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in make signoff, on that
+run's RTL). The receiver must still take the 12 words of the limit, since that is the figure
+that verification holds.
+
+Resets
+------
+
+In functional operation ``test_mode`` and ``scan_en`` are held low. The minimum lengths are
+the specification's (*CROWBAR-RSQ interface*, section Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n`` low
+     - 100 ns, with ``spi_cs_n`` high when it rises
+     - every flop asserted asynchronously, pointer unset, lanes hunting, ``eg_valid`` low
+   * - ``CONTROL`` lane bit set
+     - 16 core cycles
+     - that lane drops its partial fragment and counts as silent, the other lanes go on
+   * - ``spi_cs_n`` high
+     - 80 ns between frames
+     - SPI shift register and bit counter cleared
+
+Each free-running clock domain leaves reset through its own two-stage synchronizer. The first
+SPI frame after ``rst_n`` rises is taken. A lane bit set and cleared over SPI lasts at least one
+frame (1.28 us), far above its minimum.
+
+The four-state reset simulation of the synthesized netlist, with ``rst_n`` low for exactly
+100 ns, passed in make signoff. Its rules are given in *CROWBAR-RSQ layout and reset checks*,
+section Reset simulation.
+
+SPI
+---
+
+The SPI port runs in mode 0 at up to 25 MHz, most significant bit first, with one 32-bit frame
+per low period of ``spi_cs_n``. ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``.
+``spi_miso`` is launched on the rising edge before the one at which the host samples it, so
+each bit is valid for a whole period after the chip's clock-to-output delay, and the board and
+host may take up to 16 ns of that period. ``spi_miso`` and ``irq`` use the 16 mA pad. ``irq`` is
+a level, active high, and asynchronous to the host.
+
+The frame format, the register map, the reset values and the clear rules are given in
+*CROWBAR-RSQ interface*, section SPI and registers. A read of ``ID`` (address 0x00), which
+returns 0x5253, checks the link after reset.
+
+Supplies
+--------
+
+The pad ring is one supply domain. VDD is the 1.2 V core supply and IOVDD the 3.3 V IO supply,
+with VSS and IOVSS as their grounds, and every pad joins the four ring nets by abutment. Signal
+pads take their drivers and receivers from IOVDD and IOVSS. The ring holds 6 VDD, 6 VSS, 8 IOVDD
+and 8 IOVSS pads.
+
+Each entry below gives the position along the side and, in parentheses, the package pin.
+Positions count from the south on the west and east sides and from the west on the north and
+south sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - pads
+   * - west
+     - 7 (15), 17 (5)
+     - 0 (22), 14 (8)
+     - 15 (7)
+     - 16 (6)
+     - 6
+   * - north
+     - 4 (84), 17 (71)
+     - 5 (83)
+     - 6 (82), 19 (69), 21 (67)
+     - 7 (81), 18 (70), 20 (68)
+     - 9
+   * - east
+     - \-
+     - \-
+     - 5 (50), 16 (61)
+     - 11 (56)
+     - 3
+   * - south
+     - 0 (23), 16 (39)
+     - 1 (24), 8 (31), 17 (40)
+     - 18 (41), 20 (43)
+     - 9 (32), 19 (42), 21 (44)
+     - 10
+
+The egress group switches 18 outputs into 10 pF. Its IO supplies are the east side's three
+supply pads and the four east-end positions of the north and south sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - specification
+     - measured
+     - run
+   * - static IR drop, each core rail fed at its supply pads
+     - within 3%
+     - within 3% (sign-off's ir check passes, and the record gives no drop figure)
+     - make signoff, earlier outline
+   * - DC current density in the grid
+     - kit's limits
+     - worst Metal1 at 44.4% of its limit
+     - make signoff, earlier outline
+   * - DC current at the core supply pads
+     - kit's limits
+     - 0.9% to 2.8% of their limits at the eleven fed pads
+     - make signoff, earlier outline
+   * - power on the workload
+     - \-
+     - 79.7 mW
+     - make signoff, earlier outline
+
+In make signoff the VSS pad at west position 0 (pin 22) lay beyond the ends of the core ring's west
+side and had no strap. It fed the core only through the I/O ring's rail, and neither the IR
+analysis nor the current-density check counted it. Only the core rails VDD and VSS were
+analysed. No IR drop or current-density figure exists for the present outline.
+
+Scan test
+---------
+
+Scan is full and stitched into 16 chains. With ``test_mode`` high every flop is clocked by
+``clk`` and the reset synchronizers and the SPI reset are bypassed to ``rst_n``, so the chains
+never cross clocks. ``test_mode`` is static for the whole test. ``scan_en`` high shifts, and it
+also drives the clock gates' test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - functional
+     - 0
+     - 0
+     - 100 MHz
+   * - shift
+     - 1
+     - 1
+     - 25 MHz
+   * - capture
+     - 1
+     - 0
+     - not specified yet
+
+``rst_n`` reaches every flop directly in test mode, so it must stay high while shifting. The
+shift constraints take the tester's timing against the rising edge of ``clk``. Scan inputs and
+the other tester inputs change between 1.0 ns and 10 ns after the edge, and the tester samples
+the outputs with 10 ns of setup and 1.0 ns of hold.
+
+Chain k runs from ``rxN_data[b]`` (N = k / 4, b = k mod 4) to the ``eg_data[k]`` output flop,
+so no functional pin carries a test mux. Lengths are those of placement with scan (earlier
+outline, 6,140 flops in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in (pin)
+     - scan out (pin)
+     - flops
+   * - 0
+     - ``rx0_data[0]`` (21)
+     - ``eg_data[0]`` (45)
+     - 383
+   * - 1
+     - ``rx0_data[1]`` (20)
+     - ``eg_data[1]`` (46)
+     - 384
+   * - 2
+     - ``rx0_data[2]`` (17)
+     - ``eg_data[2]`` (47)
+     - 384
+   * - 3
+     - ``rx0_data[3]`` (16)
+     - ``eg_data[3]`` (48)
+     - 384
+   * - 4
+     - ``rx1_data[0]`` (14)
+     - ``eg_data[4]`` (49)
+     - 384
+   * - 5
+     - ``rx1_data[1]`` (13)
+     - ``eg_data[5]`` (51)
+     - 384
+   * - 6
+     - ``rx1_data[2]`` (10)
+     - ``eg_data[6]`` (52)
+     - 383
+   * - 7
+     - ``rx1_data[3]`` (9)
+     - ``eg_data[7]`` (53)
+     - 384
+   * - 8
+     - ``rx2_data[0]`` (25)
+     - ``eg_data[8]`` (57)
+     - 384
+   * - 9
+     - ``rx2_data[1]`` (26)
+     - ``eg_data[9]`` (58)
+     - 384
+   * - 10
+     - ``rx2_data[2]`` (29)
+     - ``eg_data[10]`` (59)
+     - 384
+   * - 11
+     - ``rx2_data[3]`` (30)
+     - ``eg_data[11]`` (60)
+     - 383
+   * - 12
+     - ``rx3_data[0]`` (33)
+     - ``eg_data[12]`` (62)
+     - 384
+   * - 13
+     - ``rx3_data[1]`` (34)
+     - ``eg_data[13]`` (63)
+     - 384
+   * - 14
+     - ``rx3_data[2]`` (37)
+     - ``eg_data[14]`` (64)
+     - 383
+   * - 15
+     - ``rx3_data[3]`` (38)
+     - ``eg_data[15]`` (65)
+     - 384
+
+The chains are stitched by location in every run, so their lengths move with the placement
+and the RTL. The flow writes each run's chain list with the flops and shift cycles of every
+chain, and the test program must take its lengths from the list of the delivered layout. That
+list is not among the hand-off views yet.
+
+In make signoff the chain check passed and the 25 MHz shift simulation carried a random pattern
+through all 16 chains (6,140 flops). Three points are still open:
+
+- Hold in the shift mode is not met at the carrier data pads, where the chains start. It missed
+  by 1.42 ns at slow in make signoff and by 1.55 ns at slow on 74 endpoints after the ECO stage
+  (0.31 ns at fast), both on the earlier outline.
+- The capture mode has no constraints yet, so capture timing is not verified.
+- The SRAMs are not in the chains and their BIST inputs are tied off, so they are tested through
+  the functional path only.
+
+Kept corner
+-----------
+
+The kept corner runs from the core's west edge to one third of its width, rounded up to a site,
+and from 0.5 um above the row edge below two thirds of its height to the core's north edge. By
+that rule it is 913.92 um by 532.48 um on the present core, a figure computed from the outline
+and not yet read from a database. It holds no rows, cells or SRAMs and no Metal1 to Metal5
+shapes. The TopMetal1 and TopMetal2 power mesh crosses it, and the Metal5 stripes stop at its
+edge (*CROWBAR-RSQ floorplan*, section Kept corner).
+
+The corner is filled like the rest of the die, with the kit's metal fill on Metal1 to TopMetal2
+and the project's Activ and GatPoly fill. The kit's rules for 800 um density windows (AFil.g2,
+M1Fil.h to M5Fil.h) have no waiver, and without fill the windows over the corner fall below
+their 25% minimum. Fill is neither a cell nor routing, so the corner still meets its rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner fill, earlier outline
+   * - fill over the corner, Metal1 to Metal5
+     - 43.9% to 49.0%
+   * - fill over the corner, Activ / GatPoly
+     - 46.0% / 31.8%
+   * - lowest of the windows that failed before the fill
+     - 28.96% (Metal2), against the 25% minimum
+   * - sign-off DRC
+     - every rule passes
+
+LVS and the other sign-off checks were not run on the refilled layout. The next revision
+removes the fill in the corner when it places the monitor there, and the monitor's layout must
+then bring these windows to their minimum density on its own or with fill around it.
+
+Package and pins
+----------------
+
+The package is not chosen yet. The pad list assumes an 88-lead QFN with a 10 mm body and a
+0.4 mm lead pitch, 22 leads a side, with the die at its centre and north side up, so each side
+of the pad ring faces the package side of the same name. Pin 1 is the top lead of the west side,
+and the pins are numbered counter-clockwise seen from the top:
+
+- pins 1 to 22 down the west side (west positions 21 to 0),
+- pins 23 to 44 east along the south side (south positions 0 to 21),
+- pins 45 to 66 up the east side (east positions 0 to 21),
+- pins 67 to 88 west along the north side (north positions 21 to 0).
+
+The no-connect pins are 1 to 4 and 85 to 88. The pins run round the package in the same
+direction as the pads run round the die, so straight bond wires do not cross.
+
+The full pin list, with each pin's pad instance, cell, supply pair and wire length, is given in
+*CROWBAR-RSQ pad list*, section Pins, and the bond diagram in its section Package. Both were
+generated from the pad ring of make signoff (earlier outline, die 3540 um wide), where the bond
+wires ran from 3.04 mm to 4.57 mm. Their lengths must be agreed with the assembly house. Neither
+has been generated from a database of the present outline yet. The narrower die moves the north
+and south pads and changes their wires, while the pad order and the pin numbers stay as listed.
