@@ -11,3 +11,8 @@ set_input_delay -clock clk -max 10.0 [get_ports scan_en]
 set_input_delay -clock clk -min 1.0 [get_ports scan_en]
 set_multicycle_path 4 -setup -from [get_ports scan_en]
 set_multicycle_path 3 -hold -from [get_ports scan_en]
+
+# The carrier and SPI registers see scan_en only in the shift mode, where the test clock muxes put
+# them on clk and the multicycle above times them. Against their own clocks the paths exist in this
+# file alone, and the crossings' 8 ns bounds would outrank the multicycle.
+set_false_path -from [get_ports scan_en] -to [get_clocks {rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk}]
