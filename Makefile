@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 export NUM_CORES ?= 8
 
-.PHONY: all ci bench placed-timing clock-report clock-report-selftest power-sources signoff clean
+.PHONY: all ci bench placed-timing clock-report clock-report-selftest power-sources signoff clean worst-paths
 
 all: place
 
@@ -113,3 +113,27 @@ clean:
 -include tests/reset/reset.mk
 -include flow/handoff.mk
 -include scripts/pads.mk
+
+# WORST PATHS
+# The ten worst setup and hold endpoints per mode at slow and fast, on sign-off's parasitics.
+PATHS_DB ?= build/crowbar_rsq/results/6_final.odb
+PATHS_SPEF_DIR ?= build/signoff/crowbar_rsq/parasitics
+PATHS_DIR ?= build/paths
+worst-paths:
+	mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) suffix=slow_1p08V_125C; io=slow_1p08V_3p0V_125C; sram=slow_1p08V_125C;; \
+	      fast) suffix=fast_1p32V_m40C; io=fast_1p32V_3p6V_m40C; sram=fast_1p32V_m55C;; \
+	    esac; \
+	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(PATHS_DB) PATHS_SDC=flow/constraints/crowbar_rsq_$$mode.sdc \
+	    PATHS_SPEF=$$(ls $(PATHS_SPEF_DIR)/*$$corner*.spef 2>/dev/null | head -1) \
+	    PATHS_REPORT=$(PATHS_DIR)/$${mode}_$$corner.txt \
+	    PATHS_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$$suffix.lib \
+	      $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$$io.lib \
+	      $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
+	      $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
+	    openroad -exit -no_splash -threads 4 scripts/worst_paths.tcl || exit 1; \
+	  done; \
+	done

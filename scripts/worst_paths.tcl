@@ -1,0 +1,54 @@
+# Worst setup and hold endpoints of one mode and corner, with the places of their start and end.
+set corner $::env(PATHS_CORNER)
+set count 10
+
+foreach lib $::env(PATHS_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(PATHS_DB)
+read_sdc $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
+if { ![file exists $::env(PATHS_SPEF)] } {
+  puts "FAIL worst paths: no SPEF $::env(PATHS_SPEF)"
+  exit 1
+}
+read_spef $::env(PATHS_SPEF)
+
+set block [ord::get_db_block]
+
+# The place of a pin is its instance's origin, or the pad for a port.
+proc place { pin } {
+  set name [get_full_name $pin]
+  set inst_name [file dirname [string map {/ " "} $name]]
+  if { [get_property $pin is_port] } {
+    set bterm [$::block findBTerm $name]
+    set box [$bterm getBBox]
+    return [format "(%.0f, %.0f)" [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
+  }
+  set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+  if { $inst == "NULL" } {
+    return "(?)"
+  }
+  lassign [$inst getLocation] x y
+  return [format "(%.0f, %.0f)" [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
+
+set out [open $::env(PATHS_REPORT) w]
+puts $out "mode $::env(PATHS_MODE), corner $corner, database [file tail $::env(PATHS_DB)], parasitics [file tail $::env(PATHS_SPEF)]"
+foreach {check delay} {setup max hold min} {
+  puts $out ""
+  puts $out "$check, worst $count endpoints"
+  puts $out [format "%8s  %-60s %-14s %-60s %-14s" "slack" "start" "at (um)" "end" "at (um)"]
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    puts "FAIL worst paths: no $check path"
+    exit 1
+  }
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $out [format "%8.3f  %-60s %-14s %-60s %-14s" [get_property $path slack] [get_full_name $start] \
+      [place $start] [get_full_name $end] [place $end]]
+  }
+}
+close $out
