@@ -373,7 +373,8 @@ it and can never wrap round in serial arithmetic to look ahead again.
 The leading head (the ``ahead`` head furthest from P) is found in two pipeline stages, so
 that it may be two cycles old, and every 1024 cycles it is shifted into a history of
 ``C + 1`` entries, with a valid bit that is low when no head is ahead. The history is
-clock-gated.
+clock-gated. The sample period runs from the release of the core's reset, so the first sample
+is shifted in 1024 cycles after it.
 
 The history has one entry mux, which the timeout lookups and the skew scan use in
 alternate cycles:
@@ -1179,7 +1180,7 @@ has these runs:
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
    * - ``rst_midtraffic``
-     - ``rst_n`` at an arbitrary sequence number in mid-traffic, and a start with one carrier lagging
+     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, an access in the first cycle after each reset
    * - ``window_edges``
