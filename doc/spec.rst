@@ -1182,7 +1182,7 @@ has these runs:
    * - ``rst_midtraffic``
      - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart
    * - ``spi``
-     - first frame after ``rst_n``, reset values, read-back, clear rules, an access in the first cycle after each reset
+     - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
    * - ``window_edges``
      - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, and a header one window ahead of a slot in the cycles after its release
    * - ``reset_min``
