@@ -1184,7 +1184,7 @@ has these runs:
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
    * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, and a header one window ahead of a slot in the cycles after its release
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
