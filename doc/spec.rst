@@ -1194,13 +1194,27 @@ has these runs:
    * - ``framing``
      - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
 
-Sign-off's mutant check caught 27 of 30 mutants over all modules and 17 of 20 in control logic
-with these runs, and its coverage check measured 99.8% of lines and 99.2% of branches. Three
-survivors are understood: the SPI acknowledge synchronizer's second stage without reset is
-refilled by the first two edges of every frame before it is read, the metadata arbiter's
-order among lanes that request in one cycle never reaches a pin, and a stale claim of lane 2
-needs a second return to unset within one fragment time of the first, which the reference
-model does not judge.
+In sign-off's run of its bench, coverage and mutant checks with these runs, the mutant check
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic, and the coverage check
+measured 99.7% of lines and 99.2% of branches. Four survivors are understood:
+
+- The SPI acknowledge synchronizer's second stage without reset is refilled by the first two
+  edges of every frame before it is read.
+- The metadata arbiter's order among lanes that request in one cycle never reaches a pin.
+- A stale claim of lane 2 needs a second return to unset within one fragment time of the
+  first, which the reference model does not judge.
+- An egress record entry whose metadata valid bit (``entry_meta_valid``) is left set by the
+  entry's next release changes no output. The metadata read is served first at its port, so
+  it returns a fixed four cycles after ``rel_valid`` and sets the bit again. Until then the
+  slot stays held by its bank reads, whose eighth returns at least ten cycles after
+  ``rel_valid``, and the status word, which waits for the bit, is due at least 32 cycles
+  after the first payload word. Neither the holds nor ``eg_data`` can differ, so no test at
+  the ports or registers can catch it.
+
+The ``LOST_HIGH`` case of ``spi`` catches a copy of the upper half on a read of another register
+only while the unreset sample register holds a value other than 0, as in sign-off's mutant
+runs, which start every register at all ones. From zeros such a copy shows only after 65,536
+lost slots, which no run reaches.
 
 Sign-off figures
 ----------------
