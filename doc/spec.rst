@@ -378,7 +378,8 @@ it and can never wrap round in serial arithmetic to look ahead again.
 The leading head (the ``ahead`` head furthest from P) is found in two pipeline stages, so
 that it may be two cycles old, and every 1024 cycles it is shifted into a history of
 ``C + 1`` entries, with a valid bit that is low when no head is ahead. The history is
-clock-gated.
+clock-gated. The sample period runs from the release of the core's reset, so the first sample
+is shifted in 1024 cycles after it.
 
 The history has one entry mux, which the timeout lookups and the skew scan use in
 alternate cycles:
@@ -1221,11 +1222,11 @@ has these runs:
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
    * - ``rst_midtraffic``
-     - ``rst_n`` at an arbitrary sequence number in mid-traffic, and a start with one carrier lagging
+     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart
    * - ``spi``
-     - first frame after ``rst_n``, reset values, read-back, clear rules, an access in the first cycle after each reset
+     - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
    * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, and a header one window ahead of a slot in the cycles after its release
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
@@ -1235,13 +1236,27 @@ has these runs:
    * - ``framing``
      - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
 
-Sign-off's mutant check caught 27 of 30 mutants over all modules and 17 of 20 in control logic
-with these runs, and its coverage check measured 99.8% of lines and 99.2% of branches. Three
-survivors are understood: the SPI acknowledge synchronizer's second stage without reset is
-refilled by the first two edges of every frame before it is read, the metadata arbiter's
-order among lanes that request in one cycle never reaches a pin, and a stale claim of lane 2
-needs a second return to unset within one fragment time of the first, which the reference
-model does not judge.
+In sign-off's run of its bench, coverage and mutant checks with these runs, the mutant check
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic, and the coverage check
+measured 99.7% of lines and 99.2% of branches. Four survivors are understood:
+
+- The SPI acknowledge synchronizer's second stage without reset is refilled by the first two
+  edges of every frame before it is read.
+- The metadata arbiter's order among lanes that request in one cycle never reaches a pin.
+- A stale claim of lane 2 needs a second return to unset within one fragment time of the
+  first, which the reference model does not judge.
+- An egress record entry whose metadata valid bit (``entry_meta_valid``) is left set by the
+  entry's next release changes no output. The metadata read is served first at its port, so
+  it returns a fixed four cycles after ``rel_valid`` and sets the bit again. Until then the
+  slot stays held by its bank reads, whose eighth returns at least ten cycles after
+  ``rel_valid``, and the status word, which waits for the bit, is due at least 32 cycles
+  after the first payload word. Neither the holds nor ``eg_data`` can differ, so no test at
+  the ports or registers can catch it.
+
+The ``LOST_HIGH`` case of ``spi`` catches a copy of the upper half on a read of another register
+only while the unreset sample register holds a value other than 0, as in sign-off's mutant
+runs, which start every register at all ones. From zeros such a copy shows only after 65,536
+lost slots, which no run reaches.
 
 Sign-off figures
 ----------------
