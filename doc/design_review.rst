@@ -131,8 +131,10 @@ Murphi models that ``make model`` runs.
        and nothing moves the pointer again.
      - high
      - A head falls behind once P passes it and stays behind until its carrier delivers again.
-       Two successive good fragments more than W behind the base return the pointer to unset.
-     - bench ``window_edges`` (fade and recovery), message model
+       Two good fragments refused more than W behind the base return the pointer to unset
+       when no accepted fragment completes with a good CRC between their completions.
+     - bench ``window_edges`` (fade and recovery, and a fragment at P whose header comes
+       between the two completions and which completes after them), message model
    * - R15
      - A carrier lags by 80% of the window and then fades. Its slot at P waits for its timeout,
        the clamp of 369 us after the leading head passed it. By then the healthy carriers are
