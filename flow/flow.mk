@@ -93,10 +93,12 @@ ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
 final: route
 	@$(STAGE) final $(FLOW_RESULTS)/6_final.odb \
 	  $(STAMP_DIR)/route $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk \
-	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/grt_pre.tcl \
+	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
 	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml \
 	  $(ROOT)/signoff/crowbar_rsq.sources.toml $(ROOT)/design.json \
-	  -- $(SHELL) -ec 'signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
+	  -- $(SHELL) -ec 'NET_NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
+	      $(FLOW_SCRIPTS)/net_names.tcl; \
+	    signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
 	      -D odb=$(FLOW_RESULTS)/5_route.odb --out $(ECO_PARASITICS) -j $(NUM_CORES); \
 	    ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report'
 
