@@ -5,7 +5,8 @@ Each row is a fault shown in the plan by a concrete case, with its severity, the
 the specification now carries (or the reason there is none) and the run that covers it. R1
 to R12 were found in the first plan, R13 to R18 in the revised plan, S1 to S5 while the
 specification was written, S6 to S9 while the units were built, model-checked and timed,
-and S10 to S19 in the release loop with the presence window and the late clear.
+S10 to S19 in the release loop with the presence window and the late clear, and S20 from
+the message model's drain check.
 
 Bench runs are named by their ``+test`` value. The message and pipeline models are the
 Murphi models that ``make model`` runs.
@@ -209,8 +210,17 @@ Murphi models that ``make model`` runs.
        the return to unset apply until the numbers lie more than 32,767 ahead. At full load
        that takes up to 11.4 ms.
      - medium
-     - None yet. Open item.
-     - none yet
+     - A good fragment refused as overrun more than W ahead of the base also counts towards a
+       return to unset, once releases have started and only while the egress holds no slot and
+       the slot at P is absent. With ``eg_ready`` low at full load the egress holds a slot or
+       P waits at a present slot, whatever the stall's length and skew, so the window that a
+       stall holds is never dropped. A stall longer than the window's time can end in a
+       return to unset once that window has been sent.
+     - bench ``window_edges`` (every carrier fades and the stream returns 3000 slots ahead;
+       fails with the rule removed), bench ``ready`` (``eg_ready`` low at full load with
+       carrier 3 lagging by 80% of the window until every carrier overruns, stopped once in
+       the words after the last read of a record and once while the record is held; no
+       return to unset), message model ``messages_restart``
    * - S6
      - The framing bound of 290 fragments counted hunt trials, not time. Each switch between
        a new phase and the last good phase waits for the next start of the other phase, so a
@@ -351,3 +361,15 @@ Murphi models that ``make model`` runs.
      - None. The specification names the case, and the delay is four cycles at most and only
        follows a soft reset that drops the claim at P.
      - none
+   * - S20
+     - One carrier delivers P + 1 while P is missing and is then soft reset, so its head falls
+       behind. No other head is ahead of P, neither loss rule holds, and P + 1 stays in the
+       window until a carrier delivers again. The message model's drain check finds the case
+       when its loss rule uses the carriers' own heads, as the chip does.
+     - low
+     - None in the RTL. The interface note and the specification state the wait: P stays at
+       the absent slot until some carrier delivers ahead of P, and then waits up to about C
+       samples for the reset carrier's timeout. A leading head kept through the reset would
+       add a head register and its compares to the loss paths into the loop.
+     - bench ``protocol`` (soft reset after a stored fragment: no record and P unchanged for
+       longer than C samples, then one fragment of another carrier brings the record out)

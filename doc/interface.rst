@@ -215,6 +215,13 @@ Slot S at the pointer is lost when no lane holds it and either:
 
 The second rule keeps the window from filling behind a carrier that has stopped.
 
+A lane's soft reset puts its carrier's head behind. If no other head is then ahead of P,
+neither rule holds and P waits at its absent slot, and the slots that the reset carrier
+delivered beyond it stay in the window, until some carrier delivers a fragment ahead of P.
+Timeouts alone never move P there, since silence never makes a carrier overdue. The reset
+carrier's skew is unmeasured and its timeout is C, so while it stays silent the slot waits
+about C samples after the new traffic passed it.
+
 Skew and timeout
 ~~~~~~~~~~~~~~~~
 
@@ -228,12 +235,34 @@ been measured after ``rst_n`` or the lane's soft reset, the timeout is C.
 Return to unset
 ~~~~~~~~~~~~~~~
 
-If two fragments that pass their CRC in succession lie more than W behind the base, and no
-accepted fragment completes with a good CRC between them, the stream has restarted. An
+A refused fragment is a restart fragment when it is
+
+- late and lies more than W behind the base, or
+- an overrun that lies more than W ahead of the base, while releases have started, the
+  egress reads no slot and the slot at P is absent.
+
+If two fragments that pass their CRC in succession are restart fragments, and no accepted
+fragment completes with a good CRC between them, the stream has restarted. An
 accepted fragment is judged by the cycle of its completion, not of its header. The pointer
 returns to unset, every presence bit is cleared, the heads, history and skews are forgotten,
 and releases wait for a new start. Fragments still being stored then are counted late. Records already released are
 delivered.
+
+The overrun case recovers a stream that returns more than W ahead after every carrier has
+fallen silent. It would otherwise be refused until its numbers lie more than 32,767 ahead
+and look late, up to 11.4 ms at full load. Its conditions keep ordinary overruns out:
+
+- While ``eg_ready`` is low, however long, a fragment more than W ahead of the base finds
+  the egress reading a slot or P waiting at a present slot, so a stall never drops the
+  window that it holds.
+- Without a stall, the second loss rule moves P on once a head is 15 W / 16 ahead of it, so
+  a good fragment more than W ahead comes only from a new stream.
+- Before releases start, the carriers can run a window ahead of P while the start waits
+  C samples for a silent carrier, so no overrun counts then.
+
+A stall longer than the window's time at full load (W x 36 core cycles) can leave the
+carriers more than W ahead once the held window has been delivered. The pointer then
+returns to unset as for a new stream instead of waiting for the numbers to wrap.
 
 Egress
 ------

@@ -370,6 +370,14 @@ loads the head and sets ``ahead``. ``ahead`` is cleared when P advances while it
 head, and by the lane's soft reset. A silent carrier's head thus falls behind once P passes
 it and can never wrap round in serial arithmetic to look ahead again.
 
+No head is kept for a carrier through its soft reset. When only the reset carrier had passed
+the slot at P, P waits there, and the slots beyond it stay in the window until some carrier
+delivers ahead of P (*CROWBAR-RSQ interface*, section Release and loss). A leading head kept
+through the reset until P passes it would let the window drain by timeouts, but it adds a
+head register and its compares to the loss paths into the loop and a second source to the
+history. The wait ends with the next delivery on any carrier, so the chip keeps the simpler
+rule.
+
 The leading head (the ``ahead`` head furthest from P) is found in two pipeline stages, so
 that it may be two cycles old, and every 1024 cycles it is shifted into a history of
 ``C + 1`` entries, with a valid bit that is low when no head is ahead. The history is
@@ -587,17 +595,50 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
 Return to unset
 ~~~~~~~~~~~~~~~
 
-Each lane keeps whether its last claim was refused as late and lay more than ``W`` behind
-the base. An ok completion of such a claim counts towards a restart. Two such completions
+Each lane keeps whether its last claim was a restart claim, one refused
+
+- as late and lying more than ``W`` behind the base, or
+- as overrun and lying more than ``W`` ahead of the base, in a cycle with ``started`` high
+  and ``rel_valid``, both ``hold_valid`` bits and ``present`` low.
+
+An ok completion of such a claim counts towards a restart. Two such completions
 in succession over all lanes, with no ok completion of an accepted claim between, return
 the pointer to unset, clear the bitmap, the heads, the history and the skews, and mark the
 held claims stale. The return also invalidates the presence window (section Presence
 window).
 
-A stream that restarts between ``W`` and 32,767 slots ahead of the base is refused as overrun,
-and since refused fragments move no head, it stays refused until its numbers lie more than
-32,767 ahead and so appear behind. At full load that takes up to (32,768 - ``W``) x 36
-cycles, 11.4 ms at ``W`` = 1024. This case is an open item.
+The overrun case is for a stream that returns between ``W`` and 32,767 slots ahead of the
+base after every carrier has faded. Refused fragments move no head, so without it the stream
+stays refused until its numbers lie more than 32,767 ahead and appear behind, up to
+(32,768 - ``W``) x 36 cycles at full load, 11.4 ms at ``W`` = 1024. In that case the egress
+has sent the last records and P waits at an absent slot beyond every head, so the
+conditions hold.
+
+With ``eg_ready`` held low at full load the window fills and every later fragment is an
+overrun, in succession and with none accepted, for as long as the stall lasts. The
+conditions keep all of them from counting, whatever the stall's length and the skew:
+
+- While the egress holds a slot, a ``hold_valid`` bit is high. Old holds after a return to
+  unset set no base but count here too.
+- Once the reads of the record being sent have all returned, its hold ends while up to 16
+  payload words and the status word wait in the egress, and ``rel_ready`` stays low until six
+  words are left. The window is full, so P waits at a present slot and ``present`` is high.
+  In the cycle of a release decision ``present`` is high as well.
+- If P waits at an absent slot with no hold, the base is P. The far loss rule skips such a slot
+  once a head is 15 ``W`` / 16 ahead of it, unless a lane holds the slot, which lasts one
+  fragment time at most. The next fragment of a running stream lies a few slots beyond its
+  carrier's head, well inside the 64 slots between 15 ``W`` / 16 and ``W``, so none lies more
+  than ``W`` ahead.
+- Before the start the base is P, and the start may wait ``C`` samples for a silent carrier,
+  in which a stream at full load advances about ``W`` slots. ``started`` keeps these overruns
+  out, since such a stream would otherwise return to unset at the end of every start wait.
+
+A stall longer than the window's time at full load (``W`` x 36 cycles, 369 us) can leave the
+carriers more than ``W`` ahead once the egress has sent the held window. The pointer then
+returns to unset after two more fragments instead of waiting 11.4 ms for the numbers to
+wrap. The window that the stall held is delivered first, because the return needs an egress
+that holds no slot and P at an absent slot, which at full load comes only once P has passed
+every head.
 
 Egress
 ------
