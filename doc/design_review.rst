@@ -211,16 +211,16 @@ Murphi models that ``make model`` runs.
        that takes up to 11.4 ms.
      - medium
      - A good fragment refused as overrun more than W ahead of the base also counts towards a
-       return to unset, once releases have started and only while the egress holds no slot and
-       the slot at P is absent. With ``eg_ready`` low at full load the egress holds a slot or
-       P waits at a present slot, whatever the stall's length and skew, so the window that a
-       stall holds is never dropped. A stall longer than the window's time can end in a
-       return to unset once that window has been sent.
+       return to unset, once releases have started and only while every carrier's head has
+       fallen behind P. With ``eg_ready`` low the window that the stall holds keeps heads
+       ahead of P, whatever the stall's length and skew, so it is never dropped. A stall
+       longer than the window's time can end in a return to unset once P has released that
+       window.
      - bench ``window_edges`` (every carrier fades and the stream returns 3000 slots ahead;
        fails with the rule removed), bench ``ready`` (``eg_ready`` low at full load with
-       carrier 3 lagging by 80% of the window until every carrier overruns, stopped once in
-       the words after the last read of a record and once while the record is held; no
-       return to unset), message model ``messages_restart``
+       carrier 3 lagging by 80% of the window until every carrier overruns, and a second jump
+       of 1000 slots while P skips towards the first; the run fails with the head condition
+       removed, a distance alone), message model ``messages_restart``
    * - S6
      - The framing bound of 290 fragments counted hunt trials, not time. Each switch between
        a new phase and the last good phase waits for the next start of the other phase, so a

@@ -238,8 +238,8 @@ Return to unset
 A refused fragment is a restart fragment when it is
 
 - late and lies more than W behind the base, or
-- an overrun that lies more than W ahead of the base, while releases have started, the
-  egress reads no slot and the slot at P is absent.
+- an overrun that lies more than W ahead of the base, while releases have started and every
+  carrier's head has fallen behind P.
 
 If two fragments that pass their CRC in succession are restart fragments, and no accepted
 fragment completes with a good CRC between them, the stream has restarted. An
@@ -250,19 +250,19 @@ delivered.
 
 The overrun case recovers a stream that returns more than W ahead after every carrier has
 fallen silent. It would otherwise be refused until its numbers lie more than 32,767 ahead
-and look late, up to 11.4 ms at full load. Its conditions keep ordinary overruns out:
+and look late, up to 11.4 ms at full load. With every head behind P, no slot ahead of P can
+be present or lost, so P cannot move until a fragment is accepted. The conditions keep
+ordinary overruns out:
 
-- While ``eg_ready`` is low, however long, a fragment more than W ahead of the base finds
-  the egress reading a slot or P waiting at a present slot, so a stall never drops the
-  window that it holds.
-- Without a stall, the second loss rule moves P on once a head is 15 W / 16 ahead of it, so
-  a good fragment more than W ahead comes only from a new stream.
+- While ``eg_ready`` is low, however long, the window that the stall holds has present slots
+  ahead of P and their carriers' heads with them, so a stall never drops that window.
 - Before releases start, the carriers can run a window ahead of P while the start waits
   C samples for a silent carrier, so no overrun counts then.
 
 A stall longer than the window's time at full load (W x 36 core cycles) can leave the
-carriers more than W ahead once the held window has been delivered. The pointer then
-returns to unset as for a new stream instead of waiting for the numbers to wrap.
+carriers more than W ahead once P has passed the held window. The pointer then returns to
+unset as for a new stream instead of waiting for the numbers to wrap. Records already
+released are delivered as after any return to unset.
 
 Egress
 ------

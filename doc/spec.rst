@@ -599,7 +599,7 @@ Each lane keeps whether its last claim was a restart claim, one refused
 
 - as late and lying more than ``W`` behind the base, or
 - as overrun and lying more than ``W`` ahead of the base, in a cycle with ``started`` high
-  and ``rel_valid``, both ``hold_valid`` bits and ``present`` low.
+  and no ``ahead`` flag set.
 
 An ok completion of such a claim counts towards a restart. Two such completions
 in succession over all lanes, with no ok completion of an accepted claim between, return
@@ -610,35 +610,30 @@ window).
 The overrun case is for a stream that returns between ``W`` and 32,767 slots ahead of the
 base after every carrier has faded. Refused fragments move no head, so without it the stream
 stays refused until its numbers lie more than 32,767 ahead and appear behind, up to
-(32,768 - ``W``) x 36 cycles at full load, 11.4 ms at ``W`` = 1024. In that case the egress
-has sent the last records and P waits at an absent slot beyond every head, so the
-conditions hold.
+(32,768 - ``W``) x 36 cycles at full load, 11.4 ms at ``W`` = 1024. In that case P has
+passed every head and waits at an absent slot. With no ``ahead`` flag set, neither loss rule
+can hold and no presence bit lies ahead of P except after a lane's soft reset (section
+Heads, history and skew), so nothing but an accepted claim could move P again.
 
 With ``eg_ready`` held low at full load the window fills and every later fragment is an
-overrun, in succession and with none accepted, for as long as the stall lasts. The
-conditions keep all of them from counting, whatever the stall's length and the skew:
+overrun, in succession and with none accepted, for as long as the stall lasts, and with a
+lag of 80% of the window the leading carrier overruns from about 0.2 ``W`` x 36 cycles into
+the stall. None of these counts, whatever the stall's length and the skew. P cannot pass a
+present slot while the egress takes no record, and each present slot keeps the head of its
+carrier at or ahead of it, so an ``ahead`` flag stays set until P has released the window.
+The first count is therefore only possible once P has passed every slot that the stall held.
+A distance alone could not do this, since the overruns move further ahead at one slot every
+36 cycles for as long as ``eg_ready`` stays low.
 
-- While the egress holds a slot, a ``hold_valid`` bit is high. Old holds after a return to
-  unset set no base but count here too.
-- Once the reads of the record being sent have all returned, its hold ends while up to 16
-  payload words and the status word wait in the egress, and ``rel_ready`` stays low until six
-  words are left. The window is full, so P waits at a present slot and ``present`` is high.
-  In the cycle of a release decision ``present`` is high as well.
-- If P waits at an absent slot with no hold, the base is P. The far loss rule skips such a slot
-  once a head is 15 ``W`` / 16 ahead of it, unless a lane holds the slot, which lasts one
-  fragment time at most. The next fragment of a running stream lies a few slots beyond its
-  carrier's head, well inside the 64 slots between 15 ``W`` / 16 and ``W``, so none lies more
-  than ``W`` ahead.
-- Before the start the base is P, and the start may wait ``C`` samples for a silent carrier,
-  in which a stream at full load advances about ``W`` slots. ``started`` keeps these overruns
-  out, since such a stream would otherwise return to unset at the end of every start wait.
+Before the start the base is P, and the start may wait ``C`` samples for a silent carrier,
+in which a stream at full load advances about ``W`` slots. ``started`` keeps such overruns
+out, since the lowest accepted header can be still in flight with no head loaded, and such a
+stream would otherwise return to unset at the end of every start wait.
 
 A stall longer than the window's time at full load (``W`` x 36 cycles, 369 us) can leave the
-carriers more than ``W`` ahead once the egress has sent the held window. The pointer then
-returns to unset after two more fragments instead of waiting 11.4 ms for the numbers to
-wrap. The window that the stall held is delivered first, because the return needs an egress
-that holds no slot and P at an absent slot, which at full load comes only once P has passed
-every head.
+carriers more than ``W`` ahead once P has released the held window. The pointer then returns
+to unset after two more fragments instead of waiting 11.4 ms for the numbers to wrap, and
+the records already released are still sent.
 
 Egress
 ------
