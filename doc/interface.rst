@@ -251,13 +251,13 @@ delivered.
 The overrun case recovers a stream that returns more than W ahead after every carrier has
 fallen silent. It would otherwise be refused until its numbers lie more than 32,767 ahead
 and look late, up to 11.4 ms at full load. With every head behind P, no slot ahead of P can
-be present or lost, so P cannot move until a fragment is accepted. The conditions keep
-ordinary overruns out:
+be lost, and none is present unless a soft reset took its carrier's head away, so P cannot
+move until a fragment is accepted. The conditions keep ordinary overruns out:
 
 - While ``eg_ready`` is low, however long, the window that the stall holds has present slots
   ahead of P and their carriers' heads with them, so a stall never drops that window.
-- Before releases start, the carriers can run a window ahead of P while the start waits
-  C samples for a silent carrier, so no overrun counts then.
+- Before releases start no overrun counts, since the first accepted header may still be
+  in flight with no head marked present.
 
 A stall longer than the window's time at full load (W x 36 core cycles) can leave the
 carriers more than W ahead once P has passed the held window. The pointer then returns to

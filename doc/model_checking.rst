@@ -20,11 +20,12 @@ Message model
 
 The message model treats each claim decision, presence set, release and loss as one atomic step.
 Carriers send headers with any sequence number relative to P (in the window, one behind, more
-than W behind, overrun), so fragments may be late, duplicate, out of order or from a restarted
-stream. Each fragment then passes or fails its CRC. Lanes may be soft reset at any time, the
-egress may stall with two records held, releases may start after C samples, and two far-late
-fragments return the pointer to unset. A message that a state does not expect fails an
-assertion.
+than W behind, overrun, more than W ahead), so fragments may be late, duplicate, out of order or
+from a restarted stream. Each fragment then passes or fails its CRC. Lanes may be soft reset at
+any time, the egress may stall with two records held, releases may start after C samples, and
+two far-late fragments return the pointer to unset, as do two overruns more than W ahead that
+come after the start with every head behind P. A message that a state does not
+expect fails an assertion.
 
 Timeouts are modelled coarsely. The leading head is recorded at once, and a rule "timeout has
 expired for carrier c at slot P" may fire whenever the recorded leading head is ahead of P. This
@@ -63,7 +64,7 @@ its first claims.
      - states
      - time
    * - ``messages``
-     - everything except fragments more than W behind the base (no return to unset)
+     - everything except fragments more than W behind or ahead of the base (no return to unset)
      - whole state space
      - 1 918 572
      - 61 s
@@ -219,6 +220,11 @@ delivers again. If the first rule asks for the leading head (the furthest head m
 kept through a lane soft reset until P passes it) instead of some carrier's current head, the
 reset carrier becomes overdue after C samples and the window drains.
 
+The chip keeps the carriers' own heads in the first rule, and the interface note states the
+wait instead: P stays at the absent slot until some carrier delivers ahead of it. The message
+model keeps ``FIX_STREAM_HEAD`` on, so its drain check covers every other way of holding the
+window but not this one.
+
 Claims picked in the loss cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -265,7 +271,8 @@ These readings of the interface note and the unit interfaces were taken where th
 - "More than W behind the base" is (base - seq) mod 2\ :sup:`16` in W + 1 to 32767, classified
   when the claim is refused, against the base of that cycle.
 - Two such fragments count in succession when no accepted fragment passed its CRC between them,
-  over all lanes.
+  over all lanes. The same holds for overruns more than W ahead, (seq - base) mod 2\ :sup:`16`
+  in W + 1 to 32767, classified with the heads as they stand when the claim is refused.
 - Before the start the base is P, also while the egress still holds records.
 - Stale claims (after a return to unset) hold their slot index for the duplicate test and for the
   lost terms.
@@ -277,13 +284,8 @@ These readings of the interface note and the unit interfaces were taken where th
 Open points from the analysis
 -----------------------------
 
-Two points came from reasoning about the full size and are not counterexamples of the models:
+One point came from reasoning about the full size and is not a counterexample of the models:
 
-- A restarted stream whose sequence numbers lie W or more ahead of the base (up to 32767) is
-  dropped as overrun until its numbers wrap round to more than W behind, which at full load on
-  four carriers takes about 11 ms. Returning to unset on two overruns by more than 2 W in
-  succession would recover at once, but would also flush the window after a long ``eg_ready``
-  stall. The message model has this rule as ``FIX_RESTART_AHEAD``, off.
 - History entries are compared with P in serial arithmetic. With sparse sequence numbers, P can
   move more than 32768 slots by skips within the C + 1 samples of the history, and an old entry
   then looks ahead again and makes a carrier overdue early. Clearing an entry's valid bit once P

@@ -620,15 +620,15 @@ overrun, in succession and with none accepted, for as long as the stall lasts, a
 lag of 80% of the window the leading carrier overruns from about 0.2 ``W`` x 36 cycles into
 the stall. None of these counts, whatever the stall's length and the skew. P cannot pass a
 present slot while the egress takes no record, and each present slot keeps the head of its
-carrier at or ahead of it, so an ``ahead`` flag stays set until P has released the window.
+carrier at or ahead of it unless that lane is soft reset, so an ``ahead`` flag stays set until
+P has released the window.
 The first count is therefore only possible once P has passed every slot that the stall held.
 A distance alone could not do this, since the overruns move further ahead at one slot every
 36 cycles for as long as ``eg_ready`` stays low.
 
-Before the start the base is P, and the start may wait ``C`` samples for a silent carrier,
-in which a stream at full load advances about ``W`` slots. ``started`` keeps such overruns
-out, since the lowest accepted header can be still in flight with no head loaded, and such a
-stream would otherwise return to unset at the end of every start wait.
+Before the start no ``ahead`` flag is set while the first accepted header is still being
+stored, and a return to unset there would only delay the start. ``started`` keeps overruns
+out until releases have started.
 
 A stall longer than the window's time at full load (``W`` x 36 cycles, 369 us) can leave the
 carriers more than ``W`` ahead once P has released the held window. The pointer then returns
