@@ -67,12 +67,12 @@ its first claims.
      - everything except fragments more than W behind or ahead of the base (no return to unset)
      - whole state space
      - 1 918 572
-     - 61 s
+     - 63 s
    * - ``messages_restart``
      - return to unset, without lane soft reset and without the drain check
      - 30 steps
-     - 5 621 764
-     - 67 s
+     - 7 338 514
+     - 89 s
 
 Pipeline model
 --------------

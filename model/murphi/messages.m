@@ -4,11 +4,11 @@ const
   SEQS: 16;                  -- 4-bit sequence numbers
   HALF: 8;
   FAR: 2;                    -- keeps W - far >= 2 as at full size (1024 - 960)
-  RESTART: false;            -- carriers may send fragments more than W behind the base
+  RESTART: false;            -- fragments more than W behind or ahead of the base, return to unset
   SOFT_RESET: true;          -- lane soft resets
   DRAIN: true;               -- carriers may stop, for the drain check
   FIX_STREAM_HEAD: true;     -- rule 1 uses the leading head, kept through a lane reset
-  FIX_RESTART_AHEAD: false;  -- two far overruns in succession also return to unset
+  FIX_RESTART_AHEAD: true;   -- two far overruns in succession also return to unset
   FIX_HOLD_EPOCH: true;      -- holds released before a return to unset do not set the base
 
 type
@@ -30,7 +30,7 @@ type
     phase: phase_t;
     seq: seq_t;
     written: boolean;
-    far: boolean;            -- refused fragment lies more than W behind the base
+    far: boolean;            -- refused fragment counts towards a return to unset
   end;
 
   head_t: record
@@ -250,11 +250,12 @@ begin
 end;
 
 -- CARRIERS
--- Offsets from P, once set: late by more than W, late, each slot of the window, overrun
+-- Offsets from P, once set: late by more than W, late, each slot of the window, overrun, and
+-- more than W ahead
 ruleset l: lane_t; o: seq_t do
   rule "header"
     !quiet & lane[l].phase = IDLE
-    & ((!pointer_set & o < SLOTS) | (pointer_set & (o <= 4 | (RESTART & o = 10) | o = 15 | (FIX_RESTART_AHEAD & o = 8))))
+    & ((!pointer_set & o < SLOTS) | (pointer_set & (o <= 4 | (RESTART & (o = 10 | o = 5)) | o = 15)))
   ==>
   begin
     lane[l].phase := ASKING;
@@ -339,8 +340,10 @@ ruleset l: lane_t do
       lane[l].far := false;
       if pointer_set then
         b := base();
+        -- An overrun counts only after the start and with every head behind P
         lane[l].far := (result = LATE & diff(b, s) > SLOTS & diff(b, s) < HALF)
-           | (FIX_RESTART_AHEAD & result = OVERRUN & diff(s, b) >= 2 * SLOTS);
+           | (RESTART & FIX_RESTART_AHEAD & result = OVERRUN & started & diff(s, b) > SLOTS & diff(s, b) < HALF
+              & forall c: lane_t do !head[c].ahead end);
       end;
       -- A refused fragment that is not far behind has no further effect
       if lane[l].far then
