@@ -96,6 +96,7 @@ module rsq_release #(
   logic        beyond_window;
   logic        lower_allowed;
   logic        far_behind;
+  logic        far_ahead;
   logic [1:0]  result;
   logic        accept;
   logic        pointer_first;
@@ -106,7 +107,7 @@ module rsq_release #(
   logic [3:0]  claim_stale;
   logic [3:0]  claim_done;             // ok completion seen, presence not yet set
   logic [15:0] claim_held_seq [4];
-  logic [3:0]  restart_mark;           // last claim refused late, more than W behind the base
+  logic [3:0]  restart_mark;           // last claim refused more than W behind or ahead of the base
   logic        restart_count;
   logic [3:0]  done_far;
   logic [3:0]  done_accepted;
@@ -285,6 +286,12 @@ module rsq_release #(
   assign lower_allowed = !started && seq_diff(highest, stage_seq) < WINDOW;
   assign far_behind = seq_diff(base, stage_seq) > WINDOW && seq_diff(base, stage_seq) < HALF;
 
+  // An overrun counts towards a restart only while every head has fallen behind P, so that
+  // nothing can move P. A window held by a stalled egress keeps its heads ahead of P however
+  // long eg_ready stays low.
+  assign far_ahead = started && !(|head_ahead)
+                  && seq_diff(stage_seq, base) > WINDOW && seq_diff(stage_seq, base) < HALF;
+
   always_comb begin
     if (pointer_valid && behind_pointer && !lower_allowed) begin
       result = LATE;
@@ -315,7 +322,7 @@ module rsq_release #(
       overrun_event <= stage_live && result == OVERRUN;
       duplicate_event <= stage_live && result == DUPLICATE;
       if (stage_live) begin
-        restart_mark[stage_lane] <= result == LATE && far_behind;
+        restart_mark[stage_lane] <= (result == LATE && far_behind) || (result == OVERRUN && far_ahead);
       end
     end
   end
@@ -376,7 +383,8 @@ module rsq_release #(
   end
 
   // RETURN TO UNSET
-  // Two ok completions far behind the base, with no accepted one between, mean the stream restarted.
+  // Two ok completions far behind or ahead of the base, with no accepted one between, mean the
+  // stream restarted.
   assign done_accepted = done_valid & done_ok & claim_valid & ~claim_stale;
   assign done_far = done_valid & done_ok & ~claim_valid & restart_mark;
   assign far_total = 3'(restart_count) + 3'(done_far[0]) + 3'(done_far[1]) + 3'(done_far[2]) + 3'(done_far[3]);
