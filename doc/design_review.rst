@@ -372,4 +372,4 @@ Murphi models that ``make model`` runs.
        samples for the reset carrier's timeout. A leading head kept through the reset would
        add a head register and its compares to the loss paths into the loop.
      - bench ``protocol`` (soft reset after a stored fragment: no record and P unchanged for
-       longer than C samples, then one fragment of another carrier brings the record out)
+       C + 2 samples, longer than every timeout, then the next round brings the record out)

@@ -613,7 +613,8 @@ stays refused until its numbers lie more than 32,767 ahead and appear behind, up
 (32,768 - ``W``) x 36 cycles at full load, 11.4 ms at ``W`` = 1024. In that case P has
 passed every head and waits at an absent slot. With no ``ahead`` flag set, neither loss rule
 can hold and no presence bit lies ahead of P except after a lane's soft reset (section
-Heads, history and skew), so nothing but an accepted claim could move P again.
+Heads, history and skew), so nothing but an accepted claim could move P again. Such a window
+of a reset carrier is dropped by the return, as by any other.
 
 With ``eg_ready`` held low at full load the window fills and every later fragment is an
 overrun, in succession and with none accepted, for as long as the stall lasts, and with a
@@ -621,10 +622,9 @@ lag of 80% of the window the leading carrier overruns from about 0.2 ``W`` x 36 
 the stall. None of these counts, whatever the stall's length and the skew. P cannot pass a
 present slot while the egress takes no record, and each present slot keeps the head of its
 carrier at or ahead of it unless that lane is soft reset, so an ``ahead`` flag stays set until
-P has released the window.
-The first count is therefore only possible once P has passed every slot that the stall held.
-A distance alone could not do this, since the overruns move further ahead at one slot every
-36 cycles for as long as ``eg_ready`` stays low.
+P has released the window. The first count is therefore only possible once P has passed every
+slot that the stall held. A distance alone could not do this, since the overruns move further
+ahead at one slot every 36 cycles for as long as ``eg_ready`` stays low.
 
 Before the start no ``ahead`` flag is set while the first accepted header is still being
 stored, and a return to unset there would only delay the start. ``started`` keeps overruns
@@ -1211,7 +1211,7 @@ has these runs:
    * - ``idle_lag``
      - idle gaps between packets at low load and one carrier lagging by 20 us, then by 35 us with that carrier last before a gap, no loss
    * - ``ready``
-     - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record
+     - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record, and a stall at full load with one carrier lagging by 80% of the window that must not return to unset
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
    * - ``rst_midtraffic``
@@ -1219,13 +1219,13 @@ has these runs:
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, an access in the first cycle after each reset
    * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, and a header one window ahead of a slot in the cycles after its release
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, and a stream that returns 3000 slots ahead after every carrier faded
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
      - random traffic with lags, gaps, duplicates, bank contention and ``eg_ready`` toggling
    * - ``protocol``
-     - the counterexamples of the Murphi models, and a return to unset in the cycle of a release
+     - the counterexamples of the Murphi models, a return to unset in the cycle of a release, and a window that waits longer than every timeout after a lane soft reset
    * - ``framing``
      - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
 

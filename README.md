@@ -92,9 +92,9 @@ a failing test. The core outline is derived from the array and the 52% utilizati
   order, a stale claim of lane 2); doc/spec.rst says why each is not seen at the pins.
 - The reference model judges a return to unset by the fragments' header times, while the
   interface and the RTL judge it by completions; no run reaches a case where they differ.
-- Forward restart (a stream returning more than a window ahead) stalls until its numbers wrap,
-  and the window does not drain after a lane soft reset when no other head is ahead; both are
-  in the design review as open.
+- A window that only a soft-reset carrier had passed waits for the next delivery on any
+  carrier (design review S20); the interface note states the wait, and the message model
+  checks the drain with a leading head kept through the reset, which the chip does not have.
 - Hand-off views are built by `make handoff`; their SPEF and Liberty have not yet been read by
   another tool, and the views of the `make signoff` layout have not been built.
 
