@@ -260,6 +260,11 @@ claim is checked and acknowledged. It is refused as
 - duplicate when the slot index has its presence bit set, or matches another lane's held
   claim or an egress hold.
 
+The presence bit of the claimed slot is read in the pick cycle, from the claim's slot index
+behind the pick, with that cycle's bitmap write and return to unset applied, and is
+registered beside ``stage_seq``. The check cycle then sees exactly the bit that the bitmap
+holds in that cycle, and the 1024:1 read has a cycle of its own.
+
 Until releases start, the base is P. After that it is the older egress hold when there is
 one, else ``rel_seq`` when ``rel_valid`` is high, else P. Lateness is judged against P and
 overrun against the base. A released slot keeps its presence bit until the end of the
@@ -381,7 +386,8 @@ rule.
 The leading head (the ``ahead`` head furthest from P) is found in two pipeline stages, so
 that it may be two cycles old, and every 1024 cycles it is shifted into a history of
 ``C + 1`` entries, with a valid bit that is low when no head is ahead. The history is
-clock-gated.
+clock-gated. The sample period runs from the release of the core's reset, so the first sample
+is shifted in 1024 cycles after it.
 
 The history has one entry mux, which the timeout lookups and the skew scan use in
 alternate cycles:
@@ -571,6 +577,8 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
      - while releases have started, the window holds the word of P and the word of P + 1
    * - presence at P
      - ``present`` equals the bitmap bit at P
+   * - claim read
+     - while a claim is in the check stage, the bit read in its pick cycle equals the bitmap bit of its slot
    * - P + 1
      - the P + 1 register equals P + 1
    * - fetch issue
@@ -736,6 +744,39 @@ In test mode the ``rxN_clk`` and ``spi_sclk`` registers are switched onto ``clk`
      - ``clk`` to ``rxN_clk``
      - register output joined with ``rst_n`` into the lane's reset synchronizer
 
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` is built by script before the tree builder runs, from the placed sinks.
+It is built for 0.2 ns of slew at every clock pin at slow, which both modes' constraints state
+(``set_max_transition -clock_path``). Every sink is reached through the same number of
+levels, so the tree is balanced by structure rather than by delay tuning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - design
+   * - root
+     - one ``sg13g2_buf_16`` at the core's north edge below the ``clk`` pad
+   * - trunk
+     - ``sg13g2_buf_16`` repeaters every 300 um, south from the root and then along the row to the top of the tree
+   * - branch levels
+     - groups of at most four drivers, split along the wider side of their spread and through the widest gap over 40 um, so that no group straddles an SRAM row, each driven by a ``sg13g2_buf_16`` at its centre
+   * - free-running leaves
+     - at most eight sinks (the Liberty fanout limit) within 100 um, driven by a ``sg13g2_buf_16``; an SRAM's clock pin is grouped by the SRAM's centre like any other sink
+   * - gated leaves
+     - each clock gate's registers split into groups of at most four within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer
+   * - buffer list
+     - ``sg13g2_buf_16`` alone, so that every level has the same drive
+
+The carrier clocks and ``spi_sclk`` reach only their lanes' capture, packer and FIFO write
+registers and the SPI shift register, near their pads, and their trees are left to the tree
+builder with leaves of at most eight sinks and a buffer every 100 um. The trunk gets no
+non-default rule, an SRAM's clock pin is not put on the leaf of its capture registers, and the
+egress output registers and the ``eg_clk`` delay line get no branch of their own: they join the
+leaves nearest to them in the egress strip. These three were asked of the tree and are open.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -846,8 +887,8 @@ The arrangement, from south to north:
   read multiplexers need about 0.15 mm², more than any strip near the egress holds. When
   global placement was free to spread them over channel A, their wires overflowed it, so a
   soft blockage keeps global placement out of the middle of channel A, and channel B is
-  130 um wide against channel A's 110. The bitmap then lies in channel B and the egress strip
-  (614 and 346 of its 1,024 flops in the first placement at that width).
+  170 um wide against channel A's 110. The bitmap then lies in channel B and the egress strip
+  (614 and 346 of its 1,024 flops in the first placement at 130 um).
 - SPI, registers, the release controller's head history and the reset synchronizers lie
   under the north pads, east of the kept corner.
 - Lanes 0 and 1 lie along the west pads below the kept corner. The core sides of all four
@@ -966,8 +1007,10 @@ does not drive. Their paths are:
   window, 0.3 ns for the 2:1 and 0.5 ns for the write bypass, about 2.8 ns,
 - the write port, from the set and clear registers through the slot mux, the 10-to-1024
   decode and the data mux of each bitmap flop, about 4.5 ns,
-- the claim check, unchanged, the 1024:1 read at ``stage_seq`` (about 6.3 ns) and the
-  result logic to the claim result, ``highest`` and the select of P's jump, about 7.8 ns.
+- the claim check's read, in the pick cycle, from the pick's lane select through a 4:1 of
+  the slot index, the 1024:1 read (about 6.3 ns) and the write bypass, about 8 ns, and in
+  the check cycle the result logic from registers to the claim result, ``highest`` and the
+  select of P's jump, about 2.5 ns.
 
 Routing costs these spread paths far more than the estimate. The 1024:1 read at
 ``pointer_plus_one`` was estimated at 6.8 ns and missed setup by 3.42 ns on the routed
@@ -979,10 +1022,10 @@ cycle of its own, at the cost of about ten flops and one of the 28 cycles to spa
 
 These margins are hand estimates, and only a routed run of this structure can confirm them.
 
-The claim check's read has about 0.7 ns of estimated margin and already came to -0.33 ns
-after clock tree synthesis (run record *Global route with channel A kept free of
-placement*, trial A). It no longer reaches ``present``, but it is expected to miss on the
-routed layout and is an open item.
+With the read in the check cycle, the claim check came to -2.0 ns after clock tree
+synthesis at slow (run record *Outline attempts and the release controller's home*), from ``stage_seq`` through the read and
+the result to P + 1, ``highest`` and P. The read therefore moved to the pick cycle (design
+review S20).
 
 Carrier inputs
 ~~~~~~~~~~~~~~
@@ -1215,11 +1258,11 @@ has these runs:
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
    * - ``rst_midtraffic``
-     - ``rst_n`` at an arbitrary sequence number in mid-traffic, and a start with one carrier lagging
+     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart
    * - ``spi``
-     - first frame after ``rst_n``, reset values, read-back, clear rules, an access in the first cycle after each reset
+     - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
    * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, and a stream that returns 3000 slots ahead after every carrier faded
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, a stream that returns 3000 slots ahead after every carrier faded, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
@@ -1229,13 +1272,27 @@ has these runs:
    * - ``framing``
      - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
 
-Sign-off's mutant check caught 27 of 30 mutants over all modules and 17 of 20 in control logic
-with these runs, and its coverage check measured 99.8% of lines and 99.2% of branches. Three
-survivors are understood: the SPI acknowledge synchronizer's second stage without reset is
-refilled by the first two edges of every frame before it is read, the metadata arbiter's
-order among lanes that request in one cycle never reaches a pin, and a stale claim of lane 2
-needs a second return to unset within one fragment time of the first, which the reference
-model does not judge.
+In sign-off's run of its bench, coverage and mutant checks with these runs, the mutant check
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic, and the coverage check
+measured 99.7% of lines and 99.2% of branches. Four survivors are understood:
+
+- The SPI acknowledge synchronizer's second stage without reset is refilled by the first two
+  edges of every frame before it is read.
+- The metadata arbiter's order among lanes that request in one cycle never reaches a pin.
+- A stale claim of lane 2 needs a second return to unset within one fragment time of the
+  first, which the reference model does not judge.
+- An egress record entry whose metadata valid bit (``entry_meta_valid``) is left set by the
+  entry's next release changes no output. The metadata read is served first at its port, so
+  it returns a fixed four cycles after ``rel_valid`` and sets the bit again. Until then the
+  slot stays held by its bank reads, whose eighth returns at least ten cycles after
+  ``rel_valid``, and the status word, which waits for the bit, is due at least 32 cycles
+  after the first payload word. Neither the holds nor ``eg_data`` can differ, so no test at
+  the ports or registers can catch it.
+
+The ``LOST_HIGH`` case of ``spi`` catches a copy of the upper half on a read of another register
+only while the unreset sample register holds a value other than 0, as in sign-off's mutant
+runs, which start every register at all ones. From zeros such a copy shows only after 65,536
+lost slots, which no run reaches.
 
 Sign-off figures
 ----------------

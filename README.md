@@ -93,7 +93,7 @@ a failing test. The core outline is derived from the array and the 52% utilizati
 - The reference model judges a return to unset by the fragments' header times, while the
   interface and the RTL judge it by completions; no run reaches a case where they differ.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
-  carrier (design review S20); the interface note states the wait, and the message model
+  carrier (design review S21); the interface note states the wait, and the message model
   checks the drain with a leading head kept through the reset, which the chip does not have.
 - Hand-off views are built by `make handoff`; their SPEF and Liberty have not yet been read by
   another tool, and the views of the `make signoff` layout have not been built.
