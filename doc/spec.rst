@@ -375,6 +375,14 @@ loads the head and sets ``ahead``. ``ahead`` is cleared when P advances while it
 head, and by the lane's soft reset. A silent carrier's head thus falls behind once P passes
 it and can never wrap round in serial arithmetic to look ahead again.
 
+No head is kept for a carrier through its soft reset. When only the reset carrier had passed
+the slot at P, P waits there, and the slots beyond it stay in the window until some carrier
+delivers ahead of P (*CROWBAR-RSQ interface*, section Release and loss). A leading head kept
+through the reset until P passes it would let the window drain by timeouts, but it adds a
+head register and its compares to the loss paths into the loop and a second source to the
+history. The wait ends with the next delivery on any carrier, so the chip keeps the simpler
+rule.
+
 The leading head (the ``ahead`` head furthest from P) is found in two pipeline stages, so
 that it may be two cycles old, and every 1024 cycles it is shifted into a history of
 ``C + 1`` entries, with a valid bit that is low when no head is ahead. The history is
@@ -595,17 +603,45 @@ asserts each of them at every ``clk`` edge while ``rst_n`` is high:
 Return to unset
 ~~~~~~~~~~~~~~~
 
-Each lane keeps whether its last claim was refused as late and lay more than ``W`` behind
-the base. An ok completion of such a claim counts towards a restart. Two such completions
+Each lane keeps whether its last claim was a restart claim, one refused
+
+- as late and lying more than ``W`` behind the base, or
+- as overrun and lying more than ``W`` ahead of the base, in a cycle with ``started`` high
+  and no ``ahead`` flag set.
+
+An ok completion of such a claim counts towards a restart. Two such completions
 in succession over all lanes, with no ok completion of an accepted claim between, return
 the pointer to unset, clear the bitmap, the heads, the history and the skews, and mark the
 held claims stale. The return also invalidates the presence window (section Presence
 window).
 
-A stream that restarts between ``W`` and 32,767 slots ahead of the base is refused as overrun,
-and since refused fragments move no head, it stays refused until its numbers lie more than
-32,767 ahead and so appear behind. At full load that takes up to (32,768 - ``W``) x 36
-cycles, 11.4 ms at ``W`` = 1024. This case is an open item.
+The overrun case is for a stream that returns between ``W`` and 32,767 slots ahead of the
+base after every carrier has faded. Refused fragments move no head, so without it the stream
+stays refused until its numbers lie more than 32,767 ahead and appear behind, up to
+(32,768 - ``W``) x 36 cycles at full load, 11.4 ms at ``W`` = 1024. In that case P has
+passed every head and waits at an absent slot. With no ``ahead`` flag set, neither loss rule
+can hold and no presence bit lies ahead of P except after a lane's soft reset (section
+Heads, history and skew), so nothing but an accepted claim could move P again. Such a window
+of a reset carrier is dropped by the return, as by any other.
+
+With ``eg_ready`` held low at full load the window fills and every later fragment is an
+overrun, in succession and with none accepted, for as long as the stall lasts, and with a
+lag of 80% of the window the leading carrier overruns from about 0.2 ``W`` x 36 cycles into
+the stall. None of these counts, whatever the stall's length and the skew. P cannot pass a
+present slot while the egress takes no record, and each present slot keeps the head of its
+carrier at or ahead of it unless that lane is soft reset, so an ``ahead`` flag stays set until
+P has released the window. The first count is therefore only possible once P has passed every
+slot that the stall held. A distance alone could not do this, since the overruns move further
+ahead at one slot every 36 cycles for as long as ``eg_ready`` stays low.
+
+Before the start no ``ahead`` flag is set while the first accepted header is still being
+stored, and a return to unset there would only delay the start. ``started`` keeps overruns
+out until releases have started.
+
+A stall longer than the window's time at full load (``W`` x 36 cycles, 369 us) can leave the
+carriers more than ``W`` ahead once P has released the held window. The pointer then returns
+to unset after two more fragments instead of waiting 11.4 ms for the numbers to wrap, and
+the records already released are still sent.
 
 Egress
 ------
@@ -987,7 +1023,7 @@ cycle of its own, at the cost of about ten flops and one of the 28 cycles to spa
 These margins are hand estimates, and only a routed run of this structure can confirm them.
 
 With the read in the check cycle, the claim check came to -2.0 ns after clock tree
-synthesis at slow (run record *Outline attempts*), from ``stage_seq`` through the read and
+synthesis at slow (run record *Outline attempts and the release controller's home*), from ``stage_seq`` through the read and
 the result to P + 1, ``highest`` and P. The read therefore moved to the pick cycle (design
 review S20).
 
@@ -1218,7 +1254,7 @@ has these runs:
    * - ``idle_lag``
      - idle gaps between packets at low load and one carrier lagging by 20 us, then by 35 us with that carrier last before a gap, no loss
    * - ``ready``
-     - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record
+     - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record, and a stall at full load with one carrier lagging by 80% of the window that must not return to unset
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
    * - ``rst_midtraffic``
@@ -1226,13 +1262,13 @@ has these runs:
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
    * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, a stream that returns 3000 slots ahead after every carrier faded, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
      - random traffic with lags, gaps, duplicates, bank contention and ``eg_ready`` toggling
    * - ``protocol``
-     - the counterexamples of the Murphi models, and a return to unset in the cycle of a release
+     - the counterexamples of the Murphi models, a return to unset in the cycle of a release, and a window that waits longer than every timeout after a lane soft reset
    * - ``framing``
      - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
 
