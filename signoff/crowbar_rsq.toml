@@ -58,6 +58,13 @@ from = ["eg_ready"]
 reason = "the receiver's ready is asynchronous and enters through the egress's two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rx*_data"]
+to = ["u_core.g_lane[*].u_lane.u_packer.capture_data[*]_reg"]
+modes = ["func"]
+reason = "each carrier's data is timed against its own rxN_clk at these capture flops (1.0 to 4.5 ns input delay); the pins read as asynchronous only because the functional mode's bound on the scan-in paths to the first scan flops' SCD pins ignores clock latency"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.g_lane[*].u_lane.u_fifo.read_binary[*]_reg", "u_core.g_lane[*].u_lane.u_fifo.read_gray[*]_reg", "u_core.g_lane[*].u_lane.u_fifo.u_write_sync.d[*]_reg"]
 reason = "lane FIFO pointers cross in Gray code, one bit changing per move (the top bit is shared with the binary count)"
