@@ -115,10 +115,13 @@ clean:
 -include scripts/pads.mk
 
 # WORST PATHS
-# The ten worst setup and hold endpoints per mode at slow and fast, on sign-off's parasitics.
+# The ten worst setup and hold endpoints per mode at slow and fast, on sign-off's parasitics and
+# with the Liberty views that sign-off reads: the platform's standard cells and sign-off's copies
+# of the SRAM views.
 PATHS_DB ?= build/crowbar_rsq/results/6_final.odb
-PATHS_SPEF_DIR ?= build/signoff/crowbar_rsq/parasitics
+PATHS_SIGNOFF ?= build/signoff/crowbar_rsq
 PATHS_DIR ?= build/paths
+PATHS_SRAM_LIB = $(PATHS_SIGNOFF)/liberty$(FLOW_HOME)/platforms/ihp-sg13g2/lib
 worst-paths:
 	mkdir -p $(PATHS_DIR)
 	for mode in func shift; do \
@@ -128,12 +131,12 @@ worst-paths:
 	      fast) suffix=fast_1p32V_m40C; io=fast_1p32V_3p6V_m40C; sram=fast_1p32V_m55C;; \
 	    esac; \
 	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(PATHS_DB) PATHS_SDC=flow/constraints/crowbar_rsq_$$mode.sdc \
-	    PATHS_SPEF=$$(ls $(PATHS_SPEF_DIR)/*$$corner*.spef 2>/dev/null | head -1) \
+	    PATHS_SPEF=$$(ls $(PATHS_SIGNOFF)/parasitics/*$$corner*.spef 2>/dev/null | head -1) \
 	    PATHS_REPORT=$(PATHS_DIR)/$${mode}_$$corner.txt \
-	    PATHS_LIB_FILES="$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$$suffix.lib \
+	    PATHS_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$suffix.lib \
 	      $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$$io.lib \
-	      $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
-	      $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
+	      $(PATHS_SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_$$sram.lib \
+	      $(PATHS_SRAM_LIB)/RM_IHPSG13_1P_1024x16_c2_bm_bist_$$sram.lib" \
 	    openroad -exit -no_splash -threads 4 scripts/worst_paths.tcl || exit 1; \
 	  done; \
 	done

@@ -12,24 +12,21 @@ if { ![file exists $::env(PATHS_SPEF)] } {
   puts "FAIL worst paths: no SPEF $::env(PATHS_SPEF)"
   exit 1
 }
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PATHS_SPEF)] 1]
 read_spef $::env(PATHS_SPEF)
+sta::set_path_divider /
 
 set block [ord::get_db_block]
 
 # The place of a pin is its instance's origin, or the pad for a port.
 proc place { pin } {
   set name [get_full_name $pin]
-  set inst_name [file dirname [string map {/ " "} $name]]
   if { [get_property $pin is_port] } {
     set bterm [$::block findBTerm $name]
     set box [$bterm getBBox]
     return [format "(%.0f, %.0f)" [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
   }
-  set inst [$::block findInst [get_full_name [get_property $pin instance]]]
-  if { $inst == "NULL" } {
-    return "(?)"
-  }
-  lassign [$inst getLocation] x y
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
   return [format "(%.0f, %.0f)" [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
 }
 
@@ -39,12 +36,15 @@ foreach {check delay} {setup max hold min} {
   puts $out ""
   puts $out "$check, worst $count endpoints"
   puts $out [format "%8s  %-60s %-14s %-60s %-14s" "slack" "start" "at (um)" "end" "at (um)"]
+  # Each path group gives its own worst, so the groups' paths are sorted together.
   set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1]
   if { [llength $paths] == 0 } {
     puts "FAIL worst paths: no $check path"
     exit 1
   }
-  foreach path $paths {
+  set ranked [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]]
+  foreach entry [lrange $ranked 0 [expr { $count - 1 }]] {
+    set path [lindex $entry 1]
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     puts $out [format "%8.3f  %-60s %-14s %-60s %-14s" [get_property $path slack] [get_full_name $start] \
