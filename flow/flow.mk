@@ -86,7 +86,8 @@ route: route_global
 
 # ECO AND FINAL DATABASE
 # Sign-off extracts the routed database first, into a folder of its own, and the ECO reads its
-# SPEF files. The ECO runs as the hook of the stock fill step, whose metal fill the kit's script
+# SPEF files. The supply feed points are not an input: make power-sources writes them from the
+# final layout, and as an input they made the own checks after make signoff run the ECO again. The ECO runs as the hook of the stock fill step, whose metal fill the kit's script
 # adds to the GDS instead.
 ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
 
@@ -94,8 +95,7 @@ final: route
 	@$(STAGE) final $(FLOW_RESULTS)/6_final.odb \
 	  $(STAMP_DIR)/route $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk \
 	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
-	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml \
-	  $(ROOT)/signoff/crowbar_rsq.sources.toml $(ROOT)/design.json \
+	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml $(ROOT)/design.json \
 	  -- $(SHELL) -ec 'NET_NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
 	      $(FLOW_SCRIPTS)/net_names.tcl; \
 	    signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \

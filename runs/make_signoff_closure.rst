@@ -1,0 +1,74 @@
+make signoff of the closure changes
+===================================
+
+This run took the closure changes through ``make signoff``: the release loop with its presence
+window and late clear, the claim check's read moved to the pick cycle, the outline of attempt 2
+(run record *Outline attempts and the release controller's home*), the SRAM port cells and ties
+at each pin edge, the clk tree built by script, the fitted layer RC, the VSS strap of
+``u_pad_vss_0``, the ECO stage on sign-off's parasitics and the filled kept corner. It ran in a
+fresh clone with ``build/`` linked to an empty folder and ``NUM_CORES=8``.
+
+Attempts
+--------
+
+================  ==========  ===================================================================
+attempt           commit      outcome
+================  ==========  ===================================================================
+1                 7d38e10     stopped in global placement (RSZ-3006)
+2                 31cfae5     started clean; stopped by hand in global-route repair
+3                 333b76a     started clean; built to detailed route; stopped in the final stage
+4 (resumes 3)     2f49d94     final stage, GDS, the whole ``signoff run`` and the own checks
+================  ==========  ===================================================================
+
+The first attempt stopped as the placer's timing-driven repair buffered a net with a
+``sg13g2_dlygate4sd2_1`` among its loads::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_47332_/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _10800_
+
+ABC had mapped two plain buffers of the logic to that delay cell, and the floorplan step held
+every delay cell, not only the ``eg_clk`` delay line's. Commit 31cfae5 holds the delay line's
+own cells alone.
+
+In the second attempt global-route repair read -5.9 ns on 2,087 endpoints, the scan enables of
+the lane FIFOs. The flow's constraints had just given ``scan_en`` the shift mode's 10 ns input
+delay with a four-period multicycle, but the 8 ns max delays of the carrier crossings outrank a
+multicycle, so the paths to the carrier clocks' registers kept 8 ns. The repair spent its
+iterations there and had left the crossbar's clock gate enables at -4.1 ns after the tree.
+Commit 333b76a removes the scan enable's paths to the carrier and SPI clocks from the flow's
+constraints (in the shift mode those registers run on clk, where the multicycle times them).
+
+The third attempt routed (2,230 s, no violation left), and the final stage stopped when
+sign-off's parasitics check of the routed database failed::
+
+    fail slow_1p08V_125C: 971 of 43289 loaded nets have no or partial parasitics (unrouted or open?): clktree_leaf_45, ...
+    [WARNING STA-1652] ... slow_1p08V_125C.spef line 158625, pin clktree_leaf_187:79 not found.
+
+The clk tree's nets carry their drivers' names, and the SPEF reader took a node of a net for a
+pin of the like-named buffer. Commit 2f49d94 renames such nets in the final stage before
+extraction (981 nets; the layout is unchanged), and the fourth attempt resumed the third's
+clone there. Its stages up to detailed route were kept, since their inputs were unchanged.
+
+Timing through the flow
+-----------------------
+
+Figures marked *own* come from an OpenROAD session at ``slow_1p08V_125C`` alone with
+propagated clocks, the fitted layer RC and the flow's constraints.
+
+===================================================  ============================================
+stage                                                 setup at slow
+===================================================  ============================================
+after the tree, own, placement parasitics             -0.066 ns on one endpoint (``stage_lane`` to ``slot_present``), +0.43 ns next
+after global-route repair, own                         +0.29 ns (``entry_valid`` to P)
+ECO stage, on sign-off's SPEF of the routed database   +0.114 ns before, +0.211 ns after (its own session)
+sign-off, final database                               -0.183 ns on 2 of 13,877 endpoints
+===================================================  ============================================
+
+Global route ended with no overflow (5.42 m of wire). Hold buffers: 1,305 after the tree, 180
+at global route and 142 in the ECO stage's functional repair, 1,839 in the final database,
+where earlier runs put 1,922 to 2,147 in after the tree alone (run table rows
+``channel_a_keepout`` and ``cts_delay_kept``).
+
+Verdict
+-------
+
