@@ -9,8 +9,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff/`` and writes a manifest last. It
-reads ``6_final.odb`` and ``6_final.gds`` from the flow's results, so ``make gds`` comes
-first. A single view is built by naming its file, for example
+reads ``6_final.odb`` and ``6_final.gds`` from the flow's results and the parasitics of
+sign-off's run on that database, so ``make signoff`` comes first. A single view is built by naming its file, for example
 ``make build/handoff/crowbar_rsq_fast.lib``.
 
 .. list-table::
@@ -36,8 +36,8 @@ first. A single view is built by naming its file, for example
      - timing model of the die in the functional mode (``write_timing_model``)
      - database, SPEF of the same corner, functional constraints
    * - ``crowbar_rsq_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics extracted by OpenRCX
-     - database
+     - sign-off's parasitics of the corner, copied unchanged
+     - sign-off's ``parasitics/``
    * - ``crowbar_rsq_func.sdc``, ``crowbar_rsq_shift.sdc``
      - constraints of the functional and scan shift modes
      - ``flow/constraints``
@@ -86,10 +86,26 @@ capacitance.
 Parasitics
 ~~~~~~~~~~
 
-The SPEF is extracted with the platform's OpenRCX rules. The rules hold a single model, so
-the three files carry the same nominal RC. The corner in the name pairs each file with its
-Liberty model. Sign-off extracts its own parasitics and is not
-fed by these files.
+Sign-off extracts the final layout once for each corner, with maximum RC at slow, minimum RC
+at fast and nominal RC at typical, and writes the result to ``parasitics/`` in its folder.
+Each SPEF view is a copy of that corner's file, so the netlist, the SPEF and the SDC time
+as sign-off timed the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - sign-off's file
+   * - ``crowbar_rsq_slow.spef``
+     - ``slow_1p08V_125C.spef``
+   * - ``crowbar_rsq_typ.spef``
+     - ``typ_1p20V_25C.spef``
+   * - ``crowbar_rsq_fast.spef``
+     - ``fast_1p32V_m40C.spef``
+
+Sign-off must have run on the same database. The timing models are written with these files
+too. The platform's OpenRCX rules hold a single nominal model, so the project no longer
+extracts its own SPEF.
 
 Constraints
 ~~~~~~~~~~~
@@ -101,7 +117,8 @@ Manifest
 ~~~~~~~~
 
 ``handoff.txt`` names the commit, the database and the layout with their SHA-256, and how the
-SPEF was made. It then lists every view with its size in bytes, its SHA-256 and its source.
+SPEF was made. It then lists every view with its size in bytes, its SHA-256 and its source,
+which for a SPEF is sign-off's file.
 
 Settings
 ~~~~~~~~
@@ -125,8 +142,11 @@ Settings
      - ``build/crowbar_rsq/handoff``
      - logs, the model constraints and the record of the sources
    * - ``HANDOFF_PARASITICS``
-     - ``extract``
+     - ``signoff``
      - ``estimate`` for an unrouted database
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/crowbar_rsq``
+     - sign-off's folder, whose ``parasitics/`` the SPEF views copy
    * - ``HANDOFF_THREADS``
      - 4
      - threads of each OpenROAD session
@@ -134,18 +154,19 @@ Settings
 Failures
 ~~~~~~~~
 
-A target fails when its database, layout or constraints are missing, when a tool exits with
-an error or prints one, and when a view comes out empty. Views are written under a temporary
-name and renamed when complete, so a failed target leaves no file behind. The manifest is
-removed whenever a view is rebuilt, so it exists only for a complete set. A missing database
-or layout stops the build before any view built from them is touched. When another database, layout or
-parasitics setting is named, the views of the previous one are removed before the first new
-view is written, so the folder never mixes two sources.
+A target fails when its database, layout, constraints or one of sign-off's SPEF files are
+missing, when a tool exits with an error or prints one, and when a view comes out empty.
+Views are written under a temporary name and renamed when complete, so a failed target leaves
+no file behind. The manifest is removed whenever a view is rebuilt, so it exists only for a
+complete set. A missing source stops the build before any view built from it is touched.
+When another database, layout, parasitics setting or sign-off folder is named, the views of
+the previous one are removed before the first new view is written, so the folder never mixes
+two sources.
 
 Early views
 ~~~~~~~~~~~
 
-A placed database has no wires, and its extraction fails. With ``HANDOFF_PARASITICS=estimate``
+A placed database has no wires and no sign-off parasitics. With ``HANDOFF_PARASITICS=estimate``
 the SPEF is the placement estimate from the platform's layer RC instead, and the manifest
 says so. Before clock tree synthesis the propagated clock runs through the unbuffered clock
 net, so the model's clock insertion delay is tens of nanoseconds. Early views serve trials of the targets and of the

@@ -3,11 +3,16 @@ HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
-HANDOFF_PARASITICS ?= extract
+HANDOFF_PARASITICS ?= signoff
+HANDOFF_SIGNOFF ?= build/signoff/crowbar_rsq
 HANDOFF_THREADS ?= 4
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
+HANDOFF_SIGNOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_SIGNOFF_CORNER_typ = typ_1p20V_25C
+HANDOFF_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+HANDOFF_SIGNOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/handoff.txt
 HANDOFF_SCRIPTS = $(ROOT)/flow/scripts
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/crowbar_rsq, .gds .lef .v _pg.v \
@@ -19,16 +24,18 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/crowbar_rsq, .gds .lef .v _pg.v \
 handoff: $(HANDOFF_MANIFEST)
 
 # SOURCES
-# The views depend on a record of the database and layout they are built from, so that
-# naming another database rebuilds them even where it is older than the views. Both sources
-# must exist before the record changes, and the views of the previous sources are then removed,
+# The views depend on a record of the database, layout and sign-off folder they are built from,
+# so that naming another database rebuilds them even where it is older than the views. Every
+# source must exist before the record changes, and the views of the previous sources are then removed,
 # so that the folder never mixes two databases.
 HANDOFF_SOURCE = $(HANDOFF_WORK)/source.txt
-handoff_source_text = $(abspath $(HANDOFF_ODB)) $(abspath $(HANDOFF_GDS)) $(HANDOFF_PARASITICS)
+handoff_source_text = $(abspath $(HANDOFF_ODB)) $(abspath $(HANDOFF_GDS)) $(HANDOFF_PARASITICS) \
+  $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(abspath $(HANDOFF_SIGNOFF)))
 
 handoff-source:
 
-$(HANDOFF_SOURCE): handoff-source | $(HANDOFF_ODB) $(HANDOFF_GDS)
+$(HANDOFF_SOURCE): handoff-source | $(HANDOFF_ODB) $(HANDOFF_GDS) \
+  $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(HANDOFF_SIGNOFF_SPEF))
 	@mkdir -p $(@D)
 	@echo "$(handoff_source_text)" | cmp -s - $@ || \
 	  { rm -f $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST); echo "$(handoff_source_text)" > $@; }
@@ -94,10 +101,31 @@ $(HANDOFF_DIR)/crowbar_rsq_pg.v: $(HANDOFF_ODB) $(HANDOFF_SOURCE) $(HANDOFF_SCRI
 	$(call handoff_openroad,HANDOFF_POWER=1,handoff_netlist.tcl)
 
 # PARASITICS
+# Each corner's SPEF is sign-off's own extraction of that corner, copied unchanged, so that the
+# netlist, SPEF and SDC time as sign-off timed the layout. Sign-off must have run on the same
+# database. An unrouted database has nothing to extract, and its early views take the
+# placement estimate instead.
+ifeq ($(HANDOFF_PARASITICS),signoff)
+$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(HANDOFF_DIR)/crowbar_rsq_$(corner).spef: $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef))
+
+$(HANDOFF_DIR)/crowbar_rsq_%.spef: $(HANDOFF_SOURCE)
+	$(handoff_start)
+	@echo "handoff: $(@F) from $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$*).spef"
+	@cp $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$*).spef $(handoff_partial)
+	$(handoff_finish)
+
+$(HANDOFF_SIGNOFF_SPEF):
+	@echo "handoff: $@ does not exist, so sign-off has not extracted this database yet" >&2
+	@exit 1
+else ifeq ($(HANDOFF_PARASITICS),estimate)
 $(HANDOFF_DIR)/crowbar_rsq_%.spef: $(HANDOFF_ODB) $(HANDOFF_SOURCE) $(HANDOFF_SCRIPTS)/handoff_spef.tcl \
   $(ROOT)/flow/config.mk
-	$(call handoff_openroad,HANDOFF_CORNER=$* HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+	$(call handoff_openroad,HANDOFF_CORNER=$* \
 	  HANDOFF_LIBERTY="$(call handoff_liberty,$(HANDOFF_LIBERTY_$*))",handoff_spef.tcl)
+else
+$(error HANDOFF_PARASITICS is $(HANDOFF_PARASITICS), not signoff or estimate)
+endif
 
 # TIMING MODELS
 # The models are written from the functional mode without set_driving_cell, since
@@ -124,9 +152,12 @@ $(HANDOFF_DIR)/crowbar_rsq_%.sdc: $(ROOT)/flow/constraints/crowbar_rsq_%.sdc $(H
 	$(handoff_finish)
 
 # MANIFEST
+handoff_spef_sources = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(foreach corner,$(HANDOFF_CORNERS),\
+  --source crowbar_rsq_$(corner).spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef))
+
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)/handoff_manifest.py
 	@rm -f $@ $(handoff_partial)
 	@echo "handoff: $(@F)"
 	@cd $(ROOT) && python3 $(HANDOFF_SCRIPTS)/handoff_manifest.py --database $(HANDOFF_ODB) --layout $(HANDOFF_GDS) \
-	  --parasitics $(HANDOFF_PARASITICS) --output $(handoff_partial) $(HANDOFF_VIEWS)
+	  --parasitics $(HANDOFF_PARASITICS) $(handoff_spef_sources) --output $(handoff_partial) $(HANDOFF_VIEWS)
 	$(handoff_finish)

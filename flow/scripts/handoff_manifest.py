@@ -28,8 +28,10 @@ def commit():
     return head + (" with uncommitted changes" if changes else "")
 
 
-def source_of(view, database, layout):
+def source_of(view, database, layout, sources):
     name = os.path.basename(view)
+    if name in sources:
+        return shown(sources[name])
     if name.endswith(".gds"):
         return shown(layout)
     if name.endswith(".sdc"):
@@ -43,6 +45,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--parasitics", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--source", action="append", default=[], metavar="VIEW=FILE")
     parser.add_argument("views", nargs="+")
     arguments = parser.parse_args()
 
@@ -50,15 +53,24 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f"handoff_manifest: {path} is missing or empty")
 
+    sources = {}
+    for pair in arguments.source:
+        view, separator, path = pair.partition("=")
+        if not separator or not os.path.isfile(path):
+            sys.exit(f"handoff_manifest: cannot use the source {pair}")
+        sources[view] = path
+
     parasitics = {
-        "extract": "extracted by OpenRCX with the platform's rules",
+        "signoff": "sign-off's parasitics of each corner, copied unchanged",
         "estimate": "estimated from placement, not extracted",
     }
     if arguments.parasitics not in parasitics:
         sys.exit(f"handoff_manifest: unknown parasitics mode {arguments.parasitics}")
+    if arguments.parasitics == "signoff" and not any(name.endswith(".spef") for name in sources):
+        sys.exit("handoff_manifest: sign-off's parasitics are named but no SPEF source is given")
 
     rows = [(os.path.basename(view), str(os.path.getsize(view)), sha256(view),
-             source_of(view, arguments.database, arguments.layout)) for view in arguments.views]
+             source_of(view, arguments.database, arguments.layout, sources)) for view in arguments.views]
     widths = [max(len(row[column]) for row in rows + [("file", "bytes", "sha256", "source")]) for column in range(3)]
 
     lines = [
