@@ -1,0 +1,146 @@
+import argparse
+import hashlib
+import json
+import math
+import os
+import sys
+
+RESULT_KEYS = {"mode", "corner", "time_unit", "unannotated_drivers", "unannotated_port_drivers",
+               "partially_unannotated_drivers", "setup_slack", "hold_slack"}
+
+failures = 0
+
+
+def report(key, passed, detail):
+    global failures
+    print(f"{'PASS' if passed else 'FAIL'} {key}: {detail}")
+    if not passed:
+        failures += 1
+
+
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if math.isfinite(value) else None
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def pairs(values, option):
+    table = dict(value.split("=", 1) for value in values if "=" in value)
+    if len(table) != len(values):
+        sys.exit(f"FAIL handoff_timing: {option} takes HANDOFF=SIGNOFF, not {' '.join(values)}")
+    return table
+
+
+def check_spef(views, manifest, signoff_spef):
+    """The SPEF views must be sign-off's files, as the manifest says."""
+    try:
+        with open(manifest) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        report("handoff_manifest", False, f"cannot read {manifest}: {error}")
+        return
+    spef_lines = [line for line in lines if line.startswith("SPEF ")]
+    report("handoff_manifest", len(spef_lines) == 1 and "sign-off's parasitics" in spef_lines[0],
+           spef_lines[0] if len(spef_lines) == 1 else f"{manifest} has {len(spef_lines)} SPEF lines")
+    for corner, path in signoff_spef.items():
+        view = os.path.join(views, f"crowbar_rsq_{corner}.spef")
+        if not os.path.isfile(view) or not os.path.isfile(path):
+            report(f"handoff_spef_{corner}", False, f"{view if not os.path.isfile(view) else path} does not exist")
+            continue
+        same = sha256(view) == sha256(path)
+        report(f"handoff_spef_{corner}", same, f"{os.path.basename(view)} {'equals' if same else 'differs from'} {path}")
+
+
+def read_result(path):
+    if not os.path.isfile(path):
+        return None, f"{path} does not exist"
+    result = {}
+    with open(path) as stream:
+        for count, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in RESULT_KEYS or fields[0] in result:
+                return None, f"{path}:{count} cannot be read: {line.rstrip()}"
+            result[fields[0]] = fields[1]
+    missing = RESULT_KEYS - set(result)
+    if missing:
+        return None, f"{path} lacks {', '.join(sorted(missing))}"
+    if result["time_unit"] != "1ns":
+        return None, f"{path} gives times in {result['time_unit']}, not 1ns"
+    for key in RESULT_KEYS - {"mode", "corner", "time_unit"}:
+        if number(result[key]) is None:
+            return None, f"{path} gives {key} as {result[key]}, not a number"
+        result[key] = number(result[key])
+    return result, ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--corner", action="append", required=True, metavar="HANDOFF=SIGNOFF")
+    parser.add_argument("--mode", action="append", required=True)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--manifest", required=True)
+    parser.add_argument("--signoff-spef", action="append", required=True, metavar="HANDOFF=FILE")
+    parser.add_argument("--tolerance-ns", type=float, default=0.010)
+    arguments = parser.parse_args()
+
+    corners = pairs(arguments.corner, "--corner")
+    signoff_spef = pairs(arguments.signoff_spef, "--signoff-spef")
+    if set(signoff_spef) != set(corners):
+        sys.exit("FAIL handoff_timing: --signoff-spef does not name the corners of --corner")
+
+    try:
+        with open(arguments.report) as stream:
+            figures = json.load(stream)["figures"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"FAIL handoff_timing: cannot read the figures of {arguments.report}: {error!r}")
+        sys.exit(1)
+
+    print(f"Hand-off timing against {arguments.report}, within {1000 * arguments.tolerance_ns:.0f} ps")
+    check_spef(arguments.views, arguments.manifest, signoff_spef)
+    for mode in arguments.mode:
+        for corner, signoff_corner in corners.items():
+            name = f"{mode}_{corner}"
+            result, problem = read_result(os.path.join(arguments.results, f"timing_{name}.txt"))
+            if result is None:
+                report(f"handoff_timing_{name}", False, problem)
+                continue
+            if (result["mode"], result["corner"]) != (mode, corner):
+                report(f"handoff_timing_{name}", False, f"the result is of {result['mode']} at {result['corner']}")
+                continue
+
+            # Unloaded outputs and the pad-to-port wires may have no parasitics. Only the slack
+            # decides, so the count is printed and not judged.
+            ports = int(result["unannotated_port_drivers"])
+            cells = int(result["unannotated_drivers"]) - ports + int(result["partially_unannotated_drivers"])
+            print(f"INFO handoff_parasitics_{name}: {cells} cell outputs and {ports} ports "
+                  "without full parasitics from the SPEF")
+
+            for check in ("setup", "hold"):
+                key = f"{check}_slack_{mode}_{signoff_corner}_ns"
+                own = result[f"{check}_slack"]
+                if key not in figures or number(str(figures[key])) is None:
+                    report(f"handoff_{check}_{name}", False, f"{arguments.report} has no figure {key}")
+                    continue
+                signoff = float(figures[key])
+                difference = own - signoff
+                report(f"handoff_{check}_{name}", abs(difference) <= arguments.tolerance_ns + 1e-9,
+                       f"{own:.4f} ns against sign-off's {signoff:.4f} ns, {1000 * difference:+.1f} ps")
+
+    print(f"Hand-off timing check: {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
