@@ -171,3 +171,126 @@ the SPEF is the placement estimate from the platform's layer RC instead, and the
 says so. Before clock tree synthesis the propagated clock runs through the unbuffered clock
 net, so the model's clock insertion delay is tens of nanoseconds. Early views serve trials of the targets and of the
 integration scripts only.
+
+Read-back
+---------
+
+``make handoff-check`` reads each view again with a tool other than the one that wrote it.
+It reads the views as they stand and builds none, so it is usually called as ``make handoff
+handoff-check``. The three checks all run, and the target fails when any of them reports a
+miss, cannot read a line of a tool's result, or finds a view, a sign-off file or a figure
+missing. Results and logs go to ``build/crowbar_rsq/handoff/check/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - views
+     - read by
+     - passes when
+   * - ``handoff_setup_MODE_CORNER``, ``handoff_hold_MODE_CORNER``
+     - netlist, SPEF, SDC
+     - OpenSTA (``sta``)
+     - the worst slack lies within 10 ps of sign-off's
+   * - ``handoff_spef_CORNER``
+     - SPEF
+     - the comparison
+     - the view equals sign-off's file byte for byte
+   * - ``handoff_manifest``
+     - manifest
+     - the comparison
+     - the SPEF line names sign-off's parasitics
+   * - ``handoff_pins_lef``, ``handoff_pins_crowbar_rsq_CORNER.lib``
+     - LEF, each timing model
+     - OpenROAD
+     - every model has the LEF's pins with the same directions, and no other pin
+   * - ``handoff_gds_top``
+     - GDS
+     - KLayout
+     - ``crowbar_rsq`` is the one top cell
+   * - ``handoff_gds_seal_boundary``, ``handoff_gds_seal_LAYER``
+     - GDS, LEF
+     - KLayout
+     - the seal ring is there and fits the LEF's die
+
+Timing
+~~~~~~
+
+OpenSTA links ``crowbar_rsq.v`` and reads the mode's SDC view and then the corner's SPEF view,
+one session for each of the six modes and corners. Around the SDC the session sets what
+sign-off sets: propagated clocks, on-chip variation analysis with the SDC's 5% derates, and
+recovery, removal and clock gating checks. The Liberty is the one that sign-off reads, which
+is the platform's standard-cell library and the kit's I/O and SRAM views of the corner. The
+flow and the timing models read the kit's standard-cell library, a later revision, so the
+read-back swaps that one file.
+
+The worst setup and hold slack of the session are compared with ``setup_slack_MODE_CORNER_ns``
+and ``hold_slack_MODE_CORNER_ns`` in sign-off's ``report.json``, where the corner carries
+sign-off's name (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The session's
+figure is the worst slack over all checks of its kind, so recovery, removal, gating and port
+paths count as well. A miss by more than 10 ps means that the views no longer describe the
+signed-off layout.
+
+Instance names of the flattened netlist hold dots and brackets, and the SPEF reader splits
+names at the network's divider. The session therefore takes the SPEF's own ``*DIVIDER`` while it
+reads the file. The number of drivers left without parasitics is printed on an ``INFO`` line
+and not judged, because unloaded SRAM outputs and the wires from the output pads to their ports
+may have none.
+
+Pins
+~~~~
+
+OpenROAD reads the platform's technology LEF, ``crowbar_rsq.lef`` and the three timing models
+in one session and lists the pins of each. Buses in the models are compared bit by bit, as the
+LEF names them. The supply pins are inputs in both views.
+
+Layout
+~~~~~~
+
+KLayout reads ``crowbar_rsq.gds``. The flow's ``gds`` stage places the kit's ``sealring`` cell
+in the top cell, sized to the die, and the ring is recognised by its layers:
+
+- one ``EdgeSeal.boundary`` box (39/4) on exactly the die of ``crowbar_rsq.lef``
+- a closed ring of ``EdgeSeal.drawing`` (39/0) and of each metal from ``Metal1`` to
+  ``TopMetal2`` within 60 um of the die edge
+
+The kit draws the metal ring 32.2 um inside the die edge.
+
+Bad views
+~~~~~~~~~
+
+``make handoff-check-selftest`` runs after ``make handoff-check`` and gives each check a copy
+with one fault. The selftest fails unless each copy fails with the key below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - key
+   * - ``irq`` turned to an input in ``crowbar_rsq_slow.lib``
+     - ``handoff_pins_crowbar_rsq_slow.lib``
+   * - a second top cell in the GDS
+     - ``handoff_gds_top``
+   * - both ``EdgeSeal`` layers cleared
+     - ``handoff_gds_seal_boundary``, ``handoff_gds_seal_EdgeSeal``
+   * - ``setup_slack_func_slow_1p08V_125C_ns`` 20 ps higher
+     - ``handoff_setup_func_slow``
+   * - ``hold_slack_shift_fast_1p32V_m40C_ns`` removed
+     - ``handoff_hold_shift_fast``
+   * - a line that is not a key and a value in the result of ``func`` at ``typ``
+     - ``handoff_timing_func_typ``
+
+Two settings serve the checks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``HANDOFF_CHECK``
+     - ``build/crowbar_rsq/handoff/check``
+     - results and logs
+   * - ``HANDOFF_SIGNOFF_REPORT``
+     - ``build/signoff/crowbar_rsq/report.json``
+     - sign-off's figures
