@@ -12,8 +12,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # PARASITICS
-# Instance names hold dots and brackets of the flattened hierarchy. The reader splits SPEF
-# names at the network's divider, so it takes the file's own divider while it reads.
+# The reader looks SPEF names up with the network's hierarchy divider, so it takes the file's
+# own divider while it reads. The flattened instance names hold dots and brackets.
 set spef $::env(HANDOFF_SPEF)
 set stream [open $spef]
 set divider ""
