@@ -192,6 +192,11 @@ missing. Results and logs go to ``build/crowbar_rsq/handoff/check/``.
      - netlist, SPEF, SDC
      - OpenSTA (``sta``)
      - the worst slack lies within 10 ps of sign-off's
+   * - ``handoff_signoff_database``, ``handoff_signoff_sdc_MODE``
+     - manifest
+     - the comparison
+     - sign-off's ``report.json`` lists the manifest's database and the views' constraint files
+       with the same SHA-256
    * - ``handoff_spef_CORNER``
      - SPEF
      - the comparison
@@ -233,9 +238,9 @@ signed-off layout.
 
 Instance names of the flattened netlist hold dots and brackets, and the SPEF reader splits
 names at the network's divider. The session therefore takes the SPEF's own ``*DIVIDER`` while it
-reads the file. The number of drivers left without parasitics is printed on an ``INFO`` line
-and not judged, because unloaded SRAM outputs and the wires from the output pads to their ports
-may have none.
+reads the file. The number of drivers left without full parasitics is printed on an ``INFO``
+line and not judged. Sign-off's SPEF names some nodes that neither netlist holds (OpenSTA
+warning 1652), and sign-off's own session reads it with the same warnings.
 
 Pins
 ~~~~

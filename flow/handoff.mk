@@ -189,6 +189,7 @@ handoff_signoff_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$
 
 handoff_timing_options = --views $(HANDOFF_DIR) --manifest $(HANDOFF_MANIFEST) \
   --tolerance-ns $(HANDOFF_TOLERANCE_NS) $(addprefix --mode ,$(HANDOFF_MODES)) \
+  $(foreach mode,$(HANDOFF_MODES),--sdc-source $(mode)=flow/constraints/crowbar_rsq_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_SIGNOFF_CORNER_$(corner)) \
     --signoff-spef $(corner)=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef)
 

@@ -41,17 +41,29 @@ def pairs(values, option):
     return table
 
 
-def check_spef(views, manifest, signoff_spef):
+def check_sources(lines, inputs, sdc_sources):
+    """Sign-off must have judged the views' database and read the constraints they copy."""
+    databases = [line.split() for line in lines if line.startswith("database ")]
+    if len(databases) != 1 or len(databases[0]) != 4 or databases[0][2] != "sha256":
+        report("handoff_signoff_database", False, "the manifest has no database line with its SHA-256")
+    else:
+        path, digest = databases[0][1], databases[0][3]
+        judged = sorted(name for name, value in inputs.items() if name.endswith(".odb"))
+        report("handoff_signoff_database", any(inputs[name] == digest for name in judged),
+               f"sign-off judged {' '.join(judged) or 'no database'}, the views come from {path}")
+    for mode, path in sdc_sources.items():
+        read = [name for name in inputs if os.path.basename(name) == os.path.basename(path)]
+        same = len(read) == 1 and os.path.isfile(path) and inputs[read[0]] == sha256(path)
+        report(f"handoff_signoff_sdc_{mode}", same,
+               f"{path} {'equals' if same else 'is not'} the file that sign-off read"
+               + (f" ({read[0]})" if len(read) == 1 else ""))
+
+
+def check_spef(lines, views, signoff_spef):
     """The SPEF views must be sign-off's files, as the manifest says."""
-    try:
-        with open(manifest) as stream:
-            lines = stream.read().splitlines()
-    except OSError as error:
-        report("handoff_manifest", False, f"cannot read {manifest}: {error}")
-        return
     spef_lines = [line for line in lines if line.startswith("SPEF ")]
     report("handoff_manifest", len(spef_lines) == 1 and "sign-off's parasitics" in spef_lines[0],
-           spef_lines[0] if len(spef_lines) == 1 else f"{manifest} has {len(spef_lines)} SPEF lines")
+           spef_lines[0] if len(spef_lines) == 1 else f"the manifest has {len(spef_lines)} SPEF lines")
     for corner, path in signoff_spef.items():
         view = os.path.join(views, f"crowbar_rsq_{corner}.spef")
         if not os.path.isfile(view) or not os.path.isfile(path):
@@ -92,23 +104,33 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--manifest", required=True)
     parser.add_argument("--signoff-spef", action="append", required=True, metavar="HANDOFF=FILE")
+    parser.add_argument("--sdc-source", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--tolerance-ns", type=float, default=0.010)
     arguments = parser.parse_args()
 
     corners = pairs(arguments.corner, "--corner")
     signoff_spef = pairs(arguments.signoff_spef, "--signoff-spef")
+    sdc_sources = pairs(arguments.sdc_source, "--sdc-source")
     if set(signoff_spef) != set(corners):
         sys.exit("FAIL handoff_timing: --signoff-spef does not name the corners of --corner")
 
     try:
         with open(arguments.report) as stream:
-            figures = json.load(stream)["figures"]
+            signoff = json.load(stream)
+        figures, inputs = dict(signoff["figures"]), dict(signoff["inputs"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL handoff_timing: cannot read the figures of {arguments.report}: {error!r}")
         sys.exit(1)
 
     print(f"Hand-off timing against {arguments.report}, within {1000 * arguments.tolerance_ns:.0f} ps")
-    check_spef(arguments.views, arguments.manifest, signoff_spef)
+    try:
+        with open(arguments.manifest) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        lines = []
+        report("handoff_manifest", False, f"cannot read {arguments.manifest}: {error}")
+    check_sources(lines, inputs, sdc_sources)
+    check_spef(lines, arguments.views, signoff_spef)
     for mode in arguments.mode:
         for corner, signoff_corner in corners.items():
             name = f"{mode}_{corner}"
