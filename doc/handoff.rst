@@ -236,6 +236,12 @@ figure is the worst slack over all checks of its kind, so recovery, removal, gat
 paths count as well. A miss by more than 10 ps means that the views no longer describe the
 signed-off layout.
 
+Sign-off writes ``report.json`` only when its whole run ends, an hour after its timing.
+With ``HANDOFF_SIGNOFF_FIGURES=timing`` the figures are instead the worst slack in sign-off's
+``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, which agree with ``report.json``. Those
+reports name no database, so ``handoff_signoff_database`` and ``handoff_signoff_sdc_MODE`` are
+then printed as not checked.
+
 Instance names of the flattened netlist hold dots and brackets, and the SPEF reader splits
 names at the network's divider. The session therefore takes the SPEF's own ``*DIVIDER`` while it
 reads the file. The number of drivers left without full parasitics is printed on an ``INFO``
@@ -285,7 +291,7 @@ with one fault. The selftest fails unless each copy fails with the key below.
    * - a line that is not a key and a value in the result of ``func`` at ``typ``
      - ``handoff_timing_func_typ``
 
-Two settings serve the checks alone.
+Three settings serve the checks alone.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +305,6 @@ Two settings serve the checks alone.
    * - ``HANDOFF_SIGNOFF_REPORT``
      - ``build/signoff/crowbar_rsq/report.json``
      - sign-off's figures
+   * - ``HANDOFF_SIGNOFF_FIGURES``
+     - ``report``
+     - ``timing`` to take the slack from sign-off's timing reports

@@ -168,6 +168,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)/handoff_manifest.py
 # KLayout. The checks read the views as they stand and never build one.
 HANDOFF_CHECK ?= $(HANDOFF_WORK)/check
 HANDOFF_SIGNOFF_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_SIGNOFF_FIGURES ?= report
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_TOLERANCE_NS = 0.010
 PYTHON_EXE ?= python3
@@ -193,6 +194,11 @@ handoff_timing_options = --views $(HANDOFF_DIR) --manifest $(HANDOFF_MANIFEST) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_SIGNOFF_CORNER_$(corner)) \
     --signoff-spef $(corner)=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef)
 
+# Sign-off's report.json comes at the end of its whole run. Its timing reports come within
+# minutes and give the same worst slack, without the record of the database it judged.
+handoff_figures = $(if $(filter timing,$(HANDOFF_SIGNOFF_FIGURES)),--timing-reports $(HANDOFF_SIGNOFF)/timing,\
+  --report $(HANDOFF_SIGNOFF_REPORT))
+
 # One OpenSTA session for each mode and corner. A session that fails leaves no result, which
 # the comparison then reports.
 define handoff_sta
@@ -211,7 +217,7 @@ handoff-check-timing:
 	@mkdir -p $(HANDOFF_CHECK)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(mode),$(corner))))
 	@cd $(ROOT) && python3 $(HANDOFF_SCRIPTS)/handoff_check_timing.py $(handoff_timing_options) \
-	  --report $(HANDOFF_SIGNOFF_REPORT) --results $(HANDOFF_CHECK)
+	  $(handoff_figures) --results $(HANDOFF_CHECK)
 
 # PINS
 HANDOFF_LIBERTY_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/crowbar_rsq_$(corner).lib)

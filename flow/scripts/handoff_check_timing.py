@@ -73,6 +73,30 @@ def check_spef(lines, views, signoff_spef):
         report(f"handoff_spef_{corner}", same, f"{os.path.basename(view)} {'equals' if same else 'differs from'} {path}")
 
 
+def report_figures(folder, modes, corners):
+    """Worst slack of each sign-off timing report, under the names of report.json."""
+    figures = {}
+    for mode in modes:
+        for corner in corners:
+            for check, name in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
+                path = os.path.join(folder, mode, corner, name)
+                if not os.path.isfile(path):
+                    continue
+                slacks = []
+                with open(path) as stream:
+                    for count, line in enumerate(stream, 1):
+                        if "slack" not in line:
+                            continue
+                        fields = line.split()
+                        if len(fields) != 3 or fields[1:] not in (["slack", "(MET)"], ["slack", "(VIOLATED)"]) \
+                                or number(fields[0]) is None:
+                            sys.exit(f"FAIL handoff_timing: {path}:{count} cannot be read: {line.rstrip()}")
+                        slacks.append(number(fields[0]))
+                if slacks:
+                    figures[f"{check}_slack_{mode}_{corner}_ns"] = min(slacks)
+    return figures
+
+
 def read_result(path):
     if not os.path.isfile(path):
         return None, f"{path} does not exist"
@@ -97,7 +121,9 @@ def read_result(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True)
+    figures = parser.add_mutually_exclusive_group(required=True)
+    figures.add_argument("--report")
+    figures.add_argument("--timing-reports")
     parser.add_argument("--corner", action="append", required=True, metavar="HANDOFF=SIGNOFF")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--results", required=True)
@@ -114,22 +140,33 @@ def main():
     if set(signoff_spef) != set(corners):
         sys.exit("FAIL handoff_timing: --signoff-spef does not name the corners of --corner")
 
-    try:
-        with open(arguments.report) as stream:
-            signoff = json.load(stream)
-        figures, inputs = dict(signoff["figures"]), dict(signoff["inputs"])
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        print(f"FAIL handoff_timing: cannot read the figures of {arguments.report}: {error!r}")
-        sys.exit(1)
+    # Sign-off writes report.json when its whole run ends. Its timing reports exist much earlier
+    # and give the same worst slack, but name no database, so the sources go unchecked.
+    if arguments.timing_reports:
+        source = arguments.timing_reports
+        figures = report_figures(source, arguments.mode, corners.values())
+        inputs = None
+    else:
+        source = arguments.report
+        try:
+            with open(source) as stream:
+                signoff = json.load(stream)
+            figures, inputs = dict(signoff["figures"]), dict(signoff["inputs"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL handoff_timing: cannot read the figures of {source}: {error!r}")
+            sys.exit(1)
 
-    print(f"Hand-off timing against {arguments.report}, within {1000 * arguments.tolerance_ns:.0f} ps")
+    print(f"Hand-off timing against {source}, within {1000 * arguments.tolerance_ns:.0f} ps")
     try:
         with open(arguments.manifest) as stream:
             lines = stream.read().splitlines()
     except OSError as error:
         lines = []
         report("handoff_manifest", False, f"cannot read {arguments.manifest}: {error}")
-    check_sources(lines, inputs, sdc_sources)
+    if inputs is None:
+        print("INFO handoff_signoff_database: not checked, the timing reports name no database")
+    else:
+        check_sources(lines, inputs, sdc_sources)
     check_spef(lines, arguments.views, signoff_spef)
     for mode in arguments.mode:
         for corner, signoff_corner in corners.items():
@@ -153,7 +190,7 @@ def main():
                 key = f"{check}_slack_{mode}_{signoff_corner}_ns"
                 own = result[f"{check}_slack"]
                 if key not in figures or number(str(figures[key])) is None:
-                    report(f"handoff_{check}_{name}", False, f"{arguments.report} has no figure {key}")
+                    report(f"handoff_{check}_{name}", False, f"{source} gives no figure {key}")
                     continue
                 signoff = float(figures[key])
                 difference = own - signoff
