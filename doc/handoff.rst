@@ -10,8 +10,8 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff/`` and writes a manifest last. It
 reads ``6_final.odb`` and ``6_final.gds`` from the flow's results and the parasitics of
-sign-off's run on that database, so ``make signoff`` comes first. A single view is built by naming its file, for example
-``make build/handoff/crowbar_rsq_fast.lib``.
+sign-off's run on that database, so ``make signoff`` comes first. A single view is built by
+naming its file, for example ``make build/handoff/crowbar_rsq_fast.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +236,14 @@ figure is the worst slack over all checks of its kind, so recovery, removal, gat
 paths count as well. A miss by more than 10 ps means that the views no longer describe the
 signed-off layout.
 
-Sign-off writes ``report.json`` only when its whole run ends, an hour after its timing.
+Sign-off writes ``report.json`` only when its whole run ends, about an hour after its timing.
 With ``HANDOFF_SIGNOFF_FIGURES=timing`` the figures are instead the worst slack in sign-off's
 ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, which agree with ``report.json``. Those
 reports name no database, so ``handoff_signoff_database`` and ``handoff_signoff_sdc_MODE`` are
 then printed as not checked.
 
-Instance names of the flattened netlist hold dots and brackets, and the SPEF reader splits
-names at the network's divider. The session therefore takes the SPEF's own ``*DIVIDER`` while it
-reads the file. The number of drivers left without full parasitics is printed on an ``INFO``
+The SPEF reader looks names up with the network's hierarchy divider, so the session takes the
+SPEF's own ``*DIVIDER`` while it reads the file. The number of drivers left without full parasitics is printed on an ``INFO``
 line and not judged. Sign-off's SPEF names some nodes that neither netlist holds (OpenSTA
 warning 1652), and sign-off's own session reads it with the same warnings.
 
