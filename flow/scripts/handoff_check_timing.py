@@ -165,6 +165,8 @@ def main():
         report("handoff_manifest", False, f"cannot read {arguments.manifest}: {error}")
     if inputs is None:
         print("INFO handoff_signoff_database: not checked, the timing reports name no database")
+        for mode in sdc_sources:
+            print(f"INFO handoff_signoff_sdc_{mode}: not checked, the timing reports name no constraint file")
     else:
         check_sources(lines, inputs, sdc_sources)
     check_spef(lines, arguments.views, signoff_spef)
@@ -179,8 +181,8 @@ def main():
                 report(f"handoff_timing_{name}", False, f"the result is of {result['mode']} at {result['corner']}")
                 continue
 
-            # Unloaded outputs and the pad-to-port wires may have no parasitics. Only the slack
-            # decides, so the count is printed and not judged.
+            # Sign-off's SPEF leaves some drivers without full parasitics, and sign-off's own
+            # session reads it alike. Only the slack decides, so the count is not judged.
             ports = int(result["unannotated_port_drivers"])
             cells = int(result["unannotated_drivers"]) - ports + int(result["partially_unannotated_drivers"])
             print(f"INFO handoff_parasitics_{name}: {cells} cell outputs and {ports} ports "
