@@ -47,11 +47,15 @@ The same ``make signoff`` run wrote ``6_final.odb`` at 02:18 and the sealed and 
 
 It ended in 1 min 48 s with every check passed. The figures came from sign-off's timing reports,
 because its ``report.json`` is written only when the whole run ends. A slack check of our own on
-a copy of the same database (SHA-256 ``34cd2bb8...``, ``--out build/probe/final_so``, 85 s) gave a
-``report.json`` with the same figures, and the comparison against it also passed the database
-and constraint checks::
+a copy of the same database (SHA-256 ``34cd2bb8...``, ``--out build/probe/final_so``, 85 s) gave
+the same figures.
 
-    PASS handoff_signoff_database: sign-off judged build/probe/final/6_final.odb, the views come from /work/rel/build/crowbar_rsq/results/6_final.odb
+The whole sign-off run wrote its ``report.json`` at 03:22 (verdict FAIL on its crossings and
+record checks, with slack, clocks and electrical open). The same command without ``HANDOFF_SIGNOFF_FIGURES`` found every
+view up to date and compared against that file in 1 min 15 s, and every check passed again,
+the database and constraint checks included::
+
+    PASS handoff_signoff_database: sign-off judged build/crowbar_rsq/results/6_final.odb, the views come from /work/rel/build/crowbar_rsq/results/6_final.odb
     PASS handoff_signoff_sdc_func: flow/constraints/crowbar_rsq_func.sdc equals the file that sign-off read (flow/constraints/crowbar_rsq_func.sdc)
     PASS handoff_spef_slow: crowbar_rsq_slow.spef equals /work/rel/build/signoff/crowbar_rsq/parasitics/slow_1p08V_125C.spef
     PASS handoff_pins_crowbar_rsq_fast.lib: 56 pins against the LEF's 56
@@ -59,7 +63,7 @@ and constraint checks::
     PASS handoff_gds_seal_boundary: EdgeSeal.boundary (0,0;3482,2422), die (0,0;3482,2422)
     PASS handoff_gds_seal_TopMetal2: 1 closed TopMetal2.drawing ring within 60 um of the die edge
 
-.. list-table:: Worst slack in ns, OpenSTA on the views against sign-off (``report.json`` of the slack check on the same database)
+.. list-table:: Worst slack in ns, OpenSTA on the views against the ``report.json`` of the whole sign-off run
    :header-rows: 1
 
    * - mode
@@ -106,8 +110,8 @@ and constraint checks::
      - -0.265556
 
 Every difference is below 0.1 ps, the last digit that the read-back prints. ``make
-handoff-check-selftest`` on these views took 11 s, and each bad copy failed with its key, for
-example::
+handoff-check-selftest`` on these views and that ``report.json`` took 10 s, and each bad copy
+failed with its key, for example::
 
     FAIL handoff_pins_crowbar_rsq_slow.lib: 56 pins against the LEF's 56, irq input against the LEF's output
     FAIL handoff_gds_top: top cells crowbar_rsq_stray crowbar_rsq, expected crowbar_rsq alone
@@ -116,8 +120,6 @@ example::
 Not checked
 -----------
 
-- The comparison with the ``report.json`` of the ``make signoff`` run itself, which had not been
-  written when this record was made.
 - Each OpenSTA session reports 114 cell outputs and 32 ports without full parasitics, and
   warning 1652 for SPEF nodes that the netlist lacks. Sign-off's own session prints the same
   warning on the same file, and the slack agrees, so the count is not judged.

@@ -96,10 +96,9 @@ a failing test. The core outline is derived from the array and the 52% utilizati
   and the window does not drain after a lane soft reset when no other head is ahead; both are
   in the design review as open.
 - Hand-off views of the `make signoff` layout of 333b76a were built and read back with
-  `make handoff-check`: OpenSTA on the netlist, sign-off's SPEF and the SDC met sign-off's
-  twelve worst-slack figures to 0.1 ps (runs/handoff_readback.rst). That comparison used
-  sign-off's timing reports and a slack-only sign-off run of the same database, not the whole
-  run's report.json.
+  `make handoff-check`: OpenSTA on the netlist, sign-off's SPEF and the SDC met the twelve
+  worst-slack figures of that run's report.json to 0.1 ps, and the LEF, timing models and GDS
+  read back clean (runs/handoff_readback.rst).
 
 ## Layout of the repository
 
