@@ -51,9 +51,9 @@ a copy of the same database (SHA-256 ``34cd2bb8...``, ``--out build/probe/final_
 the same figures.
 
 The whole sign-off run wrote its ``report.json`` at 03:22 (verdict FAIL on its crossings and
-record checks, with slack, clocks and electrical open). The same command without ``HANDOFF_SIGNOFF_FIGURES`` found every
-view up to date and compared against that file in 1 min 15 s, and every check passed again,
-the database and constraint checks included::
+record checks, with slack, clocks and electrical open). The same command without
+``HANDOFF_SIGNOFF_FIGURES`` found every view up to date and compared against that file in
+1 min 15 s, and every check passed again, the database and constraint checks included::
 
     PASS handoff_signoff_database: sign-off judged build/crowbar_rsq/results/6_final.odb, the views come from /work/rel/build/crowbar_rsq/results/6_final.odb
     PASS handoff_signoff_sdc_func: flow/constraints/crowbar_rsq_func.sdc equals the file that sign-off read (flow/constraints/crowbar_rsq_func.sdc)
