@@ -777,6 +777,13 @@ non-default rule, an SRAM's clock pin is not put on the leaf of its capture regi
 egress output registers and the ``eg_clk`` delay line get no branch of their own: they join the
 leaves nearest to them in the egress strip. These three were asked of the tree and are open.
 
+On the final database of the make signoff of 2f49d94 the tree has 3,421 sinks, 1,061 leaf
+drivers (575 of them clock gate copies), seven branch levels and two trunk repeaters, 1,557
+cells in all. clk reaches its registers in 2.07 to 3.00 ns at slow, a skew of 0.925 ns against
+the 0.3 ns aimed at, and 104 of the 10,185 tree pins exceed 0.2 ns of slew at slow (run record
+*make signoff of the closure changes*). The skew comes from the branch levels' unequal wire,
+since the tree is balanced in levels and not in delay.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

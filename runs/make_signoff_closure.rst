@@ -72,3 +72,59 @@ where earlier runs put 1,922 to 2,147 in after the tree alone (run table rows
 Verdict
 -------
 
+::
+
+    SIGNOFF FAIL crowbar_rsq (not signed off): 25 passed; failed: crossings, record; open: slack,
+      clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``crossings`` failed on 16 unlisted crossings from the carrier data pins into their capture
+flops. The functional mode's bound on the scan-in paths to the first scan flops' SCD pins ignores
+clock latency, so the check took these pins as asynchronous. Commit 5f095a6 lists them (scheme
+``other``, with the reason), and ``signoff run --only crossings`` on the same database then
+passed 13 of 13 items. ``record`` failed because runs/signoff.csv held the figures of the make
+signoff of 7b62467 (setup -2.382 ns recorded, -0.183 ns measured).
+
+=====================================  ============================  ==============================
+item                                    make signoff of 7b62467       this run
+=====================================  ============================  ==============================
+setup, func, slow                       -2.38 ns, 258 endpoints       -0.183 ns, 2 endpoints
+hold, func, slow / fast                 -0.27 / -0.08 ns              met / met
+hold, shift, slow / fast                -1.42 / -0.17 ns              -1.627 / -0.266 ns
+clk port skew, func                     0.594 ns (fails)              passes
+port skew, shift, slow                  passes                        1.352 ns (limit 1.2)
+clock-pin slew at typical               585 ps on 41 pins (fails)     passes
+slew / capacitance pins over, slow      91 / 69                       2 / 8
+DRC                                     6 window rules over corner    clean
+LVS, antennas, IR, grid                 pass                          pass (IR 0.36%)
+die area                                8,573,880 um2                 8,433,404 um2 (goal met)
+cell area, final                        829,620 um2                   805,496 um2
+power on the workload                   79.7 mW                       80.9 mW
+=====================================  ============================  ==============================
+
+The own checks ran after the sign-off run: floorplan rules (54.4% of the free L on the final
+database), scan chains (16 of 393 to 394 flops), the 25 MHz shift simulation, the scan case
+analysis, the kept corner on the database and the GDS (fill counted apart), current density
+(worst 2.3% of a limit at a supply pad) and the four-state reset simulation all pass. The clock
+report fails: clk's register skew is 0.925 ns at slow (0.724 ns typical, 0.565 ns fast), 104 of
+10,185 tree pins exceed the 0.2 ns clock-path slew at slow (worst 0.468 ns at the ``eg_clk``
+pad, 0.409 ns at bank 5's clock pin), and in the shift mode its per-clock section finds no
+register on clk, which is a fault of the report script.
+
+After the sign-off run, ``make power-sources`` had rewritten the supply feed points from the
+new die. They were an input of the final stage, so the next own check that depends on the final
+database started the ECO stage again. It was stopped before it wrote ``6_final.odb``, and the
+remaining checks were run on the database by path (``ODB=.../results//6_final.odb``). Commit
+a3aa2ab takes the feed points out of the final stage's inputs.
+
+What is left
+------------
+
+- The two setup misses lie at copies of channel 1's bus clock gate that the scripted tree put
+  beside their registers above row 3, about 1 mm from the enable's register ``bus_bank[0]``.
+- Shift hold at the carrier data pads: the capture flops take clk through the test clock muxes
+  about 2.5 ns after the pads' data, and delay cells on those paths would cost the carriers'
+  functional setup. The shift port skew comes from the same registers.
+- The clk tree's skew (0.925 ns against 0.3 ns), its slew misses, the trunk's missing
+  non-default rule and the egress branch.
+- Not run: another ECO round, which the stage does not chain, and a second whole ``make signoff``
+  with commits 5f095a6 and later.
