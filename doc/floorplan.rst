@@ -98,11 +98,11 @@ The earlier outline, with a halo on each side of every SRAM in row 3 and channel
 had a core of 2799.36 by 1527.12 um in a die of 3540 by 2422 um (run record *Outline attempts
 and the release controller's home*).
 
-At placement the standard cells, with tie cells and repair buffers, take 579,225 um² of
-the 1,335,997 um² free L, which is 43.4%. The array binds in both directions: row 3 beside
-the kept corner sets the width, and channel B's mouth below the corner sets the height. The
-52% target would need a free L of 1,114,000 um², 222,000 um² less than the rows leave, and
-the floorplan check reports the miss as ``floorplan_utilization``.
+At placement the standard cells, with tie cells and repair buffers, take 685,437 um² of
+the 1,480,516 um² free L, which is 46.3% (make signoff of 2f49d94). The array binds in both
+directions: row 3 beside the kept corner sets the width, and channel B's mouth below the corner
+sets the height. The 52% target would need a free L of 1,318,150 um², 162,000 um² less than the
+rows leave, and the floorplan check reports the miss as ``floorplan_utilization``.
 
 Synthesis leaves one tie cell of each kind. The floorplan step splits each into ties of
 eight loads, the Liberty fanout limit (712 ties, where one a load gave 5,686). SRAM pins are
