@@ -22,32 +22,40 @@ exists, a measured figure with the run that made it. These runs are named:
    * - run
      - run record
      - layout
-   * - make signoff
+   * - closure sign-off
+     - *make signoff of the closure changes*
+     - present outline (die 3482 um by 2422 um), commits 333b76a resumed at 2f49d94, whole
+       sign-off run and the project's checks
+   * - hand-off read-back
+     - *Hand-off views read back*
+     - views built from the final layout of the closure sign-off and read back with other tools
+   * - earlier sign-off
      - *make signoff from a clean checkout*
      - earlier outline (die 3540 um by 2422 um), whole sign-off run and the project's checks
-   * - ECO stage
-     - *ECO stage on sign-off's parasitics*
-     - routed database of make signoff, timing and electrical checks only
    * - corner fill
      - *Fill over the kept corner*
-     - layout of make signoff refilled, DRC and kept-corner checks only
-   * - placement with scan
-     - *Placement with scan*
-     - earlier outline, detailed placement
-   * - outline trial C
-     - *Outline attempts and the release controller's home*
-     - present outline, through global routing
+     - layout of earlier sign-off refilled, DRC and kept-corner checks only
 
-Figures from the first four runs come from the earlier outline and are marked so. The present
-outline has been taken through global routing only, so no sign-off figure exists for it yet.
-The make signoff run also predates the present release controller RTL (presence window and
-claim check).
+The last two runs are on the earlier outline. Their figures are kept only where the closure
+sign-off did not measure the same thing, and are marked so. Commits after 2f49d94 add the
+forward restart of design review S5 to the RTL, so the layout does not yet include it.
 
-The core clock does not yet reach 100 MHz at the slow corner. Setup missed by 2.38 ns in the
-release loop in make signoff and by 1.43 ns after the ECO stage, both on the earlier outline.
-Outline trial C read +0.27 ns after global-route repair in a single-corner analysis of its own
-(the flow's two-corner report read -0.28 ns), before detailed routing. The hand-off views have
-not been built from the layout of make signoff.
+The closure sign-off ended SIGNOFF FAIL with 25 checks passed. Its crossings check failed on a
+missing entry for the carrier data pins, and with that entry added since, the check passes on
+the same database. Its record check failed because sign-off's record still held the previous
+run's figures. Slack, clocks and electrical stay open. DRC, LVS, antennas and the IR drop
+pass, and the die area of 8,433,404 um2 meets its goal.
+
+The core clock does not yet reach 100 MHz at the slow corner. In the closure sign-off,
+setup missed by 0.183 ns on 2 of 13,877 endpoints, the enables of two copies of channel 1's bus
+clock gate that lie about 1 mm from their enable register. Functional hold is met at every
+corner. Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow.
+
+The hand-off views were built from the final layout of the closure sign-off and read back
+(hand-off read-back). OpenSTA on the netlist, SPEF and SDC views gave sign-off's worst setup
+and hold slack of every mode and corner to within 0.1 ps, and the LEF, the timing models and
+the GDS read back clean. The supply netlist was not read back, and release 1.0 has not been
+made.
 
 Clocks
 ------
@@ -89,6 +97,14 @@ of ``eg_clk``, ``eg_data`` and ``eg_valid`` must be matched in length. ``eg_clk`
 The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the high phase
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
+The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
+closure sign-off it reached the registers in 2.07 to 3.00 ns at slow, a skew of 0.925 ns against
+the 0.3 ns aimed at, and 104 of its 10,185 pins were over 0.2 ns of slew at slow, the worst
+(0.468 ns) at the ``eg_clk`` pad. Sign-off's clocks check passes in the functional mode. In the
+shift mode the port skew of ``clk`` at slow is 1.352 ns against the specification's 1.2 ns,
+because the carrier clocks' trees join ``clk`` at the test clock muxes and are not balanced to
+the scripted tree.
+
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
@@ -112,7 +128,8 @@ the slow corner.
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +1.21 ns at slow and +0.80 ns at fast, hold +1.22 ns at slow (make signoff, earlier outline)
+     - setup +0.932 ns at fast and more than +0.34 ns at slow, hold met at every corner
+       (closure sign-off)
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
      - input delay 16 ns max, 0 ns min
@@ -124,8 +141,12 @@ the slow corner.
      - about 17 ns
      - not reported on its own
 
-The ``eg_clk`` delay line measured 1.559 ns at slow and 0.655 ns at fast in the clock report
-of make signoff (earlier outline). The egress hold at fast was not recorded.
+The egress outputs are not reported on their own. Among the ten worst functional setup
+endpoints of the closure sign-off's final database, ``eg_data[12]`` is the worst at fast
+(+0.932 ns), and no egress output is among them at slow, where the tenth has +0.341 ns. No
+egress output is among the ten worst hold endpoints at either corner. The ``eg_clk`` delay line
+was not measured in the closure sign-off. It measured 1.559 ns at slow and 0.655 ns at fast in
+the clock report of the earlier sign-off (earlier outline).
 
 Egress flow control
 -------------------
@@ -137,9 +158,9 @@ word lost or repeated, and ``eg_valid`` may go low between any two words.
 
 By design at most three words follow the fall, because the synchronizer output falls at the
 second or third ``clk`` edge and the output flops take no new word from the next edge on. The
-bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in make signoff, on that
-run's RTL). The receiver must still take the 12 words of the limit, since that is the figure
-that verification holds.
+bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in the closure sign-off,
+on that run's RTL). The receiver must still take the 12 words of the limit, since that is the
+figure that verification holds.
 
 Resets
 ------
@@ -168,8 +189,8 @@ SPI frame after ``rst_n`` rises is taken. A lane bit set and cleared over SPI la
 frame (1.28 us), far above its minimum.
 
 The four-state reset simulation of the synthesized netlist, with ``rst_n`` low for exactly
-100 ns, passed in make signoff. Its rules are given in *CROWBAR-RSQ layout and reset checks*,
-section Reset simulation.
+100 ns, passed in the closure sign-off. Its rules are given in *CROWBAR-RSQ layout and reset
+checks*, section Reset simulation.
 
 SPI
 ---
@@ -243,25 +264,21 @@ supply pads and the four east-end positions of the north and south sides.
      - run
    * - static IR drop, each core rail fed at its supply pads
      - within 3%
-     - within 3% (sign-off's ir check passes, and the record gives no drop figure)
-     - make signoff, earlier outline
-   * - DC current density in the grid
+     - 0.36% (4.3 mV), fed at all 12 core supply pads
+     - closure sign-off
+   * - DC current density in the grid and at the core supply pads
      - kit's limits
-     - worst Metal1 at 44.4% of its limit
-     - make signoff, earlier outline
-   * - DC current at the core supply pads
-     - kit's limits
-     - 0.9% to 2.8% of their limits at the eleven fed pads
-     - make signoff, earlier outline
+     - within them everywhere, worst 2.3% of a limit at a supply pad
+     - closure sign-off
    * - power on the workload
      - \-
-     - 79.7 mW
-     - make signoff, earlier outline
+     - 80.9 mW
+     - closure sign-off
 
-In make signoff the VSS pad at west position 0 (pin 22) lay beyond the ends of the core ring's west
-side and had no strap. It fed the core only through the I/O ring's rail, and neither the IR
-analysis nor the current-density check counted it. Only the core rails VDD and VSS were
-analysed. No IR drop or current-density figure exists for the present outline.
+The VSS pad at west position 0 (``u_pad_vss_0``, pin 22) lies beyond the ends of the core
+ring's west side. In the earlier sign-off it had no strap and fed the core only through the I/O
+ring's rail, so the IR analysis left it out. It now has a strap of its own, and the closure
+sign-off fed each rail at every one of its pads. Only the core rails VDD and VSS are analysed.
 
 Scan test
 ---------
@@ -297,8 +314,8 @@ the other tester inputs change between 1.0 ns and 10 ns after the edge, and the 
 the outputs with 10 ns of setup and 1.0 ns of hold.
 
 Chain k runs from ``rxN_data[b]`` (N = k / 4, b = k mod 4) to the ``eg_data[k]`` output flop,
-so no functional pin carries a test mux. Lengths are those of placement with scan (earlier
-outline, 6,140 flops in all):
+so no functional pin carries a test mux. Each chain held 393 or 394 flops in the closure
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -306,83 +323,68 @@ outline, 6,140 flops in all):
    * - chain
      - scan in (pin)
      - scan out (pin)
-     - flops
    * - 0
      - ``rx0_data[0]`` (21)
      - ``eg_data[0]`` (45)
-     - 383
    * - 1
      - ``rx0_data[1]`` (20)
      - ``eg_data[1]`` (46)
-     - 384
    * - 2
      - ``rx0_data[2]`` (17)
      - ``eg_data[2]`` (47)
-     - 384
    * - 3
      - ``rx0_data[3]`` (16)
      - ``eg_data[3]`` (48)
-     - 384
    * - 4
      - ``rx1_data[0]`` (14)
      - ``eg_data[4]`` (49)
-     - 384
    * - 5
      - ``rx1_data[1]`` (13)
      - ``eg_data[5]`` (51)
-     - 384
    * - 6
      - ``rx1_data[2]`` (10)
      - ``eg_data[6]`` (52)
-     - 383
    * - 7
      - ``rx1_data[3]`` (9)
      - ``eg_data[7]`` (53)
-     - 384
    * - 8
      - ``rx2_data[0]`` (25)
      - ``eg_data[8]`` (57)
-     - 384
    * - 9
      - ``rx2_data[1]`` (26)
      - ``eg_data[9]`` (58)
-     - 384
    * - 10
      - ``rx2_data[2]`` (29)
      - ``eg_data[10]`` (59)
-     - 384
    * - 11
      - ``rx2_data[3]`` (30)
      - ``eg_data[11]`` (60)
-     - 383
    * - 12
      - ``rx3_data[0]`` (33)
      - ``eg_data[12]`` (62)
-     - 384
    * - 13
      - ``rx3_data[1]`` (34)
      - ``eg_data[13]`` (63)
-     - 384
    * - 14
      - ``rx3_data[2]`` (37)
      - ``eg_data[14]`` (64)
-     - 383
    * - 15
      - ``rx3_data[3]`` (38)
      - ``eg_data[15]`` (65)
-     - 384
 
 The chains are stitched by location in every run, so their lengths move with the placement
 and the RTL. The flow writes each run's chain list with the flops and shift cycles of every
 chain, and the test program must take its lengths from the list of the delivered layout. That
 list is not among the hand-off views yet.
 
-In make signoff the chain check passed and the 25 MHz shift simulation carried a random pattern
-through all 16 chains (6,140 flops). Three points are still open:
+In the closure sign-off the chain check and the 25 MHz shift simulation through all 16 chains
+passed. Three points are still open:
 
-- Hold in the shift mode is not met at the carrier data pads, where the chains start. It missed
-  by 1.42 ns at slow in make signoff and by 1.55 ns at slow on 74 endpoints after the ECO stage
-  (0.31 ns at fast), both on the earlier outline.
+- Hold in the shift mode is not met from the carrier data pads, where the chains start, to
+  their capture flops. In the closure sign-off it missed by 1.627 ns at slow on 19 endpoints,
+  by 0.765 ns at typical and by 0.266 ns at fast. In this mode the capture flops take ``clk``
+  through the test clock muxes about 2.5 ns after the pads' data, and delay cells on these
+  paths would cost the carriers' functional setup.
 - The capture mode has no constraints yet, so capture timing is not verified.
 - The SRAMs are not in the chains and their BIST inputs are tied off, so they are tested through
   the functional path only.
@@ -392,10 +394,10 @@ Kept corner
 
 The kept corner runs from the core's west edge to one third of its width, rounded up to a site,
 and from 0.5 um above the row edge below two thirds of its height to the core's north edge. By
-that rule it is 913.92 um by 532.48 um on the present core, a figure computed from the outline
-and not yet read from a database. It holds no rows, cells or SRAMs and no Metal1 to Metal5
-shapes. The TopMetal1 and TopMetal2 power mesh crosses it, and the Metal5 stripes stop at its
-edge (*CROWBAR-RSQ floorplan*, section Kept corner).
+that rule it is 913.92 um by 532.48 um on the present core, a figure computed from the outline.
+It holds no rows, cells or SRAMs and no Metal1 to Metal5 shapes. The TopMetal1 and TopMetal2
+power mesh crosses it, and the Metal5 stripes stop at its edge (*CROWBAR-RSQ floorplan*, section
+Kept corner).
 
 The corner is filled like the rest of the die, with the kit's metal fill on Metal1 to TopMetal2
 and the project's Activ and GatPoly fill. The kit's rules for 800 um density windows (AFil.g2,
@@ -416,9 +418,12 @@ their 25% minimum. Fill is neither a cell nor routing, so the corner still meets
    * - sign-off DRC
      - every rule passes
 
-LVS and the other sign-off checks were not run on the refilled layout. The next revision
-removes the fill in the corner when it places the monitor there, and the monitor's layout must
-then bring these windows to their minimum density on its own or with fill around it.
+The closure sign-off filled the corner in the same way. Its DRC passed every rule and its LVS
+passed, and the kept-corner checks found the corner empty on the final database and on the GDS
+but for fill, which they count apart. That run's fill coverage over the corner is not given in
+its record. The next revision removes the fill in the corner when it places the monitor there,
+and the monitor's layout must then bring these windows to their minimum density on its own or
+with fill around it.
 
 Package and pins
 ----------------
@@ -437,8 +442,7 @@ The no-connect pins are 1 to 4 and 85 to 88. The pins run round the package in t
 direction as the pads run round the die, so straight bond wires do not cross.
 
 The full pin list, with each pin's pad instance, cell, supply pair and wire length, is given in
-*CROWBAR-RSQ pad list*, section Pins, and the bond diagram in its section Package. Both were
-generated from the pad ring of make signoff (earlier outline, die 3540 um wide), where the bond
-wires ran from 3.04 mm to 4.57 mm. Their lengths must be agreed with the assembly house. Neither
-has been generated from a database of the present outline yet. The narrower die moves the north
-and south pads and changes their wires, while the pad order and the pin numbers stay as listed.
+*CROWBAR-RSQ pad list*, section Pins, and the bond diagram in its section Package. Both are
+generated from the pad ring of the closure sign-off (die 3482 um wide), where the bond wires
+run from 3.07 mm (pin 12) to 4.58 mm (pin 44, ``u_pad_iovss_7``). Their lengths must be agreed
+with the assembly house.
