@@ -35,7 +35,7 @@ the testbench, documents and checks, so the layout does not yet include S5.
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
 | core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -0.183 ns on 2 of 13,877 endpoints (channel 1's bus clock gate copies); +0.29 ns at global route | pending |
 | hold at fast | met | func met at every corner; shift -0.266 ns at fast, -1.627 ns at slow, carrier data pads to their capture flops | pending |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.13 ns at slow (worst, `eg_data[12]`) | runs/worst_paths_func_slow.txt |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.15 ns at slow and +0.93 ns at fast (`eg_data[12]`), hold +1.17 ns at slow and +2.56 ns at fast | own OpenSTA session with sign-off's views and SPEF (`make worst-paths` limited to the egress ports) |
 | clocks | sign-off's clocks check | func passes (clock slew, port skew); shift port skew 1.352 ns against 1.2 | pending |
 | skew of clk at slow | within 0.3 ns | 0.925 ns over 5,563 registers (insertion 2.07 to 3.00 ns) | `make clock-report` |
 | clock-path slew at slow | 0.2 ns (constraints) | 104 of 10,185 tree pins over, worst 0.468 ns at the `eg_clk` pad | `make clock-report` (fails) |
