@@ -128,7 +128,7 @@ the slow corner.
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +0.932 ns at fast and more than +0.34 ns at slow, hold met at every corner
+     - setup +1.147 ns at slow and +0.932 ns at fast, hold +1.165 ns at slow and +2.555 ns at fast
        (closure sign-off)
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
@@ -141,12 +141,11 @@ the slow corner.
      - about 17 ns
      - not reported on its own
 
-The egress outputs are not reported on their own. Among the ten worst functional setup
-endpoints of the closure sign-off's final database, ``eg_data[12]`` is the worst at fast
-(+0.932 ns), and no egress output is among them at slow, where the tenth has +0.341 ns. No
-egress output is among the ten worst hold endpoints at either corner. The ``eg_clk`` delay line
-was not measured in the closure sign-off. It measured 1.559 ns at slow and 0.655 ns at fast in
-the clock report of the earlier sign-off (earlier outline).
+The egress figures come from an OpenSTA session on the closure sign-off's final database with
+sign-off's views and SPEF, limited to the egress ports. The worst setup endpoint is
+``eg_data[12]`` at both corners, the worst hold endpoint ``eg_data[1]`` at slow and
+``eg_data[15]`` at fast. The clock report of the closure sign-off
+gives the ``eg_clk`` delay line 1.521 ns at slow.
 
 Egress flow control
 -------------------
