@@ -107,8 +107,12 @@ analysis, the kept corner on the database and the GDS (fill counted apart), curr
 (worst 2.3% of a limit at a supply pad) and the four-state reset simulation all pass. The clock
 report fails: clk's register skew is 0.925 ns at slow (0.724 ns typical, 0.565 ns fast), 104 of
 10,185 tree pins exceed the 0.2 ns clock-path slew at slow (worst 0.468 ns at the ``eg_clk``
-pad, 0.409 ns at bank 5's clock pin), and in the shift mode its per-clock section finds no
-register on clk, which is a fault of the report script.
+pad, 0.409 ns at bank 5's clock pin). In the shift mode its per-clock section first found no
+register on clk: all_registers takes a clock that the mode does not define for no clock at all,
+so the carrier clocks' lists held every register. With that fixed (commit after 0904f72), the
+report on the same database gives clk in the shift mode 6,311 registers at 2.07 to 4.14 ns
+(skew 2.07 ns) at slow and 98 tree pins over 0.2 ns, and the functional figures are
+unchanged.
 
 After the sign-off run, ``make power-sources`` had rewritten the supply feed points from the
 new die. They were an input of the final stage, so the next own check that depends on the final

@@ -52,10 +52,17 @@ puts $out "corner $corner, database [file tail $database]"
 
 # PER CLOCK
 # A register behind a test clock mux belongs to both its clocks there, and only to the carrier or
-# SPI clock in functional mode.
+# SPI clock in functional mode. The shift mode defines clk alone, and all_registers takes a clock
+# that does not exist for no clock at all, so such clocks are left out.
 set other_pins {}
+set clocks {clk}
 foreach clock {rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
   set pins {}
+  if { [llength [get_clocks -quiet $clock]] == 0 } {
+    set clock_pins($clock) {}
+    continue
+  }
+  lappend clocks $clock
   foreach pin [all_registers -clock_pins -clock $clock] {
     lappend pins $pin
     dict set other_pins [get_full_name $pin] 1
@@ -68,7 +75,7 @@ foreach pin [all_registers -clock_pins -clock clk] {
     lappend clock_pins(clk) $pin
   }
 }
-foreach clock {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
+foreach clock $clocks {
   summary "$clock registers" $clock_pins($clock)
 }
 summary "clk SRAM clock pins" [get_pins *u_macro/A_CLK]

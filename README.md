@@ -75,8 +75,9 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 - The clk tree built by script has 0.925 ns of skew at slow against the 0.3 ns target, 104 pins
   over its 0.2 ns clock-path slew, no non-default rule on the trunk, no branch of its own for the
   egress, and SRAM clock pins grouped by the SRAM's centre. Its nets were named like their
-  drivers, which the final stage corrects before extraction. The clock report cannot yet
-  measure clk's registers in the shift mode (it fails there, as a check that can't run must).
+  drivers, which the final stage corrects before extraction. In the shift mode, with the
+  carrier and SPI registers on clk through the test clock muxes, clk spreads over 2.07 to
+  4.14 ns at slow and 98 tree pins exceed the slew limit.
 - Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow.
 - Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
   the core, and the die area goal is met.
