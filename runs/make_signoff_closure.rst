@@ -120,6 +120,18 @@ database started the ECO stage again. It was stopped before it wrote ``6_final.o
 remaining checks were run on the database by path (``ODB=.../results//6_final.odb``). Commit
 a3aa2ab takes the feed points out of the final stage's inputs.
 
+Recorded figures
+----------------
+
+A whole ``signoff run --record`` of the same database (a clone at 2f49d94 with the crossing entry
+of 5f095a6 and the feed points that make power-sources wrote, -j 6, about 66 minutes, DRC
+3,499 s of it) ended::
+
+    SIGNOFF OPEN crowbar_rsq (not signed off): 26 passed; open: slack, clocks, electrical; not
+      applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures as above, and wrote runs/signoff.csv.
+
 What is left
 ------------
 

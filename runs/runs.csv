@@ -37,3 +37,4 @@ outline_old_trial_a,5_1 global route,-2.00,-463.2,,0 after 25 iterations,,,trial
 release_home_north,3_3 global placement,,,,,,,the release controller's region at the east end of a 260 um north strip: RSZ-2008 in timing-driven placement; GPL-0305 with it off; FLW-0851 at a density of 0.45 (2427 um wide); region dropped
 outline_attempt2_trial_c,5_1 global route,0.27,0.0,,0 after 15 iterations,,,shared halos in row 3 and channel B at 170 um (die 3482 by 2422 um): setup +0.27 ns at slow after global-route repair (own analysis; flow's two-corner report -0.28); 5.30 m of wire; 218 hold buffers; adopted
 make_signoff_closure,6 sign-off,-0.183,-0.354,-1.627,0,0,805496,make signoff from a clean checkout of 333b76a resumed at the final stage with 2f49d94: SIGNOFF FAIL on crossings (entry added since; passes alone) and record; slack clocks electrical open; drc lvs ir antenna grid gatesim pass; func hold met; own checks pass but the clock report
+make_signoff_closure_record,6 sign-off,-0.183,-0.354,-1.627,,0,805496,whole signoff run --record of the make_signoff_closure database with the crossing entry and the new feed points: SIGNOFF OPEN (26 passed; slack clocks electrical open); runs/signoff.csv rewritten

@@ -19,8 +19,9 @@ The design is **not signed off**. `make signoff` from a clean checkout (commits 
 failed, and `slack`, `clocks` and `electrical` stay open with every miss in `signoff/pending`.
 `crossings` failed on a missing entry for the carrier data pins, which commit 5f095a6 adds; with
 it the check passes on the same database. `record` failed because runs/signoff.csv held the
-previous run's figures; a whole `signoff run --record` of that database with the entry then
-rewrote it (its verdict is in the run record). Figures below come from that run unless the row
+previous run's figures. A whole `signoff run --record` of that database at commit 2f49d94 with
+the entry and the new feed points then ended SIGNOFF OPEN (26 checks pass; slack, clocks and
+electrical open) and rewrote runs/signoff.csv. Figures below come from that run unless the row
 says otherwise. Commits after 2f49d94 change the RTL (the forward restart of design review S5),
 the testbench, documents and checks, so the layout does not yet include S5.
 
