@@ -234,7 +234,7 @@ and ``hold_slack_MODE_CORNER_ns`` in sign-off's ``report.json``, where the corne
 sign-off's name (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The session's
 figure is the worst slack over all checks of its kind, so recovery, removal, gating and port
 paths count as well. A miss by more than 10 ps means that the views no longer describe the
-signed-off layout.
+layout that sign-off judged.
 
 Sign-off writes ``report.json`` only when its whole run ends, about an hour after its timing.
 With ``HANDOFF_SIGNOFF_FIGURES=timing`` the figures are instead the worst slack in sign-off's

@@ -7,7 +7,7 @@ Cause
 The SPEF views were extracted with the platform's OpenRCX rules, which hold one nominal model,
 so the three corners carried the same RC. Sign-off extracts its own parasitics with the kit's
 rules, scaled to maximum RC at slow and minimum RC at fast. The netlist, SPEF and SDC that a
-user receives could therefore not time as the layout was signed off, and no view had been
+user receives could therefore not time the layout as sign-off timed it, and no view had been
 read by a tool other than the one that wrote it.
 
 Fix
@@ -33,16 +33,17 @@ as ``HANDOFF_SIGNOFF`` and, since this database has no layout, with a stand-in G
 only the kit's seal ring on the die's size. Views and checks took 2 min 5 s at 4 threads. All
 twelve slack figures agreed to 0.0 ps, and the selftest passed.
 
-Run on the signed-off layout
-----------------------------
+Run on the make signoff layout
+------------------------------
 
 The same ``make signoff`` run wrote ``6_final.odb`` at 02:18 and the sealed and filled
 ``6_final.gds`` at 02:29, and its sign-off run had written its SPEF files and timing reports by
-02:31. At 02:36 we ran, from this branch::
+02:31. At 02:36 we ran, from this branch, with ``$RUN`` standing for the folder of that run's
+clone::
 
-    make handoff handoff-check HANDOFF_ODB=/work/rel/build/crowbar_rsq/results/6_final.odb \
-      HANDOFF_GDS=/work/rel/build/crowbar_rsq/results/6_final.gds \
-      HANDOFF_SIGNOFF=/work/rel/build/signoff/crowbar_rsq HANDOFF_DIR=build/handoff_rel \
+    make handoff handoff-check HANDOFF_ODB=$RUN/build/crowbar_rsq/results/6_final.odb \
+      HANDOFF_GDS=$RUN/build/crowbar_rsq/results/6_final.gds \
+      HANDOFF_SIGNOFF=$RUN/build/signoff/crowbar_rsq HANDOFF_DIR=build/handoff_rel \
       HANDOFF_WORK=build/handoff_rel_work HANDOFF_THREADS=4 HANDOFF_SIGNOFF_FIGURES=timing
 
 It ended in 1 min 48 s with every check passed. The figures came from sign-off's timing reports,
@@ -55,9 +56,9 @@ record checks, with slack, clocks and electrical open). The same command without
 ``HANDOFF_SIGNOFF_FIGURES`` found every view up to date and compared against that file in
 1 min 15 s, and every check passed again, the database and constraint checks included::
 
-    PASS handoff_signoff_database: sign-off judged build/crowbar_rsq/results/6_final.odb, the views come from /work/rel/build/crowbar_rsq/results/6_final.odb
+    PASS handoff_signoff_database: sign-off judged build/crowbar_rsq/results/6_final.odb, the views come from $RUN/build/crowbar_rsq/results/6_final.odb
     PASS handoff_signoff_sdc_func: flow/constraints/crowbar_rsq_func.sdc equals the file that sign-off read (flow/constraints/crowbar_rsq_func.sdc)
-    PASS handoff_spef_slow: crowbar_rsq_slow.spef equals /work/rel/build/signoff/crowbar_rsq/parasitics/slow_1p08V_125C.spef
+    PASS handoff_spef_slow: crowbar_rsq_slow.spef equals $RUN/build/signoff/crowbar_rsq/parasitics/slow_1p08V_125C.spef
     PASS handoff_pins_crowbar_rsq_fast.lib: 56 pins against the LEF's 56
     PASS handoff_gds_top: top cells crowbar_rsq, expected crowbar_rsq alone
     PASS handoff_gds_seal_boundary: EdgeSeal.boundary (0,0;3482,2422), die (0,0;3482,2422)

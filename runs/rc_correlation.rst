@@ -124,9 +124,9 @@ error on the same 100 endpoints, so the routed-length fit was kept.
 The flow reads the file through ``LAYER_PARASITICS_FILE`` in ``flow/config.mk``. ORFS documents
 ``SET_RC_TCL``, but no script of this ORFS reads it. In an ORFS load of ``5_1_grt.odb``
 (``make run`` with the project's configuration), the file is sourced after the SDC and
-``report_layer_rc -corner slow`` shows::
+``report_layer_rc -corner slow`` shows (the path relative to the checkout)::
 
-    source /work/wt_rc/flow/scripts/layer_rc.tcl
+    source flow/scripts/layer_rc.tcl
         Metal5 |        4.37e-04 |         2.36e-04
      TopMetal1 |        1.10e-05 |         1.25e-04
           Via1 |       2.00e-02
