@@ -382,7 +382,8 @@ passed. Three points are still open:
 - Hold in the shift mode is not met from the carrier data pads, where the chains start, to
   their capture flops. In the closure sign-off it missed by 1.627 ns at slow on 19 endpoints,
   by 0.765 ns at typical and by 0.266 ns at fast. In this mode the capture flops take ``clk``
-  through the test clock muxes about 2.5 ns after the pads' data, and delay cells on these
+  through the test clock muxes at 3.46 to 3.82 ns of insertion at slow, against 1.35 to 1.58 ns
+  on their own clocks in func, and delay cells on these
   paths would cost the carriers' functional setup.
 - The capture mode has no constraints yet, so capture timing is not verified.
 - The SRAMs are not in the chains and their BIST inputs are tied off, so they are tested through

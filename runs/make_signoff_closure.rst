@@ -138,7 +138,8 @@ What is left
 - The two setup misses lie at copies of channel 1's bus clock gate that the scripted tree put
   beside their registers above row 3, about 1 mm from the enable's register ``bus_bank[0]``.
 - Shift hold at the carrier data pads: the capture flops take clk through the test clock muxes
-  about 2.5 ns after the pads' data, and delay cells on those paths would cost the carriers'
+  at 3.46 to 3.82 ns of insertion at slow (1.35 to 1.58 ns on their own clocks in func), and
+  delay cells on those paths would cost the carriers'
   functional setup. The shift port skew comes from the same registers.
 - The clk tree's skew (0.925 ns against 0.3 ns), its slew misses, the trunk's missing
   non-default rule and the egress branch.

@@ -70,7 +70,8 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 - Setup misses by 0.183 ns at slow on two enables of channel 1's bus clock gate copies, which
   the scripted tree puts beside their registers about 1 mm from the enable's register.
 - Shift-mode hold misses at the carrier data pads (-1.627 ns at slow, -0.266 ns at fast): in
-  shift the capture flops take clk through the test clock muxes about 2.5 ns late, and delay on
+  shift the capture flops take clk through the test clock muxes at 3.46 to 3.82 ns of insertion
+  (1.35 to 1.58 ns on their own clocks in func), and delay on
   the pad paths would eat the carriers' functional setup. The shift mode's port skew (1.352 ns)
   has the same cause.
 - The clk tree built by script has 0.925 ns of skew at slow against the 0.3 ns target, 104 pins
