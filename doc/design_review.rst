@@ -1,10 +1,10 @@
 CROWBAR-RSQ design review
 =========================
 
-Each row is a fault shown in the plan by a concrete case, with its severity, the fix that
-the specification now carries (or the reason there is none) and the run that covers it. R1
-to R12 were found in the first plan, R13 to R18 in the revised plan, S1 to S5 while the
-specification was written, S6 to S9 while the units were built, model-checked and timed,
+Each row is a fault shown in the specification by a concrete case, with its severity, the
+fix that the specification now carries (or the reason there is none) and the run that covers
+it. R1 to R12 were found in the first version of the specification, R13 to R18 in its revised
+version, S1 to S5 while the specification was written, S6 to S9 while the units were built, model-checked and timed,
 S10 to S19 in the release loop with the presence window and the late clear, S20 from the
 timing of the claim check, and S21 from the message model's drain check.
 
@@ -91,7 +91,7 @@ Murphi models that ``make model`` runs.
      - A two-stage crossbar with one shared write bus per channel, about 170 wires, and the
        outline derived from the array (refined by R18). The first global route still left
        1,283 overflowing edges in channel A, which serves six banks, so the fix is not yet
-       enough there: channel A needs more room or fewer nets. Open.
+       enough there, and channel A needs more room or fewer nets. Open.
      - floorplan check (utilization), run record *Global route of the array-sized core*
    * - R10
      - With ``eg_clk`` as ``clk`` inverted, its edge came 5.0 ns after the data launch. After
@@ -154,13 +154,13 @@ Murphi models that ``make model`` runs.
      - bench ``window_edges`` (hunt after two failures)
    * - R17
      - In the capture cycle of scan test (``test_mode`` 1, ``scan_en`` 0) every flop is on
-       ``clk`` and the former crossings are single-clock paths. The plan's modes, ``func`` and
-       ``shift`` with ``scan_en`` at 1, timed that cycle in neither.
+       ``clk`` and the former crossings are single-clock paths. The specification's modes,
+       ``func`` and ``shift`` with ``scan_en`` at 1, timed that cycle in neither.
      - medium
      - A capture mode in the constraints, built together with the clock trees. Open.
      - none yet
    * - R18
-     - The first plan's array, four rows of two banks east of the kept corner, set the core at
+     - The array of the first version, four rows of two banks east of the kept corner, set the core at
        about 2.6 mm by 1.95 mm. Its L leaves about 2.3 mm² beside the SRAMs before halos, so
        0.9 mm² of cells reach at most 39% utilization. The rows of three that replaced it,
        with the metadata SRAM in row 2 and a core as tall as the pad ring, still gave 31% at
@@ -218,11 +218,11 @@ Murphi models that ``make model`` runs.
        ahead of P, whatever the stall's length and skew, so it is never dropped. A stall
        longer than the window's time can end in a return to unset once P has released that
        window.
-     - bench ``window_edges`` (every carrier fades and the stream returns 3000 slots ahead;
-       fails with the rule removed), bench ``ready`` (``eg_ready`` low at full load with
-       carrier 3 lagging by 80% of the window until every carrier overruns, and a second jump
-       of 1000 slots while P skips towards the first; the run fails with the head condition
-       removed, a distance alone), message model ``messages_restart``
+     - bench ``window_edges`` (every carrier fades and the stream returns 3000 slots ahead,
+       and the run fails with the rule removed), bench ``ready`` (``eg_ready`` low at full
+       load with carrier 3 lagging by 80% of the window until every carrier overruns, and a
+       second jump of 1000 slots while P skips towards the first, and the run fails when the
+       head condition is replaced by a distance alone), message model ``messages_restart``
    * - S6
      - The framing bound of 290 fragments counted hunt trials, not time. Each switch between
        a new phase and the last good phase waits for the next start of the other phase, so a
@@ -243,7 +243,7 @@ Murphi models that ``make model`` runs.
        previous skew, and an unmeasured carrier stays unmeasured.
      - bench ``idle_lag`` (no loss allowed). In its last four packets carrier 2 lags by 28 to 35 us
        and delivers last before a gap. With the rule disabled the run loses that carrier's next
-       fragment and reads ``SKEW2`` as 0
+       fragment and reads ``SKEW2`` as 0.
    * - S8
      - ``rel_ready`` is registered. With six words of a record left and no next record held it
        is high, and a release in cycle t shows as ``rel_valid`` only in t + 1, while
@@ -288,8 +288,8 @@ Murphi models that ``make model`` runs.
        the stale claim is counted late. *Set wait* allows for it, and *behind P* also asks
        that no bit is set while the pointer is unset.
      - assertions *set wait* and *behind P* in every run, bench ``protocol`` and
-       ``window_edges`` (returns to unset); no run targets a set waiting in the cycle of a
-       return
+       ``window_edges`` (returns to unset). No run targets a set waiting in the cycle of a
+       return.
    * - S12
      - P waits at X, which every head has passed. X completes and enters the set register, the
        lane's soft reset withdraws its claim, and the set waits behind a clear. ``claimed(X)``
@@ -300,7 +300,7 @@ Murphi models that ``make model`` runs.
        dropped in every cycle in which its soft reset is asserted, together with the claim,
        so no bit is written for a claim that ``claimed(x)`` no longer counts.
      - assertions *set wait* and *behind P* in every run, bench ``protocol`` (soft reset just
-       after a fragment was stored) and ``resets_midfragment``; no run targets the exact edge
+       after a fragment was stored) and ``resets_midfragment``. No run targets the exact edge.
    * - S13
      - The *window ready* rule asked for the word of P and the word after it. After P enters
        word k + 1, word k + 2 lands only at the third edge, so the rule failed at every word
@@ -327,7 +327,8 @@ Murphi models that ``make model`` runs.
        and head in the new stream.
      - medium
      - A claim accepted in the cycle of a return is held as stale.
-     - bench ``protocol`` (returns to unset with fragments in flight); no run targets that cycle
+     - bench ``protocol`` (returns to unset with fragments in flight). No run targets that
+       cycle.
    * - S16
      - A skip in cycle a and a release in a + 1. The skip is counted from its register in
        a + 1, so if ``lost_before`` were captured at the decision edge without it, the skip
@@ -371,16 +372,17 @@ Murphi models that ``make model`` runs.
      - The bit is read in the pick cycle from the picked claim's slot index, with that cycle's
        bitmap write and return to unset applied, and registered beside ``stage_seq``.
      - assertion *claim read* in every run, all bench runs. With the write bypass removed from
-       the pick-cycle read, bench ``window_edges`` stops on that assertion
+       the pick-cycle read, bench ``window_edges`` stops on that assertion.
    * - S21
      - One carrier delivers P + 1 while P is missing and is then soft reset, so its head falls
        behind. No other head is ahead of P, neither loss rule holds, and P + 1 stays in the
        window until a carrier delivers again. The message model's drain check finds the case
        when its loss rule uses the carriers' own heads, as the chip does.
      - low
-     - None in the RTL. The interface note and the specification state the wait: P stays at
-       the absent slot until some carrier delivers ahead of P, and then waits up to about C
+     - None in the RTL. *CROWBAR-RSQ interface* and the specification state the wait. P stays
+       at the absent slot until some carrier delivers ahead of P, and then waits up to about C
        samples for the reset carrier's timeout. A leading head kept through the reset would
        add a head register and its compares to the loss paths into the loop.
-     - bench ``protocol`` (soft reset after a stored fragment: no record and P unchanged for
-       C + 2 samples, longer than every timeout, then the next round brings the record out)
+     - bench ``protocol`` (soft reset after a stored fragment, with no record and P unchanged
+       for C + 2 samples, longer than every timeout, until the next round brings the record
+       out)
