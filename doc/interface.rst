@@ -18,7 +18,7 @@ Parameters
      - meaning
    * - ``WINDOW_SLOTS`` (W)
      - 1024
-     - reorder window in fragments; slot index is ``seq mod W``
+     - reorder window in fragments, with slot index ``seq mod W``
    * - sample period (T\ :sub:`s`)
      - 1024 core cycles
      - resolution of the arrival history and of every timeout
@@ -68,7 +68,7 @@ All ports are 3.3 V pads. Directions are seen from the chip.
    * - ``rxN_data[3:0]``
      - in
      - ``rxN_clk``
-     - nibble, bit 3 most significant; scan inputs in test mode
+     - nibble, bit 3 most significant (scan inputs in test mode)
    * - ``eg_clk``
      - out
      - \-
@@ -76,7 +76,7 @@ All ports are 3.3 V pads. Directions are seen from the chip.
    * - ``eg_data[15:0]``
      - out
      - ``eg_clk``
-     - egress word; scan outputs in test mode
+     - egress word (scan outputs in test mode)
    * - ``eg_valid``
      - out
      - ``eg_clk``
@@ -121,7 +121,7 @@ edge of ``rxN_clk``. Bytes are sent in order, each byte high nibble first. A fra
    * - 0
      - ``seq[15:0]``, the bonding sequence number
    * - 1
-     - ``{end, length[6:0], reserved[7:0]}``; length is the payload bytes that carry data (1 to 64), end marks the last fragment of a packet
+     - ``{end, length[6:0], reserved[7:0]}``. The length is the number of payload bytes that carry data (1 to 64), and end marks the last fragment of a packet.
    * - 2 to 33
      - payload bytes 0 to 63
    * - 34, 35
@@ -133,8 +133,8 @@ register after words 0 to 33. A fragment passes when the register after all 36 w
 0xC704DD7B. The reserved byte is carried in the check and otherwise ignored.
 
 Fragments of one carrier are in sequence order, not necessarily consecutive. Full load is
-back-to-back fragments with ``rxN_valid`` held high. Valid may fall only between fragments;
-a fall inside a fragment abandons it.
+back-to-back fragments with ``rxN_valid`` held high. Valid may fall only between fragments,
+and a fall inside a fragment abandons it.
 
 Framing
 ~~~~~~~
@@ -146,16 +146,16 @@ one after another, and locks on the first phase whose fragment passes its check.
 after a failure alternates between a new phase (the previous new phase plus one nibble) and
 the last phase that passed a check, if there is one. Each switch waits for the next start
 of the other phase, so a trial costs up to three fragment times. An unchanged stream
-therefore relocks within three fragments, and any stream within 432 fragment times. A valid rise always
-overrides the hunt. A hunting lane claims no slot and moves no head, and the fragment on
+therefore relocks within three fragments, and any stream within 432 fragment times. A valid
+rise always overrides the hunt. A hunting lane claims no slot and moves no head, and the fragment on
 which it locks is not stored. A fragment whose nibbles stop for 32 core cycles is abandoned
 and its slot is freed.
 
 Acceptance
 ----------
 
-Sequence arithmetic is serial on 16 bits: a is ahead of b when (a - b) mod 2\ :sup:`16` lies
-in 1 to 32767. The expected pointer P is the next sequence number to release. The base is
+Sequence arithmetic is serial on 16 bits. A number a is ahead of b when
+(a - b) mod 2\ :sup:`16` lies in 1 to 32767. The expected pointer P is the next sequence number to release. The base is
 the oldest slot that the egress still reads, else P.
 
 A locked lane looks up the slot as soon as it has received word 1. The fragment is accepted
@@ -175,15 +175,15 @@ when all of these hold, and is otherwise dropped and counted in the first class 
 
 An accepted fragment is stored. Its slot is marked present once its CRC has passed and its
 payload and metadata are in the SRAMs. P never passes a slot that a lane holds, so the slot
-is still ahead of P at that point. A fragment whose CRC fails is dropped and counted as a CRC error, and its
-slot stays absent. A lane in hunt is not counted.
+is still ahead of P at that point. A fragment whose CRC fails is dropped and counted as a CRC
+error, and its slot stays absent. A lane in hunt is not counted.
 
 Start after reset
 ~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` the pointer is unset. The first accepted header sets P to its sequence
 number. Until releases start, a header behind P is accepted if it lies less than W behind
-the highest accepted sequence number, and P is then lowered to it; other headers follow the
+the highest accepted sequence number, and P is then lowered to it. Other headers follow the
 table above with the base at P. Releases start once every carrier has had a header accepted,
 or C samples after the pointer was set.
 
@@ -192,9 +192,10 @@ Release and loss
 
 Each core cycle the controller looks at the slot at P:
 
-- present, and the egress can take a record: the slot is released, P advances;
-- absent and lost: the slot is counted lost, P advances, no record is produced;
-- otherwise P waits.
+- If the slot is present and the egress can take a record, the slot is released and P
+  advances.
+- If the slot is absent and lost, it is counted lost and P advances with no record.
+- Otherwise P waits.
 
 At most one slot is released or lost per cycle. For each carrier the controller keeps its
 head (the sequence number of its last fragment that was marked present) and whether that
@@ -210,7 +211,7 @@ traffic passed the slot again.
 Slot S at the pointer is lost when no lane holds it and either:
 
 - some carrier's head is ahead of S, and every carrier either has its head ahead of S or is
-  overdue for S; or
+  overdue for S, or
 - some carrier's head is at least 15 W / 16 ahead of S.
 
 The second rule keeps the window from filling behind a carrier that has stopped.
@@ -245,8 +246,8 @@ If two fragments that pass their CRC in succession are restart fragments, and no
 fragment completes with a good CRC between them, the stream has restarted. An
 accepted fragment is judged by the cycle of its completion, not of its header. The pointer
 returns to unset, every presence bit is cleared, the heads, history and skews are forgotten,
-and releases wait for a new start. Fragments still being stored then are counted late. Records already released are
-delivered.
+and releases wait for a new start. Fragments still being stored then are counted late.
+Records already released are delivered.
 
 The overrun case recovers a stream that returns more than W ahead after every carrier has
 fallen silent. It would otherwise be refused until its numbers lie more than 32,767 ahead
@@ -308,7 +309,8 @@ that nibble to the release decision. L\ :sub:`in` is given in the specification.
 SPI and registers
 -----------------
 
-SPI mode 0, most significant bit first, one 32-bit frame per ``spi_cs_n`` low period:
+The SPI port uses mode 0, most significant bit first, with one 32-bit frame per
+``spi_cs_n`` low period.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +381,7 @@ two ``spi_sclk`` periods (80 ns) between frames.
      - ``LOST_LOW``
      - R/WC
      - 0x0000
-     - lost slots, bits 15:0; a read copies bits 31:16 into ``LOST_HIGH``
+     - lost slots, bits 15:0 (a read copies bits 31:16 into ``LOST_HIGH``)
    * - 0x08
      - ``LOST_HIGH``
      - R
@@ -418,7 +420,7 @@ two ``spi_sclk`` periods (80 ns) between frames.
 
 Unlisted addresses read 0 and ignore writes. WC means that any write clears the counter.
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The 32-bit lost count
-wraps; the others saturate at 0xFFFF.
+wraps, and the other counters saturate at 0xFFFF.
 
 Resets
 ------
@@ -431,17 +433,17 @@ Resets
      - effect
    * - ``rst_n`` low
      - 100 ns, with ``spi_cs_n`` high when it rises
-     - every register to its reset value; pointer unset; lanes hunt; egress idle with ``eg_valid`` low; SPI idle
+     - Every register takes its reset value, the pointer is unset, the lanes hunt, the egress is idle with ``eg_valid`` low and the SPI port is idle.
    * - ``CONTROL`` lane bit set
      - 16 core cycles
-     - that lane drops its partial fragment and any slot it holds, empties its FIFO, ignores its carrier port, and hunts when the bit is cleared; its carrier counts as silent (head behind, skew unmeasured); P and the other lanes go on
+     - The lane drops its partial fragment and any slot it holds, empties its FIFO, ignores its carrier port, and hunts when the bit is cleared. Its carrier counts as silent (head behind, skew unmeasured). P and the other lanes go on.
    * - ``spi_cs_n`` high
      - 80 ns
-     - SPI shift register and bit counter cleared; a frame in progress is abandoned
+     - The SPI shift register and bit counter are cleared, and a frame in progress is abandoned.
 
 ``rst_n`` asserts every flop asynchronously. Each free-running clock domain leaves reset
 through its own two-stage synchronizer, so a domain whose clock is stopped stays in reset.
-No port accepts a transfer while the logic behind it is in reset: the carrier ports are
+No port accepts a transfer while the logic behind it is in reset. The carrier ports are
 ignored, ``eg_valid`` is low, and SPI frames are ignored until ``rst_n`` has risen. The first
 SPI frame after ``rst_n`` rises is taken, and the first fragment whose start follows the
 release of a reset is framed.
@@ -455,24 +457,24 @@ Where requests meet
    * - case
      - outcome
    * - two lanes claim one slot index in the same cycle
-     - claims are served one per cycle in round-robin order; the first is accepted, the second is a duplicate
+     - Claims are served one per cycle in round-robin order. The first is accepted and the second is a duplicate.
    * - two lanes write banks on one channel in the same cycle
-     - round-robin order; the loser waits, nothing is lost
+     - Served in round-robin order. The loser waits and nothing is lost.
    * - a lane write and an egress read on one bank
-     - the read goes first; the write waits in the bank's buffer
+     - The read goes first and the write waits in the bank's buffer.
    * - presence set while P reaches the same slot
-     - P waits at a slot that a lane holds, including one whose claim is being decided in that cycle
+     - P waits at a slot that a lane holds, including one whose claim is being decided in that cycle.
    * - a fragment completes after a return to unset
-     - counted late, slot stays absent
+     - The fragment is counted late and its slot stays absent.
    * - a claim for a slot index that the egress still reads
-     - duplicate
+     - The claim is a duplicate.
    * - SPI write of ``CONTROL`` against a fragment on that lane
-     - the fragment in progress is dropped; the next one after the bit clears is framed
+     - The fragment in progress is dropped, and the next one after the bit clears is framed.
    * - SPI write of ``GUARD`` against a timeout in progress
-     - new timeouts use the new value from the next sample; a measured skew is kept
+     - New timeouts use the new value from the next sample, and a measured skew is kept.
    * - counter clear against a counted event in the same cycle
-     - the counter reads 1 afterwards
+     - The counter reads 1 afterwards.
    * - ``IRQ_STATUS`` clear against a new event in the same cycle
-     - the bit stays set
+     - The bit stays set.
    * - ``eg_ready`` falls in any word of a record
-     - at most 12 more words, then a pause; the record continues without loss when it rises
+     - At most 12 more words are sent before a pause, and the record continues without loss when it rises.
