@@ -5,9 +5,9 @@ CROWBAR-RSQ is the bonded-carrier resequencer of a four-carrier microwave backha
 built in IHP SG13G2 for a 100 MHz core clock. Four carrier modems deliver 64-byte fragments
 that are in order on each carrier but not across the group. The chip stores every payload
 in SRAM by its bonding sequence number and sends the payloads to the network processor in
-sequence order, skipping the slots that it declares lost. It is one flat level: the chip top
-``crowbar_rsq`` with its 88-position pad ring around the core ``crowbar_core``, nine SRAM
-macros and about 32,000 standard cells.
+sequence order, skipping the slots that it declares lost. It is one flat level, made of the
+chip top ``crowbar_rsq`` with its 88-position pad ring around the core ``crowbar_core``, nine
+SRAM macros and about 32,000 standard cells.
 
 The pins, formats, acceptance and loss rules and the register map are defined in
 *CROWBAR-RSQ interface*, and this note does not repeat them. It describes how the chip
@@ -351,8 +351,8 @@ among the old holds. No reader can act on the bit of S in cycles t + 1 and t + 2
   back to the slot index of S only after W advances.
 - Any other sequence number with the slot index of S lies either behind P, and is late, or
   at least ``W`` ahead of S. The base is S or older in both cycles, so the latter is refused
-  as overrun before the duplicate test reads the bit. A return to unset in these cycles clears the bitmap, so old
-  holds, which set no base, never meet a stale bit.
+  as overrun before the duplicate test reads the bit. A return to unset in these cycles
+  clears the bitmap, so old holds, which set no base, never meet a stale bit.
 - A set needs an accepted claim for the slot index, and the set bit refuses every such
   claim up to t + 2. The first claim that can be accepted is checked in t + 3, so a clear
   never meets a set of its slot index or overwrites a newer one.
@@ -386,8 +386,8 @@ rule.
 The leading head (the ``ahead`` head furthest from P) is found in two pipeline stages, so
 that it may be two cycles old, and every 1024 cycles it is shifted into a history of
 ``C + 1`` entries, with a valid bit that is low when no head is ahead. The history is
-clock-gated. The sample period runs from the release of the core's reset, so the first sample
-is shifted in 1024 cycles after it.
+clock-gated. The sample period runs from the release of the core's reset, so the first
+sample is shifted in 1024 cycles after it.
 
 The history has one entry mux, which the timeout lookups and the skew scan use in
 alternate cycles:
@@ -427,8 +427,8 @@ select fanout:
 
 ``unset`` is the registered return to unset, which takes effect at the end of the cycle.
 ``bit(x)`` is the presence bit of slot x taken from the presence window, with this cycle's
-bitmap write applied, and 0 while the window does not hold the word of x. It
-and ``lost(x)`` are computed for P and P + 1 in parallel from registered state: P and
+bitmap write applied, and 0 while the window does not hold the word of x. It and
+``lost(x)`` are computed for P and P + 1 in parallel from registered state: P and
 P + 1, the window, the heads and ``ahead`` flags, the registered history entries and the
 claims. The presence and loss paths into the loop's registers read no bitmap. They hold the
 local select of the presence bit, the four head compares, the timeout compares and the
@@ -437,10 +437,9 @@ check's, through the select of a jump of P (section Release loop timing).
 
 A claim that sets or lowers P loads P and P + 1 from the claimed slot and ``present`` with
 0, and a return to unset loads P with 0, P + 1 with 1 and ``present`` with 0. An accepted
-claim's bit is clear, so ``present`` still equals the bitmap bit at P. Both moves happen only
-before the start.
-P + 1 is kept in its own register, so no incrementer stands before the compares for P + 1.
-For slot x,
+claim's bit is clear, so ``present`` still equals the bitmap bit at P. Both moves happen
+only before the start. P + 1 is kept in its own register, so no incrementer stands before
+the compares for P + 1. For slot x,
 
 .. code-block:: text
 
@@ -609,8 +608,8 @@ Each lane keeps whether its last claim was a restart claim, one refused
 - as overrun and lying more than ``W`` ahead of the base, in a cycle with ``started`` high
   and no ``ahead`` flag set.
 
-An ok completion of such a claim counts towards a restart. Two such completions
-in succession over all lanes, with no ok completion of an accepted claim between, return
+An ok completion of such a claim counts towards a restart. Two such completions in
+succession over all lanes, with no ok completion of an accepted claim between, return
 the pointer to unset, clear the bitmap, the heads, the history and the skews, and mark the
 held claims stale. The return also invalidates the presence window (section Presence
 window).
@@ -670,8 +669,8 @@ SPI
 The SPI block counts the rising edges of a frame, shifts in the command byte and the write
 data, and passes each request to the core clock by a toggle through ``rsq_sync``. The
 toggles, the address and the write data outlive the frame reset, because the core side
-samples them after ``spi_cs_n`` has risen. For a read the toggle is
-sent after the address byte, the core loads the register's value into a held register and
+samples them after ``spi_cs_n`` has risen. For a read the toggle is sent after the address
+byte, the core loads the register's value into a held register and
 returns an acknowledge toggle, and the SPI side loads the read data into its shift register
 at the 16th rising edge once the synchronized acknowledge matches.
 
@@ -748,8 +747,8 @@ Clock tree
 ~~~~~~~~~~
 
 The tree of ``clk`` is built by script before the tree builder runs, from the placed sinks.
-It is built for 0.2 ns of slew at every clock pin at slow, which both modes' constraints state
-(``set_max_transition -clock_path``). Every sink is reached through the same number of
+It is built for 0.2 ns of slew at every clock pin at slow, which both modes' constraints
+state (``set_max_transition -clock_path``). Every sink is reached through the same number of
 levels, so the tree is balanced by structure rather than by delay tuning.
 
 .. list-table::
@@ -764,7 +763,7 @@ levels, so the tree is balanced by structure rather than by delay tuning.
    * - branch levels
      - groups of at most four drivers, split along the wider side of their spread and through the widest gap over 40 um, so that no group straddles an SRAM row, each driven by a ``sg13g2_buf_16`` at its centre
    * - free-running leaves
-     - at most eight sinks (the Liberty fanout limit) within 100 um, driven by a ``sg13g2_buf_16``; an SRAM's clock pin is grouped by the SRAM's centre like any other sink
+     - at most eight sinks (the Liberty fanout limit) within 100 um, driven by a ``sg13g2_buf_16``. An SRAM's clock pin is grouped by the SRAM's centre like any other sink.
    * - gated leaves
      - each clock gate's registers split into groups of at most four within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer
    * - buffer list
@@ -774,7 +773,7 @@ The carrier clocks and ``spi_sclk`` reach only their lanes' capture, packer and 
 registers and the SPI shift register, near their pads, and their trees are left to the tree
 builder with leaves of at most eight sinks and a buffer every 100 um. The trunk gets no
 non-default rule, an SRAM's clock pin is not put on the leaf of its capture registers, and the
-egress output registers and the ``eg_clk`` delay line get no branch of their own: they join the
+egress output registers and the ``eg_clk`` delay line get no branch of their own and join the
 leaves nearest to them in the egress strip. These three were asked of the tree and are open.
 
 On the final database of the make signoff of 2f49d94 the tree has 3,421 sinks, 1,061 leaf
@@ -809,8 +808,8 @@ is enough.
 
 While a domain is in reset its port accepts nothing. A carrier side held in reset writes no
 entries, so the core side of that lane sees an empty FIFO. The core side of a lane in soft
-reset empties the FIFO. A lane soft reset set and cleared over SPI
-lasts at least one frame, 1.28 us, which is far beyond its minimum.
+reset empties the FIFO. A lane soft reset set and cleared over SPI lasts at least one frame,
+1.28 us, which is far beyond its minimum.
 
 Modes
 -----
@@ -1030,9 +1029,9 @@ cycle of its own, at the cost of about ten flops and one of the 28 cycles to spa
 These margins are hand estimates, and only a routed run of this structure can confirm them.
 
 With the read in the check cycle, the claim check came to -2.0 ns after clock tree
-synthesis at slow (run record *Outline attempts and the release controller's home*), from ``stage_seq`` through the read and
-the result to P + 1, ``highest`` and P. The read therefore moved to the pick cycle (design
-review S20).
+synthesis at slow (run record *Outline attempts and the release controller's home*), from
+``stage_seq`` through the read and the result to P + 1, ``highest`` and P. The read
+therefore moved to the pick cycle (*CROWBAR-RSQ design review*, S20).
 
 Carrier inputs
 ~~~~~~~~~~~~~~
@@ -1185,7 +1184,8 @@ the buffers that ABC adds and the floorplan step removes. That is nearer 31,000 
 slots would come, so ``WINDOW_SLOTS`` stays 1024.
 
 The eight 1024x64 SRAMs take 0.264 mm² each and the 1024x16 SRAM 0.080 mm², 2.19 mm² in
-all. The synthesized cells take about 0.52 mm², against the 0.9 mm² that the plan assumed.
+all. The synthesized cells take about 0.52 mm², against the 0.9 mm² that the first version
+of this specification assumed.
 At 52% they need a free L of about 1.0 mm², less than the outline that the array needs
 leaves, so the array and not the cells sets the outline. *CROWBAR-RSQ floorplan* gives the
 outline and the measured utilization.
@@ -1305,8 +1305,8 @@ Sign-off figures
 ----------------
 
 The design signs off as one level, ``crowbar_rsq``, at the kit's slow, typical and fast
-corners. The self-checking testbench prints these figures, which the limits hold to the
-stated bounds:
+corners. The self-checking testbench prints these figures, and sign-off holds them to the
+limits in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -1336,6 +1336,6 @@ stated bounds:
      - core cycles of the run
      - none
 
-The project's own scripts measure the utilization of the L, the empty kept corner, clock
+Our own scripts measure the utilization of the L, the empty kept corner, clock
 skew and insertion delay, scan shift through every chain, the four-state reset simulation,
 current density and the pad and floorplan rules.
