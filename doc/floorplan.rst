@@ -1,10 +1,10 @@
 CROWBAR-RSQ floorplan
 =====================
 
-The die is 3482 um by 2422 um. Its core, 2741.76 um by 1587.60 um, is an L: the north-west
-third of the core's width and height is the kept corner, which holds no rows, cells, SRAMs
-or Metal1 to Metal5 routing, only dummy fill. The pad ring has 22 positions on each side, and the nine SRAMs
-stand in three rows along the south arm of the L with their pins on two channels. The
+The die is 3482 um by 2422 um. Its core, 2741.76 um by 1587.60 um, is an L, because the
+north-west third of the core's width and height is the kept corner, which holds no rows,
+cells, SRAMs or Metal1 to Metal5 routing, only dummy fill. The pad ring has 22 positions on
+each side, and the nine SRAMs stand in three rows along the south arm of the L with their pins on two channels. The
 arrangement of the units is described in *CROWBAR-RSQ specification*, section Floorplan.
 This note derives the outline and gives the rules that the floorplan check holds.
 
@@ -68,8 +68,8 @@ of 1400.85.
 *Pad ring.* The pads are spread evenly along each side, and every gap must take at least
 the 1 um filler (see Pad ring below). A side then needs 22 x 81 = 1782 between the corner
 cells, and the die 1782 + 2 x (140 + 180) = 2422, with the bond pads and seal ring
-(140 from the die edge) and the 180 um pads and corners. The core need not fill the ring:
-the die is the larger of that and the core with 370 at each side (the ring and the
+(140 from the die edge) and the 180 um pads and corners. The core need not fill the ring,
+and the die is the larger of that and the core with 370 at each side (the ring and the
 clearance).
 
 .. list-table::
@@ -100,8 +100,8 @@ and the release controller's home*).
 
 At placement the standard cells, with tie cells and repair buffers, take 685,437 um² of
 the 1,480,516 um² free L, which is 46.3% (make signoff of 2f49d94). The array binds in both
-directions: row 3 beside the kept corner sets the width, and channel B's mouth below the corner
-sets the height. The 52% target would need a free L of 1,318,150 um², 162,000 um² less than the
+directions. Row 3 beside the kept corner sets the width, and channel B's mouth below the
+corner sets the height. The 52% target would need a free L of 1,318,150 um², 162,000 um² less than the
 rows leave, and the floorplan check reports the miss as ``floorplan_utilization``.
 
 Synthesis leaves one tie cell of each kind. The floorplan step splits each into ties of
@@ -143,7 +143,8 @@ SRAM placement
 The macro script finds the SRAMs by master name and takes each bank's number from its path
 (``u_core.g_bank[N].u_bank_port.u_sram.u_macro``). Rows 1 and 2 end at the egress strip, and
 their bank columns are one bank pitch (804.48, a multiple of the 0.48 site width) apart. Row
-3 is placed from the core's east edge: the metadata SRAM outermost, then banks 7 and 6.
+3 is placed from the core's east edge, with the metadata SRAM outermost and then banks 7
+and 6.
 
 .. list-table::
    :header-rows: 1
@@ -179,12 +180,13 @@ The corner runs from the core's west edge to one third of the width, rounded up 
 and from two thirds of the height to the core's north edge. Its south edge is put 0.5 um
 above the row edge below two thirds of the height, so that the Metal1 rail on that row edge,
 which feeds the row beneath, stays clear of the corner's Metal1 obstruction. On the edge
-itself pdngen cuts the rail, and the cells under it lose VSS. The rows in it are cut back to its east edge, a hard placement blockage
-covers it, and routing obstructions cover it on Metal1 to Metal5. The Metal5 stripes of the
+itself pdngen cuts the rail, and the cells under it lose VSS. The rows in the corner are cut
+back to its east edge, a hard placement blockage covers it, and routing obstructions cover
+it on Metal1 to Metal5. The Metal5 stripes of the
 power grid stop at that obstruction, and the TopMetal1 and TopMetal2 mesh crosses it.
 
-The GDS is filled over the corner like the rest of the die: the kit's metal fill on Metal1 to
-TopMetal2 and the project's Activ and GatPoly fill. The kit's density rules for 800 um
+The GDS is filled over the corner like the rest of the die, with the kit's metal fill on
+Metal1 to TopMetal2 and our own Activ and GatPoly fill. The kit's density rules for 800 um
 windows (AFil.g2, M1Fil.h to M5Fil.h) have no waiver, and without fill the windows that take
 in the corner fall below their 25% minimum. Fill is neither a cell nor routing, so the corner
 still meets the requirement. The next revision removes the fill in the corner when it places
@@ -278,8 +280,8 @@ pending.
      - banks 0 to 2 are MX, the other SRAMs R0, and every pin edge faces at least 110 um of
        free core
    * - ``routing_layer_settings``, ``routing_layer_use``
-     - the flow routes signals from Metal2 to at most the limit's top layer, and no wire lies
-       above the limits
+     - the flow routes signals from Metal2 to at most the specification's top layer, and no
+       wire lies above that layer
    * - ``scan_chains``
      - 16 chains from the ``rxN_data`` pads to the ``eg_data`` output flops hold every scan
        flop, or the line says that the chains are not stitched yet
