@@ -38,13 +38,14 @@ exists, a measured figure with the run that made it. These runs are named:
 
 The last two runs are on the earlier outline. Their figures are kept only where the closure
 sign-off did not measure the same thing, and are marked so. Commits after 2f49d94 add the
-forward restart of design review S5 to the RTL, so the layout does not yet include it.
+forward restart of *CROWBAR-RSQ design review*, S5, to the RTL, so the layout does not yet
+include it.
 
 The closure sign-off ended SIGNOFF FAIL with 25 checks passed. Its crossings check failed on a
 missing entry for the carrier data pins, and with that entry added since, the check passes on
 the same database. Its record check failed because sign-off's record still held the previous
 run's figures. Slack, clocks and electrical stay open. DRC, LVS, antennas and the IR drop
-pass, and the die area of 8,433,404 um2 meets its goal.
+pass, and the die area of 8,433,404 um² meets its goal.
 
 The core clock does not yet reach 100 MHz at the slow corner. In the closure sign-off,
 setup missed by 0.183 ns on 2 of 13,877 endpoints, the enables of two copies of channel 1's bus
@@ -144,8 +145,8 @@ the slow corner.
 The egress figures come from an OpenSTA session on the closure sign-off's final database with
 sign-off's views and SPEF, limited to the egress ports. The worst setup endpoint is
 ``eg_data[12]`` at both corners, the worst hold endpoint ``eg_data[1]`` at slow and
-``eg_data[15]`` at fast. The clock report of the closure sign-off
-gives the ``eg_clk`` delay line 1.521 ns at slow.
+``eg_data[15]`` at fast. The clock report of the closure sign-off gives the ``eg_clk``
+delay line 1.521 ns at slow.
 
 Egress flow control
 -------------------
@@ -382,9 +383,9 @@ passed. Three points are still open:
 - Hold in the shift mode is not met from the carrier data pads, where the chains start, to
   their capture flops. In the closure sign-off it missed by 1.627 ns at slow on 19 endpoints,
   by 0.765 ns at typical and by 0.266 ns at fast. In this mode the capture flops take ``clk``
-  through the test clock muxes at 3.46 to 3.82 ns of insertion at slow, against 1.35 to 1.58 ns
-  on their own clocks in func, and delay cells on these
-  paths would cost the carriers' functional setup.
+  through the test clock muxes at 3.46 to 3.82 ns of insertion at slow, against 1.35 to
+  1.58 ns on their own clocks in func. Delay cells on these paths would cost the carriers'
+  functional setup.
 - The capture mode has no constraints yet, so capture timing is not verified.
 - The SRAMs are not in the chains and their BIST inputs are tied off, so they are tested through
   the functional path only.
