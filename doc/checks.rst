@@ -3,12 +3,12 @@ CROWBAR-RSQ layout and reset checks
 
 The layout of ``crowbar_rsq`` keeps the north-west corner of its core free for a later
 monitor, draws its core supply current through six VDD and six VSS pads, and must leave
-``rst_n`` with its control outputs defined. Six project checks hold these rules where
-sign-off does not: the kept corner on the final database and on the GDS, DC current density
-in the supply grid and at the supply pads, a four-state reset simulation of the
-synthesized netlist, the pad list and bond diagram against the placed pad ring, the clock
-trees' skew and slew, and the case analysis behind the functional mode's scan-input bound. Each
-check exits non-zero on a miss and on any input that it cannot read, and each has a selftest
+``rst_n`` with its control outputs defined. Six checks of our own hold these rules where
+sign-off does not. They cover the kept corner on the final database and on the GDS, DC
+current density in the supply grid and at the supply pads, a four-state reset simulation of
+the synthesized netlist, the pad list and bond diagram against the placed pad ring, the
+clock trees' skew and slew, and the case analysis behind the functional mode's scan-input
+bound. Each check exits non-zero on a miss and on any input that it cannot read, and each has a selftest
 target that feeds it a bad input and expects the failure. A rule whose key stands in
 ``signoff/pending`` is printed as pending and does not fail, except in the pad checks, which
 do not read it.
@@ -172,8 +172,8 @@ Reset simulation
 ----------------
 
 ``make reset-sim`` simulates the synthesized netlist in Icarus with the kit's cell, pad and
-SRAM models, so that every flop starts unknown. The clocks run from the start: ``clk`` at
-100 MHz and the four carrier clocks 1% faster at different phases. ``test_mode``,
+SRAM models, so that every flop starts unknown. The clocks run from the start, with ``clk``
+at 100 MHz and the four carrier clocks 1% faster at different phases. ``test_mode``,
 ``scan_en`` and the carriers' valid inputs are 0, ``spi_cs_n`` and ``eg_ready`` are 1, and
 ``spi_sclk`` stays low. After 20 ``clk`` cycles ``rst_n`` goes low for 100 ns, the minimum of
 *CROWBAR-RSQ interface*, section Resets, starting 3.7 ns after a ``clk`` edge. For the 2,000
@@ -247,7 +247,7 @@ script.
      - every pad has its bond pad (``IO_BOND_`` and the pad's name)
    * - ``pad_signals``
      - an input pad's ``pad`` pin is on an input port and an output pad's on an output port,
-       with its bond pad on the same net. A supply pad's bond pad is on its own supply
+       with its bond pad on the same net. A supply pad's bond pad is on its own supply.
    * - ``pad_supplies``
      - the ``vdd``, ``vss``, ``iovdd`` and ``iovss`` pins of every pad and of the four corner
        cells are on VDD, VSS, IOVDD and IOVSS
