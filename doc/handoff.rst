@@ -104,8 +104,8 @@ as sign-off timed the layout.
      - ``fast_1p32V_m40C.spef``
 
 Sign-off must have run on the same database. The timing models are written with these files
-too. The platform's OpenRCX rules hold a single nominal model, so the project no longer
-extracts its own SPEF.
+too. The platform's OpenRCX rules hold a single nominal model, so we no longer extract our
+own SPEF.
 
 Constraints
 ~~~~~~~~~~~
@@ -169,8 +169,8 @@ Early views
 A placed database has no wires and no sign-off parasitics. With ``HANDOFF_PARASITICS=estimate``
 the SPEF is the placement estimate from the platform's layer RC instead, and the manifest
 says so. Before clock tree synthesis the propagated clock runs through the unbuffered clock
-net, so the model's clock insertion delay is tens of nanoseconds. Early views serve trials of the targets and of the
-integration scripts only.
+net, so the model's clock insertion delay is tens of nanoseconds. Early views serve trials
+of the targets and of the integration scripts only.
 
 Read-back
 ---------
@@ -243,8 +243,8 @@ reports name no database, so ``handoff_signoff_database`` and ``handoff_signoff_
 then printed as not checked.
 
 The SPEF reader looks names up with the network's hierarchy divider, so the session takes the
-SPEF's own ``*DIVIDER`` while it reads the file. The number of drivers left without full parasitics is printed on an ``INFO``
-line and not judged. Sign-off's SPEF names some nodes that neither netlist holds (OpenSTA
+SPEF's own ``*DIVIDER`` while it reads the file. The number of drivers left without full
+parasitics is printed on an ``INFO`` line and not judged. Sign-off's SPEF names some nodes that neither netlist holds (OpenSTA
 warning 1652), and sign-off's own session reads it with the same warnings.
 
 Pins
@@ -260,9 +260,9 @@ Layout
 KLayout reads ``crowbar_rsq.gds``. The flow's ``gds`` stage places the kit's ``sealring`` cell
 in the top cell, sized to the die, and the ring is recognised by its layers:
 
-- one ``EdgeSeal.boundary`` box (39/4) on exactly the die of ``crowbar_rsq.lef``
+- one ``EdgeSeal.boundary`` box (39/4) on exactly the die of ``crowbar_rsq.lef``,
 - a closed ring of ``EdgeSeal.drawing`` (39/0) and of each metal from ``Metal1`` to
-  ``TopMetal2`` within 60 um of the die edge
+  ``TopMetal2`` within 60 um of the die edge.
 
 The kit draws the metal ring 32.2 um inside the die edge.
 
