@@ -1,14 +1,15 @@
 Model checking of the release protocol
 ======================================
 
-The release protocol (interface note, sections Acceptance to Return to unset and Where requests
-meet) and the unit interfaces of the specification between the lanes, the crossbar, the bank and metadata ports, the
-release controller and the egress are checked with two explicit-state models written for Rumur.
+The release protocol (*CROWBAR-RSQ interface*, sections Acceptance to Return to unset and
+Where requests meet) and the unit interfaces of the specification between the lanes, the
+crossbar, the bank and metadata ports, the release controller and the egress are checked
+with two explicit-state models written for Rumur.
 Both run at the smallest size at which requests collide: two carriers, four slots (W = 4) and
 4-bit sequence numbers, with serial arithmetic on 4 bits (a is ahead of b when (a - b) mod 16
-lies in 1 to 7). The far limit is 2 slots, so that W minus the far limit is at least 2, as at full
-size (1024 - 960 = 64); with a far limit of 3 the start-up lowering could never meet the far
-rule.
+lies in 1 to 7). The far limit is 2 slots, so that W minus the far limit is at least 2, as at
+full size (1024 - 960 = 64). With a far limit of 3 the start-up lowering could never meet the
+far rule.
 
 ``make model`` generates the verifiers, compiles them with ``-O2 -mcx16`` and runs each with two
 threads and a time-out of five minutes. A run passes only on the verifier's success line.
@@ -24,8 +25,8 @@ than W behind, overrun, more than W ahead), so fragments may be late, duplicate,
 from a restarted stream. Each fragment then passes or fails its CRC. Lanes may be soft reset at
 any time, the egress may stall with two records held, releases may start after C samples, and
 two far-late fragments return the pointer to unset, as do two overruns more than W ahead that
-come after the start with every head behind P. A message that a state does not
-expect fails an assertion.
+come after the start with every head behind P. A message that a state does not expect fails
+an assertion.
 
 Timeouts are modelled coarsely. The leading head is recorded at once, and a rule "timeout has
 expired for carrier c at slot P" may fire whenever the recorded leading head is ahead of P. This
@@ -77,8 +78,8 @@ its first claims.
 Pipeline model
 --------------
 
-The pipeline model advances every register of the unit interfaces at one clock edge. Between two edges
-each lane may take a new header or a CRC result, and then the egress may reach a word boundary or
+The pipeline model advances every register of the unit interfaces at one clock edge. Between
+two edges each lane may take a new header or a CRC result, and then the egress may reach a word boundary or
 the start timer may expire. The model contains:
 
 - the claim path: a pick stage, the check stage with the base (hold 0, else rel_seq, else P), the
@@ -89,7 +90,7 @@ the start timer may expire. The model contains:
 - the metadata write, its SRAM input register and an ack one cycle after the SRAM edge
 - done after the CRC, the writes and the metadata ack, which makes the claim ready, and a set
   register that takes one ready claim a cycle (any lane first) and writes the presence bit at
-  the next edge, clearing the claim and moving the head; a lane is not picked while its
+  the next edge, clearing the claim and moving the head, with no pick of a lane while its
   previous claim waits
 - the bitmap's single write port, with the clear register loaded from ``rel_valid`` and
   ``rel_seq`` and written one cycle later, ahead of a set, which then waits in its register
@@ -151,14 +152,14 @@ steps (50 clock cycles, four steps a cycle). Every counterexample found lies wit
 
 Times are for two threads, from one ``make model`` run of the release loop's window structure,
 which took 6 min 38 s in all. ``make model-findings`` took 6 min 50 s and reproduced all six
-findings below. A bounded search with two threads does not repeat its state
-count exactly from run to run.
+findings below. A bounded search with two threads does not repeat its state count exactly
+from run to run.
 
 Findings
 --------
 
-Each finding is a counterexample of the model with the unit interfaces as first specified. The change proposed
-for each is in the models (a constant named in the table) and both models pass with all changes
+Each finding is a counterexample of the model with the unit interfaces as first specified.
+The change proposed for each is in the models (a constant named in the table) and both models pass with all changes
 in place.
 
 .. list-table::
@@ -190,14 +191,14 @@ With the window, the start waits for a cycle without a move of P, so the lost fl
 old P can no longer meet a start, and the loop cannot advance in consecutive cycles at the
 model's size. These two findings are therefore reproduced with ``WINDOW`` off
 (``pipeline_direct`` and ``pipeline_direct_startup``, built for ``make model-findings``
-alone). The drop rule of the land (``FIX_WINDOW_DROP``) has no counterexample at this size:
-a lowering before the start moves P back by one slot, and with four words the new P's word
+alone). The drop rule of the land (``FIX_WINDOW_DROP``) has no counterexample at this size.
+A lowering before the start moves P back by one slot, and with four words the new P's word
 and a stale word in flight share a register but never both stand in it, so a stale land
 always comes before the new word's. The testbench's *land* and *window ready* assertions
 remain its only check.
 
 The pipeline model with the window found no counterexample of the specification. Its first
-run stopped on a defect of the model itself: once a set can wait, a lane whose claim was
+run stopped on a defect of the model itself. Once a set can wait, a lane whose claim was
 still waiting could be picked again, which the specification's pick rule forbids, and the
 model now masks such a lane.
 
@@ -220,8 +221,8 @@ delivers again. If the first rule asks for the leading head (the furthest head m
 kept through a lane soft reset until P passes it) instead of some carrier's current head, the
 reset carrier becomes overdue after C samples and the window drains.
 
-The chip keeps the carriers' own heads in the first rule, and the interface note states the
-wait instead: P stays at the absent slot until some carrier delivers ahead of it. The message
+The chip keeps the carriers' own heads in the first rule, and *CROWBAR-RSQ interface* states
+the wait instead. P stays at the absent slot until some carrier delivers ahead of it. The message
 model keeps ``FIX_STREAM_HEAD`` on, so its drain check covers every other way of holding the
 window but not this one.
 
@@ -239,8 +240,8 @@ Lost flag after lowering
 
 Before the start, a far head makes lost(P) true. A header one behind P and less than W behind the
 highest accepted sequence number lowers P, and releases start at the same edge or the next (the
-last carrier's first header, or C samples). In the next cycle the lost flag, computed for the old P, skips the lowered P, which
-that lane holds. The lost flag should be loaded with 0 in a cycle in which a claim sets or lowers
+last carrier's first header, or C samples). In the next cycle the lost flag, computed for the
+old P, skips the lowered P, which that lane holds. The lost flag should be loaded with 0 in a cycle in which a claim sets or lowers
 P.
 
 Back-to-back releases
@@ -250,7 +251,7 @@ The egress sends a record with six words left and holds no next record, so rel_r
 A release in cycle t shows as rel_valid in t + 1, but rel_ready for t + 1 was registered in t and
 is still high, so P + 1 is released as well. The egress then holds a current and a next record
 and receives a third, which has no buffer and no hold. The release controller should not release
-in the cycle after rel_valid; records are 33 cycles long, so this costs nothing.
+in the cycle after rel_valid. Records are 33 cycles long, so this costs nothing.
 
 Bank word after a failed done
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +267,8 @@ passed, only after its own register is empty, writes_pending is low and its meta
 Decisions in the models
 -----------------------
 
-These readings of the interface note and the unit interfaces were taken where they leave a choice:
+These readings of *CROWBAR-RSQ interface* and the unit interfaces were taken where they leave
+a choice:
 
 - "More than W behind the base" is (base - seq) mod 2\ :sup:`16` in W + 1 to 32767, classified
   when the claim is refused, against the base of that cycle.
