@@ -10,7 +10,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_max_transition 0.2 -clock_path [all_clocks]
 
 # MODE
-# Scan shift: test mode on, scan_en left free so that its own paths and the shift paths are both timed.
+# Scan shift runs with test mode on and scan_en left free, so that its own paths and the shift
+# paths are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # ON-CHIP VARIATION
