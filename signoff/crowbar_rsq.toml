@@ -44,8 +44,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 # PORTS
-# The specification gives irq no budget; the host samples it asynchronously, so the project holds it to one clk
-# period from its register to the pin.
+# The specification gives irq no budget. The host samples it asynchronously, so we hold its
+# path from register to pin to one clk period.
 [[timing.port]]
 name = ["irq"]
 modes = ["func"]
