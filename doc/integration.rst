@@ -159,8 +159,8 @@ word lost or repeated, and ``eg_valid`` may go low between any two words.
 By design at most three words follow the fall, because the synchronizer output falls at the
 second or third ``clk`` edge and the output flops take no new word from the next edge on. The
 bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in the closure sign-off,
-on that run's RTL). The receiver must still take the 12 words of the limit, since that is the
-figure that verification holds.
+on that run's RTL). The receiver must still take the 12 words of the specification's limit,
+since that is the figure that verification holds.
 
 Resets
 ------
