@@ -4,9 +4,9 @@ CROWBAR-RSQ floorplan
 The die is 3482 um by 2422 um. Its core, 2741.76 um by 1587.60 um, is an L, because the
 north-west third of the core's width and height is the kept corner, which holds no rows,
 cells, SRAMs or Metal1 to Metal5 routing, only dummy fill. The pad ring has 22 positions on
-each side, and the nine SRAMs stand in three rows along the south arm of the L with their pins on two channels. The
-arrangement of the units is described in *CROWBAR-RSQ specification*, section Floorplan.
-This note derives the outline and gives the rules that the floorplan check holds.
+each side, and the nine SRAMs stand in three rows along the south arm of the L with their
+pins on two channels. The arrangement of the units is described in *CROWBAR-RSQ
+specification*, section Floorplan.
 
 Outline
 -------

@@ -300,7 +300,7 @@ Release latency
 
 When the egress holds no record, the first payload word reaches the output flops at most 6
 core cycles after the release decision. The decision is not visible at a port, so the
-testbench bounds it from the carrier port: for a record whose slot was the one P waited for
+testbench bounds it from the carrier port. For a record whose slot was the one P waited for
 while the egress was idle, it measures the core cycles from the ``rxN_clk`` edge that samples
 the fragment's last nibble to the ``clk`` edge that loads the first payload word into the
 output flops, and subtracts the ingress latency L\ :sub:`in`, the fewest core cycles from

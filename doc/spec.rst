@@ -10,9 +10,8 @@ chip top ``crowbar_rsq`` with its 88-position pad ring around the core ``crowbar
 SRAM macros and about 32,000 standard cells.
 
 The pins, formats, acceptance and loss rules and the register map are defined in
-*CROWBAR-RSQ interface*, and this note does not repeat them. It describes how the chip
-implements them, the budgets that the implementation must meet and how they were derived.
-The outline is derived in *CROWBAR-RSQ floorplan*.
+*CROWBAR-RSQ interface* and are not repeated here. The outline is derived in *CROWBAR-RSQ
+floorplan*.
 
 Data flow
 ---------
