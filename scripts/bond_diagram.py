@@ -1,29 +1,17 @@
 import argparse
 import json
 import os
-import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 import package
+from checks import Checks
 
 BOND_PAD = 70.0  # um
 WIRE_WIDTH = 25.0  # um, drawn only
 
-failures = 0
-
-
-def stop(text):
-    print(f"FAIL bond_diagram: {text}")
-    sys.exit(1)
-
-
-def report(key, passed, detail):
-    global failures
-    print(f"{'PASS' if passed else 'FAIL'} {key}: {detail}")
-    if not passed:
-        failures += 1
+checks = Checks("bond_diagram")
 
 
 def read_bonds(path):
@@ -35,12 +23,12 @@ def read_bonds(path):
         for entry in data["pins"]:
             pin = int(entry["pin"])
             if pin in pins or not 1 <= pin <= package.PINS:
-                stop(f"{path} gives pin {pin} twice or off the package")
+                checks.stop(f"{path} gives pin {pin} twice or off the package")
             pins[pin] = entry
     except (OSError, ValueError, KeyError, TypeError) as error:
-        stop(f"cannot read {path}: {error!r}")
+        checks.stop(f"cannot read {path}: {error!r}")
     if len(pins) != package.PINS:
-        stop(f"{path} gives {len(pins)} pins, not {package.PINS}")
+        checks.stop(f"{path} gives {len(pins)} pins, not {package.PINS}")
     return data["run"], width, height, pins
 
 
@@ -102,20 +90,19 @@ def main():
     order = sorted(wires, key=lambda pin: around(*pins[pin]["bond"], width, height))
     misplaced = [f"{pins[pin]['instance']} on pin {pin}" for previous, pin in zip(order, order[1:])
                  if pin < previous]
-    report("bond_order", not misplaced, f"{len(order)} bonded pins in pad order round the die"
-           if not misplaced else f"pad order breaks at {' '.join(misplaced[:6])}")
+    checks.report("bond_order", not misplaced, f"{len(order)} bonded pins in pad order round the die"
+                  if not misplaced else f"pad order breaks at {' '.join(misplaced[:6])}")
 
     # CROSSINGS
     crossings = [(first, second) for index, first in enumerate(sorted(wires))
                  for second in sorted(wires)[index + 1:] if cross(wires[first], wires[second])]
-    report("bond_crossings", not crossings, f"no two of {len(wires)} wires cross" if not crossings else
-           f"{len(crossings)} crossing pairs, first pins " + " ".join(f"{a}/{b}" for a, b in crossings[:6]))
+    checks.report("bond_crossings", not crossings, f"no two of {len(wires)} wires cross" if not crossings else
+                  f"{len(crossings)} crossing pairs, first pins " + " ".join(f"{a}/{b}" for a, b in crossings[:6]))
 
     lengths = {pin: package.wire_length(pin, *wires[pin][0]) for pin in wires}
     longest = max(lengths, key=lengths.get)
-    if failures:
-        print(f"FAIL bond_diagram: {failures} checks failed, {arguments.out} not written")
-        sys.exit(1)
+    if checks.failures:
+        checks.stop(f"{checks.failures} checks failed, {arguments.out} not written")
 
     # SHAPES
     picture = db.Layout()

@@ -3,11 +3,12 @@ import csv
 import math
 import os
 import re
-import sys
 import tomllib
 from collections import defaultdict
 
 import odb
+
+from checks import Checks
 
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
@@ -16,35 +17,6 @@ VIA_REACH = 2.0   # um
 FEED_REACH = 15.0  # um, half the side of the square around a supply source
 PAD_REACH = 40.0   # um, from a supply source to its pad
 SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
-
-failures = 0
-
-
-def stop(text):
-    print(f"FAIL current_density: {text}")
-    sys.exit(1)
-
-
-def pending_keys():
-    keys = set()
-    if os.path.exists("signoff/pending"):
-        with open("signoff/pending") as stream:
-            for line in stream:
-                fields = line.split()
-                if fields and not fields[0].startswith("#"):
-                    keys.add(fields[0])
-    return keys
-
-
-def report(key, passed, detail):
-    global failures
-    if passed:
-        print(f"PASS {key}: {detail}")
-    elif key in PENDING:
-        print(f"PENDING {key}: {detail}")
-    else:
-        print(f"FAIL {key}: {detail}")
-        failures += 1
 
 
 def read_limits(path):
@@ -55,7 +27,7 @@ def read_limits(path):
         with open(path) as stream:
             lines = stream.readlines()
     except OSError as error:
-        stop(f"cannot read {path}: {error}")
+        checks.stop(f"cannot read {path}: {error}")
     for number, line in enumerate(lines, 1):
         text = line.split("#")[0].strip()
         fields = text.split()
@@ -72,10 +44,10 @@ def read_limits(path):
         elif fields[0] == "DCCURRENTDENSITY":
             match = re.fullmatch(r"DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;", text)
             if not layer or not match:
-                stop(f"{path}:{number} is a current limit that this check does not read: {text}")
+                checks.stop(f"{path}:{number} is a current limit that this check does not read: {text}")
             limits[layer] = float(match.group(1))
     if not limits:
-        stop(f"{path} has no DCCURRENTDENSITY")
+        checks.stop(f"{path} has no DCCURRENTDENSITY")
     return limits, widths, kinds
 
 
@@ -113,7 +85,7 @@ def read_geometry(block, net_name, cut_below):
     units = block.getDbUnitsPerMicron()
     net = block.findNet(net_name)
     if net is None:
-        stop(f"no net {net_name} in the database")
+        checks.stop(f"no net {net_name} in the database")
     wires, vias, pad_pins = Shapes(), Shapes(), Shapes()
     for swire in net.getSWires():
         for sbox in swire.getWires():
@@ -208,16 +180,16 @@ parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ih
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--sources", default="signoff/crowbar_rsq.sources.toml")
 arguments = parser.parse_args()
-PENDING = pending_keys()
+checks = Checks("current_density", pending=True)
 try:
     with open(arguments.sources, "rb") as stream:
         sources = tomllib.load(stream).get("power", {}).get("sources", {})
 except (OSError, tomllib.TOMLDecodeError) as error:
-    stop(f"cannot read the supply sources in {arguments.sources}: {error}")
+    checks.stop(f"cannot read the supply sources in {arguments.sources}: {error}")
 
 limits, minimum_widths, kinds = read_limits(arguments.lef)
 if not os.path.exists(arguments.odb):
-    stop(f"no database {arguments.odb}")
+    checks.stop(f"no database {arguments.odb}")
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.odb)
 block = database.getChip().getBlock()
@@ -240,9 +212,9 @@ pad_feeds = {}
 for net in arguments.nets:
     path = os.path.join(arguments.ir_dir, f"{net}.current.csv")
     if not os.path.exists(path):
-        stop(f"no current file {path}")
+        checks.stop(f"no current file {path}")
     if net not in SUPPLY_PADS:
-        stop(f"no supply pad cell is known for {net}")
+        checks.stop(f"no supply pad cell is known for {net}")
     wires, vias, pad_pins, _ = read_geometry(block, net, cut_below)
     pad_boxes = {}
     for iterm in block.findNet(net).getITerms():
@@ -259,31 +231,32 @@ for net in arguments.nets:
         try:
             layer, x, y = entry[0], float(entry[1]), float(entry[2])
         except (TypeError, ValueError, IndexError):
-            stop(f"{arguments.sources}: source {entry} of {net} is not [layer, x, y]")
+            checks.stop(f"{arguments.sources}: source {entry} of {net} is not [layer, x, y]")
         distances = {name: math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
                      for name, box in pad_boxes.items()}
         if not distances or min(distances.values()) > PAD_REACH:
-            stop(f"{arguments.sources}: source {entry} of {net} lies more than {PAD_REACH:g} um from every pad of the net")
+            checks.stop(f"{arguments.sources}: source {entry} of {net} lies more than {PAD_REACH:g} um "
+                        "from every pad of the net")
         name = min(distances, key=distances.get)
         square = (x - FEED_REACH, y - FEED_REACH, x + FEED_REACH, y + FEED_REACH)
         feeds.append((name, square))
         pad_feeds[(net, name)] = {"current": 0.0, "ratio": 0.0, "text": ""}
     if not feeds:
-        stop(f"{arguments.sources} gives {net} no source")
+        checks.stop(f"{arguments.sources} gives {net} no source")
     for name in sorted(set(pad_boxes) - {name for name, _ in feeds}):
         print(f"NOTE current_density: {name} has no source of {net}, so its current is not judged")
 
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
         if next(rows, None) != HEADER:
-            stop(f"{path} does not start with the header {','.join(HEADER)}")
+            checks.stop(f"{path} does not start with the header {','.join(HEADER)}")
         for number, row in enumerate(rows, 2):
             try:
                 layer0, x0, y0, layer1, x1, y1, amperes = row[0], *map(float, row[1:3]), row[3], *map(float, row[4:7])
             except (ValueError, IndexError):
-                stop(f"{path}:{number} is not a segment: {','.join(row)}")
+                checks.stop(f"{path}:{number} is not a segment: {','.join(row)}")
             if len(row) != 7 or layer0 not in routing or layer1 not in routing:
-                stop(f"{path}:{number} is not a segment on known layers: {','.join(row)}")
+                checks.stop(f"{path}:{number} is not a segment on known layers: {','.join(row)}")
             milliamps = abs(amperes) * 1e3
             where = f"({x0:.2f}, {y0:.2f}) on {net}"
 
@@ -291,11 +264,11 @@ for net in arguments.nets:
             if layer0 == layer1:
                 layer = layer0
                 if layer not in limits:
-                    stop(f"{path}:{number}: {layer} has no current limit in {arguments.lef}")
+                    checks.stop(f"{path}:{number}: {layer} has no current limit in {arguments.lef}")
                 width = wire_width(wires, pad_pins, layer, x0, y0, x1, y1)
                 if width is None:
                     if layer not in minimum_widths:
-                        stop(f"{path}:{number}: no shape found under the segment and no WIDTH for {layer}")
+                        checks.stop(f"{path}:{number}: no shape found under the segment and no WIDTH for {layer}")
                     width = minimum_widths[layer]
                     assumed[layer].append(where)
                 ratio = milliamps / (limits[layer] * width)
@@ -303,9 +276,9 @@ for net in arguments.nets:
             else:
                 layer = cut_below.get((layer0, layer1)) or cut_below.get((layer1, layer0))
                 if layer is None:
-                    stop(f"{path}:{number}: no cut layer joins {layer0} and {layer1}")
+                    checks.stop(f"{path}:{number}: no cut layer joins {layer0} and {layer1}")
                 if layer not in limits:
-                    stop(f"{path}:{number}: {layer} has no current limit in {arguments.lef}")
+                    checks.stop(f"{path}:{number}: {layer} has no current limit in {arguments.lef}")
                 cuts = via_cuts(vias, layer, x0, y0, x1, y1)
                 if cuts is None:
                     cuts = 1
@@ -331,17 +304,18 @@ for layer in sorted(worst, key=layer_names.index):
     unit = "mA per cut" if kinds.get(layer) == "CUT" else "mA/um"
     note = ""
     if assumed[layer]:
-        note = f", {len(assumed[layer])} with no shape found judged at {'one cut' if kinds.get(layer) == 'CUT' else 'the minimum width'}, first at {assumed[layer][0]}"
-    report(f"current_density_{layer}", ratio <= 1.0,
-           f"worst {100 * ratio:.1f}% of {limits[layer]:g} {unit}, {text}, {counted[layer]} segments{note}")
+        least = "one cut" if kinds.get(layer) == "CUT" else "the minimum width"
+        note = f", {len(assumed[layer])} with no shape found judged at {least}, first at {assumed[layer][0]}"
+    checks.report(f"current_density_{layer}", ratio <= 1.0,
+                  f"worst {100 * ratio:.1f}% of {limits[layer]:g} {unit}, {text}, {counted[layer]} segments{note}")
 
 # PER SUPPLY PAD
 for (net, name), feed in sorted(pad_feeds.items()):
     if feed["current"] == 0.0:
-        report(f"current_density_{name}", False, f"no current of {net} leaves the pad's sources")
+        checks.report(f"current_density_{name}", False, f"no current of {net} leaves the pad's sources")
         continue
-    report(f"current_density_{name}", feed["ratio"] <= 1.0,
-           f"{net} {feed['current']:.3g} mA from the pad's sources, worst {100 * feed['ratio']:.1f}% of the limit, {feed['text']}")
+    checks.report(f"current_density_{name}", feed["ratio"] <= 1.0,
+                  f"{net} {feed['current']:.3g} mA from the pad's sources, "
+                  f"worst {100 * feed['ratio']:.1f}% of the limit, {feed['text']}")
 
-print(f"Current density check: {failures} failed")
-sys.exit(1 if failures else 0)
+checks.finish("Current density check")

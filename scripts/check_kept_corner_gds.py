@@ -1,62 +1,15 @@
 import argparse
-import os
-import sys
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
+
+from checks import KIT_LAYERS, Checks, read_layer_table
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
 DEVICES = ["Activ", "GatPoly"]
 
-# The corner takes the kit's metal fill and the own Activ and GatPoly fill like the rest of the die.
+# The corner takes the kit's metal fill and the flow's Activ and GatPoly fill like the rest of the die.
 # Fill is told from routing by the kit's fill purpose (datatype 22) and counted apart.
 FILL = "filler"
-
-failures = 0
-
-
-def stop(text):
-    print(f"FAIL kept_corner_gds: {text}")
-    sys.exit(1)
-
-
-def pending_keys():
-    keys = set()
-    if os.path.exists("signoff/pending"):
-        with open("signoff/pending") as stream:
-            for line in stream:
-                fields = line.split()
-                if fields and not fields[0].startswith("#"):
-                    keys.add(fields[0])
-    return keys
-
-
-def report(key, passed, detail):
-    global failures
-    if passed:
-        print(f"PASS {key}: {detail}")
-    elif key in PENDING:
-        print(f"PENDING {key}: {detail}")
-    else:
-        print(f"FAIL {key}: {detail}")
-        failures += 1
-
-
-def read_layer_table(path):
-    """Layer number and datatype of each name.purpose in the kit's layer properties."""
-    try:
-        root = ElementTree.parse(path).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        stop(f"cannot read the layer table {path}: {error}")
-    table = {}
-    for entry in root.iter("properties"):
-        name, source = entry.findtext("name"), entry.findtext("source")
-        if not name or not source or "." not in name:
-            continue
-        layer, purpose = name.split(".", 1)
-        number, datatype = source.split("@")[0].split("/")
-        table[(layer, purpose)] = (int(number), int(datatype))
-    return table
 
 
 def read_boxes(path):
@@ -66,15 +19,15 @@ def read_boxes(path):
             for number, line in enumerate(stream, 1):
                 fields = line.split()
                 if len(fields) != 5:
-                    stop(f"{path}:{number} is not a name and four coordinates")
+                    checks.stop(f"{path}:{number} is not a name and four coordinates")
                 boxes[fields[0]] = [float(value) for value in fields[1:]]
     except OSError as error:
-        stop(f"cannot read the corner box {path}: {error}")
+        checks.stop(f"cannot read the corner box {path}: {error}")
     except ValueError:
-        stop(f"{path} holds a coordinate that is not a number")
+        checks.stop(f"{path} holds a coordinate that is not a number")
     for name in ("die", "core", "corner"):
         if name not in boxes:
-            stop(f"{path} has no {name} box")
+            checks.stop(f"{path} has no {name} box")
     return boxes
 
 
@@ -109,20 +62,20 @@ def any_shape(layout, top, layer_index, box):
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("box_file")
-parser.add_argument("--layers", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
+parser.add_argument("--layers", default=KIT_LAYERS)
 arguments = parser.parse_args()
-PENDING = pending_keys()
+checks = Checks("kept_corner_gds", pending=True)
 
-table = read_layer_table(arguments.layers)
+table = read_layer_table(arguments.layers, checks)
 boxes = read_boxes(arguments.box_file)
 layout = kdb.Layout()
 try:
     layout.read(arguments.gds)
 except RuntimeError as error:
-    stop(f"cannot read {arguments.gds}: {error}")
+    checks.stop(f"cannot read {arguments.gds}: {error}")
 tops = layout.top_cells()
 if len(tops) != 1:
-    stop(f"{arguments.gds} has {len(tops)} top cells")
+    checks.stop(f"{arguments.gds} has {len(tops)} top cells")
 top = tops[0]
 print(f"Kept corner check of {arguments.gds}, top cell {top.name}")
 
@@ -134,7 +87,7 @@ print("Kept corner {:.2f} {:.2f} {:.2f} {:.2f} um".format(*boxes["corner"]))
 # The layout must cover the database's core, and every counted layer must have shapes in it, so
 # that a shifted layout or a wrong layer number cannot pass.
 if not top.bbox().contains(core.p1) or not top.bbox().contains(core.p2):
-    stop(f"the top cell's extent {top.dbbox()} does not cover the core {core.to_dtype(layout.dbu)}")
+    checks.stop(f"the top cell's extent {top.dbbox()} does not cover the core {core.to_dtype(layout.dbu)}")
 
 corner_region = kdb.Region(corner)
 groups = {"kept_corner_gds_metal": METALS, "kept_corner_gds_devices": DEVICES}
@@ -143,11 +96,11 @@ for key, layers in groups.items():
     fill = {}
     for layer in layers:
         if (layer, "drawing") not in table:
-            stop(f"no {layer}.drawing in {arguments.layers}")
+            checks.stop(f"no {layer}.drawing in {arguments.layers}")
         number, datatype = table[(layer, "drawing")]
         drawing = layout.find_layer(number, datatype)
         if drawing is None or not any_shape(layout, top, drawing, core):
-            stop(f"no {layer} ({number}/{datatype}) shape in the core")
+            checks.stop(f"no {layer} ({number}/{datatype}) shape in the core")
 
         # SHAPES IN THE CORNER
         purposes = {value[1]: purpose for (name, purpose), value in table.items() if name == layer}
@@ -166,12 +119,12 @@ for key, layers in groups.items():
                 found[f"{layer}.{purpose}"] = len(inside)
     total = sum(found.values())
     detail = ", ".join(f"{name} {count}" for name, count in sorted(found.items()))
-    report(key, total == 0, f"{total} shapes of {', '.join(layers)} in the corner" + (f" ({detail})" if detail else ""))
+    checks.report(key, total == 0,
+                  f"{total} shapes of {', '.join(layers)} in the corner" + (f" ({detail})" if detail else ""))
 
     # FILL IN THE CORNER
     fill_total = sum(count for count, _ in fill.values())
     detail = ", ".join(f"{name} {count} at {density:.1f}%" for name, (count, density) in sorted(fill.items()))
     print(f"INFO {key}_fill: {fill_total} fill shapes in the corner" + (f" ({detail})" if detail else ""))
 
-print(f"Kept corner layout check: {failures} failed")
-sys.exit(1 if failures else 0)
+checks.finish("Kept corner layout check")

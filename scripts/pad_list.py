@@ -2,12 +2,12 @@ import argparse
 import json
 import os
 import re
-import sys
 import textwrap
 
 import odb
 
 import package
+from checks import Checks
 
 SIDES = ["north", "east", "south", "west"]
 SUPPLY_CELLS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD",
@@ -18,19 +18,7 @@ VOLTAGES = {"VDD": "1.2 V core supply", "VSS": "core ground", "IOVDD": "3.3 V IO
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 SLOT_TOLERANCE = 1.0  # um
 
-failures = 0
-
-
-def stop(text):
-    print(f"FAIL pad_list: {text}")
-    sys.exit(1)
-
-
-def report(key, passed, detail):
-    global failures
-    print(f"{'PASS' if passed else 'FAIL'} {key}: {detail}")
-    if not passed:
-        failures += 1
+checks = Checks("pad_list")
 
 
 def read_list(path):
@@ -38,32 +26,32 @@ def read_list(path):
         with open(path) as stream:
             lines = stream.read().splitlines()
     except OSError as error:
-        stop(f"cannot read {path}: {error}")
+        checks.stop(f"cannot read {path}: {error}")
     if not lines or lines[0].split("\t") != ["side", "position", "instance", "cell"]:
-        stop(f"{path} does not begin with the header side, position, instance, cell")
+        checks.stop(f"{path} does not begin with the header side, position, instance, cell")
     entries = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != 4 or fields[0] not in SIDES or not fields[1].isdigit():
-            stop(f"{path}:{number} is not a pad list line: {line!r}")
+            checks.stop(f"{path}:{number} is not a pad list line: {line!r}")
         side, position, instance, cell = fields[0], int(fields[1]), fields[2], fields[3]
         if (instance == "-") != (cell == "no-connect"):
-            stop(f"{path}:{number} pairs instance {instance} with cell {cell}")
+            checks.stop(f"{path}:{number} pairs instance {instance} with cell {cell}")
         entries.append({"side": side, "position": position, "instance": instance, "cell": cell})
     for side in SIDES:
         positions = sorted(entry["position"] for entry in entries if entry["side"] == side)
         if positions != list(range(package.LEADS_PER_SIDE)):
-            stop(f"{path} does not give the {side} side exactly positions 0 to "
-                 f"{package.LEADS_PER_SIDE - 1}")
+            checks.stop(f"{path} does not give the {side} side exactly positions 0 to "
+                        f"{package.LEADS_PER_SIDE - 1}")
     names = [entry["instance"] for entry in entries if entry["instance"] != "-"]
     if len(names) != len(set(names)):
-        stop(f"{path} lists an instance twice")
+        checks.stop(f"{path} lists an instance twice")
     return entries
 
 
 def read_ring(path):
     if not os.path.exists(path):
-        stop(f"no database {path}")
+        checks.stop(f"no database {path}")
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
@@ -91,7 +79,7 @@ def read_ring(path):
         elif master == "sg13g2_Corner":
             corners[inst.getName()] = record
     if not pads:
-        stop(f"{path} holds no pad cell")
+        checks.stop(f"{path} holds no pad cell")
     directions = {bterm.getName(): bterm.getIoType() for bterm in block.getBTerms()}
     return width, height, pads, bonds, corners, directions
 
@@ -101,19 +89,19 @@ def check(entries, width, height, pads, bonds, corners, directions):
 
     missing = sorted(set(listed) - set(pads))
     extra = sorted(set(pads) - set(listed))
-    report("pad_instances", not missing and not extra,
-           f"{len(listed)} listed, {len(pads)} placed"
-           + (f", not placed: {' '.join(missing)}" if missing else "")
-           + (f", not listed: {' '.join(extra)}" if extra else ""))
+    checks.report("pad_instances", not missing and not extra,
+                  f"{len(listed)} listed, {len(pads)} placed"
+                  + (f", not placed: {' '.join(missing)}" if missing else "")
+                  + (f", not listed: {' '.join(extra)}" if extra else ""))
 
     common = sorted(set(listed) & set(pads))
     wrong = [f"{name} ({pads[name]['cell']}, listed {listed[name]['cell']})"
              for name in common if pads[name]["cell"] != listed[name]["cell"]]
-    report("pad_cells", not wrong, "every placed pad has its listed cell" if not wrong else " ".join(wrong))
+    checks.report("pad_cells", not wrong, "every placed pad has its listed cell" if not wrong else " ".join(wrong))
 
     wrong = [f"{name} ({pads[name]['side']}, listed {listed[name]['side']})"
              for name in common if pads[name]["side"] != listed[name]["side"]]
-    report("pad_sides", not wrong, "every placed pad is on its listed side" if not wrong else " ".join(wrong))
+    checks.report("pad_sides", not wrong, "every placed pad is on its listed side" if not wrong else " ".join(wrong))
 
     for side in SIDES:
         expected = [entry["instance"] for entry in sorted(entries, key=lambda entry: entry["position"])
@@ -121,13 +109,13 @@ def check(entries, width, height, pads, bonds, corners, directions):
         placed = [name for name in sorted(pads, key=lambda name: pads[name]["along"])
                   if pads[name]["side"] == side and name in listed]
         if placed == expected:
-            report(f"pad_order_{side}", True, f"{len(placed)} pads in list order")
+            checks.report(f"pad_order_{side}", True, f"{len(placed)} pads in list order")
         else:
             first = next((index for index, pair in enumerate(zip(placed, expected)) if pair[0] != pair[1]),
                          min(len(placed), len(expected)))
-            report(f"pad_order_{side}", False,
-                   f"placed {' '.join(placed[first:first + 3])} where the list has "
-                   f"{' '.join(expected[first:first + 3])}")
+            checks.report(f"pad_order_{side}", False,
+                          f"placed {' '.join(placed[first:first + 3])} where the list has "
+                          f"{' '.join(expected[first:first + 3])}")
             continue
 
         # Positions must also land on their own slots, or moving no-connects would shift every pin.
@@ -139,13 +127,13 @@ def check(entries, width, height, pads, bonds, corners, directions):
                if abs(along - first_along - pitch * (position - first_position)) > SLOT_TOLERANCE]
         middle = first_along + pitch * ((package.LEADS_PER_SIDE - 1) / 2 - first_position)
         centred = abs(middle - length / 2) <= pitch / 4
-        report(f"pad_slots_{side}", not off and centred,
-               f"{package.LEADS_PER_SIDE} slots on a {pitch:.1f} um pitch, middle at {middle:.1f} um of "
-               f"{length:.1f}" + (f", off pitch: {' '.join(off)}" if off else ""))
+        checks.report(f"pad_slots_{side}", not off and centred,
+                      f"{package.LEADS_PER_SIDE} slots on a {pitch:.1f} um pitch, middle at {middle:.1f} um of "
+                      f"{length:.1f}" + (f", off pitch: {' '.join(off)}" if off else ""))
 
     unbonded = [name for name in common if name not in bonds]
-    report("bond_pads", not unbonded, "every pad has its bond pad" if not unbonded else
-           f"no bond pad: {' '.join(unbonded)}")
+    checks.report("bond_pads", not unbonded, "every pad has its bond pad" if not unbonded else
+                  f"no bond pad: {' '.join(unbonded)}")
 
     wrong = []
     for name in common:
@@ -160,16 +148,16 @@ def check(entries, width, height, pads, bonds, corners, directions):
         wanted = "INPUT" if cell == "sg13g2_IOPadIn" else "OUTPUT" if "Out" in cell else None
         if signal is None or direction != wanted or bond_net != signal:
             wrong.append(f"{name} ({signal}, {direction}, bond pad on {bond_net})")
-    report("pad_signals", not wrong, "every signal pad drives its port in the cell's direction and every "
-           "supply pad bonds its own net" if not wrong else " ".join(wrong))
+    checks.report("pad_signals", not wrong, "every signal pad drives its port in the cell's direction and every "
+                  "supply pad bonds its own net" if not wrong else " ".join(wrong))
 
     cells = {name: pads[name] for name in common} | corners
     wrong = [f"{name}.{pin}={cells[name]['nets'].get(pin)}" for name in cells for pin, net in RING_PINS.items()
              if cells[name]["nets"].get(pin) != net]
-    report("pad_supplies", len(corners) == 4 and not wrong,
-           f"{len(corners)} corner cells; "
-           + ("every pad's and corner's vdd, vss, iovdd and iovss are on VDD, VSS, IOVDD and IOVSS"
-              if not wrong else " ".join(wrong[:8])))
+    checks.report("pad_supplies", len(corners) == 4 and not wrong,
+                  f"{len(corners)} corner cells; "
+                  + ("every pad's and corner's vdd, vss, iovdd and iovss are on VDD, VSS, IOVDD and IOVSS"
+                     if not wrong else " ".join(wrong[:8])))
 
 
 def rows(entries, width, height, pads, bonds, directions):
@@ -197,7 +185,7 @@ def rows(entries, width, height, pads, bonds, directions):
         table.append(row)
     table.sort(key=lambda row: row["pin"])
     if [row["pin"] for row in table] != list(range(1, package.PINS + 1)):
-        stop("the pin numbers do not run from 1 to 88 once each")
+        checks.stop("the pin numbers do not run from 1 to 88 once each")
     return table
 
 
@@ -321,9 +309,8 @@ def main():
     entries = read_list(arguments.list)
     width, height, pads, bonds, corners, directions = read_ring(arguments.odb)
     check(entries, width, height, pads, bonds, corners, directions)
-    if failures:
-        print(f"FAIL pad_list: {failures} checks failed, {arguments.out} not written")
-        sys.exit(1)
+    if checks.failures:
+        checks.stop(f"{checks.failures} checks failed, {arguments.out} not written")
 
     table = rows(entries, width, height, pads, bonds, directions)
     write_document(arguments.out, table, arguments.run)
