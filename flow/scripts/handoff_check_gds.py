@@ -2,9 +2,12 @@ import argparse
 import os
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
+
+# The report helpers are shared with the checks in scripts.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "scripts"))
+from checks import KIT_LAYERS, Checks, read_layer_table
 
 TOP = "crowbar_rsq"
 
@@ -13,33 +16,7 @@ TOP = "crowbar_rsq"
 RING_LAYERS = ["EdgeSeal", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 EDGE_BAND_UM = 60.0
 
-failures = 0
-
-
-def report(key, passed, detail):
-    global failures
-    print(f"{'PASS' if passed else 'FAIL'} {key}: {detail}")
-    if not passed:
-        failures += 1
-
-
-def stop(text):
-    print(f"FAIL handoff_gds: {text}")
-    sys.exit(1)
-
-
-def read_layer_table(path):
-    try:
-        root = ElementTree.parse(path).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        stop(f"cannot read the layer table {path}: {error}")
-    table = {}
-    for entry in root.iter("properties"):
-        name, source = entry.findtext("name"), entry.findtext("source")
-        if name and source and "." in name:
-            number, datatype = source.split("@")[0].split("/")
-            table[tuple(name.split(".", 1))] = (int(number), int(datatype))
-    return table
+checks = Checks("handoff_gds")
 
 
 def read_die(path):
@@ -47,16 +24,16 @@ def read_die(path):
     try:
         text = open(path).read()
     except OSError as error:
-        stop(f"cannot read {path}: {error}")
+        checks.stop(f"cannot read {path}: {error}")
     macro = re.search(rf"^MACRO {TOP}\s*$(.*?)^END {TOP}\s*$", text, re.MULTILINE | re.DOTALL)
     if not macro:
-        stop(f"{path} has no macro {TOP}")
+        checks.stop(f"{path} has no macro {TOP}")
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(1), re.MULTILINE)
     origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", macro.group(1), re.MULTILINE)
     if not size:
-        stop(f"{path} gives no SIZE for {TOP}")
+        checks.stop(f"{path} gives no SIZE for {TOP}")
     if origin and (float(origin.group(1)), float(origin.group(2))) != (0.0, 0.0):
-        stop(f"{path} places {TOP} at ORIGIN {origin.group(1)} {origin.group(2)}")
+        checks.stop(f"{path} places {TOP} at ORIGIN {origin.group(1)} {origin.group(2)}")
     return float(size.group(1)), float(size.group(2))
 
 
@@ -72,24 +49,24 @@ def region_of(layout, top, layer, within):
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("lef")
-parser.add_argument("--layers", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
+parser.add_argument("--layers", default=KIT_LAYERS)
 arguments = parser.parse_args()
 
-table = read_layer_table(arguments.layers)
+table = read_layer_table(arguments.layers, checks)
 width, height = read_die(arguments.lef)
 layout = kdb.Layout()
 try:
     layout.read(arguments.gds)
 except RuntimeError as error:
-    stop(f"cannot read {arguments.gds}: {error}")
+    checks.stop(f"cannot read {arguments.gds}: {error}")
 print(f"Hand-off layout check of {arguments.gds} against the die of {arguments.lef}, {width:g} by {height:g} um")
 
 # TOP CELL
 tops = [cell.name for cell in layout.top_cells()]
-report("handoff_gds_top", tops == [TOP], f"top cells {' '.join(tops) if tops else 'none'}, expected {TOP} alone")
+checks.report("handoff_gds_top", tops == [TOP],
+              f"top cells {' '.join(tops) if tops else 'none'}, expected {TOP} alone")
 if TOP not in tops:
-    print(f"Hand-off layout check: {failures} failed")
-    sys.exit(1)
+    checks.finish("Hand-off layout check")
 top = layout.cell(TOP)
 
 # SEAL RING
@@ -99,23 +76,22 @@ band = kdb.Region(die) - kdb.Region(die.enlarged(-band_width, -band_width))
 
 for name in ("boundary", "drawing"):
     if ("EdgeSeal", name) not in table:
-        stop(f"no EdgeSeal.{name} in {arguments.layers}")
+        checks.stop(f"no EdgeSeal.{name} in {arguments.layers}")
 boundary = region_of(layout, top, table[("EdgeSeal", "boundary")], kdb.Region(top.bbox()))
 boxes = [polygon.bbox() for polygon in boundary.each()]
-report("handoff_gds_seal_boundary", len(boxes) == 1 and boundary.is_box() and boxes[0] == die,
-       f"EdgeSeal.boundary {' '.join(str(box.to_dtype(layout.dbu)) for box in boxes) or 'absent'}, "
-       f"die {die.to_dtype(layout.dbu)}")
+checks.report("handoff_gds_seal_boundary", len(boxes) == 1 and boundary.is_box() and boxes[0] == die,
+              f"EdgeSeal.boundary {' '.join(str(box.to_dtype(layout.dbu)) for box in boxes) or 'absent'}, "
+              f"die {die.to_dtype(layout.dbu)}")
 
 for layer in RING_LAYERS:
     if (layer, "drawing") not in table:
-        stop(f"no {layer}.drawing in {arguments.layers}")
+        checks.stop(f"no {layer}.drawing in {arguments.layers}")
     shapes = region_of(layout, top, table[(layer, "drawing")], band) & band
     rings = [polygon for polygon in shapes.merged().each() if polygon.holes() > 0
              and polygon.bbox().width() > die.width() - 2 * band_width
              and polygon.bbox().height() > die.height() - 2 * band_width]
-    report(f"handoff_gds_seal_{layer}", len(rings) >= 1,
-           f"{len(rings)} closed {layer}.drawing ring{'' if len(rings) == 1 else 's'} "
-           f"within {EDGE_BAND_UM:g} um of the die edge")
+    checks.report(f"handoff_gds_seal_{layer}", len(rings) >= 1,
+                  f"{len(rings)} closed {layer}.drawing ring{'' if len(rings) == 1 else 's'} "
+                  f"within {EDGE_BAND_UM:g} um of the die edge")
 
-print(f"Hand-off layout check: {failures} failed")
-sys.exit(1 if failures else 0)
+checks.finish("Hand-off layout check")

@@ -1,21 +1,19 @@
 import argparse
-import hashlib
 import json
 import math
 import os
 import sys
 
+from handoff_manifest import sha256
+
+# The report helpers are shared with the checks in scripts.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "scripts"))
+from checks import Checks
+
 RESULT_KEYS = {"mode", "corner", "time_unit", "unannotated_drivers", "unannotated_port_drivers",
                "partially_unannotated_drivers", "setup_slack", "hold_slack"}
 
-failures = 0
-
-
-def report(key, passed, detail):
-    global failures
-    print(f"{'PASS' if passed else 'FAIL'} {key}: {detail}")
-    if not passed:
-        failures += 1
+checks = Checks("handoff_timing")
 
 
 def number(text):
@@ -24,14 +22,6 @@ def number(text):
     except ValueError:
         return None
     return value if math.isfinite(value) else None
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def pairs(values, option):
@@ -45,32 +35,34 @@ def check_sources(lines, inputs, sdc_sources):
     """Sign-off must have judged the views' database and read the constraints they copy."""
     databases = [line.split() for line in lines if line.startswith("database ")]
     if len(databases) != 1 or len(databases[0]) != 4 or databases[0][2] != "sha256":
-        report("handoff_signoff_database", False, "the manifest has no database line with its SHA-256")
+        checks.report("handoff_signoff_database", False, "the manifest has no database line with its SHA-256")
     else:
         path, digest = databases[0][1], databases[0][3]
         judged = sorted(name for name, value in inputs.items() if name.endswith(".odb"))
-        report("handoff_signoff_database", any(inputs[name] == digest for name in judged),
-               f"sign-off judged {' '.join(judged) or 'no database'}, the views come from {path}")
+        checks.report("handoff_signoff_database", any(inputs[name] == digest for name in judged),
+                      f"sign-off judged {' '.join(judged) or 'no database'}, the views come from {path}")
     for mode, path in sdc_sources.items():
         read = [name for name in inputs if os.path.basename(name) == os.path.basename(path)]
         same = len(read) == 1 and os.path.isfile(path) and inputs[read[0]] == sha256(path)
-        report(f"handoff_signoff_sdc_{mode}", same,
-               f"{path} {'equals' if same else 'is not'} the file that sign-off read"
-               + (f" ({read[0]})" if len(read) == 1 else ""))
+        checks.report(f"handoff_signoff_sdc_{mode}", same,
+                      f"{path} {'equals' if same else 'is not'} the file that sign-off read"
+                      + (f" ({read[0]})" if len(read) == 1 else ""))
 
 
 def check_spef(lines, views, signoff_spef):
     """The SPEF views must be sign-off's files, as the manifest says."""
     spef_lines = [line for line in lines if line.startswith("SPEF ")]
-    report("handoff_manifest", len(spef_lines) == 1 and "sign-off's parasitics" in spef_lines[0],
-           spef_lines[0] if len(spef_lines) == 1 else f"the manifest has {len(spef_lines)} SPEF lines")
+    checks.report("handoff_manifest", len(spef_lines) == 1 and "sign-off's parasitics" in spef_lines[0],
+                  spef_lines[0] if len(spef_lines) == 1 else f"the manifest has {len(spef_lines)} SPEF lines")
     for corner, path in signoff_spef.items():
         view = os.path.join(views, f"crowbar_rsq_{corner}.spef")
         if not os.path.isfile(view) or not os.path.isfile(path):
-            report(f"handoff_spef_{corner}", False, f"{view if not os.path.isfile(view) else path} does not exist")
+            checks.report(f"handoff_spef_{corner}", False,
+                          f"{view if not os.path.isfile(view) else path} does not exist")
             continue
         same = sha256(view) == sha256(path)
-        report(f"handoff_spef_{corner}", same, f"{os.path.basename(view)} {'equals' if same else 'differs from'} {path}")
+        checks.report(f"handoff_spef_{corner}", same,
+                      f"{os.path.basename(view)} {'equals' if same else 'differs from'} {path}")
 
 
 def report_figures(folder, modes, corners):
@@ -153,8 +145,7 @@ def main():
                 signoff = json.load(stream)
             figures, inputs = dict(signoff["figures"]), dict(signoff["inputs"])
         except (OSError, ValueError, KeyError, TypeError) as error:
-            print(f"FAIL handoff_timing: cannot read the figures of {source}: {error!r}")
-            sys.exit(1)
+            checks.stop(f"cannot read the figures of {source}: {error!r}")
 
     print(f"Hand-off timing against {source}, within {1000 * arguments.tolerance_ns:.0f} ps")
     try:
@@ -162,7 +153,7 @@ def main():
             lines = stream.read().splitlines()
     except OSError as error:
         lines = []
-        report("handoff_manifest", False, f"cannot read {arguments.manifest}: {error}")
+        checks.report("handoff_manifest", False, f"cannot read {arguments.manifest}: {error}")
     if inputs is None:
         print("INFO handoff_signoff_database: not checked, the timing reports name no database")
         for mode in sdc_sources:
@@ -175,10 +166,11 @@ def main():
             name = f"{mode}_{corner}"
             result, problem = read_result(os.path.join(arguments.results, f"timing_{name}.txt"))
             if result is None:
-                report(f"handoff_timing_{name}", False, problem)
+                checks.report(f"handoff_timing_{name}", False, problem)
                 continue
             if (result["mode"], result["corner"]) != (mode, corner):
-                report(f"handoff_timing_{name}", False, f"the result is of {result['mode']} at {result['corner']}")
+                checks.report(f"handoff_timing_{name}", False,
+                              f"the result is of {result['mode']} at {result['corner']}")
                 continue
 
             # Sign-off's SPEF leaves some drivers without full parasitics, and sign-off's own
@@ -192,15 +184,14 @@ def main():
                 key = f"{check}_slack_{mode}_{signoff_corner}_ns"
                 own = result[f"{check}_slack"]
                 if key not in figures or number(str(figures[key])) is None:
-                    report(f"handoff_{check}_{name}", False, f"{source} gives no figure {key}")
+                    checks.report(f"handoff_{check}_{name}", False, f"{source} gives no figure {key}")
                     continue
                 signoff = float(figures[key])
                 difference = own - signoff
-                report(f"handoff_{check}_{name}", abs(difference) <= arguments.tolerance_ns + 1e-9,
-                       f"{own:.4f} ns against sign-off's {signoff:.4f} ns, {1000 * difference:+.1f} ps")
+                checks.report(f"handoff_{check}_{name}", abs(difference) <= arguments.tolerance_ns + 1e-9,
+                              f"{own:.4f} ns against sign-off's {signoff:.4f} ns, {1000 * difference:+.1f} ps")
 
-    print(f"Hand-off timing check: {failures} failed")
-    sys.exit(1 if failures else 0)
+    checks.finish("Hand-off timing check")
 
 
 if __name__ == "__main__":
