@@ -29,6 +29,9 @@ STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE)" $(ROOT)/
 # follows from it.
 FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER)" $(ROOT)/flow/stage.sh
 FLOW_SCRIPTS = $(ROOT)/flow/scripts
+# From placement on, a stage's stamp covers the stamp of the stage before it, which is the rule's
+# prerequisite, and config.mk ahead of its own inputs.
+LATER_STAGE = $(STAGE) $@ $(FLOW_RESULTS)/$(1) $(STAMP_DIR)/$< $(ROOT)/flow/config.mk
 
 .PHONY: synth floorplan place_global place cts route_global route final gds floorplan-check unit-picture
 
@@ -55,33 +58,27 @@ floorplan: synth
 
 # PLACEMENT
 place_global: floorplan
-	@$(STAGE) place_global $(FLOW_RESULTS)/3_3_place_gp.odb \
-	  $(STAMP_DIR)/floorplan $(ROOT)/flow/config.mk $(ROOT)/flow/place.mk $(SCAN_STITCH_TCL) \
+	@$(call LATER_STAGE,3_3_place_gp.odb) $(ROOT)/flow/place.mk $(SCAN_STITCH_TCL) \
 	  $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/place_gp_post.tcl \
 	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: place_global
-	@$(STAGE) place $(FLOW_RESULTS)/3_place.odb \
-	  $(STAMP_DIR)/place_global $(ROOT)/flow/config.mk $(ROOT)/flow/place.mk $(FLOW_SCRIPTS)/supply.tcl \
+	@$(call LATER_STAGE,3_place.odb) $(ROOT)/flow/place.mk $(FLOW_SCRIPTS)/supply.tcl \
 	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE
 cts: place
-	@$(STAGE) cts $(FLOW_RESULTS)/4_cts.odb \
-	  $(STAMP_DIR)/place $(ROOT)/flow/config.mk $(ROOT)/flow/cts.mk $(FLOW_SCRIPTS)/cts_pre.tcl \
-	  $(FLOW_SCRIPTS)/clock_tree.tcl \
-	  $(FLOW_SCRIPTS)/cts_post.tcl \
+	@$(call LATER_STAGE,4_cts.odb) $(ROOT)/flow/cts.mk $(FLOW_SCRIPTS)/cts_pre.tcl \
+	  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/cts_post.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
 # ROUTING
 route_global: cts
-	@$(STAGE) route_global $(FLOW_RESULTS)/5_1_grt.odb \
-	  $(STAMP_DIR)/cts $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk $(FLOW_SCRIPTS)/grt_pre.tcl \
+	@$(call LATER_STAGE,5_1_grt.odb) $(ROOT)/flow/route.mk $(FLOW_SCRIPTS)/grt_pre.tcl \
 	  -- $(ORFS) do-5_1_grt
 
 route: route_global
-	@$(STAGE) route $(FLOW_RESULTS)/5_route.odb \
-	  $(STAMP_DIR)/route_global $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk \
+	@$(call LATER_STAGE,5_route.odb) $(ROOT)/flow/route.mk \
 	  -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO AND FINAL DATABASE
@@ -93,8 +90,7 @@ route: route_global
 ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
 
 final: route
-	@$(STAGE) final $(FLOW_RESULTS)/6_final.odb \
-	  $(STAMP_DIR)/route $(ROOT)/flow/config.mk $(ROOT)/flow/route.mk \
+	@$(call LATER_STAGE,6_final.odb) $(ROOT)/flow/route.mk \
 	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
 	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml $(ROOT)/design.json \
 	  -- $(SHELL) -ec 'NET_NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
@@ -114,8 +110,7 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 gds: final
-	@$(STAGE) gds $(FLOW_RESULTS)/6_final.gds \
-	  $(STAMP_DIR)/final $(ROOT)/flow/config.mk $(FLOW_SCRIPTS)/activ_fill.py \
+	@$(call LATER_STAGE,6_final.gds) $(FLOW_SCRIPTS)/activ_fill.py \
 	  -- $(SHELL) -ec '$(ORFS) do-gds; \
 	    cd $(FLOW_RESULTS); \
 	    read width height < <(awk "/^UNITS/ { units = \$$4 } /^DIEAREA/ { print \$$7 / units, \$$8 / units }" 6_final.def); \
