@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 # Left to itself the placer spreads the release controller's presence bitmap, write decoder and
 # read multiplexers into channel A, whose tracks the six banks' buses and ports already fill. A soft
 # blockage keeps global placement out of the middle of the channel and leaves a band along each
-# pin edge for the bank ports; repair and legalization may still use it.
+# pin edge for the bank ports. Repair and legalization may still use the middle.
 set row1_top 0
 set row2_bottom 1e9
 set west 1e9
