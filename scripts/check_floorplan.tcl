@@ -1,33 +1,4 @@
-source flow/scripts/setup.tcl
-
-set failures 0
-set pending_keys {}
-if { [file exists signoff/pending] } {
-  set pending_file [open signoff/pending]
-  foreach line [split [read $pending_file] \n] {
-    if { [regexp {^(\S+)} $line -> key] && ![string match #* $key] } {
-      lappend pending_keys $key
-    }
-  }
-  close $pending_file
-}
-
-proc report { key passed detail } {
-  if { $passed } {
-    puts "PASS $key: $detail"
-  } elseif { [lsearch -exact $::pending_keys $key] >= 0 } {
-    puts "PENDING $key: $detail"
-  } else {
-    puts "FAIL $key: $detail"
-    incr ::failures
-  }
-}
-
-proc boxes_overlap { a b } {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  return [expr { $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 }]
-}
+source scripts/check_setup.tcl
 
 # Signal wires are read path by path, since a net's wire has no list of shapes.
 proc wire_shapes { wire } {
@@ -42,15 +13,10 @@ proc wire_shapes { wire } {
   while { [$paths getNextPath $path] } {
     while { [$paths getNextShape $path_shape] } {
       set shape [$path_shape cget -shape]
-      lappend shapes [list [$path_shape cget -layer] \
-        [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]]]
+      lappend shapes [list [$path_shape cget -layer] [box_of $shape]]
     }
   }
   return $shapes
-}
-
-proc box_of { rect } {
-  return [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
 }
 
 proc setting { file name } {
