@@ -84,9 +84,9 @@ route: route_global
 # ECO AND FINAL DATABASE
 # Sign-off extracts the routed database first, into a folder of its own, and the ECO reads its
 # SPEF files. The ECO runs as the hook of the stock fill step, whose metal fill the kit's script
-# adds to the GDS instead. The supply feed points are not an input: make power-sources writes them
-# from the final layout, and as an input they made the own checks after make signoff run the ECO
-# again.
+# adds to the GDS instead. The supply feed points are not an input, because make power-sources
+# writes them from the final layout. As an input they made the ECO run again in the checks that
+# follow make signoff.
 ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
 
 final: route

@@ -130,7 +130,7 @@ endif
 # TIMING MODELS
 # The models are written from the functional mode without set_driving_cell, since
 # write_timing_model counts the clock port's driver into every arc. Each corner has a session
-# of its own: with several corners loaded the fast model takes the slow corner's
+# of its own, because with several corners loaded the fast model takes the slow corner's
 # clock-to-output delay and hides hold misses.
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/crowbar_rsq_func_model.sdc
 

@@ -1,4 +1,3 @@
-# Every scan flop's enable at 0 under the functional mode's case analysis.
 foreach lib $::env(SCAN_CASE_LIBS) {
   read_liberty $lib
 }

@@ -1,4 +1,3 @@
-# Clock insertion delay and skew per clock and at the port registers, one corner per session.
 set corner $::env(CLOCK_CORNER)
 set database $::env(CLOCK_DB)
 set sdc_file $::env(CLOCK_SDC)
@@ -107,7 +106,7 @@ foreach pin [get_fanin -to [get_ports {eg_data* eg_valid}] -startpoints_only -fl
 summary "egress output registers" $output_pins
 
 # FORWARDED CLOCK
-# The delay line is judged against the R10 budget of the design review: about 1.5 ns at slow.
+# The delay line is judged against the R10 budget of the design review, about 1.5 ns at slow.
 set delay_in [get_pins *u_delay*u_invert*/A]
 set delay_out [get_pins *u_delay*g_stage*1*u_cell/X]
 if { [llength $delay_in] != 1 || [llength $delay_out] != 1 } {

@@ -1,6 +1,3 @@
-# Placed timing at the slow corner, by kind of path, before the clock tree.
-# The registers' clocks are ideal here, and so is the forwarded clock, whose latency through its delay line and
-# pad only means something against a built tree: the egress outputs are judged after the clock tree.
 set database $::env(TIMING_DB)
 set sdc_file $::env(TIMING_SDC)
 
@@ -32,4 +29,7 @@ worst "spi" -through [get_ports {spi_mosi spi_cs_n spi_miso}]
 worst "into SRAMs" -to [get_cells -hierarchical *u_macro]
 worst "out of SRAMs" -from [get_cells -hierarchical *u_macro]
 
+# EGRESS OUTPUTS LEFT OUT
+# The clocks are ideal before the tree, the forwarded clock too. Its latency through the delay line
+# and pad means something only against a built tree, so the egress outputs are judged after it.
 worst "all but egress outputs" -to [concat [all_registers -data_pins] [get_ports {spi_miso irq}] [get_pins -hierarchical */u_macro/A_*]]

@@ -1,4 +1,3 @@
-# Worst setup and hold endpoints of one mode and corner, with the places of their start and end.
 set corner $::env(PATHS_CORNER)
 set count 10
 

@@ -81,7 +81,7 @@ set pad_row [expr { $::pads_per_side * ($pad_width + $filler_width) }]
 set pad_die [expr { $pad_row + 2 * $ring_depth }]
 
 # CORE AND DIE
-# The core need not fill the pad ring: it is centred in the die, on the site and row grids.
+# The core need not fill the pad ring, so it is centred in the die, on the site and row grids.
 set margin [expr { $ring_depth + $::pad_clearance }]
 set die_width [expr { ceil(max($width + 2 * $margin, $pad_die)) }]
 set die_height [expr { ceil(max($height + 2 * $margin, $pad_die)) }]

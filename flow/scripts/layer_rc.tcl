@@ -32,7 +32,7 @@ set via_rc {
 # WIRE RC BEFORE ROUTING
 # Length-weighted means of the layer values over the routed final database's signal nets and its
 # clock tree nets (clknet_*). The placement estimate has no vias, so their resistance is spread over
-# the length: 0.085 vias per um on signal nets and 0.072 on the tree.
+# the length at 0.085 vias per um on signal nets and 0.072 on the tree.
 set signal_rc {2.125e-3 0.1924e-3}
 set clock_rc {1.881e-3 0.1900e-3}
 

@@ -1,8 +1,8 @@
 # NET NAMES
 # The clk tree's nets carry the names of the buffers that drive them. A SPEF name map then holds
 # that name twice, and the reader takes a node of the net (name:node) for a pin of the buffer,
-# which leaves the net partly annotated. Such nets are renamed before extraction; the layout is
-# unchanged.
+# which leaves the net partly annotated. Such nets are renamed before extraction, and the layout
+# is unchanged.
 read_db $::env(NET_NAMES_DB)
 set block [ord::get_db_block]
 set renamed 0

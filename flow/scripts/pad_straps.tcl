@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
   }
   set vertical [expr { $side == "south" || $side == "north" }]
 
-  # Landing: the pin shape of the rail, nearest the core
+  # Landing on the rail's pin shape nearest the core
   set landing ""
   foreach shape [pin_shapes $inst $pin $pin_layer] {
     lassign $shape sx0 sy0 sx1 sy1
@@ -286,7 +286,7 @@ foreach inst [$block getInsts] {
       [expr { min($sx1, $rx1) }] [expr { min($sy1, $ry1) }]]]
   }
 
-  # Feed point: the middle of the strap where it meets the pad's rail
+  # Feed point at the strap's middle on the pad's rail
   set feed_x [expr { (max($sx0, $lx0) + min($sx1, $lx1)) / 2 }]
   set feed_y [expr { (max($sy0, $ly0) + min($sy1, $ly1)) / 2 }]
   lappend ::pad_sources [list $net_name [$strap_layer getName] [microns $feed_x] [microns $feed_y]]

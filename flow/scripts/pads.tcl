@@ -25,7 +25,7 @@ close $list_file
 
 # PAD PLACEMENT
 # Pads are spread evenly on a 1 um pitch along each side. Every gap then takes at least a 1 um
-# filler, which the VDD and IOVDD pads need: abutted, their edge contacts break Cnt.b.
+# filler, which the VDD and IOVDD pads need, because their edge contacts break Cnt.b when they abut.
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 set pad_width [microns [[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth]]
 foreach {side row length} [list \

@@ -25,11 +25,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring on both top metals is fed by the core supply pads through the straps that the step
-# after the grid adds (pad_straps.tcl). Metal5 stripes run over the whole
-# core, SRAMs included, and stop at the kept corner's Metal5 obstruction. Each stripe is centred
-# in a row, because a stripe over a Metal1 rail of the other net blocks every via stack on that
-# rail (PDN-0179). At 8 rows apart they took 16% of Metal5, and the global route's last overflow
-# lay mostly on Metal5 at channel B's mouth, so they stand 16 rows apart.
+# after the grid adds (pad_straps.tcl). Metal5 stripes run over the whole core, SRAMs included,
+# and stop at the kept corner's Metal5 obstruction. Each stripe is centred in a row, because a
+# stripe over a Metal1 rail of the other net blocks every via stack on that rail (PDN-0179). At 8
+# rows apart they took 16% of Metal5, and the global route's last overflow lay mostly on Metal5
+# at channel B's mouth, so they stand 16 rows apart.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
