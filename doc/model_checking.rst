@@ -10,8 +10,10 @@ lies in 1 to 7). The far limit is 2 slots, so that W minus the far limit is at l
 size (1024 - 960 = 64); with a far limit of 3 the start-up lowering could never meet the far
 rule.
 
-``make model`` generates the verifiers, compiles them with ``-O2 -mcx16`` and runs each with two
-threads and a time-out of five minutes. A run passes only on the verifier's success line.
+Both models share their sizes, types and sequence arithmetic. Rumur has no
+include, so ``make model`` joins the shared declarations ahead of each model before it generates
+the verifiers, compiles them with ``-O2 -mcx16`` and runs each with two threads and a time-out of
+five minutes. A run passes only on the verifier's success line.
 ``make model-findings`` turns off one proposed protocol change at a time and requires the model
 to break the named property, so each finding is reproduced and each property is seen to fail.
 

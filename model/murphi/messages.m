@@ -1,9 +1,4 @@
 const
-  LANES: 2;
-  SLOTS: 4;                  -- W
-  SEQS: 16;                  -- 4-bit sequence numbers
-  HALF: 8;
-  FAR: 2;                    -- keeps W - far >= 2 as at full size (1024 - 960)
   RESTART: false;            -- fragments more than W behind or ahead of the base, return to unset
   SOFT_RESET: true;          -- lane soft resets
   DRAIN: true;               -- carriers may stop, for the drain check
@@ -12,13 +7,8 @@ const
   FIX_HOLD_EPOCH: true;      -- holds released before a return to unset do not set the base
 
 type
-  seq_t: 0..SEQS-1;
-  slot_t: 0..SLOTS-1;
-  lap_t: 0..SEQS/SLOTS-1;
-  lane_t: scalarset(LANES);
   hold_t: 0..1;
   phase_t: enum { IDLE, ASKING, STORING, REFUSED };
-  result_t: enum { ACCEPTED, LATE, OVERRUN, DUPLICATE };
 
   claim_t: record
     valid: boolean;
@@ -57,27 +47,7 @@ var
   released: boolean;      -- a record was released since the pointer was set
   quiet: boolean;
 
--- SEQUENCE ARITHMETIC
-function diff(a: seq_t; b: seq_t): seq_t;
-begin
-  return (a + SEQS - b) % SEQS;
-end;
-
-function ahead(a: seq_t; b: seq_t): boolean;
-begin
-  return diff(a, b) >= 1 & diff(a, b) < HALF;
-end;
-
-function slot_of(s: seq_t): slot_t;
-begin
-  return s % SLOTS;
-end;
-
-function lap_of(s: seq_t): lap_t;
-begin
-  return s / SLOTS;
-end;
-
+-- SLOT STATE
 function base(): seq_t;
 begin
   for h: hold_t do
@@ -88,7 +58,6 @@ begin
   return P;
 end;
 
--- SLOT STATE
 function slot_claimed(s: slot_t): boolean;
 begin
   return exists l: lane_t do claim[l].valid & slot_of(claim[l].seq) = s end;
@@ -131,7 +100,7 @@ begin
     end;
     overdue[c] := false;
   end;
-  P := (P + 1) % SEQS;
+  P := next_seq(P);
 
   -- History entries are assumed not to wrap within the history depth
   if history_valid & !ahead(history_lead, P) then
@@ -207,12 +176,6 @@ begin
 end;
 
 -- STATE REDUCTION
--- Every state is shifted by a whole number of windows so that P lies in slot range 0 to W-1.
-function shifted(x: seq_t; k: seq_t): seq_t;
-begin
-  return (x + SEQS - k) % SEQS;
-end;
-
 procedure normalize();
 var k: seq_t;
 begin
@@ -243,7 +206,7 @@ begin
     end;
     for s: slot_t do
       if !isundefined(tag[s]) then
-        tag[s] := (tag[s] + SEQS / SLOTS - k / SLOTS) % (SEQS / SLOTS);
+        tag[s] := shifted_lap(tag[s], k);
       end;
     end;
   end;

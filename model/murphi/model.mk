@@ -31,39 +31,27 @@ MURPHI_FINDING_MODELS := $(MURPHI_RUNS) pipeline_direct pipeline_direct_startup
 
 model: $(MURPHI_RUNS:%=$(MURPHI_BUILD)/%.pass)
 
-$(MURPHI_BUILD)/messages.m: $(MURPHI_SOURCE)/messages.m
-	mkdir -p $(MURPHI_BUILD)
-	cp $< $@
+# Constants each run changes in its model. The restart run leaves out lane soft reset and the
+# drain check to fit the time limit.
+MURPHI_SET_messages_restart := RESTART:true SOFT_RESET:false DRAIN:false
+MURPHI_SET_pipeline_startup := STARTUP:true
+MURPHI_SET_pipeline_direct := WINDOW:false
+MURPHI_SET_pipeline_direct_startup := WINDOW:false STARTUP:true
 
-# Return to unset without lane soft reset and without the drain check, to fit the time limit
-$(MURPHI_BUILD)/messages_restart.m: $(MURPHI_SOURCE)/messages.m
-	mkdir -p $(MURPHI_BUILD)
-	sed 's/^\( *RESTART:\) false;/\1 true;/; s/^\( *SOFT_RESET:\) true;/\1 false;/; s/^\( *DRAIN:\) true;/\1 false;/' $< > $@
-	grep -q "RESTART: true;" $@
-	grep -q "SOFT_RESET: false;" $@
-	grep -q "DRAIN: false;" $@
+# Rumur has no include, so each model is joined after the shared sizes, types and arithmetic
+MURPHI_MESSAGES_RUNS := messages messages_restart
+MURPHI_PIPELINE_RUNS := pipeline pipeline_startup pipeline_direct pipeline_direct_startup
+$(MURPHI_MESSAGES_RUNS:%=$(MURPHI_BUILD)/%.m): $(MURPHI_SOURCE)/common.m $(MURPHI_SOURCE)/messages.m
+$(MURPHI_PIPELINE_RUNS:%=$(MURPHI_BUILD)/%.m): $(MURPHI_SOURCE)/common.m $(MURPHI_SOURCE)/pipeline.m
 
-$(MURPHI_BUILD)/pipeline.m: $(MURPHI_SOURCE)/pipeline.m
+$(MURPHI_BUILD)/%.m: $(MURPHI_SOURCE)/common.m
 	mkdir -p $(MURPHI_BUILD)
-	cp $< $@
-
-# Start from reset; new headers stop three cycles after the start
-$(MURPHI_BUILD)/pipeline_startup.m: $(MURPHI_SOURCE)/pipeline.m
-	mkdir -p $(MURPHI_BUILD)
-	sed 's/^\( *STARTUP:\) false;/\1 true;/' $< > $@
-	grep -q "STARTUP: true;" $@
-
-# Presence read straight from the bitmap and cleared at the release, for findings alone
-$(MURPHI_BUILD)/pipeline_direct.m: $(MURPHI_SOURCE)/pipeline.m
-	mkdir -p $(MURPHI_BUILD)
-	sed 's/^\( *WINDOW:\) true;/\1 false;/' $< > $@
-	grep -q "WINDOW: false;" $@
-
-$(MURPHI_BUILD)/pipeline_direct_startup.m: $(MURPHI_SOURCE)/pipeline.m
-	mkdir -p $(MURPHI_BUILD)
-	sed 's/^\( *WINDOW:\) true;/\1 false;/; s/^\( *STARTUP:\) false;/\1 true;/' $< > $@
-	grep -q "WINDOW: false;" $@
-	grep -q "STARTUP: true;" $@
+	cat $^ > $@
+	for setting in $(MURPHI_SET_$*); do \
+	  name=$${setting%%:*}; value=$${setting#*:}; \
+	  sed -i "s/^\( *$$name:\) [a-z]*;/\1 $$value;/" $@; \
+	  grep -q "^ *$$name: $$value;" $@ || exit 1; \
+	done
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_BUILD)/%.m
 	$(MURPHI_RUMUR) --bound $(MURPHI_BOUND_$*) --output $@ $<

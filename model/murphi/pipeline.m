@@ -1,10 +1,4 @@
 const
-  LANES: 2;
-  SLOTS: 4;                  -- W
-  SEQS: 16;                  -- 4-bit sequence numbers
-  HALF: 8;
-  FAR: 2;                    -- keeps W - far >= 2 as at full size (1024 - 960)
-  LAPS: 4;                   -- SEQS / SLOTS
   STARTUP: false;            -- start from reset and stop new headers soon after the start
   FIX_PICK_CLAIMS: true;     -- lost(x) also counts every pending claim request
   FIX_FLAG_ON_LOAD: true;    -- lost flag cleared when a claim sets or lowers P
@@ -14,15 +8,10 @@ const
   FIX_WINDOW_DROP: true;     -- a land is dropped unless its word is the word of P or of P + 1
 
 type
-  seq_t: 0..SEQS-1;
-  slot_t: 0..SLOTS-1;        -- also the bitmap word: one slot a word at this size
   half_t: 0..1;              -- window register (word mod 2) and bitmap half (word / 2)
   bank_t: 0..1;              -- bank = seq[0], row = seq[1]
-  lap_t: 0..LAPS-1;
-  lane_t: scalarset(LANES);
   phase_t: enum { IDLE, ASKING, STORING, REFUSED, DONE };
   crc_t: enum { PENDING, PASSED, FAILED };
-  result_t: enum { ACCEPTED, LATE, OVERRUN, DUPLICATE };
   send_t: enum { LONG, SHORT };
 
   tag_t: record              -- which fragment a word came from
@@ -121,35 +110,10 @@ var
   env_phase: 0..2;          -- lanes, then the egress and the start timer, then the clock edge
   lane_input_set: array [lane_t] of boolean;
 
--- SEQUENCE ARITHMETIC
-function diff(a: seq_t; b: seq_t): seq_t;
-begin
-  return (a + SEQS - b) % SEQS;
-end;
-
-function ahead(a: seq_t; b: seq_t): boolean;
-begin
-  return diff(a, b) >= 1 & diff(a, b) < HALF;
-end;
-
-function slot_of(s: seq_t): slot_t;
-begin
-  return s % SLOTS;
-end;
-
+-- BANKS
 function bank_of(s: slot_t): bank_t;
 begin
   return s % 2;
-end;
-
-function lap_of(s: seq_t): lap_t;
-begin
-  return s / SLOTS;
-end;
-
-function next_seq(s: seq_t): seq_t;
-begin
-  return (s + 1) % SEQS;
 end;
 
 -- RELEASE CONTROLLER TERMS
@@ -211,6 +175,7 @@ begin
 end;
 
 -- PRESENCE WINDOW
+-- A bitmap word holds one slot at this size, so words are numbered as slots.
 function word_held(w: slot_t): boolean;
 begin
   return window_valid[w % 2] & window_tag[w % 2] = w / 2;
@@ -222,17 +187,6 @@ begin
 end;
 
 -- STATE REDUCTION
--- Every state is shifted by a whole number of windows so that P lies in 0 to W-1.
-function shifted(x: seq_t; k: seq_t): seq_t;
-begin
-  return (x + SEQS - k) % SEQS;
-end;
-
-function shifted_lap(x: lap_t; k: seq_t): lap_t;
-begin
-  return (x + LAPS - k / SLOTS) % LAPS;
-end;
-
 procedure normalize();
 var k: seq_t;
 begin
