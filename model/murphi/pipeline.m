@@ -19,6 +19,8 @@ type
     lane: lane_t;
   end;
 
+  contents_t: array [slot_t] of tag_t;
+
   word_t: record
     valid: boolean;
     slot: slot_t;
@@ -96,10 +98,10 @@ var
   bus: word_t;
   buffer: array [bank_t] of word_t;
   bank_input: array [bank_t] of port_op_t;
-  data: array [slot_t] of tag_t;
+  data: contents_t;
   meta_input: port_op_t;
   meta_written: stage_t;
-  meta: array [slot_t] of tag_t;
+  meta: contents_t;
 
   -- egress
   current: record_t;
@@ -184,6 +186,24 @@ end;
 function word_carried(w: slot_t): boolean;
 begin
   return (fetch_read_valid & fetch_word = w) | (fetch_land_valid & fetch_land_word = w);
+end;
+
+-- EGRESS READ RETURN
+-- Data and metadata of a record leave the SRAMs at the edge after the read was loaded.
+-- The slot's contents are forgotten once read, which keeps the state space small.
+procedure read_return(r: record_t; var n_r: record_t; var n_data: contents_t; var n_meta: contents_t);
+begin
+  if r.valid & r.read_stage = 1 then
+    assert data[slot_of(r.seq)].lap = lap_of(r.seq)
+      & meta[slot_of(r.seq)].lap = lap_of(r.seq)
+      & data[slot_of(r.seq)].lane = meta[slot_of(r.seq)].lane
+      "record read another fragment's data";
+    undefine n_data[slot_of(r.seq)];
+    undefine n_meta[slot_of(r.seq)];
+  end;
+  if r.valid & r.read_stage >= 1 & r.read_stage < 4 then
+    n_r.read_stage := r.read_stage + 1;
+  end;
 end;
 
 -- STATE REDUCTION
@@ -341,53 +361,30 @@ rule "clock"
   env_phase = 2
 ==>
 var
-  present_at_p: boolean;
-  release: boolean;
-  skip: boolean;
-  advance: boolean;
-  p_loaded: boolean;
+  -- next register values
+  n_lane: array [lane_t] of lane_state_t;
+  n_claim, n_head: array [lane_t] of seq_flag_t;
+  n_claim_ok: array [lane_t] of boolean;
+  n_present: array [slot_t] of boolean;
+  n_data, n_meta: contents_t;
+  n_buffer: array [bank_t] of word_t;
+  n_bank_input: array [bank_t] of port_op_t;
+  meta_op: port_op_t;
+  granted: word_t;
+  picked, n_set, n_meta_written: stage_t;
+  n_current, n_following: record_t;
+  n_window_valid, n_window_bit, n_fetch_half: array [half_t] of boolean;
+  n_window_tag: array [half_t] of half_t;
+  n_present_reg, lost_next, new_rel: boolean;
+  p_next, new_rel_seq: seq_t;
+
+  -- terms of this cycle
+  present_at_p, release, skip, advance, p_loaded, window_ready, start_now: boolean;
+  write_valid, write_value, set_write, set_blocked, issue_valid, land, read_now: boolean;
   result: result_t;
   lower: boolean;
   s: seq_t;
-  lost_next: boolean;
-  picked: stage_t;
-  granted: word_t;
-  read_slot: slot_t;
-  read_now: boolean;
-  meta_op: port_op_t;
-  meta_grant: stage_t;
-  new_rel: boolean;
-  new_rel_seq: seq_t;
-  n_current: record_t;
-  n_following: record_t;
-  n_bank_input: array [bank_t] of port_op_t;
-  n_buffer: array [bank_t] of word_t;
-  n_lane: array [lane_t] of lane_state_t;
-  n_claim: array [lane_t] of seq_flag_t;
-  n_head: array [lane_t] of seq_flag_t;
-  n_present: array [slot_t] of boolean;
-  n_set: stage_t;
-  n_data: array [slot_t] of tag_t;
-  n_meta: array [slot_t] of tag_t;
-  n_meta_written: stage_t;
-  p_next: seq_t;
-  write_valid: boolean;
-  write_slot: slot_t;
-  write_value: boolean;
-  set_write: boolean;
-  set_blocked: boolean;
-  window_ready: boolean;
-  start_now: boolean;
-  issue_valid: boolean;
-  issue_word: slot_t;
-  land: boolean;
-  n_window_valid: array [half_t] of boolean;
-  n_window_tag: array [half_t] of half_t;
-  n_window_bit: array [half_t] of boolean;
-  n_fetch_half: array [half_t] of boolean;
-  n_claim_ok: array [lane_t] of boolean;
-  n_present_reg: boolean;
-  w: slot_t;
+  read_slot, write_slot, issue_word, w: slot_t;
 begin
   n_lane := lane;
   n_claim := claim;
@@ -815,30 +812,8 @@ begin
   end;
 
   -- EGRESS READ RETURN
-  -- Data and metadata of a record leave the SRAMs at the edge after the read was loaded.
-  -- The slot's contents are forgotten once read, which keeps the state space small.
-  if current.valid & current.read_stage = 1 then
-    assert data[slot_of(current.seq)].lap = lap_of(current.seq)
-      & meta[slot_of(current.seq)].lap = lap_of(current.seq)
-      & data[slot_of(current.seq)].lane = meta[slot_of(current.seq)].lane
-      "record read another fragment's data";
-    undefine n_data[slot_of(current.seq)];
-    undefine n_meta[slot_of(current.seq)];
-  end;
-  if following.valid & following.read_stage = 1 then
-    assert data[slot_of(following.seq)].lap = lap_of(following.seq)
-      & meta[slot_of(following.seq)].lap = lap_of(following.seq)
-      & data[slot_of(following.seq)].lane = meta[slot_of(following.seq)].lane
-      "record read another fragment's data";
-    undefine n_data[slot_of(following.seq)];
-    undefine n_meta[slot_of(following.seq)];
-  end;
-  if current.valid & current.read_stage >= 1 & current.read_stage < 4 then
-    n_current.read_stage := current.read_stage + 1;
-  end;
-  if following.valid & following.read_stage >= 1 & following.read_stage < 4 then
-    n_following.read_stage := following.read_stage + 1;
-  end;
+  read_return(current, n_current, n_data, n_meta);
+  read_return(following, n_following, n_data, n_meta);
 
   -- EGRESS RECORD INTAKE
   if rel_valid then
