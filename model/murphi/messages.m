@@ -449,10 +449,6 @@ end;
 
 startstate
 begin
-  pointer_set := false;
-  started := false;
-  undefine P;
-  undefine highest;
   for s: slot_t do
     present[s] := false;
     undefine tag[s];
@@ -462,19 +458,12 @@ begin
     claim[c].stale := false;
     undefine claim[c].seq;
     lane_idle(c);
-    head[c].ahead := false;
-    undefine head[c].seq;
-    accepted_once[c] := false;
-    overdue[c] := false;
   end;
-  history_valid := false;
-  undefine history_lead;
-  far_count := 0;
   for h: hold_t do
     hold[h].valid := false;
     undefine hold[h].seq;
   end;
-  released := false;
+  return_to_unset();
   quiet := false;
 end;
 
