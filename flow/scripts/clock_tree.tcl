@@ -10,11 +10,15 @@ set db [ord::get_db]
 # A clock gate's sinks are split into leaf groups, and each group gets a copy of the gate with
 # the same enables, so that no gate drives a spread-out group and gated registers are clocked at
 # the depth of the others. The other clocks' trees are left to the tree builder.
+# The test clock muxes join the tree at branch level $test_mux_level, not on a leaf. In test mode the
+# carrier and SPI registers are clocked through a mux and their own tree of about four levels, so
+# on a leaf they came 1.2 ns after clk's own registers (shift port skew and shift hold at the pads).
 set leaf_size 8
 set leaf_span 100.0
 set gate_leaf_size 4
 set gate_leaf_span 50.0
 set branch_size 4
+set test_mux_level 5
 set trunk_step 300.0
 set ::buffer_master [$db findMaster sg13g2_buf_16]
 set gate_pattern {sg13g2_*lgcp*}
@@ -101,9 +105,15 @@ foreach iterm [$root_net getITerms] {
 # Free-running sinks form leaf groups together. Each clock gate's sinks form groups of their own.
 set free {}
 set leaves {}
+set test_muxes {}
 set copies 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
+  if { [string match sg13g2_mux2* [[$inst getMaster] getName]] } {
+    $iterm disconnect
+    lappend test_muxes [concat [pin_location $iterm] [list $iterm]]
+    continue
+  }
   if { ![string match $gate_pattern [[$inst getMaster] getName]] } {
     lappend free [concat [pin_location $iterm] [list $iterm]]
     continue
@@ -157,12 +167,15 @@ foreach group [split_groups $free $leaf_size $leaf_span] {
   lappend leaves [list $x $y [$buffer findITerm A]]
   incr index
 }
-puts "Clock tree of clk: [llength $sinks] sinks, [llength $leaves] leaf drivers ($copies clock gate copies)"
+puts "Clock tree of clk: [llength $sinks] sinks, [llength $leaves] leaf drivers ($copies clock gate copies), [llength $test_muxes] test clock muxes at level $test_mux_level"
 
 # BRANCH LEVELS
 set level 1
 set items $leaves
-while { [llength $items] > 1 } {
+while { [llength $items] > 1 || $level <= $test_mux_level } {
+  if { $level == $test_mux_level } {
+    set items [concat $items $test_muxes]
+  }
   set next {}
   set index 0
   foreach group [split_groups $items $branch_size 1e6] {

@@ -16,6 +16,29 @@ proc cell_print { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Drivers of the nets that still break the slew or capacitance limit at sign-off's loads
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name] } {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if { $pins == "" } {
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    foreach pin $pins {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -78,7 +101,12 @@ unset_path_exceptions -hold -from [get_ports {eg_ready rst_n}]
 set_input_delay -clock clk -min 1.0 -add_delay $tester_inputs
 set_output_delay -clock clk -min -1.0 -add_delay $tester_outputs
 eco_report "shift mode"
-repair_timing -hold -hold_margin 0.05
+# The carrier inputs keep their functional bounds to the carrier clocks here, and test mode puts
+# the capture flops on clk, so the crossings' 8 ns bound limited the pads' paths to 1.5 ns of
+# delay and stopped the repair at -1.04 ns (RSZ-0064). Shift mode itself gives those paths 40 ns,
+# so the hold repair may break this session's setup, and the functional setup repair below
+# judges the result.
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 eco_report "shift mode repaired"
 
 # BACK TO THE FUNCTIONAL MODE
@@ -90,6 +118,57 @@ set_false_path -hold -from [get_ports {eg_ready rst_n}]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 eco_report "functional mode after the shift repair"
+
+# LIMITS LEFT OVER
+# repair_design judges a net by its placement estimate once it has touched it, so a few drivers
+# stayed over their limits at sign-off's loads. Each goes up one drive strength.
+set resized 0
+foreach name [limit_drivers] {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] } {
+    continue
+  }
+  foreach stronger [list [expr { $drive * 2 }] [expr { $drive * 4 }]] {
+    set master [get_lib_cells -quiet */${function}_$stronger]
+    if { $master != "" } {
+      replace_cell [get_cells $name] [lindex $master 0]
+      incr resized
+      break
+    }
+  }
+}
+puts "ECO: $resized drivers over a limit resized"
+eco_report "limits resized"
+
+# STRANDED DIODES
+# A buffer that the repair puts in front of a load leaves that load's antenna diode on the old
+# net, where it can lie a millimetre from every other pin; on two carrier pads' nets such diodes
+# made the pad's slew limit fail. They are removed, and the antenna repair after routing puts
+# diodes back where the new nets need them.
+set stranded 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_antennanp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] == $inst } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] other_x other_y
+    set nearest [expr { min($nearest, abs($other_x - $x) + abs($other_y - $y)) }]
+  }
+  if { $nearest > 50 * [$block getDbUnitsPerMicron] } {
+    odb::dbInst_destroy $inst
+    incr stranded
+  }
+}
+puts "ECO: $stranded antenna diodes more than 50 um from their nets' other pins removed"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so that legalization moves only the others.
