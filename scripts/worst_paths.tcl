@@ -51,4 +51,28 @@ foreach {check delay} {setup max hold min} {
       [place $start] [get_full_name $end] [place $end]]
   }
 }
+# CAPTURE BETWEEN FORMER DOMAINS
+# In shift mode scan_en is free, so the functional paths are timed as capture paths at 40 ns, with
+# every flop on clk. The lane FIFO rows are written on the carrier clocks in func and read on clk.
+if { $::env(PATHS_MODE) == "shift" } {
+  set rows [get_cells -regexp {u_core\.g_lane.*u_fifo\.g_row.*data.*_reg}]
+  set captures [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name==D"]
+  if { [llength $rows] == 0 || [llength $captures] == 0 } {
+    puts "FAIL worst paths: no lane FIFO rows or capture pins"
+    exit 1
+  }
+  foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -from $rows -to $captures -sort_by_slack] 0]
+    if { $path == "" } {
+      puts "FAIL worst paths: no $check path from the lane FIFO rows"
+      exit 1
+    }
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $out ""
+    puts $out "$check, capture from a lane FIFO row (carrier clock in func) to a D pin"
+    puts $out [format "%8.3f  %-60s %-14s %-60s %-14s" [get_property $path slack] [get_full_name $start] \
+      [place $start] [get_full_name $end] [place $end]]
+  }
+}
 close $out

@@ -10,15 +10,16 @@ set db [ord::get_db]
 # A clock gate's sinks are split into leaf groups, and each group gets a copy of the gate with
 # the same enables, so that no gate drives a spread-out group and gated registers are clocked at
 # the depth of the others. The other clocks' trees are left to the tree builder.
-# The test clock muxes join the tree at branch level $test_mux_level, not on a leaf. In test mode the
-# carrier and SPI registers are clocked through a mux and their own tree of about four levels, so
-# on a leaf they came 1.2 ns after clk's own registers (shift port skew and shift hold at the pads).
+# Each test clock mux takes clk from the nearest branch buffer two levels below the top, not from
+# a leaf. In test mode the carrier and SPI registers are clocked through a mux and their own tree
+# of about four levels, so on a leaf they came 1.2 ns after clk's own registers (shift port skew
+# and shift hold at the pads). Joining the grouping instead added a level and doubled the skew.
 set leaf_size 8
 set leaf_span 100.0
 set gate_leaf_size 4
 set gate_leaf_span 50.0
 set branch_size 4
-set test_mux_level 5
+set test_mux_depth 2
 set trunk_step 300.0
 set ::buffer_master [$db findMaster sg13g2_buf_16]
 set gate_pattern {sg13g2_*lgcp*}
@@ -167,15 +168,13 @@ foreach group [split_groups $free $leaf_size $leaf_span] {
   lappend leaves [list $x $y [$buffer findITerm A]]
   incr index
 }
-puts "Clock tree of clk: [llength $sinks] sinks, [llength $leaves] leaf drivers ($copies clock gate copies), [llength $test_muxes] test clock muxes at level $test_mux_level"
+puts "Clock tree of clk: [llength $sinks] sinks, [llength $leaves] leaf drivers ($copies clock gate copies), [llength $test_muxes] test clock muxes"
 
 # BRANCH LEVELS
 set level 1
 set items $leaves
-while { [llength $items] > 1 || $level <= $test_mux_level } {
-  if { $level == $test_mux_level } {
-    set items [concat $items $test_muxes]
-  }
+set branches [dict create]
+while { [llength $items] > 1 } {
   set next {}
   set index 0
   foreach group [split_groups $items $branch_size 1e6] {
@@ -187,6 +186,7 @@ while { [llength $items] > 1 || $level <= $test_mux_level } {
       [lindex $item 2] connect $net
     }
     lappend next [list $x $y [$buffer findITerm A]]
+    dict lappend branches $level [list $x $y $net]
     incr index
   }
   puts "Clock tree of clk: level $level, [llength $next] buffers"
@@ -195,6 +195,22 @@ while { [llength $items] > 1 || $level <= $test_mux_level } {
 }
 lassign [lindex $items 0] top_x top_y
 set top [lindex [lindex $items 0] 2]
+
+# TEST CLOCK MUXES
+set mux_level [expr { $level - 1 - $test_mux_depth }]
+foreach mux $test_muxes {
+  lassign $mux x y iterm
+  set nearest ""
+  foreach branch [dict get $branches $mux_level] {
+    set distance [expr { abs([lindex $branch 0] - $x) + abs([lindex $branch 1] - $y) }]
+    if { $nearest == "" || $distance < $nearest_distance } {
+      set nearest [lindex $branch 2]
+      set nearest_distance $distance
+    }
+  }
+  $iterm connect $nearest
+  puts "Clock tree of clk: [[$iterm getInst] getName] on [$nearest getName], [microns $nearest_distance] um away"
+}
 
 # TRUNK
 # The root buffer stands at the core's north edge below the pad, and repeaters every

@@ -39,6 +39,38 @@ proc limit_drivers {} {
   return [lsort -unique $drivers]
 }
 
+# A buffer that a repair puts in front of a load leaves that load's antenna diode on the old net,
+# where it can lie a millimetre from every other pin; on two carrier pads' nets such diodes made
+# the pad's slew limit fail. They are removed, and the antenna repair after routing puts diodes
+# back where the new nets need them.
+proc remove_stranded_diodes {} {
+  set block [ord::get_db_block]
+  set limit [expr { 50 * [$block getDbUnitsPerMicron] }]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_antennanp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest [expr { 2 * $limit }]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] != $inst } {
+        lassign [[$iterm getInst] getLocation] other_x other_y
+        set nearest [expr { min($nearest, abs($other_x - $x) + abs($other_y - $y)) }]
+      }
+    }
+    if { $nearest > $limit } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "ECO: $removed antenna diodes more than 50 um from their nets' other pins removed"
+}
+
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -74,6 +106,7 @@ global_route -start_incremental
 # use none. Slew and capacitance are repaired with test_mode free, so that the net that selects
 # every clock mux across the die is buffered like any other.
 set_dont_use [get_lib_cells sg13g2_buf_1]
+remove_stranded_diodes
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
@@ -125,13 +158,16 @@ eco_report "functional mode after the shift repair"
 set resized 0
 foreach name [limit_drivers] {
   set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if { $inst == "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] } {
     continue
   }
   foreach stronger [list [expr { $drive * 2 }] [expr { $drive * 4 }]] {
-    set master [get_lib_cells -quiet */${function}_$stronger]
-    if { $master != "" } {
-      replace_cell [get_cells $name] [lindex $master 0]
+    set master [[ord::get_db] findMaster ${function}_$stronger]
+    if { $master != "NULL" } {
+      $inst swapMaster $master
       incr resized
       break
     }
@@ -140,35 +176,7 @@ foreach name [limit_drivers] {
 puts "ECO: $resized drivers over a limit resized"
 eco_report "limits resized"
 
-# STRANDED DIODES
-# A buffer that the repair puts in front of a load leaves that load's antenna diode on the old
-# net, where it can lie a millimetre from every other pin; on two carrier pads' nets such diodes
-# made the pad's slew limit fail. They are removed, and the antenna repair after routing puts
-# diodes back where the new nets need them.
-set stranded 0
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_antennanp* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set net [[$inst findITerm A] getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set nearest 1e12
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] == $inst } {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] other_x other_y
-    set nearest [expr { min($nearest, abs($other_x - $x) + abs($other_y - $y)) }]
-  }
-  if { $nearest > 50 * [$block getDbUnitsPerMicron] } {
-    odb::dbInst_destroy $inst
-    incr stranded
-  }
-}
-puts "ECO: $stranded antenna diodes more than 50 um from their nets' other pins removed"
+remove_stranded_diodes
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so that legalization moves only the others.
