@@ -9,6 +9,7 @@ foreach name $::delay_cells {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # With both corners in one session, the forwarded clock's latency mixes them (slow data against
 # a fast strobe), so the egress outputs read 4 ns short of setup and 2 ns short of hold at once.

@@ -1,0 +1,106 @@
+# BALANCE OF THE CLK TREE
+# The scripted tree reaches every sink through the same number of levels, but its branches carry
+# unequal wire, and at the tree step clk's registers spread over 0.8 ns at slow. Each pass walks
+# the tree from the root and puts one buffer in front of every node whose sinks are all reached
+# more than $balance_step ns before the latest sink, without going below such a node, so that
+# the delay goes in as high in the tree as it can. The arrivals are timed again between passes.
+set balance_step 0.1
+set balance_passes 12
+set balance_master sg13g2_buf_2
+
+# A node is a tree buffer or a clock gate; everything else on a tree net is a sink, and only
+# registers and SRAMs count for the balance.
+proc balance_node_input { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match clktree_* [$inst getName]] || [string match clkbalance_* [$inst getName]] } {
+    return [$inst findITerm A]
+  }
+  if { [string match sg13g2_*lgcp* $master] } {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+proc balance_node_output { inst } {
+  if { [string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return [[$inst findITerm X] getNet]
+}
+
+# Latest sink arrival below each node, in ns, or -1 where the node has no register or SRAM below it
+proc balance_latest { inst } {
+  set latest -1
+  set net [balance_node_output $inst]
+  if { $net == "NULL" } {
+    return $latest
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [balance_node_input $load] != "NULL" } {
+      set below [balance_latest $load]
+    } elseif { [[$load getMaster] isSequential] || [[$load getMaster] getType] == "BLOCK" } {
+      set below [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    } else {
+      continue
+    }
+    set latest [expr { max($latest, $below) }]
+    dict set ::balance_latest_of [$load getName] $below
+  }
+  dict set ::balance_latest_of [$inst getName] $latest
+  return $latest
+}
+
+proc balance_walk { inst target } {
+  set net [balance_node_output $inst]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set input [balance_node_input $load]
+    if { ![$iterm isInputSignal] || $input == "NULL" } {
+      continue
+    }
+    set latest [dict get $::balance_latest_of [$load getName]]
+    if { $latest < 0 } {
+      continue
+    }
+    if { $target - $latest > $::balance_step } {
+      lassign [$load getLocation] x y
+      set name clkbalance_$::balance_count
+      insert_buffer -buffer_cell $::balance_master -load_pins [get_pins [$load getName]/[[$input getMTerm] getName]] \
+        -buffer_name $name -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr ::balance_count
+    } else {
+      balance_walk $load $target
+    }
+  }
+}
+
+set balance_root [[ord::get_db_block] findInst clktree_root]
+set ::balance_count 0
+for { set pass 0 } { $pass < $balance_passes } { incr pass } {
+  estimate_parasitics -placement
+  set ::balance_latest_of [dict create]
+  set target [balance_latest $balance_root]
+  set before $::balance_count
+  set earliest $target
+  dict for { name latest } $::balance_latest_of {
+    set inst [[ord::get_db_block] findInst $name]
+    if { $latest >= 0 && ([[$inst getMaster] isSequential] || [[$inst getMaster] getType] == "BLOCK") } {
+      set earliest [expr { min($earliest, $latest) }]
+    }
+  }
+  puts [format "Clock balance: pass %d, clk sinks from %.3f to %.3f ns" $pass $earliest $target]
+  balance_walk $balance_root $target
+  if { $::balance_count == $before } {
+    break
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if { [string match clkbalance_* [$net getName]] } {
+    $net setSigType CLOCK
+  }
+}
+puts "Clock balance: $::balance_count buffers of $balance_master"
