@@ -4,9 +4,9 @@
 # the tree from the root and puts one buffer in front of every node whose sinks are all reached
 # more than $balance_step ns before the latest sink, without going below such a node, so that
 # the delay goes in as high in the tree as it can. The arrivals are timed again between passes.
-set balance_step 0.1
+set ::balance_step 0.1
 set balance_passes 12
-set balance_master sg13g2_buf_2
+set ::balance_master sg13g2_buf_2
 
 # A node is a tree buffer or a clock gate; everything else on a tree net is a sink, and only
 # registers and SRAMs count for the balance.
@@ -103,4 +103,4 @@ foreach net [[ord::get_db_block] getNets] {
     $net setSigType CLOCK
   }
 }
-puts "Clock balance: $::balance_count buffers of $balance_master"
+puts "Clock balance: $::balance_count buffers of $::balance_master"
