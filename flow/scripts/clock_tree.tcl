@@ -10,16 +10,16 @@ set db [ord::get_db]
 # A clock gate's sinks are split into leaf groups, and each group gets a copy of the gate with
 # the same enables, so that no gate drives a spread-out group and gated registers are clocked at
 # the depth of the others. The other clocks' trees are left to the tree builder.
-# Each test clock mux takes clk from the nearest buffer of the lowest branch level, not from a
-# leaf. In test mode the carrier and SPI registers are clocked through a mux and their own tree of
-# about four levels, so on a leaf they came 1.2 ns after clk's own registers (shift port skew and
-# shift hold at the pads). Joining the grouping instead added a level and doubled the skew.
+# Each test clock mux takes clk from the nearest buffer of branch level 4, not from a leaf. In test
+# mode the carrier and SPI registers are clocked through a mux and their own tree of about four
+# levels, so on a leaf they came 1.2 ns after clk's own registers (shift port skew and shift hold
+# at the pads). Joining the grouping instead added a level and doubled the skew.
 set leaf_size 8
 set leaf_span 100.0
 set gate_leaf_size 4
 set gate_leaf_span 50.0
 set branch_size 4
-set test_mux_level 1
+set test_mux_level 4
 set trunk_step 300.0
 set ::buffer_master [$db findMaster sg13g2_buf_16]
 set gate_pattern {sg13g2_*lgcp*}
