@@ -748,7 +748,8 @@ Clock tree
 The tree of ``clk`` is built by script before the tree builder runs, from the placed sinks.
 It is built for 0.2 ns of slew at every clock pin at slow, which both modes' constraints
 state (``set_max_transition -clock_path``). Every sink is reached through the same number of
-levels, so the tree is balanced by structure rather than by delay tuning.
+levels. The branches still carry unequal wire, so a balance pass then adds delay where the sinks
+come early.
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +767,11 @@ levels, so the tree is balanced by structure rather than by delay tuning.
    * - gated leaves
      - each clock gate's registers split into groups of at most four within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer
    * - buffer list
-     - ``sg13g2_buf_16`` alone, so that every level has the same drive
+     - ``sg13g2_buf_16`` alone, so that every level has the same drive, and ``sg13g2_buf_2`` for the balance
+   * - balance
+     - passes that time the tree with placement parasitics and put one ``sg13g2_buf_2`` in front of every tree buffer or clock gate whose registers and SRAM clock pins all come more than 0.1 ns before the latest sink of ``clk``, as high in the tree as that holds, for at most twelve passes
+   * - test clock muxes
+     - each mux's ``clk`` input on the nearest buffer of branch level 4, so that in the shift mode the carrier and SPI registers, which have a tree of about four levels of their own behind the mux, come near the depth of ``clk``'s registers
 
 The carrier clocks and ``spi_sclk`` reach only their lanes' capture, packer and FIFO write
 registers and the SPI shift register, near their pads, and their trees are left to the tree
@@ -775,12 +780,13 @@ non-default rule, an SRAM's clock pin is not put on the leaf of its capture regi
 egress output registers and the ``eg_clk`` delay line get no branch of their own and join the
 leaves nearest to them in the egress strip. These three were asked of the tree and are open.
 
-On the final database of the make signoff of 2f49d94 the tree has 3,421 sinks, 1,061 leaf
-drivers (575 of them clock gate copies), seven branch levels and two trunk repeaters, 1,557
-cells in all. clk reaches its registers in 2.07 to 3.00 ns at slow, a skew of 0.925 ns against
-the 0.3 ns aimed at, and 104 of the 10,185 tree pins exceed 0.2 ns of slew at slow (run record
-*make signoff of the closure changes*). The skew comes from the branch levels' unequal wire,
-since the tree is balanced in levels and not in delay.
+On the final database of the make signoff of 2f49d94, before the balance pass and with the test
+clock muxes on leaves, the tree had 3,421 sinks, 1,061 leaf drivers (575 of them clock gate
+copies), seven branch levels and two trunk repeaters, 1,557 cells in all. clk reached its
+registers in 2.07 to 3.00 ns at slow, a skew of 0.925 ns against the 0.3 ns aimed at, and 104
+of the 10,185 tree pins exceeded 0.2 ns of slew at slow (run record *make signoff of the
+closure changes*). The skew came from the branch levels' unequal wire. The tree trials that
+led to the balance pass and the mux level are in the run record *Clock tree balance*.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,7 +69,7 @@ place: place_global
 # CLOCK TREE
 cts: place
 	@$(call LATER_STAGE,4_cts.odb) $(ROOT)/flow/cts.mk $(FLOW_SCRIPTS)/cts_pre.tcl \
-	  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/cts_post.tcl \
+	  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/cts_post.tcl \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
 # ROUTING
