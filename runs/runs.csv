@@ -38,3 +38,7 @@ release_home_north,3_3 global placement,,,,,,,the release controller's region at
 outline_attempt2_trial_c,5_1 global route,0.27,0.0,,0 after 15 iterations,,,shared halos in row 3 and channel B at 170 um (die 3482 by 2422 um): setup +0.27 ns at slow after global-route repair (own analysis; flow's two-corner report -0.28); 5.30 m of wire; 218 hold buffers; adopted
 make_signoff_closure,6 sign-off,-0.183,-0.354,-1.627,0,0,805496,make signoff from a clean checkout of 333b76a resumed at the final stage with 2f49d94: SIGNOFF FAIL on crossings (entry added since; passes alone) and record; slack clocks electrical open; drc lvs ir antenna grid gatesim pass; func hold met; own checks pass but the clock report
 make_signoff_closure_record,6 sign-off,-0.183,-0.354,-1.627,,0,805496,whole signoff run --record of the make_signoff_closure database with the crossing entry and the new feed points: SIGNOFF OPEN (26 passed; slack clocks electrical open); runs/signoff.csv rewritten
+clock_trial_e,5_1 global route,0.057,0.0,-0.036,0,,,test clock muxes on the nearest buffer two levels below the top of clk's tree: clk 2.632 to 3.425 ns in func and 2.632 to 3.761 ns in shift at the tree step (placement estimate); 1368 hold buffers at the tree step; setup and hold from the flow's repair after global route
+clock_trial_g,5_1 global route,0.057,0.0,0.050,0,,,trial E with the balance pass (2605 sg13g2_buf_2): clk 3.911 to 4.183 ns in func and 2.846 to 4.208 ns in shift at the tree step; 1527 hold buffers at the tree step
+clock_trial_h,4 clock tree,-0.469,,0.050,,,,balance with the muxes on branch level 1: carrier registers 0.8 ns after clk's own in shift; not routed
+clock_trial_i,4 clock tree,-0.472,,0.050,,,,balance with the muxes on branch level 4 (adopted): clk 3.903 to 4.197 ns in func and 3.358 to 4.755 ns in shift at the tree step; 1551 hold buffers; setup at the tree step before global route repair
