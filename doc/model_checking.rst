@@ -157,6 +157,11 @@ which took 6 min 38 s in all. ``make model-findings`` took 6 min 50 s and reprod
 findings below. A bounded search with two threads does not repeat its state count exactly
 from run to run.
 
+The ``FIX_FAIL_DRAIN`` finding is not reproduced reliably within the five-minute limit. Its
+counterexample lies at about 7.9 million states with one thread (620 s). With two threads one
+run found it at 3.82 million states in 125 s, and another reached the limit at about 7.66
+million states without it, so ``make model-findings`` can fail on that finding alone.
+
 Findings
 --------
 
