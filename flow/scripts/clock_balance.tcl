@@ -1,15 +1,12 @@
 # BALANCE OF THE CLK TREE
-# The scripted tree reaches every sink through the same number of levels, but its branches carry
-# unequal wire, and at the tree step clk's registers spread over 0.8 ns at slow. Each pass walks
-# the tree from the root and puts one buffer in front of every node whose sinks are all reached
-# more than $balance_step ns before the latest sink, without going below such a node, so that
-# the delay goes in as high in the tree as it can. The arrivals are timed again between passes.
+# The scripted tree has equal levels but unequal wire, so clk's registers spread over 0.8 ns at
+# slow after the tree step.
 set ::balance_step 0.1
 set balance_passes 12
 set ::balance_master sg13g2_buf_2
 
-# A node is a tree buffer or a clock gate; everything else on a tree net is a sink, and only
-# registers and SRAMs count for the balance.
+# TREE NODES
+# Only registers and SRAMs count as sinks for the balance.
 proc balance_node_input { inst } {
   set master [[$inst getMaster] getName]
   if { [string match clktree_* [$inst getName]] || [string match clkbalance_* [$inst getName]] } {
@@ -28,7 +25,7 @@ proc balance_node_output { inst } {
   return [[$inst findITerm X] getNet]
 }
 
-# Latest sink arrival below each node, in ns, or -1 where the node has no register or SRAM below it
+# Latest arrival below a node in ns, or -1 without a register or SRAM below it
 proc balance_latest { inst } {
   set latest -1
   set net [balance_node_output $inst]
@@ -54,6 +51,8 @@ proc balance_latest { inst } {
   return $latest
 }
 
+# A node whose sinks all arrive more than $balance_step ns early gets one buffer, and the walk
+# stops there, so that the delay goes in as high in the tree as it can.
 proc balance_walk { inst target } {
   set net [balance_node_output $inst]
   foreach iterm [$net getITerms] {
@@ -78,6 +77,7 @@ proc balance_walk { inst target } {
   }
 }
 
+# BALANCE PASSES
 set balance_root [[ord::get_db_block] findInst clktree_root]
 set ::balance_count 0
 for { set pass 0 } { $pass < $balance_passes } { incr pass } {

@@ -2,23 +2,20 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # CLOCK TREE OF clk
-# The clock pad drives a root buffer at the core's north edge, and a trunk of repeaters takes the
-# clock from there to the middle of the array, where a balanced tree starts. Every sink of clk is
-# reached through the same number of levels: leaf groups of at most eight sinks within 100 um, each
-# driven by a leaf buffer, or of four within 50 um behind a clock gate, whose drive is weaker, then
-# levels of at most four drivers up to the trunk.
-# A clock gate's sinks are split into leaf groups, and each group gets a copy of the gate with
-# the same enables, so that no gate drives a spread-out group and gated registers are clocked at
-# the depth of the others. The other clocks' trees are left to the tree builder.
-# Each test clock mux takes clk from the nearest buffer of branch level 4, not from a leaf. In test
-# mode the carrier and SPI registers are clocked through a mux and their own tree of about four
-# levels, so on a leaf they came 1.2 ns after clk's own registers (shift port skew and shift hold
-# at the pads). Joining the grouping instead added a level and doubled the skew.
+# The tree of clk is built here rather than by the tree builder, so that every sink lies the same
+# number of levels below the trunk. The other clocks' trees are left to the tree builder.
 set leaf_size 8
 set leaf_span 100.0
+
+# A clock gate drives less than a leaf buffer, so its groups are smaller.
 set gate_leaf_size 4
 set gate_leaf_span 50.0
 set branch_size 4
+
+# The test clock muxes take clk from branch level 4 rather than from a leaf. In test mode the
+# carrier and SPI registers sit behind a mux and about four levels of their own tree, so on a leaf
+# they were clocked 1.2 ns after clk's own registers, which cost shift skew and shift hold at the
+# pads. Joining the muxes to the leaf grouping added a level and doubled that skew.
 set test_mux_level 4
 set trunk_step 300.0
 set ::buffer_master [$db findMaster sg13g2_buf_16]
@@ -29,10 +26,10 @@ proc pin_location { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Groups of at most $size items ({x y payload}) and at most $span um across, split along the
-# wider side in proportion to the number of groups that each half needs. Where the items lie in
-# bands on either side of an SRAM row, or a few stand apart, the split goes through the widest gap
-# instead, so that no group straddles a row and no driver lands on an SRAM.
+# GROUPING
+# Where items lie in bands on either side of an SRAM row, or a few stand apart, a group is split
+# at the widest gap rather than by count. This keeps groups from straddling a row and keeps their
+# drivers off the SRAMs.
 set ::band_gap [dbu 40.0]
 
 proc split_groups { items size span } {
@@ -63,7 +60,8 @@ proc split_groups { items size span } {
                  [split_groups [lrange $sorted $first end] $size $span]]
 }
 
-# The middle of the items' bounding box, which keeps the longest branch short
+# A driver goes to the middle of its group's bounding box, not to the mean of its sinks, to keep
+# the longest branch short.
 proc centre { items } {
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
@@ -103,7 +101,8 @@ foreach iterm [$root_net getITerms] {
 }
 
 # LEAF GROUPS
-# Free-running sinks form leaf groups together. Each clock gate's sinks form groups of their own.
+# A clock gate's sinks are split into groups of their own, and each group gets a copy of the gate
+# with the same enables. A single gate would drive a spread-out group and clock it late.
 set free {}
 set leaves {}
 set test_muxes {}
@@ -212,8 +211,8 @@ foreach mux $test_muxes {
 }
 
 # TRUNK
-# The root buffer stands at the core's north edge below the pad, and repeaters every
-# $trunk_step um take the trunk straight south, then along the row to the top of the tree.
+# The trunk runs straight south from the root buffer below the pad, then along the row to the top
+# of the tree.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [pin_location [$pad findITerm p2c]] pad_x pad_y
 set root_x $pad_x

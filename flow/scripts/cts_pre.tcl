@@ -1,6 +1,6 @@
 # DELAY CELLS
-# The tree builder moves the delay line's inverter onto a leaf, which reconnects the first delay
-# cell, so their dont_touch is lifted for the tree and set again after it.
+# The delay cells' dont_touch is lifted for the tree and set again after it, because the tree
+# builder moves the delay line's inverter onto a leaf and reconnects the first delay cell.
 set ::delay_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [$inst isDoNotTouch] && [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
@@ -12,8 +12,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 # OTHER CLOCKS
-# The carrier and SPI clocks reach their registers through the test clock muxes and the lane
-# FIFOs' row gates. The tree builder gets those nets alone, since clk's tree stands already.
+# The tree builder gets only the carrier and SPI clock nets, traced through the test clock muxes
+# and the lane FIFOs' row gates, because clk's tree is already built.
 set other_nets {}
 foreach port {rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
   set pending {}
