@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# The global router's layer adjustments, and its incremental routes with congestion allowed
+# Global route settings
 source $::env(ROOT)/flow/scripts/grt_pre.tcl
 
 proc eco_report { title } {
@@ -16,7 +16,7 @@ proc cell_print { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Drivers of the nets that still break the slew or capacitance limit at sign-off's loads
+# Drivers of nets over a slew or capacitance limit
 proc limit_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -39,10 +39,9 @@ proc limit_drivers {} {
   return [lsort -unique $drivers]
 }
 
-# A buffer that a repair puts in front of a load leaves that load's antenna diode on the old net,
-# where it can lie a millimetre from every other pin; on two carrier pads' nets such diodes made
-# the pad's slew limit fail. They are removed, and the antenna repair after routing puts diodes
-# back where the new nets need them.
+# Antenna diodes far from the other pins of their net are removed, and the antenna repair after
+# routing puts back what the new nets need. A repair buffer leaves its load's diode on the old net,
+# up to a millimetre away, and on two carrier pads' nets such diodes broke the pad's slew limit.
 proc remove_stranded_diodes {} {
   set block [ord::get_db_block]
   set limit [expr { 50 * [$block getDbUnitsPerMicron] }]
@@ -80,9 +79,8 @@ proc net_pins { net } {
 }
 
 # SIGN-OFF PARASITICS
-# Sign-off's own extraction of the routed database, one file a corner, so that the repair sees
-# the loads that sign-off will time. Nets that the repair adds or changes fall back to placement
-# estimates.
+# The repair reads sign-off's own extraction of the routed database, so that it sees the loads
+# that sign-off will time. Nets that the repair adds or changes fall back to placement estimates.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
@@ -102,29 +100,30 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # FUNCTIONAL MODE
-# Routed sg13g2_buf_1 repeaters drove 140 to 460 fF and made the worst setup paths, so repairs
-# use none. Slew and capacitance are repaired with test_mode free, so that the net that selects
-# every clock mux across the die is buffered like any other.
+# Repairs use no sg13g2_buf_1, because routed ones drove 140 to 460 fF and made the worst setup
+# paths.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 remove_stranded_diodes
+
+# Slew and capacitance are repaired with test_mode free, so that the net that selects every clock
+# mux across the die is buffered like any other.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_clock_nets
 
-# With buffer removal allowed, the first setup pass stopped at once on GRT-0703, a pin without a
-# global route segment, so no setup pass removes buffers.
+# No setup pass removes buffers, because with removal allowed the first pass stopped at once on
+# GRT-0703 (a pin without a global route segment).
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 eco_report "functional mode repaired"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # SHIFT MODE
-# The flow's constraints time the functional mode alone. In shift mode every flop runs on clk at
-# 40 ns and the tester drives the inputs 1 ns after its edge, as in the shift mode's own
-# constraints, so the hold and removal paths from the pins and between the clock muxes' trees are
-# repaired here. The multicycle paths give clk's 10 ns setup the shift period and leave hold on
-# the same edge.
+# The hold and removal paths of shift mode are repaired here, because the flow's constraints time
+# the functional mode alone. As in the shift mode's own constraints, every flop runs on clk at
+# 40 ns, and the tester drives the inputs 1 ns after the edge. The multicycle paths stretch clk's
+# 10 ns setup to the shift period and leave hold on the same edge.
 set tester_inputs [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
 set tester_outputs [get_ports {spi_miso irq}]
 set_case_analysis 1 [get_ports test_mode]
@@ -134,11 +133,11 @@ unset_path_exceptions -hold -from [get_ports {eg_ready rst_n}]
 set_input_delay -clock clk -min 1.0 -add_delay $tester_inputs
 set_output_delay -clock clk -min -1.0 -add_delay $tester_outputs
 eco_report "shift mode"
-# The carrier inputs keep their functional bounds to the carrier clocks here, and test mode puts
-# the capture flops on clk, so the crossings' 8 ns bound limited the pads' paths to 1.5 ns of
-# delay and stopped the repair at -1.04 ns (RSZ-0064). Shift mode itself gives those paths 40 ns,
-# so the hold repair may break this session's setup, and the functional setup repair below
-# judges the result.
+
+# This hold repair may break setup, because the carrier inputs keep their functional 8 ns crossing
+# bound here although shift mode gives those paths 40 ns. With their capture flops on clk, that
+# bound left the pads' paths 1.5 ns and stopped the repair at -1.04 ns (RSZ-0064). The functional
+# setup repair below judges the result.
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 eco_report "shift mode repaired"
 
@@ -153,8 +152,8 @@ repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 eco_report "functional mode after the shift repair"
 
 # LIMITS LEFT OVER
-# repair_design judges a net by its placement estimate once it has touched it, so a few drivers
-# stayed over their limits at sign-off's loads. Each goes up one drive strength.
+# Drivers still over a limit at sign-off's loads go up one drive strength, because repair_design
+# judges a net by its placement estimate once it has touched it.
 set resized 0
 foreach name [limit_drivers] {
   set inst [$block findInst $name]
@@ -176,6 +175,7 @@ foreach name [limit_drivers] {
 puts "ECO: $resized drivers over a limit resized"
 eco_report "limits resized"
 
+# STRANDED DIODES
 remove_stranded_diodes
 
 # PLACEMENT OF NEW AND RESIZED CELLS

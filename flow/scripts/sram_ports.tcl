@@ -1,11 +1,10 @@
 set block [ord::get_db_block]
 
 # SRAM PORT REGISTERS AND TIES
-# The registers that drive an SRAM's inputs, the registers that capture its read data and the
-# ties of its test and mask pins are placed by script along its pin edge, each at its own pin.
-# Left to the placer, bank 6's write data registers landed in the north strip and their wires ran
-# round the bank past the kept corner. The cells stay fixed through global placement only, so
-# that repair and legalization may still resize and move them.
+# An SRAM's input registers, read data captures and pin ties are placed by script along its pin
+# edge, because the placer put bank 6's write data registers in the north strip with wires round
+# the bank past the kept corner. They stay fixed through global placement only, so that repair
+# and legalization can still resize and move them.
 set port_rows 8
 
 proc pin_x { iterm } {
@@ -22,7 +21,7 @@ proc net_driver { net } {
   return ""
 }
 
-# Rows beside the pin edge, nearest first, that span the SRAM
+# Rows along the pin edge, nearest first
 proc edge_rows { sram count } {
   set box [$sram getBBox]
   set pins_up [expr { [$sram getOrient] == "MX" }]
@@ -45,8 +44,8 @@ proc edge_rows { sram count } {
   return [lmap entry [lrange $rows 0 [expr { $count - 1 }]] { lindex $entry 1 }]
 }
 
-# Cells go to one row in order of their pin, each centred on it where the row has room. SRAMs
-# are taken from west to east, so a row's next free site only moves east.
+# ROW PLACEMENT
+# SRAMs are taken from west to east, so a row's next free site only moves east.
 set ::row_next [dict create]
 
 proc place_in_row { row cells } {
@@ -75,6 +74,7 @@ proc place_in_row { row cells } {
   return $placed
 }
 
+# PORT CELLS BY SRAM
 set placed_registers 0
 set placed_ties 0
 set srams [lmap inst [concat [macro_insts $::bank_master] [macro_insts $::meta_master]] {

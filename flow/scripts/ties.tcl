@@ -1,9 +1,7 @@
 # TIE CELLS
-# Synthesis leaves one tie of each kind. It is split here into ties of eight loads, the Liberty
-# fanout limit. SRAM pins are taken along each SRAM's edge, so that a tie serves neighbouring pins
-# of one SRAM, and other loads in name order, so that the bits of a register share one. The stock repair
-# gives every load a tie of its own (one per flop without a reset), and places the new ties at
-# their loads, which for SRAM pins lies inside the SRAM.
+# The single tie of each kind from synthesis is split here into ties of eight loads, the Liberty
+# fanout limit. The stock repair gives every load its own tie (one per flop without a reset) and
+# places it at the load, which for an SRAM pin lies inside the SRAM.
 set block [ord::get_db_block]
 set tie_fanout 8
 foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
@@ -16,6 +14,8 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
     }
     # Each SRAM's pins form a group of their own, since a tie shared with a register elsewhere
     # was placed between the two, 1.5 mm from the SRAM pins of bank 5 (1.2 ns of slew at typical).
+    # SRAM pins are sorted along the edge and other loads by name, so that neighbouring pins and
+    # the bits of one register share a tie.
     set groups [dict create]
     foreach iterm [$net getITerms] {
       set load_inst [$iterm getInst]
@@ -45,8 +45,8 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
 
     # The first chunk stays on the synthesized tie
     for { set index 1 } { $index < [llength $chunks] } { incr index } {
-      # The net takes a name of its own, since a SPEF reader takes a net named like a cell for
-      # that cell's pins.
+      # The new net is named unlike the cell, because a SPEF reader takes a net named like a
+      # cell for that cell's pins.
       set name [$tie getName]_$index
       set new_tie [odb::dbInst_create $block $master $name]
       set new_net [odb::dbNet_create $block ${name}_net]
