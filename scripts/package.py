@@ -1,8 +1,8 @@
 import math
 
 # ASSUMED PACKAGE
-# 88-lead QFN until the package drawing is chosen. Lengths in um, origin at the body's centre,
-# die mounted north side up at the centre.
+# An 88-lead QFN is assumed until the package drawing is chosen. Lengths are in um from the
+# body's centre, where the die is mounted north side up.
 BODY = 10000.0
 PITCH = 400.0
 LEADS_PER_SIDE = 22

@@ -25,10 +25,8 @@ OUTLINES = [(189, 0), (189, 4)]
 BOND_PAD = "bondpad"
 
 # FILL PATTERN
-# One cell holds an Activ:filler square crossed by a GatPoly:filler bar with 0.8 um end caps
-# (GFil.j). The cells sit on a 5 um grid whose columns are staggered by 2.5 um, which gives a
-# 1.6 um Activ:filler space and GatPoly:filler spaces of 0.9 um and 3.4 um. The bar is 1.6 um
-# high, since the kit's 1.4 um left global GatPoly at 14.81% of the die against 15% (GFil.g).
+# The GatPoly:filler bar is 1.6 um high, because the kit's 1.4 um left global GatPoly at 14.81%
+# of the die against 15% (GFil.g). Its 0.8 um end caps meet GFil.j.
 ACTIV_BOX = pya.DBox(0.8, 0.0, 4.2, 3.4)
 GATPOLY_BOX = pya.DBox(0.0, 0.9, 5.0, 2.5)
 ROW_STEP = pya.DVector(5.0, 2.5)
@@ -93,10 +91,8 @@ layout.read(input)  # noqa: F821
 top = layout.top_cell()
 
 # FILL FRAME
-# Fill stays inside the seal ring's inner edge and off every placed cell, macro, pad and corner
-# cell. Outlines come from the child cells only, since the top cell's own outline covers the die.
-# Bond pads have no outline, so their boxes are kept out too, since no device layer may lie over
-# a cell.
+# Outlines come from the child cells only, because the top cell's own outline covers the die.
+# Bond pads have no outline, so their boxes are cut out as well.
 seal = shapes(EDGESEAL)
 seal.merge()
 frame = seal.holes()
@@ -129,6 +125,7 @@ top.fill_region(allowed, fill_cell.cell_index(), footprint,
                 pya.Vector(micron(ROW_STEP.x), micron(ROW_STEP.y)),
                 pya.Vector(micron(COLUMN_STEP.x), micron(COLUMN_STEP.y)),
                 pya.Point(0, 0), None, pya.Vector(0, 0), None, pya.Box())
+
 # The fill goes into the top cell as plain shapes, since sign-off holds the GDS's cells to the
 # database's.
 count = 0

@@ -44,6 +44,7 @@ proc reported { command pattern } {
 }
 
 set unit [reported report_units {(?n)^\s*time\s+(\S+)}]
+
 # A top-level port drives the wire to its pad, which the SPEF may leave out. Such drivers
 # are counted apart from those of cells.
 lassign [reported {report_parasitic_annotation -report_unannotated} \

@@ -28,6 +28,7 @@ kinds = ["die", "pad", "sram", "cell", "corner", "band0", "band1", "band2", "ban
          "clocks", "other"]
 layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds)}
 cell.shapes(layers["die"]).insert(top.bbox())
+
 heatmap = globals().get("heatmap")
 overflow = globals().get("overflow")
 units = globals().get("units")
@@ -43,9 +44,12 @@ for inst in top.each_inst():
     else:
         continue
     cell.shapes(layers[kind]).insert(inst.cell_inst.bbox(source))
+
 if globals().get("corner"):
     x0, y0, x1, y1 = [float(value) for value in corner.split()]
     cell.shapes(layers["corner"]).insert(db.DBox(x0, y0, x1, y1))
+
+# Congestion overflow
 overflow = globals().get("overflow")
 if overflow:
     import re
@@ -60,11 +64,15 @@ if overflow:
                 band = "band%d" % min(4, edges)
                 cell.shapes(layers[band]).insert(db.DBox(*[float(value) for value in found.groups()]))
                 edges = None
+
+# Unit regions
 if units:
     with open(units) as table:
         for line in table:
             label, x0, y0, x1, y1 = line.split()
             cell.shapes(layers[label]).insert(db.DBox(float(x0), float(y0), float(x1), float(y1)))
+
+# Density heatmap
 if heatmap:
     with open(heatmap) as table:
         next(table)
