@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 
 # SRAM PORT REGISTERS AND TIES
-# An SRAM's input registers, read data captures and pin ties are placed by script along its pin
-# edge, because the placer put bank 6's write data registers in the north strip with wires round
-# the bank past the kept corner. They stay fixed through global placement only, so that repair
-# and legalization can still resize and move them.
+# An SRAM's input registers, read data captures and the ties of its test and mask pins are placed
+# by script along its pin edge, because the placer put bank 6's write data registers in the north
+# strip with wires round the bank past the kept corner. They stay fixed through global placement
+# only, so that repair and legalization can still resize and move them.
 set port_rows 8
 
 proc pin_x { iterm } {
