@@ -6,6 +6,38 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
 
+# SRAM INTERIORS
+# An SRAM leaves gaps between its upright Metal4 supply pins, and the routes that crossed bank 7
+# through them stalled detailed routing at about 110 shorts with VDD and VSS. A routing blockage
+# closes Metal4 over each SRAM but for a band at its pin edge, so that the crossings go up to
+# TopMetal1. A region adjustment of 1.0 on Metal4 there left global routing's resources unchanged.
+set pin_band [expr { 20 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_low [$box yMax]
+  set pin_high [$box yMin]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] == "POWER" || [$iterm getSigType] == "GROUND" } {
+      continue
+    }
+    set pin_low [expr { min($pin_low, [[$iterm getBBox] yMin]) }]
+    set pin_high [expr { max($pin_high, [[$iterm getBBox] yMax]) }]
+  }
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if { $pin_low - $y0 < $y1 - $pin_high } {
+    set y0 [expr { $y0 + $pin_band }]
+  } else {
+    set y1 [expr { $y1 - $pin_band }]
+  }
+  odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] $y0 [$box xMax] $y1
+  puts "Metal4 blocked over [$inst getName] from [ord::dbu_to_microns $y0] to [ord::dbu_to_microns $y1] um"
+}
+
 # CLOCK RULES
 # The tree's wide rules on its upper nets overflowed the gaps between the SRAMs, and the router
 # dropped them one net at a time, at about half a minute each. They are dropped here at once.
