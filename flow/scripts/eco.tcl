@@ -78,6 +78,20 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+# STARTING POINT
+# The cells and nets are taken before anything changes, so that every net that loses a diode is
+# routed again. Diodes are removed before the parasitics are read, since a removal after them
+# stopped the first repair on an inconsistent parasitics state (EST-0104).
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_print $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+remove_stranded_diodes
+
 # SIGN-OFF PARASITICS
 # The repair reads sign-off's own extraction of the routed database, so that it sees the loads
 # that sign-off will time. Nets that the repair adds or changes fall back to placement estimates.
@@ -87,23 +101,13 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 eco_report "routed database"
 
-# STARTING POINT
 remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_print $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
 global_route -start_incremental
 
 # FUNCTIONAL MODE
 # Repairs use no sg13g2_buf_1, because routed ones drove 140 to 460 fF and made the worst setup
 # paths.
 set_dont_use [get_lib_cells sg13g2_buf_1]
-remove_stranded_diodes
 
 # Slew and capacitance are repaired with test_mode free, so that the net that selects every clock
 # mux across the die is buffered like any other.
