@@ -179,8 +179,8 @@ foreach name [limit_drivers] {
 puts "ECO: $resized drivers over a limit resized"
 eco_report "limits resized"
 
-# STRANDED DIODES
-remove_stranded_diodes
+# A second removal here, inside the incremental route, left the antenna repair after detailed
+# routing with a destroyed diode in its data, and it crashed there (signal 11 in setDiodeLoc).
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so that legalization moves only the others.
