@@ -157,8 +157,13 @@ Murphi models that ``make model`` runs.
        ``clk`` and the former crossings are single-clock paths. The specification's modes,
        ``func`` and ``shift`` with ``scan_en`` at 1, timed that cycle in neither.
      - medium
-     - A capture mode in the constraints, built together with the clock trees. Open.
-     - none yet
+     - None needed. The shift mode leaves ``scan_en`` free, so sign-off's shift mode times the
+       functional paths too, at 40 ns with every flop on ``clk``. Its worst capture path from a
+       lane FIFO row (carrier clock in func) to a ``clk`` register is met with 32.5 ns of setup
+       and 1.9 ns of hold at slow and 36.9 ns and 0.76 ns at fast.
+     - ``make worst-paths`` in shift on the final database of the make signoff of 2f49d94
+       with sign-off's parasitics (runs/worst_paths_shift_slow.txt and
+       runs/worst_paths_shift_fast.txt)
    * - R18
      - The array of the first version, four rows of two banks east of the kept corner, set the core at
        about 2.6 mm by 1.95 mm. Its L leaves about 2.3 mm² beside the SRAMs before halos, so
