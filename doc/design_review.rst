@@ -161,9 +161,8 @@ Murphi models that ``make model`` runs.
        functional paths too, at 40 ns with every flop on ``clk``. Its worst capture path from a
        lane FIFO row (carrier clock in func) to a ``clk`` register is met with 32.5 ns of setup
        and 1.9 ns of hold at slow and 36.9 ns and 0.76 ns at fast.
-     - ``make worst-paths`` in shift on the final database of the make signoff of 2f49d94
-       with sign-off's parasitics (runs/worst_paths_shift_slow.txt and
-       runs/worst_paths_shift_fast.txt)
+     - the shift mode's worst-path reports of ``make worst-paths`` on the final database of
+       the make signoff of 2f49d94, with sign-off's parasitics
    * - R18
      - The array of the first version, four rows of two banks east of the kept corner, set the core at
        about 2.6 mm by 1.95 mm. Its L leaves about 2.3 mm² beside the SRAMs before halos, so
