@@ -42,3 +42,5 @@ clock_trial_e,5_1 global route,0.057,0.0,-0.036,0,,,test clock muxes on the near
 clock_trial_g,5_1 global route,0.057,0.0,0.050,0,,,trial E with the balance pass (2605 sg13g2_buf_2): clk 3.911 to 4.183 ns in func and 2.846 to 4.208 ns in shift at the tree step; 1527 hold buffers at the tree step
 clock_trial_h,4 clock tree,-0.469,,0.050,,,,balance with the muxes on branch level 1: carrier registers 0.8 ns after clk's own in shift; not routed
 clock_trial_i,4 clock tree,-0.472,,0.050,,,,balance with the muxes on branch level 4 (adopted): clk 3.903 to 4.197 ns in func and 3.358 to 4.755 ns in shift at the tree step; 1551 hold buffers; setup at the tree step before global route repair
+release_1_0_attempt_1,5_2 detailed route,-1.337,-1.9,-0.131,0,107,,make signoff from a fresh clone at 0ed4aa5: detailed routing stalled at 107 violations after 14 iterations (Metal4 shorts with the SRAM supply pins inside bank 7); stopped by hand; setup and hold from the flow's repair after global route
+release_1_0_attempt_2,5_2 detailed route,-1.337,-1.9,-0.131,0,,,same clone at a5049a6 with Metal4 blocked over the SRAMs: floorplan to routing again; detailed routing reached 0 violations after 38 iterations; the reroute after the antenna repair had not ended when the session's time ran short

@@ -1,0 +1,91 @@
+Release 1.0 attempt
+===================
+
+Release 1.0 was to be one ``make signoff`` from a fresh clone with ``build/`` linked to an empty
+folder, and ``signoff run --release`` on its database. The run below did not reach sign-off
+within the session, so release 1.0 has not been made and neither verdict exists. Its layout has
+the forward restart of design review S5, the clock tree balance and test clock mux level of the
+run record *Clock tree balance*, and the ECO stage's shift hold repair, limit resizing and diode
+removal. It ran at ``NUM_CORES=8``.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - what ran
+     - outcome
+   * - 1
+     - 0ed4aa5
+     - fresh clone, empty ``build/``, from synthesis
+     - detailed routing stalled at 107 violations after 14 iterations, the last taking over 17 minutes, and the run was stopped by hand
+   * - 2
+     - a5049a6
+     - same clone: floorplan to routing again, synthesis kept since its inputs were unchanged
+     - detailed routing reached 0 violations after 38 iterations; the reroute after the antenna repair was still running at «T»
+   * - 2, final stage
+     - cc98a17
+     - ECO stage, pulled into the clone during detailed routing
+     - «outcome»
+
+The commits between 0ed4aa5 and a5049a6 are the Metal4 blockage below, comment-only style
+edits of flow scripts and run records. The stamps hash every input's content, so the comment
+edits alone made the floorplan and every later stage run again. cc98a17 differs from a5049a6 in
+``flow/scripts/eco.tcl`` alone, an input of the final stage only.
+
+Detailed routing over bank 7
+----------------------------
+
+Synthesis to global routing were as in trial I of the clock tree trials (0 overflow, setup
+-1.337 ns on three endpoints and hold -0.131 ns on one after the global route repair, in the
+flow's two-corner view). Detailed routing then went::
+
+    28538  11518  10960  570  183  158  139  128  125  125  119  119  110  107
+
+and the violations were shorts between signal nets and VDD or VSS on Metal4, inside bank 7
+(x 2315 to 2328 um, y 1480 to 1754 um)::
+
+    violation type: Short
+        srcs: net:net13352 net:VSS
+        bbox = (2314.9400, 1629.0350) - (2315.1400, 1633.5250) on Layer Metal4
+
+The nets join channel B below bank 7 (y about 1440 um) to the north strip above it (y about
+1900 um). The SRAM's LEF leaves Metal4 tracks between its upright supply pins, so the router
+crossed the macro there and then could not clear the shorts with the supply pins. Commit
+a5049a6 puts a routing blockage on Metal4 over each SRAM but for a 20 um band at its pin edge.
+Global routing's resources and result did not change (the macro's own obstructions already
+close that area to it), but detailed routing could no longer take the gaps, and its
+violations moved to TopMetal1 and Metal5 beside bank 7 and cleared::
+
+    28292  11463  11039  546  205  ...  57  57  116  63  44  33  ...  8  15  6  6  2  2  2  0
+
+The reroute after the antenna repair started at 7,761 violations and fell more slowly
+(2420, 2103, 497, 316, 277, ..., 188, 165, 227, 123).
+
+ECO stage faults found on the previous database
+-----------------------------------------------
+
+The ECO stage's new steps were run in an OpenROAD session on the routed database and
+parasitics of the make signoff of 2f49d94 while the release run routed. Two faults showed:
+
+- Removing a stranded diode after ``global_route -start_incremental`` stopped the next
+  ``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``. The diodes are now
+  removed before the parasitics are read (commit 1373bba), and the repairs ran. On that
+  database the session's own figures were shift hold from -2.058 to +0.051 ns and functional
+  setup +0.202 ns after the shift repair, with no slew or capacitance pin over but the pads'.
+- ``repair_antennas`` after the ECO's detailed route crashed (signal 11 in
+  ``RepairAntennas::setDiodeLoc``, from ``dbInst::getBBox``) on the 22 nets that broke the
+  antenna rule. It crashed with one removal before the incremental route and with a second one
+  after the repairs (commit cc98a17 keeps only the first). The make signoff of 2f49d94 never
+  reached this call, since its ECO route left no antenna violation. A session without the
+  removal was started to find whether the removal is the cause: «result».
+
+What was not run
+----------------
+
+Neither ``make signoff``'s own sign-off run nor ``signoff run --release`` ran on this layout,
+and neither did the project's own checks, the hand-off views or their read-back. The README's
+figures therefore still come from the make signoff of 2f49d94.

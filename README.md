@@ -22,8 +22,14 @@ it the check passes on the same database. `record` failed because runs/signoff.c
 previous run's figures. A whole `signoff run --record` of that database at commit 2f49d94 with
 the entry and the new feed points then ended SIGNOFF OPEN (26 checks pass; slack, clocks and
 electrical open) and rewrote runs/signoff.csv. Figures below come from that run unless the row
-says otherwise. Commits after 2f49d94 change the RTL (the forward restart of design review S5),
-the testbench, documents and checks, so the layout does not yet include S5.
+says otherwise.
+
+Later commits change the RTL (the forward restart of design review S5), the clock tree (a
+balance pass and the test clock muxes on a branch level), the ECO stage (shift hold repair,
+leftover limit drivers, stranded diodes), the global route step (Metal4 blocked over the SRAMs)
+and documents and checks. None of them has been through sign-off yet. Release 1.0 has not been
+made: its `make signoff` reached the reroute after the antenna repair and did not reach
+sign-off within the session (run record *Release 1.0 attempt*).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -69,31 +75,43 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 - Setup misses by 0.183 ns at slow on two enables of channel 1's bus clock gate copies, which
   the scripted tree puts beside their registers about 1 mm from the enable's register.
-- Shift-mode hold misses at the carrier data pads (-1.627 ns at slow, -0.266 ns at fast): in
-  shift the capture flops take clk through the test clock muxes at 3.46 to 3.82 ns of insertion
-  (1.35 to 1.58 ns on their own clocks in func), and delay on
-  the pad paths would eat the carriers' functional setup. The shift mode's port skew (1.352 ns)
-  has the same cause.
-- The clk tree built by script has 0.925 ns of skew at slow against the 0.3 ns target, 104 pins
-  over its 0.2 ns clock-path slew, no non-default rule on the trunk, no branch of its own for the
-  egress, and SRAM clock pins grouped by the SRAM's centre. Its nets were named like their
-  drivers, which the final stage corrects before extraction. In the shift mode, with the
-  carrier and SPI registers on clk through the test clock muxes, clk spreads over 2.07 to
-  4.14 ns at slow and 98 tree pins exceed the slew limit.
-- Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow.
+- Shift-mode hold misses at the carrier data pads (-1.627 ns at slow, -0.266 ns at fast). The
+  ECO stage's shift repair had stopped at -1.04 ns (RSZ-0064) because the carrier inputs kept
+  their functional 8 ns bounds in its session; it may now break that session's setup, and on
+  the same routed database its own figure went from -2.058 to +0.051 ns. Not yet through
+  sign-off.
+- The clk tree built by script had 0.925 ns of skew at slow against the 0.3 ns target and 104
+  pins over its 0.2 ns clock-path slew in the make signoff of 2f49d94, with no non-default rule
+  on the trunk, no branch of its own for the egress, and SRAM clock pins grouped by the SRAM's
+  centre. The balance pass and the test clock muxes on branch level 4 gave 0.294 ns of spread
+  in func and put the carrier registers inside clk's range in shift at the tree step, on
+  placement estimates only (run record *Clock tree balance*). The slew at the `eg_clk` pad
+  input and the delay line's cells (0.37 to 0.50 ns) is over the limit by the nature of those
+  cells. The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its cause.
+- Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow. The pad
+  pins' nets ran to antenna diodes left a millimetre away when repairs buffered their loads;
+  the ECO stage now removes such diodes and resizes leftover drivers, not yet through sign-off.
+- The ECO stage's antenna repair after its detailed route crashed (signal 11) in a test on the
+  routed database of 2f49d94, where the ECO's new hold buffers left 22 nets over the antenna
+  rule. The make signoff of 2f49d94 never reached that call. Its cause is not found (run
+  record *Release 1.0 attempt*).
 - Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
   the core, and the die area goal is met.
 - The release controller has no compact home: three placement regions stopped in the placer
   (run record *Outline attempts and the release controller's home*), and its logic spreads over
   channel B and the north strip.
-- R17 (capture between former domains in the shift mode) is not settled from a report.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
 - Hand-off views of the `make signoff` layout were built and read back with
   `make handoff-check`: OpenSTA on the netlist, sign-off's SPEF and the SDC met the twelve
   worst-slack figures of that run's report.json to 0.1 ps, and the LEF, timing models and GDS
-  read back clean (runs/handoff_readback.rst). Release 1.0 has not been made.
+  read back clean (runs/handoff_readback.rst). They were not built for a later layout.
+- The model finding `FIX_FAIL_DRAIN` is not reproduced reliably by `make model-findings`
+  within its five-minute limit with two threads (*CROWBAR-RSQ model checking*).
+- RTL comments that break the team's style (strung facts, lines over 100 characters, lower-case
+  port labels) and the abbreviations `md_` and `rel_` in signal names are left as they are,
+  since the RTL is frozen.
 - The locked limits give `cells = 62000`, while the requirements plan about 31,000 cells; the
   design has 31,858 logic cells.
 
