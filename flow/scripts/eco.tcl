@@ -39,13 +39,15 @@ proc limit_drivers {} {
   return [lsort -unique $drivers]
 }
 
-# Antenna diodes far from the other pins of their net are removed, and the antenna repair after
-# routing puts back what the new nets need. A repair buffer leaves its load's diode on the old net,
-# up to a millimetre away, and on two carrier pads' nets such diodes broke the pad's slew limit.
-proc remove_stranded_diodes {} {
+# Antenna diodes far from the other pins of their net go beside the nearest of them, and the net
+# is routed again. A repair buffer leaves its load's diode on the old net, up to a millimetre
+# away, and on two carrier pads' nets such diodes broke the pad's slew limit. Removing them
+# instead left 22 nets over the antenna rule and a destroyed instance in the antenna repair's
+# data, which crashed there (signal 11 in setDiodeLoc).
+proc move_stranded_diodes {} {
   set block [ord::get_db_block]
   set limit [expr { 50 * [$block getDbUnitsPerMicron] }]
-  set removed 0
+  set moved 0
   foreach inst [$block getInsts] {
     if { ![string match sg13g2_antennanp* [[$inst getMaster] getName]] } {
       continue
@@ -55,19 +57,24 @@ proc remove_stranded_diodes {} {
       continue
     }
     lassign [$inst getLocation] x y
-    set nearest [expr { 2 * $limit }]
+    set nearest ""
     foreach iterm [$net getITerms] {
       if { [$iterm getInst] != $inst } {
         lassign [[$iterm getInst] getLocation] other_x other_y
-        set nearest [expr { min($nearest, abs($other_x - $x) + abs($other_y - $y)) }]
+        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+        if { $nearest == "" || $distance < $nearest } {
+          set nearest $distance
+          set to [list $other_x $other_y]
+        }
       }
     }
-    if { $nearest > $limit } {
-      odb::dbInst_destroy $inst
-      incr removed
+    if { $nearest != "" && $nearest > $limit } {
+      $inst setLocation {*}$to
+      $inst setPlacementStatus PLACED
+      incr moved
     }
   }
-  puts "ECO: $removed antenna diodes more than 50 um from their nets' other pins removed"
+  puts "ECO: $moved antenna diodes more than 50 um from their nets' other pins moved beside the nearest"
 }
 
 proc net_pins { net } {
@@ -79,9 +86,8 @@ proc net_pins { net } {
 }
 
 # STARTING POINT
-# The cells and nets are taken before anything changes, so that every net that loses a diode is
-# routed again. Diodes are removed before the parasitics are read, since a removal after them
-# stopped the first repair on an inconsistent parasitics state (EST-0104).
+# The cells and nets are taken before anything changes, so that every net whose diode moves is
+# routed again.
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_print $inst]
@@ -90,7 +96,7 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
-remove_stranded_diodes
+move_stranded_diodes
 
 # SIGN-OFF PARASITICS
 # The repair reads sign-off's own extraction of the routed database, so that it sees the loads
@@ -179,8 +185,8 @@ foreach name [limit_drivers] {
 puts "ECO: $resized drivers over a limit resized"
 eco_report "limits resized"
 
-# A second removal here, inside the incremental route, left the antenna repair after detailed
-# routing with a destroyed diode in its data, and it crashed there (signal 11 in setDiodeLoc).
+# STRANDED DIODES
+move_stranded_diodes
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so that legalization moves only the others.
