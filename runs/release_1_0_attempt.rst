@@ -78,10 +78,14 @@ parasitics of the make signoff of 2f49d94 while the release run routed. Two faul
   setup +0.202 ns after the shift repair, with no slew or capacitance pin over but the pads'.
 - ``repair_antennas`` after the ECO's detailed route crashed (signal 11 in
   ``RepairAntennas::setDiodeLoc``, from ``dbInst::getBBox``) on the 22 nets that broke the
-  antenna rule. It crashed with one removal before the incremental route and with a second one
-  after the repairs (commit cc98a17 keeps only the first). The make signoff of 2f49d94 never
-  reached this call, since its ECO route left no antenna violation. A session without the
-  removal was started to find whether the removal is the cause: «result».
+  antenna rule. It crashed with one removal before the incremental route too. The make
+  signoff of 2f49d94 never reached this call, since its ECO route left no antenna violation.
+  A session without any removal routed with 2 antenna nets, and the repair mended them with 5
+  diodes, so the removal made both the violations and the destroyed instance that the repair
+  still held. Commit 321e297 moves each stranded diode beside the nearest other pin of its net
+  instead, once before and once after the repairs, so that the net is routed again short and
+  keeps its diode. A short session moved 4 diodes on that database and legalized them clean;
+  a whole ECO session with the move was started at 09:10: «result».
 
 What was not run
 ----------------
