@@ -85,7 +85,10 @@ parasitics of the make signoff of 2f49d94 while the release run routed. Two faul
   still held. Commit 321e297 moves each stranded diode beside the nearest other pin of its net
   instead, once before and once after the repairs, so that the net is routed again short and
   keeps its diode. A short session moved 4 diodes on that database and legalized them clean;
-  a whole ECO session with the move was started at 09:10: «result».
+  a whole ECO session with the move on that database moved 19 diodes, ran its repairs and
+  routed; the antenna repair inserted 40 diodes without a crash, the route after it reached 0
+  violations, and the second round inserted 19 diodes for the 2 nets left. That session was
+  stopped there to free the cores, so its last route, fill and database were not seen.
 
 What was not run
 ----------------

@@ -92,9 +92,9 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   pins' nets ran to antenna diodes left a millimetre away when repairs buffered their loads;
   the ECO stage now removes such diodes and resizes leftover drivers, not yet through sign-off.
 - The ECO stage's antenna repair after its detailed route crashed (signal 11) in a test on the
-  routed database of 2f49d94, where the ECO's new hold buffers left 22 nets over the antenna
-  rule. The make signoff of 2f49d94 never reached that call. Its cause is not found (run
-  record *Release 1.0 attempt*).
+  routed database of 2f49d94 while the ECO removed stranded diodes. The ECO now moves them
+  beside their nets' other pins, and the same test then ran two antenna rounds without a crash
+  (run record *Release 1.0 attempt*). No whole ECO stage with the move has finished.
 - Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
   the core, and the die area goal is met.
 - The release controller has no compact home: three placement regions stopped in the placer
