@@ -90,7 +90,8 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   cells. The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its cause.
 - Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow. The pad
   pins' nets ran to antenna diodes left a millimetre away when repairs buffered their loads;
-  the ECO stage now moves such diodes beside their nets and resizes leftover drivers, not yet through sign-off.
+  the ECO stage now moves such diodes beside their nets and resizes leftover drivers, not yet
+  through sign-off.
 - The ECO stage's antenna repair after its detailed route crashed (signal 11) in a test on the
   routed database of 2f49d94 while the ECO removed stranded diodes. The ECO now moves them
   beside their nets' other pins, and the same test then ran two antenna rounds without a crash
