@@ -137,6 +137,12 @@ west mouth again, and channel B became 170 um. Its mouth sets the core's height,
 pad-limited die had to spare, so the die did not grow. Signal routing uses Metal2 to
 TopMetal2, the limit of the specification.
 
+Signal routing is kept off Metal4 over every SRAM but a 20 um band at its pin edge, by a
+routing blockage that the global route step adds. The SRAMs leave Metal4 tracks between their
+upright supply pins, and the nets between channel B and the north strip that crossed bank 7
+there stalled detailed routing on shorts with those pins (run record *Release 1.0 attempt*).
+They now cross the SRAMs on TopMetal1.
+
 SRAM placement
 --------------
 
