@@ -141,7 +141,8 @@ Signal routing is kept off Metal4 over every SRAM but a 20 um band at its pin ed
 routing blockage that the global route step adds. The SRAMs leave Metal4 tracks between their
 upright supply pins, and the nets between channel B and the north strip that crossed bank 7
 there stalled detailed routing on shorts with those pins (run record *Release 1.0 attempt*).
-With the blockage, the remaining violations lay on TopMetal1 and Metal5 beside bank 7, and the router cleared them.
+With the blockage, the remaining violations lay on TopMetal1 and Metal5 beside bank 7, and
+the router cleared them.
 
 SRAM placement
 --------------
