@@ -25,7 +25,7 @@ Attempts
    * - 2
      - a5049a6
      - same clone: floorplan to routing again, synthesis kept since its inputs were unchanged
-     - detailed routing reached 0 violations after 38 iterations; the reroute after the antenna repair was still running at «T»
+     - detailed routing reached 0 violations after 38 iterations, and the reroutes after the two antenna repair rounds reached 0 too; the route stage took 2 h 12 min (37 min in the make signoff of 2f49d94)
    * - 2, final stage
      - cc98a17
      - ECO stage, pulled into the clone during detailed routing
@@ -62,8 +62,23 @@ violations moved to TopMetal1 and Metal5 beside bank 7 and cleared::
 
     28292  11463  11039  546  205  ...  57  57  116  63  44  33  ...  8  15  6  6  2  2  2  0
 
-The reroute after the antenna repair started at 7,761 violations and fell more slowly
-(2420, 2103, 497, 316, 277, ..., 188, 165, 227, 123).
+The reroutes after the two antenna repair rounds started at 7,761 and 3,177 violations and
+took 55 and 45 iterations to reach 0.
+
+ECO stage on the new layout
+---------------------------
+
+The ECO session's own figures on sign-off's parasitics of the routed database (two corners
+loaded, its own view, not sign-off's)::
+
+    ECO routed database                     setup -0.565 ns, hold -0.066 ns
+    ECO functional mode repaired            setup +0.200 ns, hold +0.100 ns
+    ECO shift mode                          hold -2.628 ns
+    ECO shift mode repaired                 hold +0.056 ns (31 hold buffers)
+    ECO functional mode after the shift repair  setup +0.200 ns, hold +0.100 ns
+
+It moved 4 stranded diodes before the repairs and 21 after them, resized 1 driver over a limit,
+and left two input pins at 2.78 ns of slew against 2.51 ns in its view.
 
 ECO stage faults found on the previous database
 -----------------------------------------------
