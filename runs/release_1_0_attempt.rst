@@ -29,7 +29,7 @@ Attempts
    * - 2, final stage
      - cc98a17
      - ECO stage, pulled into the clone during detailed routing
-     - «outcome»
+     - final stage done in 1,595 s; the GDS step was stopped by hand at the session's time limit, so no sign-off run followed
 
 The commits between 0ed4aa5 and a5049a6 are the Metal4 blockage below, comment-only style
 edits of flow scripts and run records. The stamps hash every input's content, so the comment
@@ -105,9 +105,32 @@ parasitics of the make signoff of 2f49d94 while the release run routed. Two faul
   violations, and the second round inserted 19 diodes for the 2 nets left. That session was
   stopped there to free the cores, so its last route, fill and database were not seen.
 
+Partial sign-off of the new layout
+----------------------------------
+
+``signoff run --only slack,electrical,clocks`` on that run's final database (commit 321e297,
+its own ``--out``) ended SIGNOFF PARTIAL with the three groups open::
+
+    setup/func/slow   -1.5893 ns, set_seq[8] to bitmap[737]/D; 10 of 13866 endpoints
+    hold/shift/slow   -0.83368 ns, rx0_data[0] to bank 1's capture[42]/SCD; 7 of 20780 endpoints
+    hold/shift/typ    -0.24574 ns, 2 endpoints
+    slew/func/typ (clocks)  150.69 ps against 150 at 4 egress register clock pins
+    electrical at slow      15 slew pins (worst 3.228 ns at a bank port's buffer_data/D
+                            against 2.507) and 7 capacitance pins (worst hold22478/X, 487 fF
+                            against 300)
+
+Against the make signoff of 2f49d94: the clocks group passes every item but the clock slew at
+typical, so the shift port skew (1.352 ns there) now passes. Functional hold passes at every
+corner and shift hold at fast, and shift hold at slow improved from -1.627 to -0.834 ns. Its
+worst endpoints are scan inputs of chain heads far from their carrier pads. Setup is worse, on
+the release controller's bitmap set paths (``set_seq`` to ``bitmap``). After global route such a
+path had a decode gate (``sg13g2_o21ai_1``) driving 0.45 pF; the sign-off path itself was not
+read in detail. The worst capacitance pins are outputs of the ECO's own hold buffers, whose nets
+its session judged on placement estimates.
+
 What was not run
 ----------------
 
 Neither ``make signoff``'s own sign-off run nor ``signoff run --release`` ran on this layout,
-and neither did the project's own checks, the hand-off views or their read-back. The README's
-figures therefore still come from the make signoff of 2f49d94.
+and neither did the project's own checks, the hand-off views or their read-back. The GDS was
+not finished. The README's table therefore still comes from the make signoff of 2f49d94.

@@ -43,4 +43,4 @@ clock_trial_g,5_1 global route,0.057,0.0,0.050,0,,,trial E with the balance pass
 clock_trial_h,4 clock tree,-0.469,,0.050,,,,balance with the muxes on branch level 1: carrier registers 0.8 ns after clk's own in shift; not routed
 clock_trial_i,4 clock tree,-0.472,,0.050,,,,balance with the muxes on branch level 4 (adopted): clk 3.903 to 4.197 ns in func and 3.358 to 4.755 ns in shift at the tree step; 1551 hold buffers; setup at the tree step before global route repair
 release_1_0_attempt_1,5_2 detailed route,-1.337,-1.9,-0.131,0,107,,make signoff from a fresh clone at 0ed4aa5: detailed routing stalled at 107 violations after 14 iterations (Metal4 shorts with the SRAM supply pins inside bank 7); stopped by hand; setup and hold from the flow's repair after global route
-release_1_0_attempt_2,5_2 detailed route,-1.337,-1.9,-0.131,0,,,same clone at a5049a6 with Metal4 blocked over the SRAMs: floorplan to routing again; detailed routing reached 0 violations after 38 iterations; the reroute after the antenna repair had not ended when the session's time ran short
+release_1_0_attempt_2,6 partial sign-off,-1.589,-5.453,-0.834,0,0,,same clone at a5049a6 (final stage at 321e297) with Metal4 blocked over the SRAMs: floorplan to final database; route stage 2 h 12 min; GDS stopped at the time limit; signoff --only slack electrical clocks PARTIAL: setup -1.589 ns on 10 endpoints; func hold met; shift hold -0.834 ns at slow; clocks pass but slew at typ 150.69 ps; 15 slew and 7 capacitance pins over

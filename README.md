@@ -27,9 +27,13 @@ says otherwise.
 Later commits change the RTL (the forward restart of design review S5), the clock tree (a
 balance pass and the test clock muxes on a branch level), the ECO stage (shift hold repair,
 leftover limit drivers, stranded diodes moved), the global route step (Metal4 blocked over the SRAMs)
-and documents and checks. None of them has been through sign-off yet. Release 1.0 has not been
-made: its `make signoff` reached the reroute after the antenna repair and did not reach
-sign-off within the session (run record *Release 1.0 attempt*).
+and documents and checks. Release 1.0 has not been made: its `make signoff` built the final
+database of commit 321e297 but was stopped in the GDS step at the session's time limit, so no
+whole sign-off run exists for it. A partial `signoff run --only slack,electrical,clocks` of
+that database ended SIGNOFF PARTIAL: the shift port skew now passes and shift hold at slow is
+-0.834 ns (from -1.627), but setup is -1.589 ns on 10 bitmap set paths, the clock slew at
+typical is 150.69 ps against 150 on 4 pins, and 15 slew and 7 capacitance pins are over (run
+record *Release 1.0 attempt*).
 
 | target | specification | measured | where |
 |---|---|---|---|
