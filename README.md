@@ -82,8 +82,9 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 - Shift-mode hold misses at the carrier data pads (-1.627 ns at slow, -0.266 ns at fast). The
   ECO stage's shift repair had stopped at -1.04 ns (RSZ-0064) because the carrier inputs kept
   their functional 8 ns bounds in its session; it may now break that session's setup, and on
-  the same routed database its own figure went from -2.058 to +0.051 ns. Not yet through
-  sign-off.
+  the same routed database its own figure went from -2.058 to +0.051 ns. On the final
+  database of 321e297 the partial sign-off reads -0.834 ns at slow on 7 scan inputs of chain
+  heads far from their carrier pads, and shift hold at fast is met.
 - The clk tree built by script had 0.925 ns of skew at slow against the 0.3 ns target and 104
   pins over its 0.2 ns clock-path slew in the make signoff of 2f49d94, with no non-default rule
   on the trunk, no branch of its own for the egress, and SRAM clock pins grouped by the SRAM's
@@ -91,7 +92,8 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   in func and put the carrier registers inside clk's range in shift at the tree step, on
   placement estimates only (run record *Clock tree balance*). The slew at the `eg_clk` pad
   input and the delay line's cells (0.37 to 0.50 ns) is over the limit by the nature of those
-  cells. The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its cause.
+  cells. The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its cause, and
+  it passes in the partial sign-off of 321e297.
 - Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow. The pad
   pins' nets ran to antenna diodes left a millimetre away when repairs buffered their loads;
   the ECO stage now moves such diodes beside their nets and resizes leftover drivers, not yet
