@@ -27,14 +27,16 @@ Attempts
      - same clone: floorplan to routing again, synthesis kept since its inputs were unchanged
      - detailed routing reached 0 violations after 38 iterations, and the reroutes after the two antenna repair rounds reached 0 too; the route stage took 2 h 12 min (37 min in the make signoff of 2f49d94)
    * - 2, final stage
-     - cc98a17
+     - 321e297
      - ECO stage, pulled into the clone during detailed routing
      - final stage done in 1,595 s; the GDS step was stopped by hand at the session's time limit, so no sign-off run followed
 
 The commits between 0ed4aa5 and a5049a6 are the Metal4 blockage below, comment-only style
 edits of flow scripts and run records. The stamps hash every input's content, so the comment
-edits alone made the floorplan and every later stage run again. cc98a17 differs from a5049a6 in
-``flow/scripts/eco.tcl`` alone, an input of the final stage only.
+edits alone made the floorplan and every later stage run again. 321e297 differs from a5049a6
+in ``flow/scripts/eco.tcl`` (the two ECO fixes below), an input of the final stage only, and in
+documents and run records. It was pulled into the clone during detailed routing, before the
+final stage started.
 
 Detailed routing over bank 7
 ----------------------------
@@ -107,6 +109,11 @@ parasitics of the make signoff of 2f49d94 while the release run routed. Two faul
 
 Partial sign-off of the new layout
 ----------------------------------
+
+.. image:: release_1_0_attempt_units.png
+
+The final database of 321e297 by unit, drawn by ``make unit-picture`` with that database
+named, in the colours of the placement picture.
 
 ``signoff run --only slack,electrical,clocks`` on that run's final database (commit 321e297,
 its own ``--out``) ended SIGNOFF PARTIAL with the three groups open::

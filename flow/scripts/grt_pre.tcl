@@ -9,8 +9,9 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
 # SRAM INTERIORS
 # An SRAM leaves gaps between its upright Metal4 supply pins, and the routes that crossed bank 7
 # through them stalled detailed routing at about 110 shorts with VDD and VSS. A routing blockage
-# closes Metal4 over each SRAM but for a band at its pin edge, so that the crossings go up to
-# TopMetal1. A region adjustment of 1.0 on Metal4 there left global routing's resources unchanged.
+# closes Metal4 over each SRAM but for a band at its pin edge. It leaves global routing's
+# resources as they were and keeps detailed routing out of the gaps. The ECO stage sources this
+# file too, so its database gets a second copy of each blockage, which changes nothing.
 set pin_band [expr { 20 * [[ord::get_db_block] getDbUnitsPerMicron] }]
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 foreach inst [[ord::get_db_block] getInsts] {

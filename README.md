@@ -26,8 +26,8 @@ says otherwise.
 
 Later commits change the RTL (the forward restart of design review S5), the clock tree (a
 balance pass and the test clock muxes on a branch level), the ECO stage (shift hold repair,
-leftover limit drivers, stranded diodes moved), the global route step (Metal4 blocked over the SRAMs)
-and documents and checks. Release 1.0 has not been made: its `make signoff` built the final
+leftover limit drivers, stranded diodes moved), the global route step (Metal4 blocked over
+the SRAMs) and documents and checks. Release 1.0 has not been made: its `make signoff` built the final
 database of commit 321e297 but was stopped in the GDS step at the session's time limit, so no
 whole sign-off run exists for it. A partial `signoff run --only slack,electrical,clocks` of
 that database ended SIGNOFF PARTIAL: the shift port skew now passes and shift hold at slow is
@@ -90,10 +90,10 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   on the trunk, no branch of its own for the egress, and SRAM clock pins grouped by the SRAM's
   centre. The balance pass and the test clock muxes on branch level 4 gave 0.294 ns of spread
   in func and put the carrier registers inside clk's range in shift at the tree step, on
-  placement estimates only (run record *Clock tree balance*). The slew at the `eg_clk` pad
-  input and the delay line's cells (0.37 to 0.50 ns) is over the limit by the nature of those
-  cells. The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its cause, and
-  it passes in the partial sign-off of 321e297.
+  placement estimates only (run record *Clock tree balance*). At the tree step the slew at
+  the `eg_clk` pad input and the delay line's cells read 0.37 to 0.50 ns against 0.2 ns, which
+  the tree does not repair (the delay cells are slow by design; not traced further). The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its
+  cause (reasoned, not traced), and it passes in the partial sign-off of 321e297.
 - Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow. The pad
   pins' nets ran to antenna diodes left a millimetre away when repairs buffered their loads;
   the ECO stage now moves such diodes beside their nets and resizes leftover drivers, not yet
