@@ -44,3 +44,6 @@ clock_trial_h,4 clock tree,-0.469,,0.050,,,,balance with the muxes on branch lev
 clock_trial_i,4 clock tree,-0.472,,0.050,,,,balance with the muxes on branch level 4 (adopted): clk 3.903 to 4.197 ns in func and 3.358 to 4.755 ns in shift at the tree step; 1551 hold buffers; setup at the tree step before global route repair
 release_1_0_attempt_1,5_2 detailed route,-1.337,-1.9,-0.131,0,107,,make signoff from a fresh clone at 0ed4aa5: detailed routing stalled at 107 violations after 14 iterations (Metal4 shorts with the SRAM supply pins inside bank 7); stopped by hand; setup and hold from the flow's repair after global route
 release_1_0_attempt_2,6 partial sign-off,-1.589,-5.453,-0.834,0,0,,same clone at a5049a6 (final stage at 321e297) with Metal4 blocked over the SRAMs: floorplan to final database; route stage 2 h 12 min; GDS stopped at the time limit; signoff --only slack electrical clocks PARTIAL: setup -1.589 ns on 10 endpoints; func hold met; shift hold -0.834 ns at slow; clocks pass but slew at typ 150.69 ps; 15 slew and 7 capacitance pins over
+eco_estimates_a,6 partial sign-off,-0.558,-1.215,-1.168,0,1,,final stage by hand on the release attempt's routed database with changed nets estimated from their global routes: setup from -1.589 to -0.558 ns and 15/7 slew/capacitance pins to 3/2; shift hold -1.168 ns; shift removal -0.255 ns; func hold -0.063 ns at fast; one Metal3 short with bank 6 and 2 antenna nets; not adopted
+eco_estimates_c,6_1 ECO route,,,,,,,as trial A with the tester inputs at 0 ns in the shift view and a functional hold margin of 0.2 ns: 5342 cells changed and 10923 nets routed again; stopped by DRT-0352 (input route guides are congested)
+eco_estimates_d,6_1 ECO route,,,,,4,,as trial A with a second route of the nets left with violations: the Metal3 short of net22292 with bank 6 stayed
