@@ -181,6 +181,11 @@ handoff-check``. The three checks all run, and the target fails when any of them
 miss, cannot read a line of a tool's result, or finds a view, a sign-off file or a figure
 missing. Results and logs go to ``build/crowbar_rsq/handoff/check/``.
 
+For release 1.0 (commit 094dbab) the views were built from that run's database and every item
+passed: the twelve worst-slack figures agreed with sign-off's to 0.0 ps, the LEF and the three
+timing models have the same 56 pins, and the GDS has one top cell and a closed seal ring on
+every metal (run record *Release 1.0*).
+
 .. list-table::
    :header-rows: 1
 

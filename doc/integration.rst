@@ -22,13 +22,14 @@ exists, a measured figure with the run that made it. These runs are named:
    * - run
      - run record
      - layout
+   * - release 1.0
+     - *Release 1.0*
+     - present outline (die 3482 um by 2422 um), commit 094dbab from a fresh clone, whole
+       sign-off run, the project's checks, and the hand-off views read back with other tools
    * - closure sign-off
      - *make signoff of the closure changes*
-     - present outline (die 3482 um by 2422 um), commits 333b76a resumed at 2f49d94, whole
-       sign-off run and the project's checks
-   * - hand-off read-back
-     - *Hand-off views read back*
-     - views built from the final layout of the closure sign-off and read back with other tools
+     - present outline, commits 333b76a resumed at 2f49d94, whole sign-off run and the
+       project's checks
    * - earlier sign-off
      - *make signoff from a clean checkout*
      - earlier outline (die 3540 um by 2422 um), whole sign-off run and the project's checks
@@ -36,27 +37,22 @@ exists, a measured figure with the run that made it. These runs are named:
      - *Fill over the kept corner*
      - layout of earlier sign-off refilled, DRC and kept-corner checks only
 
-The last two runs are on the earlier outline. Their figures are kept only where the closure
-sign-off did not measure the same thing, and are marked so. Commits after 2f49d94 add the
-forward restart of *CROWBAR-RSQ design review*, S5, to the RTL, so the layout does not yet
-include it.
+The last two runs are on the earlier outline. Their figures are kept only where the later
+runs did not measure the same thing, and are marked so.
 
-The closure sign-off ended SIGNOFF FAIL with 25 checks passed. Its crossings check failed on a
-missing entry for the carrier data pins, and with that entry added since, the check passes on
-the same database. Its record check failed because sign-off's record still held the previous
-run's figures. Slack, clocks and electrical stay open. DRC, LVS, antennas and the IR drop
-pass, and the die area of 8,433,404 um² meets its goal.
+Release 1.0 ended SIGNOFF FAIL with 26 checks passed in its ``make signoff``, and in its
+``signoff run --release``. Slack, clocks and electrical are open, and the record check failed
+because sign-off's record still held the figures of the closure sign-off. DRC, LVS, antennas,
+equivalence, crossings and the IR drop pass, and the die area of 8,433,404 um² meets its goal.
 
-The core clock does not yet reach 100 MHz at the slow corner. In the closure sign-off,
-setup missed by 0.183 ns on 2 of 13,877 endpoints, the enables of two copies of channel 1's bus
-clock gate that lie about 1 mm from their enable register. Functional hold is met at every
-corner. Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow.
+The core clock does not yet reach 100 MHz at the slow corner. In release 1.0 setup missed by
+1.589 ns on 10 of 13,866 endpoints, the release controller's bitmap set paths. Functional hold
+is met at every corner. Fifteen slew pins and seven capacitance pins are over at slow.
 
-The hand-off views were built from the final layout of the closure sign-off and read back
-(hand-off read-back). OpenSTA on the netlist, SPEF and SDC views gave sign-off's worst setup
-and hold slack of every mode and corner to within 0.1 ps, and the LEF, the timing models and
-the GDS read back clean. The supply netlist was not read back, and release 1.0 has not been
-made.
+The hand-off views were built from the release 1.0 layout and read back. OpenSTA on the
+netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner
+to within 0.1 ps, and the LEF, the timing models and the GDS read back clean. The supply
+netlist was not read back.
 
 Clocks
 ------
@@ -98,13 +94,13 @@ of ``eg_clk``, ``eg_data`` and ``eg_valid`` must be matched in length. ``eg_clk`
 The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the high phase
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
-The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
-closure sign-off it reached the registers in 2.07 to 3.00 ns at slow, a skew of 0.925 ns against
-the 0.3 ns aimed at, and 104 of its 10,185 pins were over 0.2 ns of slew at slow, the worst
-(0.468 ns) at the ``eg_clk`` pad. Sign-off's clocks check passes in the functional mode. In the
-shift mode the port skew of ``clk`` at slow is 1.352 ns against the specification's 1.2 ns,
-because the carrier clocks' trees join ``clk`` at the test clock muxes and are not balanced to
-the scripted tree.
+The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In
+release 1.0 it reached the registers in 3.756 to 4.789 ns at slow, a skew of 1.034 ns against
+the 0.3 ns aimed at, and 109 of its 14,754 pins were over 0.2 ns of slew at slow, the worst
+(0.681 ns) at the input of a balance buffer and 0.430 ns at the ``eg_clk`` pad. Every port skew
+of sign-off's clocks check passes, in the shift mode too (0.710 ns at slow against 1.2 ns). The
+clock slew at typical is 150.69 ps against the specification's 150 ps at the four registers of
+one egress clock gate copy.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -129,8 +125,8 @@ the slow corner.
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +1.147 ns at slow and +0.932 ns at fast, hold +1.165 ns at slow and +2.555 ns at fast
-       (closure sign-off)
+     - setup +1.334 ns at slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast
+       (release 1.0)
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
      - input delay 16 ns max, 0 ns min
@@ -142,11 +138,10 @@ the slow corner.
      - about 17 ns
      - not reported on its own
 
-The egress figures come from an OpenSTA session on the closure sign-off's final database with
-sign-off's views and SPEF, limited to the egress ports. The worst setup endpoint is
-``eg_data[12]`` at both corners, the worst hold endpoint ``eg_data[1]`` at slow and
-``eg_data[15]`` at fast. The clock report of the closure sign-off gives the ``eg_clk``
-delay line 1.521 ns at slow.
+The egress figures come from an OpenSTA session on the release 1.0 database with sign-off's
+views and SPEF, limited to the egress ports. The worst setup endpoint is ``eg_data[10]`` at
+both corners, the worst hold endpoint ``eg_data[0]`` at both. The clock report of release 1.0
+gives the ``eg_clk`` delay line 1.498 ns at slow and 0.634 ns at fast.
 
 Egress flow control
 -------------------
@@ -158,8 +153,7 @@ word lost or repeated, and ``eg_valid`` may go low between any two words.
 
 By design at most three words follow the fall, because the synchronizer output falls at the
 second or third ``clk`` edge and the output flops take no new word from the next edge on. The
-bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in the closure sign-off,
-on that run's RTL). The receiver must still take the 12 words of the specification's limit,
+bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in release 1.0). The receiver must still take the 12 words of the specification's limit,
 since that is the figure that verification holds.
 
 Resets
@@ -189,7 +183,7 @@ SPI frame after ``rst_n`` rises is taken. A lane bit set and cleared over SPI la
 frame (1.28 us), far above its minimum.
 
 The four-state reset simulation of the synthesized netlist, with ``rst_n`` low for exactly
-100 ns, passed in the closure sign-off. Its rules are given in *CROWBAR-RSQ layout and reset
+100 ns, passed in release 1.0. Its rules are given in *CROWBAR-RSQ layout and reset
 checks*, section Reset simulation.
 
 SPI
@@ -264,21 +258,22 @@ supply pads and the four east-end positions of the north and south sides.
      - run
    * - static IR drop, each core rail fed at its supply pads
      - within 3%
-     - 0.36% (4.3 mV), fed at all 12 core supply pads
-     - closure sign-off
+     - 0.30% on VDD and 0.43% (5.1 mV) on VSS, fed at all 12 core supply pads
+     - release 1.0
    * - DC current density in the grid and at the core supply pads
      - kit's limits
-     - within them everywhere, worst 2.3% of a limit at a supply pad
-     - closure sign-off
+     - within them everywhere, worst 21.3% of a limit in the grid (Metal1, TopVia2) and 3.1% at
+       a supply pad
+     - release 1.0
    * - power on the workload
      - \-
-     - 80.9 mW
-     - closure sign-off
+     - 87.2 mW at typical
+     - release 1.0
 
 The VSS pad at west position 0 (``u_pad_vss_0``, pin 22) lies beyond the ends of the core
 ring's west side. In the earlier sign-off it had no strap and fed the core only through the I/O
-ring's rail, so the IR analysis left it out. It now has a strap of its own, and the closure
-sign-off fed each rail at every one of its pads. Only the core rails VDD and VSS are analysed.
+ring's rail, so the IR analysis left it out. It now has a strap of its own, and release 1.0
+fed each rail at every one of its pads. Only the core rails VDD and VSS are analysed.
 
 Scan test
 ---------
@@ -377,15 +372,14 @@ and the RTL. The flow writes each run's chain list with the flops and shift cycl
 chain, and the test program must take its lengths from the list of the delivered layout. That
 list is not among the hand-off views yet.
 
-In the closure sign-off the chain check and the 25 MHz shift simulation through all 16 chains
-passed. Three points are still open:
+In release 1.0 the chain check and the 25 MHz shift simulation through all 16 chains passed.
+Three points are still open:
 
-- Hold in the shift mode is not met from the carrier data pads, where the chains start, to
-  their capture flops. In the closure sign-off it missed by 1.627 ns at slow on 19 endpoints,
-  by 0.765 ns at typical and by 0.266 ns at fast. In this mode the capture flops take ``clk``
-  through the test clock muxes at 3.46 to 3.82 ns of insertion at slow, against 1.35 to
-  1.58 ns on their own clocks in func. Delay cells on these paths would cost the carriers'
-  functional setup.
+- Hold in the shift mode is not met from the carrier data pads, where the chains start, to the
+  scan inputs of the chain heads. In release 1.0 it missed by 0.834 ns at slow on 7 endpoints
+  and by 0.246 ns at typical, and it is met at fast. The pads are driven 1.0 ns after the
+  ``clk`` edge, while ``clk`` reaches the chain heads about 4 ns after it, so each scan-in
+  path needs about 3 ns of delay.
 - The capture mode has no constraints yet, so capture timing is not verified.
 - The SRAMs are not in the chains and their BIST inputs are tied off, so they are tested through
   the functional path only.
@@ -419,9 +413,9 @@ their 25% minimum. Fill is neither a cell nor routing, so the corner still meets
    * - sign-off DRC
      - every rule passes
 
-The closure sign-off filled the corner in the same way. Its DRC passed every rule and its LVS
-passed, and the kept-corner checks found the corner empty on the final database and on the GDS
-but for fill, which they count apart. That run's fill coverage over the corner is not given in
+Release 1.0 filled the corner in the same way. Its DRC passed every rule and its LVS passed,
+and the kept-corner checks found the corner empty on the final database and on the GDS but for
+fill, which they count apart. That run's fill coverage over the corner is not given in
 its record. The next revision removes the fill in the corner when it places the monitor there,
 and the monitor's layout must then bring these windows to their minimum density on its own or
 with fill around it.
@@ -444,6 +438,6 @@ direction as the pads run round the die, so straight bond wires do not cross.
 
 The full pin list, with each pin's pad instance, cell, supply pair and wire length, is given in
 *CROWBAR-RSQ pad list*, section Pins, and the bond diagram in its section Package. Both are
-generated from the pad ring of the closure sign-off (die 3482 um wide), where the bond wires
+generated from the pad ring of release 1.0 (die 3482 um wide), where the bond wires
 run from 3.07 mm (pin 12) to 4.58 mm (pin 44, ``u_pad_iovss_7``). Their lengths must be agreed
 with the assembly house.

@@ -47,3 +47,4 @@ release_1_0_attempt_2,6 partial sign-off,-1.589,-5.453,-0.834,0,0,,same clone at
 eco_estimates_a,6 partial sign-off,-0.558,-1.215,-1.168,0,1,,final stage by hand on the release attempt's routed database with changed nets estimated from their global routes: setup from -1.589 to -0.558 ns and 15/7 slew/capacitance pins to 3/2; shift hold -1.168 ns; shift removal -0.255 ns; func hold -0.063 ns at fast; one Metal3 short with bank 6 and 2 antenna nets; not adopted
 eco_estimates_c,6_1 ECO route,,,,,,,as trial A with the tester inputs at 0 ns in the shift view and a functional hold margin of 0.2 ns: 5342 cells changed and 10923 nets routed again; stopped by DRT-0352 (input route guides are congested)
 eco_estimates_d,6_1 ECO route,,,,,4,,as trial A with a second route of the nets left with violations: the Metal3 short of net22292 with bank 6 stayed
+release_1_0,signoff,-1.589,-5.453,-0.834,0,0,831251,make signoff of 094dbab from a fresh clone at NUM_CORES=8 in 267 min: SIGNOFF FAIL (26 passed; record failed; slack clocks electrical open); signoff run --release SIGNOFF FAIL (slack clocks electrical record); own checks pass but clock-report (clk skew 1.034 ns; 109 clock-path pins over 0.2 ns); hand-off views read back clean

@@ -9,31 +9,23 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![placed and routed layout](runs/route_closure.png)
+![release 1.0 layout by unit](runs/release_1_0.png)
 
-## Targets and results
+## Release 1.0
 
-The design is **not signed off**. `make signoff` from a clean checkout (commits 333b76a to
-2f49d94, run record *make signoff of the closure changes*) built sealed, filled GDS of the
-3482 um by 2422 um die and ended SIGNOFF FAIL: 25 checks pass, `crossings` and `record`
-failed, and `slack`, `clocks` and `electrical` stay open with every miss in `signoff/pending`.
-`crossings` failed on a missing entry for the carrier data pins, which commit 5f095a6 adds; with
-it the check passes on the same database. `record` failed because runs/signoff.csv held the
-previous run's figures. A whole `signoff run --record` of that database at commit 2f49d94 with
-the entry and the new feed points then ended SIGNOFF OPEN (26 checks pass; slack, clocks and
-electrical open) and rewrote runs/signoff.csv. Figures below come from that run unless the row
-says otherwise.
+Release 1.0 is commit 094dbab, and the chip is **not signed off**. `make signoff` of that
+commit from a fresh clone with an empty `build/` built sealed, filled GDS of the 3482 um by
+2422 um die in 267 minutes and ended:
 
-Later commits change the RTL (the forward restart of design review S5), the clock tree (a
-balance pass and the test clock muxes on a branch level), the ECO stage (shift hold repair,
-leftover limit drivers, stranded diodes moved), the global route step (Metal4 blocked over
-the SRAMs) and documents and checks. Release 1.0 has not been made: its `make signoff` built the final
-database of commit 321e297 but was stopped in the GDS step at the session's time limit, so no
-whole sign-off run exists for it. A partial `signoff run --only slack,electrical,clocks` of
-that database ended SIGNOFF PARTIAL: the shift port skew now passes and shift hold at slow is
--0.834 ns (from -1.627), but setup is -1.589 ns on 10 bitmap set paths, the clock slew at
-typical is 150.69 ps against 150 on 4 pins, and 15 slew and 7 capacitance pins are over (run
-record *Release 1.0 attempt*).
+    SIGNOFF FAIL crowbar_rsq (not signed off): 26 passed; failed: record; open: slack, clocks,
+      electrical; not applicable: frozen, rebuilt, levels, faults
+
+`record` failed because runs/signoff.csv still held the figures of an earlier layout; a
+`signoff run --record` of the release database has rewritten it since. Of the project's own
+checks only `make clock-report` failed. `signoff run --release` on the same database ended
+SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical, record). The hand-off views of that
+database read back clean. Run record *Release 1.0* gives the run, and the figures below come
+from it. Later commits add run records and documents only.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -41,32 +33,32 @@ record *Release 1.0 attempt*).
 | full-load throughput | 100% | 100% | bench, `FIGURE full_load_throughput_pct` |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
-| bench runs | all pass | 12 of 12 on RTL; gate simulation passes on both netlists | sign-off bench, gatesim |
+| bench runs | all pass | 12 of 12 on RTL; gate simulation passes on both netlists from four start states | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -0.183 ns on 2 of 13,877 endpoints (channel 1's bus clock gate copies); +0.29 ns at global route | pending |
-| hold at fast | met | func met at every corner; shift -0.266 ns at fast, -1.627 ns at slow, carrier data pads to their capture flops | pending |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.15 ns at slow and +0.93 ns at fast (`eg_data[12]`), hold +1.17 ns at slow and +2.56 ns at fast | own OpenSTA session with sign-off's views and SPEF (`make worst-paths` limited to the egress ports) |
-| clocks | sign-off's clocks check | func passes (clock slew, port skew); shift port skew 1.352 ns against 1.2 | pending |
-| skew of clk at slow | within 0.3 ns | 0.925 ns over 5,563 registers (insertion 2.07 to 3.00 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | 104 of 10,185 tree pins over, worst 0.468 ns at the `eg_clk` pad | `make clock-report` (fails) |
-| slew and capacitance | kit's limits | 2 slew and 8 capacitance pins over at slow (from 91 and 69) | pending |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -1.589 ns on 10 of 13,866 endpoints (release controller bitmap set paths) | pending |
+| hold at fast | met | func met at every corner; shift met at fast, -0.834 ns at slow and -0.246 ns at typical (chain heads fed from the carrier data pads) | pending |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.334 ns at slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast | own OpenSTA session with sign-off's SPEF |
+| clocks | sign-off's clocks check | every port skew passes; clock slew at typical 150.69 ps against 150 on 4 pins | pending |
+| skew of clk at slow | within 0.3 ns | 1.034 ns over 5,563 registers (insertion 3.756 to 4.789 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | 109 of 14,754 tree pins over, worst 0.681 ns | `make clock-report` (fails) |
+| slew and capacitance | kit's limits | 15 slew and 7 capacitance pins over at slow | pending |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.3% at placement, 54.4% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.3% at placement, 56.1% on the final database | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.36% (4.3 mV), fed at all 12 core supply pads | sign-off ir |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.30% on VDD, 0.43% on VSS (5.1 mV) | sign-off ir |
 | DC electromigration | none | none | `make current-density` |
-| DRC, LVS | clean | DRC clean (every deck rule, the corner filled); LVS 24 of 24 items | sign-off drc, lvs |
+| DRC, LVS | clean | DRC clean (every deck rule, the corner filled; the kit's extra rules left out above 10,000 cells); LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
-| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc |
-| cells | about 31,000 | 31,858 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
+| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc, `make handoff-check` |
+| cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 393 to 394 flops, shift simulation passes | `make scan-check scan-sim` |
-| power on the workload | - | 80.9 mW | sign-off power |
+| power on the workload | - | 87.2 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
-and hold endpoints per mode and corner, with their places, are in runs/worst_paths_*.txt, and
-the placement by unit in runs/place_units.png.
+and hold endpoints per mode and corner of the release database, with their places, are in
+runs/worst_paths_*.txt, and the placement by unit in runs/place_units.png.
 
 ## RTL freeze
 
@@ -77,50 +69,40 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- Setup misses by 0.183 ns at slow on two enables of channel 1's bus clock gate copies, which
-  the scripted tree puts beside their registers about 1 mm from the enable's register.
-- Shift-mode hold misses at the carrier data pads (-1.627 ns at slow, -0.266 ns at fast). The
-  ECO stage's shift repair had stopped at -1.04 ns (RSZ-0064) because the carrier inputs kept
-  their functional 8 ns bounds in its session; it may now break that session's setup, and on
-  the same routed database its own figure went from -2.058 to +0.051 ns. On the final
-  database of 321e297 the partial sign-off reads -0.834 ns at slow on 7 scan inputs of chain
-  heads far from their carrier pads, and shift hold at fast is met.
-- The clk tree built by script had 0.925 ns of skew at slow against the 0.3 ns target and 104
-  pins over its 0.2 ns clock-path slew in the make signoff of 2f49d94, with no non-default rule
-  on the trunk, no branch of its own for the egress, and SRAM clock pins grouped by the SRAM's
-  centre. The balance pass and the test clock muxes on branch level 4 gave 0.294 ns of spread
-  in func and put the carrier registers inside clk's range in shift at the tree step, on
-  placement estimates only (run record *Clock tree balance*). At the tree step the slew at
-  the `eg_clk` pad input and the delay line's cells read 0.37 to 0.50 ns against 0.2 ns, which
-  the tree does not repair (the delay cells are slow by design; not traced further). The shift mode's port skew (1.352 ns in that run) had the muxes on leaves as its
-  cause (reasoned, not traced), and it passes in the partial sign-off of 321e297.
-- Two slew pins (carrier data pad outputs) and eight capacitance pins are over at slow. The pad
-  pins' nets ran to antenna diodes left a millimetre away when repairs buffered their loads;
-  the ECO stage now moves such diodes beside their nets and resizes leftover drivers, not yet
-  through sign-off.
-- The ECO stage's antenna repair after its detailed route crashed (signal 11) in a test on the
-  routed database of 2f49d94 while the ECO removed stranded diodes. The ECO now moves them
-  beside their nets' other pins, and the same test then ran two antenna rounds without a crash
-  (run record *Release 1.0 attempt*). No whole ECO stage with the move has finished.
-- Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
-  the core, and the die area goal is met.
+- Setup misses by 1.589 ns at slow on 10 endpoints, the release controller's bitmap set paths.
+  They run from the north strip across bank row 4 to channel B and back, and the ECO's fanout
+  buffers on them drive 0.43 to 0.53 pF, which its placement estimates put at a quarter of
+  that. Estimates from the global routes took the same ECO to -0.558 ns but left a Metal3
+  short at bank 6 and worse shift hold, so the stage keeps its placement estimates (run record
+  *ECO estimates on the release layout*).
 - The release controller has no compact home: three placement regions stopped in the placer
   (run record *Outline attempts and the release controller's home*), and its logic spreads over
   channel B and the north strip.
+- Shift-mode hold misses by 0.834 ns at slow and 0.246 ns at typical on scan inputs of chain
+  heads fed from the carrier data pads; it is met at fast. The ECO's shift repair reached
+  +0.056 ns in its own view, on estimates of the nets it changed.
+- The clk tree has 1.034 ns of skew at slow against the 0.3 ns target and 109 pins over its
+  0.2 ns clock-path slew. The balance pass, which gave 0.294 ns of spread on placement
+  estimates at the tree step (run record *Clock tree balance*), loads the upper levels
+  (`clktree_7_2` drives 676 fF), and the slew at the `eg_clk` pad input and the delay line's
+  cells is over too (the delay cells are slow by design; not traced further).
+- The clock slew at typical is 150.69 ps against 150 on the four registers of one egress clock
+  gate copy (`sg13g2_slgcp_1`, one drive size in the kit). The tree is built to 0.2 ns at slow,
+  which does not hold 150 ps at typical.
+- Fifteen slew pins (bank port data inputs, worst 3.228 ns) and seven capacitance pins (the
+  ECO's hold buffers, worst 487 fF) are over at slow.
+- Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
+  the core, and the die area goal is met.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
-- Hand-off views of the `make signoff` layout were built and read back with
-  `make handoff-check`: OpenSTA on the netlist, sign-off's SPEF and the SDC met the twelve
-  worst-slack figures of that run's report.json to 0.1 ps, and the LEF, timing models and GDS
-  read back clean (runs/handoff_readback.rst). They were not built for a later layout.
 - The model finding `FIX_FAIL_DRAIN` is not reproduced reliably by `make model-findings`
   within its five-minute limit with two threads (*CROWBAR-RSQ model checking*).
 - RTL comments that break the team's style (strung facts, lines over 100 characters, lower-case
   port labels) and the abbreviations `md_` and `rel_` in signal names are left as they are,
   since the RTL is frozen.
 - The locked limits give `cells = 62000`, while the requirements plan about 31,000 cells; the
-  design has 31,858 logic cells.
+  design has 31,994 logic cells.
 
 ## Layout of the repository
 
