@@ -40,7 +40,7 @@ exists, a measured figure with the run that made it. These runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-Release 1.0 ended SIGNOFF FAIL with 26 checks passed in its ``make signoff``, and in its
+Release 1.0 ended SIGNOFF FAIL with 26 checks passed, both in its ``make signoff`` and in its
 ``signoff run --release``. Slack, clocks and electrical are open, and the record check failed
 because sign-off's record still held the figures of the closure sign-off. DRC, LVS, antennas,
 equivalence, crossings and the IR drop pass, and the die area of 8,433,404 um² meets its goal.
@@ -153,8 +153,9 @@ word lost or repeated, and ``eg_valid`` may go low between any two words.
 
 By design at most three words follow the fall, because the synchronizer output falls at the
 second or third ``clk`` edge and the output flops take no new word from the next edge on. The
-bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in release 1.0). The receiver must still take the 12 words of the specification's limit,
-since that is the figure that verification holds.
+bench measured 2 words (``FIGURE ready_stop_words``, sign-off's bench in release 1.0). The
+receiver must still take the 12 words of the specification's limit, since that is the figure
+that verification holds.
 
 Resets
 ------

@@ -54,9 +54,11 @@ against 87.2 mW, cell area, wire length and excepted endpoints). Of the project'
     SIGNOFF FAIL crowbar_rsq (not signed off): 26 passed; failed: slack, clocks, electrical,
       record; not applicable: frozen, rebuilt, levels, faults
 
-A release takes no pending item, so the three open groups count as failed there. It noted that
-the kit's extra DRC rules were not run, since the design has over 10,000 cells. A separate
-``signoff run --record`` of the same database then wrote runs/signoff.csv.
+A release takes no pending item, so the three open groups count as failed there. Its DRC
+noted that the kit's extra rules were not run, since the release has over 10,000 cells. It ran
+591 deck rules and the density rules, against 863 in the run inside ``make signoff``, and both
+found no violation. A separate ``signoff run --record`` of the same database then wrote
+runs/signoff.csv.
 
 Targets
 -------
@@ -188,6 +190,7 @@ What is open
 Not run
 -------
 
-The kit's extra DRC rules (sign-off leaves them out above 10,000 cells). The release run's own
+The kit's extra DRC rules in the release run (sign-off leaves them out of a release above
+10,000 cells). The release run's own
 ``record`` compared with the figures of 2f49d94, since runs/signoff.csv was rewritten only
 after it.

@@ -49,7 +49,7 @@ from it. Later commits add run records and documents only.
 | global route overflow | 0 | 0 | flow |
 | static IR drop per rail, fed at the supply pads | within 3% | 0.30% on VDD, 0.43% on VSS (5.1 mV) | sign-off ir |
 | DC electromigration | none | none | `make current-density` |
-| DRC, LVS | clean | DRC clean (every deck rule, the corner filled; the kit's extra rules left out above 10,000 cells); LVS 24 of 24 items | sign-off drc, lvs |
+| DRC, LVS | clean | DRC clean (863 deck rules and density, the corner filled); LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc, `make handoff-check` |
 | cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
