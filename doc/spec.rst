@@ -765,7 +765,7 @@ come early.
    * - free-running leaves
      - at most eight sinks (the Liberty fanout limit) within 100 um, driven by a ``sg13g2_buf_16``. An SRAM's clock pin is grouped by the SRAM's centre like any other sink.
    * - gated leaves
-     - each clock gate's registers split into groups of at most four within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer
+     - each clock gate's registers split into groups of at most three within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer and the kit has no larger one
    * - buffer list
      - ``sg13g2_buf_16`` alone, so that every level has the same drive, and ``sg13g2_buf_2`` for the balance
    * - balance

@@ -48,3 +48,4 @@ eco_estimates_a,6 partial sign-off,-0.558,-1.215,-1.168,0,1,,final stage by hand
 eco_estimates_c,6_1 ECO route,,,,,,,as trial A with the tester inputs at 0 ns in the shift view and a functional hold margin of 0.2 ns: 5342 cells changed and 10923 nets routed again; stopped by DRT-0352 (input route guides are congested)
 eco_estimates_d,6_1 ECO route,,,,,4,,as trial A with a second route of the nets left with violations: the Metal3 short of net22292 with bank 6 stayed
 release_1_0,signoff,-1.589,-5.453,-0.834,0,0,831251,make signoff of 094dbab from a fresh clone at NUM_CORES=8 in 267 min: SIGNOFF FAIL (26 passed; record failed; slack clocks electrical open); signoff run --release SIGNOFF FAIL (slack clocks electrical record); own checks pass but clock-report (clk skew 1.034 ns; 109 clock-path pins over 0.2 ns); hand-off views read back clean
+clock_gate_groups,4 clock tree,0.060,,0.050,,,,clock gate copies drive at most 3 registers: worst register clock slew at typical 110.7 ps against 152.4 ps with groups of 4 on placement estimates; clk spread after balancing 0.442 ns against 0.373; adopted after release 1.0; not routed

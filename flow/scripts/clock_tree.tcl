@@ -7,8 +7,9 @@ set db [ord::get_db]
 set leaf_size 8
 set leaf_span 100.0
 
-# A clock gate drives less than a leaf buffer, so its groups are smaller.
-set gate_leaf_size 4
+# A clock gate drives less than a leaf buffer, so its groups are smaller. With four registers an
+# egress gate copy gave 150.69 ps of clock slew at typical in release 1.0, against 150.
+set gate_leaf_size 3
 set gate_leaf_span 50.0
 set branch_size 4
 
