@@ -25,7 +25,8 @@ commit from a fresh clone with an empty `build/` built sealed, filled GDS of the
 checks only `make clock-report` failed. `signoff run --release` on the same database ended
 SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical, record). The hand-off views of that
 database read back clean. Run record *Release 1.0* gives the run, and the figures below come
-from it. Later commits add run records and documents only.
+from it. Later commits add run records and documents, and clock gate copies of at most three
+registers in the clock tree script, which no routed run has yet.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -88,7 +89,9 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   cells is over too (the delay cells are slow by design; not traced further).
 - The clock slew at typical is 150.69 ps against 150 on the four registers of one egress clock
   gate copy (`sg13g2_slgcp_1`, one drive size in the kit). The tree is built to 0.2 ns at slow,
-  which does not hold 150 ps at typical.
+  which does not hold 150 ps at typical. Gate copies of at most three registers read 110.7 ps
+  against 152.4 ps at the tree step, on placement estimates (run record *Clock gate groups*);
+  they are in the script since the release but not yet routed.
 - Fifteen slew pins (bank port data inputs, worst 3.228 ns) and seven capacitance pins (the
   ECO's hold buffers, worst 487 fF) are over at slow.
 - Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
