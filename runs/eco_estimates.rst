@@ -52,7 +52,8 @@ Trials
      - none (placement estimates for changed nets)
      - setup +0.200, hold +0.100, shift hold +0.056 ns
      - setup -1.589 (10 endpoints), shift hold -0.834, removal met, func hold met; 15 slew and
-       7 capacitance pins; routing and antenna not run
+       7 capacitance pins; routing and antenna pass in release 1.0, which rebuilt the same
+       database
    * - A
      - changed nets estimated from their global routes (``estimate_parasitics -global_routing``
        before the SPEF is read, the incremental route opened after the repairs)
