@@ -58,7 +58,10 @@ A release takes no pending item, so the three open groups count as failed there.
 noted that the kit's extra rules were not run, since the release has over 10,000 cells. It ran
 591 deck rules and the density rules, against 863 in the run inside ``make signoff``, and both
 found no violation. A separate ``signoff run --record`` of the same database then wrote
-runs/signoff.csv.
+runs/signoff.csv and printed::
+
+    SIGNOFF OPEN crowbar_rsq (not signed off): 26 passed; open: slack, clocks, electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
 
 Targets
 -------
