@@ -11,8 +11,7 @@ Release 1.0 is commit 094dbab. It holds the RTL with the forward restart of desi
 the scripted clock tree with its balance pass and the test clock muxes on branch level 4, the
 ECO stage with its shift hold repair, and Metal4 blocked over the SRAMs for detailed routing.
 Its ``make signoff`` built sealed, filled GDS, and ``make handoff`` built views from it that read
-back clean.
-The chip is not signed off. DRC, LVS, antennas, IR drop, equivalence, crossings and the bench
+back clean. The chip is not signed off. DRC, LVS, antennas, IR drop, equivalence, crossings and the bench
 pass, and the functional behaviour meets every bench target. Setup at slow misses by
 1.589 ns on the release controller's bitmap set paths, shift hold at slow by 0.834 ns at the
 scan chain heads, the clock slew at typical by 0.69 ps on four registers, and 15 slew and 7

@@ -42,6 +42,16 @@ at most three registers to a gate copy, in a work folder of its own at 6 threads
      - +0.060 ns
      - 1,500
 
+The tree script's own lines, release run and trial::
+
+    Clock tree of clk: 3421 sinks, 1052 leaf drivers (564 clock gate copies), 5 test clock muxes
+    Clock tree of clk: 3421 sinks, 1237 leaf drivers (749 clock gate copies), 5 test clock muxes
+
+.. figure:: clock_gate_groups.png
+
+   The trial's tree step database by unit (``make unit-picture``). The placement is the
+   release run's, so the picture shows the units, not the gate copies.
+
 All figures of the table rest on placement estimates at the tree step. The clock slew falls by
 a quarter, and the spread of clk after balancing grows from 0.373 to 0.442 ns. Groups of three
 are adopted in clock_tree.tcl after the release. The change has not been routed or signed off.

@@ -41,6 +41,13 @@ reads exactly sign-off's -1.168 ns, so the constraints agree and the estimates d
 Trials
 ------
 
+.. figure:: eco_estimates_a.png
+
+   Trial A's final database by unit (``make unit-picture``). The release controller (red)
+   lies north of bank row 4 and along channel B. The short of ``net22292`` is at bank 6's
+   west edge, where the row meets the kept corner (x 1285 um, y 1570 to 1578 um).
+
+
 .. list-table::
    :header-rows: 1
 
