@@ -50,7 +50,7 @@ floorplan: synth
 	  $(FLOW_SCRIPTS)/tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl \
 	  $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/ties.tcl \
 	  $(FLOW_SCRIPTS)/keepout.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/post_pdn.tcl $(FLOW_SCRIPTS)/pad_straps.tcl \
-	  $(FLOW_SCRIPTS)/channel_a_keepout.tcl $(FLOW_SCRIPTS)/sram_ports.tcl \
+	  $(FLOW_SCRIPTS)/channel_a_keepout.tcl $(FLOW_SCRIPTS)/sram_ports.tcl $(FLOW_SCRIPTS)/xbar_mouths.tcl \
 	  $(FLOW_SCRIPTS)/unit_cells.tcl $(FLOW_SCRIPTS)/supply.tcl $(SCAN_REPLACE_TCL) \
 	  -- $(SHELL) -ec '$(ORFS) do-2_1_floorplan; \
 	    cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb; \
