@@ -149,6 +149,16 @@ TopMetal1, the only upright layer left over the SRAMs, or through the halo gaps 
 SRAMs, and the ``clk`` root buffer stands below row 3 under its pad. Global routing took the
 ``clk`` pad's net through the gap between banks 6 and 7, about 990 um in all.
 
+With row 3 at the north edge, global placement put both channels' bus registers and the four
+lanes' word registers at the middle of channel B, above row 2, since that is the centre of the
+eight bank ports. Channel A's write bus then crossed banks 4 and 5 on TopMetal1 and Metal5,
+and the ECO's buffers on it could not be routed there. Each channel's bus registers are now
+placed by script in eight rows at the channel's west end, beside the ingress strip, and are
+freed after global placement. The lanes' core sides then fill the west strip between the two
+mouths, the release controller gathers in channel B east of the kept corner, and no bus bit
+crosses a bank at global route. Setup at global route read +0.060 ns against -1.444 ns, with
+4.57 m of wire against 4.75 m (run record *Crossbar bus registers at the channel mouths*).
+
 Signal routing is kept off Metal4 over every SRAM but a 20 um band at its pin edge, by a
 routing blockage that the global route step adds. The SRAMs leave Metal4 tracks between their
 upright supply pins, and the nets that crossed bank 7 there, when a strip lay north of row 3,

@@ -909,7 +909,9 @@ The arrangement, from south to north:
   in channel B south of row 3. The north pads' nets pass row 3 on TopMetal1, the only upright
   layer left over the SRAMs, or through the halo gaps between them.
 - Lanes 0 and 1 lie along the west pads below the kept corner. The core sides of all four
-  lanes, the mouth switch and the channel arbiters sit at the channels' west ends.
+  lanes, the mouth switch and the channel arbiters sit at the channels' west ends. Each
+  channel's bus registers are placed there by script for global placement, which otherwise
+  put them at the middle of channel B and ran channel A's bus over row 2.
 
 Each bank port stands in its channel at its bank's pin edge. Every SRAM's pins face a
 channel. The outline comes from the larger of two floors (the array with halos, channels

@@ -56,3 +56,5 @@ outline_attempt3,5_1 global route,-1.453,,0.047,0,,,row 3 at the north edge and 
 make_signoff_de78032,5_2 detailed route (stopped),0.028,0,0.049,0,577,,make signoff of de78032 at NUM_CORES=12: detailed routing held at 577 violations after 15 iterations (397 on TopMetal1 over row 2; the crossbar write bus from channel B to channel A); global routing counted TopMetal1's 2.28 um tracks that only every other wire can use; stopped and restarted at 9085fce
 make_signoff_9085fce,6_1 ECO route (unfinished),-0.981,,,0,,,make signoff of 9085fce at NUM_CORES=12 (databases to the clock tree from 703ec46 and de78032): detailed routing 1722 s with 0 violations; partial sign-off of 5_route.odb: setup -0.981 ns on 4 endpoints, func hold met, clocks pass, clk skew 0.794 ns; the ECO's route held at about 171 violations after 30 iterations
 eco_route_six,6_1 ECO route (6 iterations),,,,,645,,final stage of 9085fce by hand on its routed database at 14 threads with the ECO's detailed routing held to 6 iterations: 645 violations over row 2 (337 TopMetal1; the crossbar's bus_data nets and the ECO's buffers on them)
+xbar_mouths_a,5_1 global route,0.060,0,0.047,0,,810959,bus registers fixed at both channels' west ends for global placement (adopted): lanes in the west strip and the release controller in channel B east of the corner; -1.542 ns before repair; no bus bit over a bank
+xbar_mouths_b,5_1 global route,0.087,0,0.053,0,,813673,as xbar_mouths_a but channel B's bus registers at the kept corner's south-east corner: -2.175 ns before repair; not taken
