@@ -35,8 +35,9 @@ So both channels' bus registers and all four lanes' words sat above row 2, at th
 channel B, the centre of gravity of the eight bank ports. Channel A's bus then had to cross row 2
 to reach its six ports. Global routing took it over banks 4 and 5 on TopMetal1 and Metal5. In
 the global route of 9085fce, 137 nets had guides more than 30 um inside banks 4 and 5. Traced
-back through their buffers, 51 of them were the bus's data, row and bank bits. Detailed routing found room for them once, but the ECO's
-buffers on those nets needed new wires over the same banks.
+back through their buffers, at least 51 of them were the bus's data, row and bank bits.
+Detailed routing found room for them once, but the ECO's buffers on those nets needed new
+wires over the same banks.
 
 Change
 ------
@@ -86,7 +87,7 @@ at the kept corner's south-east corner (x 1,318 um), nearer banks 6 and 7. The f
      - 12.17%
      - 12.23%
    * - nets over banks 4 and 5 (guides 30 um inside)
-     - 137, 51 of them bus bits
+     - 137, at least 51 of them bus bits
      - 50, none of them bus bits
      - 60, none of them bus bits
 
