@@ -92,10 +92,12 @@ power-sources: floorplan
 # SIGN-OFF
 # Every result from the committed files to the sealed and filled GDS, the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; a failing check does not stop the others.
+# The sign-off run writes its figures to runs/signoff.csv, which is committed with the README
+# figures of the same run.
 signoff:
 	$(MAKE) gds power-sources
 	status=0; \
-	signoff run signoff/crowbar_rsq.toml --out build/signoff/crowbar_rsq -j $(NUM_CORES) || status=1; \
+	signoff run signoff/crowbar_rsq.toml --record --out build/signoff/crowbar_rsq -j $(NUM_CORES) || status=1; \
 	for target in floorplan-check scan-check scan-sim scan-case clock-report kept-corner kept-corner-gds \
 	    current-density reset-sim; do \
 	  $(MAKE) $$target FLOORPLAN_CHECK_DB=build/crowbar_rsq/results/6_final.odb \
