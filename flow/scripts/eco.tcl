@@ -77,6 +77,79 @@ proc move_stranded_diodes {} {
   puts "ECO: $moved antenna diodes more than 50 um from their nets' other pins moved beside the nearest"
 }
 
+# Drivers over a limit go up one drive strength
+proc resize_limit_drivers {} {
+  set block [ord::get_db_block]
+  set resized 0
+  foreach name [limit_drivers] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $inst == "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] } {
+      continue
+    }
+    foreach stronger [list [expr { $drive * 2 }] [expr { $drive * 4 }]] {
+      set master [[ord::get_db] findMaster ${function}_$stronger]
+      if { $master != "NULL" } {
+        $inst swapMaster $master
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+
+# Shift mode as in its own constraints: every flop runs on clk at 40 ns, and the tester drives
+# the inputs 1 ns after the edge. The multicycle paths stretch clk's 10 ns setup to the shift
+# period and leave hold on the same edge.
+proc shift_mode {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_multicycle_path -setup 4 -from [get_clocks clk] -to [get_clocks clk]
+  set_multicycle_path -hold 3 -from [get_clocks clk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_ports {eg_ready rst_n}]
+  set_input_delay -clock clk -min 1.0 -add_delay [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
+  set_output_delay -clock clk -min -1.0 -add_delay [get_ports {spi_miso irq}]
+}
+
+proc functional_mode {} {
+  unset_input_delay -clock clk -min [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
+  unset_output_delay -clock clk -min [get_ports {spi_miso irq}]
+  unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_ports {eg_ready rst_n}]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Cells that kept their master and place are locked, so that legalization moves only the others.
+proc legalize_changed { cells_before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [dict get $cells_before $name] == [cell_print $inst]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc changed_cells { cells_before changed } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] || [dict get $cells_before $name] != [cell_print $inst]
+         || [$inst getPlacementStatus] != "PLACED" } {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -105,7 +178,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+# Sign-off reads the slow corner's capacitance at 1.12 times this extraction, which is nominal,
+# and bank 7's capture[31] drove 279 fF here and 312.5 fF there against 300. The ECO therefore
+# holds every driver to the Liberty limit over that factor, and drivers over it at the routed
+# loads go up one drive strength before any repair.
+set_max_capacitance [expr { 0.3 / 1.12 }] [current_design]
 eco_report "routed database"
+puts "ECO: [resize_limit_drivers] drivers over a limit at the routed loads resized"
 
 remove_fillers
 global_route -start_incremental
@@ -131,17 +211,8 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # SHIFT MODE
 # The hold and removal paths of shift mode are repaired here, because the flow's constraints time
-# the functional mode alone. As in the shift mode's own constraints, every flop runs on clk at
-# 40 ns, and the tester drives the inputs 1 ns after the edge. The multicycle paths stretch clk's
-# 10 ns setup to the shift period and leave hold on the same edge.
-set tester_inputs [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
-set tester_outputs [get_ports {spi_miso irq}]
-set_case_analysis 1 [get_ports test_mode]
-set_multicycle_path -setup 4 -from [get_clocks clk] -to [get_clocks clk]
-set_multicycle_path -hold 3 -from [get_clocks clk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_ports {eg_ready rst_n}]
-set_input_delay -clock clk -min 1.0 -add_delay $tester_inputs
-set_output_delay -clock clk -min -1.0 -add_delay $tester_outputs
+# the functional mode alone.
+shift_mode
 eco_report "shift mode"
 
 # This hold repair may break setup, because the carrier inputs keep their functional 8 ns crossing
@@ -152,61 +223,37 @@ repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 eco_report "shift mode repaired"
 
 # BACK TO THE FUNCTIONAL MODE
-unset_input_delay -clock clk -min $tester_inputs
-unset_output_delay -clock clk -min $tester_outputs
-unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk]
-set_false_path -hold -from [get_ports {eg_ready rst_n}]
-set_case_analysis 0 [get_ports test_mode]
+functional_mode
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 eco_report "functional mode after the shift repair"
 
 # LIMITS LEFT OVER
 # Drivers still over a limit at sign-off's loads go up one drive strength, because repair_design
 # judges a net by its placement estimate once it has touched it.
-set resized 0
-foreach name [limit_drivers] {
-  set inst [$block findInst $name]
-  if { $inst == "NULL" } {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if { $inst == "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] } {
-    continue
-  }
-  foreach stronger [list [expr { $drive * 2 }] [expr { $drive * 4 }]] {
-    set master [[ord::get_db] findMaster ${function}_$stronger]
-    if { $master != "NULL" } {
-      $inst swapMaster $master
-      incr resized
-      break
-    }
-  }
-}
-puts "ECO: $resized drivers over a limit resized"
+puts "ECO: [resize_limit_drivers] drivers over a limit resized"
 eco_report "limits resized"
 
 # STRANDED DIODES
 move_stranded_diodes
 
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Cells that kept their master and place are locked, so that legalization moves only the others.
-set locked {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] == [cell_print $inst]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    dict set changed $name 1
-  }
-}
+set changed [changed_cells $cells_before [dict create]]
 puts "ECO: [dict size $changed] cells new, resized or moved"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $cells_before
+
+# SHIFT HOLD ON LEGAL PLACES
+# The shift repair judged its delay cells where it inserted them, before legalization. Sign-off
+# then read a carrier pad's path to its capture flop 0.36 ns below the repair's own figure
+# (-0.310 against +0.050 ns), so shift hold is judged again on the legal places, and the cells
+# that this adds are legalized in turn.
+shift_mode
+eco_report "shift mode, legal places"
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+functional_mode
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
+eco_report "functional mode after the second shift repair"
+set changed [changed_cells $cells_before $changed]
+legalize_changed $cells_before
 check_placement -verbose
 
 # ROUTE THE TOUCHED NETS
@@ -238,7 +285,7 @@ global_route -end_incremental
 # DETAILED ROUTE AND ANTENNAS
 set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_args
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+for { set round 0 } { $round < 6 && [check_antennas] } { incr round } {
   repair_antennas
   detailed_route {*}$route_args
 }
