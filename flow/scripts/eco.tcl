@@ -180,12 +180,10 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
 # Sign-off reads the slow corner's capacitance at 1.12 times this extraction, which is nominal,
-# and bank 7's capture[31] drove 279 fF here and 312.5 fF there against 300. The ECO therefore
-# holds every driver to the Liberty limit over that factor, and drivers over it at the routed
-# loads go up one drive strength before any repair.
+# and bank 7's capture[31] drove 279 fF here and 312.5 fF there against 300. The repairs
+# therefore hold every driver to the Liberty limit over that factor.
 set_max_capacitance [expr { 0.3 / 1.12 }] [current_design]
 eco_report "routed database"
-puts "ECO: [resize_limit_drivers] drivers over a limit at the routed loads resized"
 
 remove_fillers
 global_route -start_incremental
