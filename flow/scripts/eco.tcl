@@ -240,13 +240,18 @@ puts "ECO: [dict size $changed] cells new, resized or moved"
 legalize_changed $cells_before
 
 # SHIFT HOLD ON LEGAL PLACES
-# The shift repair judged its delay cells where it inserted them, before legalization. Sign-off
-# then read a carrier pad's path to its capture flop 0.36 ns below the repair's own figure
-# (-0.310 against +0.050 ns), so shift hold is judged again on the legal places, and the cells
-# that this adds are legalized in turn.
+# The shift repair judged its delay cells where it inserted them, and legalization moves them
+# without a new estimate. Sign-off then read a carrier pad's path to its capture flop 0.36 ns
+# below the repair's own figure (-0.310 against +0.050 ns). So the parasitics are estimated again
+# on the legal places, with the routed extraction read over them, and shift hold is repaired once
+# more. A changed net that kept its name then keeps its old routed load, which read the worst pad
+# path at -0.764 ns, on the safe side of sign-off's figure.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 shift_mode
 eco_report "shift mode, legal places"
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 functional_mode
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 eco_report "functional mode after the second shift repair"
