@@ -101,15 +101,23 @@ proc resize_limit_drivers {} {
   return $resized
 }
 
+# The repair estimates a new delay cell's net from its first place, before legalization and
+# routing. On a carrier pad's net, which feeds its capture flop and a chain head, the last cell's
+# load read 105 fF there and 49 fF in sign-off's extraction, so the repair read the pad's shift
+# hold 0.36 ns better than sign-off did (+0.050 against -0.310 ns). The tester's inputs therefore
+# arrive 0.4 ns earlier here than the shift mode's 1.0 ns, which adds delay on the input paths
+# alone, whose setup has the whole shift period.
+set ::shift_input_min 0.6
+
 # Shift mode as in its own constraints: every flop runs on clk at 40 ns, and the tester drives
-# the inputs 1 ns after the edge. The multicycle paths stretch clk's 10 ns setup to the shift
+# the inputs after the edge. The multicycle paths stretch clk's 10 ns setup to the shift
 # period and leave hold on the same edge.
 proc shift_mode {} {
   set_case_analysis 1 [get_ports test_mode]
   set_multicycle_path -setup 4 -from [get_clocks clk] -to [get_clocks clk]
   set_multicycle_path -hold 3 -from [get_clocks clk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_ports {eg_ready rst_n}]
-  set_input_delay -clock clk -min 1.0 -add_delay [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
+  set_input_delay -clock clk -min $::shift_input_min -add_delay [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
   set_output_delay -clock clk -min -1.0 -add_delay [get_ports {spi_miso irq}]
 }
 
@@ -237,25 +245,6 @@ move_stranded_diodes
 # PLACEMENT OF NEW AND RESIZED CELLS
 set changed [changed_cells $cells_before [dict create]]
 puts "ECO: [dict size $changed] cells new, resized or moved"
-legalize_changed $cells_before
-
-# SHIFT HOLD ON LEGAL PLACES
-# The shift repair judged its delay cells where it inserted them, and legalization moves them
-# without a new estimate. Sign-off then read a carrier pad's path to its capture flop 0.36 ns
-# below the repair's own figure (-0.310 against +0.050 ns). So the parasitics are estimated again
-# on the legal places, with the routed extraction read over them, and shift hold is repaired once
-# more. A changed net that kept its name then keeps its old routed load, which read the worst pad
-# path at -0.764 ns, on the safe side of sign-off's figure.
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-shift_mode
-eco_report "shift mode, legal places"
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations
-functional_mode
-repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
-eco_report "functional mode after the second shift repair"
-set changed [changed_cells $cells_before $changed]
 legalize_changed $cells_before
 check_placement -verbose
 
