@@ -58,3 +58,5 @@ make_signoff_9085fce,6_1 ECO route (unfinished),-0.981,,,0,,,make signoff of 908
 eco_route_six,6_1 ECO route (6 iterations),,,,,645,,final stage of 9085fce by hand on its routed database at 14 threads with the ECO's detailed routing held to 6 iterations: 645 violations over row 2 (337 TopMetal1; the crossbar's bus_data nets and the ECO's buffers on them)
 xbar_mouths_a,5_1 global route,0.060,0,0.047,0,,810959,bus registers fixed at both channels' west ends for global placement (adopted): lanes in the west strip and the release controller in channel B east of the corner; -1.542 ns before repair; no bus bit over a bank
 xbar_mouths_b,5_1 global route,0.087,0,0.053,0,,813673,as xbar_mouths_a but channel B's bus registers at the kept corner's south-east corner: -2.175 ns before repair; not taken
+make_signoff_95fa715,6 final and sign-off,0.559,0,-0.310,0,0,817226,make signoff of 95fa715 from an empty build at NUM_CORES=12: detailed routing 1132 s with 0 violations; the ECO's route converged; SIGNOFF FAIL (25 passed; failed antenna (2 nets) clocks (stale pending row) record; open slack (shift hold -0.310 ns slow and -0.003 ns fast) electrical (1 pin 312.5 fF)); DRC and LVS clean
+make_signoff_33c052c,6 final and sign-off,0.555,0,0.026,0,0,826476,make signoff in the clone of 95fa715 with the ECO stage of 386cf49 and the pending list of 33c052c (stages to detailed routing kept): SIGNOFF OPEN (28 passed; open electrical: 1 capacitance pin 309.4 fF); antennas clean after five rounds; own checks pass but the clock report (clk skew 0.800 ns; 29 tree pins over 0.2 ns)

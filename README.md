@@ -9,24 +9,26 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![release 1.0 layout by unit](runs/release_1_0.png)
+![final layout by unit](runs/make_signoff_mouths.png)
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 094dbab, and the chip is **not signed off**. `make signoff` of that
-commit from a fresh clone with an empty `build/` built sealed, filled GDS of the 3482 um by
-2422 um die in 267 minutes and ended:
+The chip is **not signed off**. The last `make signoff` ended:
 
-    SIGNOFF FAIL crowbar_rsq (not signed off): 26 passed; failed: record; open: slack, clocks,
-      electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN crowbar_rsq (not signed off): 28 passed; open: electrical; not applicable: frozen,
+      rebuilt, levels, faults, record
 
-`record` failed because runs/signoff.csv still held the figures of an earlier layout; a
-`signoff run --record` of the release database has rewritten it since. Of the project's own
-checks only `make clock-report` failed. `signoff run --release` on the same database ended
-SIGNOFF FAIL (26 passed; failed: slack, clocks, electrical, record). The hand-off views of that
-database read back clean. Run record *Release 1.0* gives the run, and the figures below come
-from it. Later commits change the floorplan and the flow (see *After release 1.0*), and no
-`make signoff` of them has finished yet.
+It ran in a fresh clone at `NUM_CORES=12`, with `build/` linked to an empty folder, from 95fa715
+through detailed routing. Two later commits changed only the ECO stage (386cf49) and the pending
+list (33c052c). They were pulled into the same clone, where every stage up to detailed routing
+was kept because its inputs had not changed, and the final stage, the GDS and the whole sign-off
+ran again. The figures below come from that run, of commit 33c052c, and runs/signoff.csv from its
+`--record` (run record *make signoff with the crossbar at the channel mouths*).
+
+The only open sign-off item is one capacitance pin at slow, listed in signoff/pending.
+`record` wrote runs/signoff.csv and was not compared. Of the project's own checks, the floorplan,
+scan, kept-corner, current-density and reset checks passed, and `make clock-report` failed on
+clk's skew and the clock-path slew. Utilization at placement stays pending.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -34,63 +36,57 @@ from it. Later commits change the floorplan and the flow (see *After release 1.0
 | full-load throughput | 100% | 100% | bench, `FIGURE full_load_throughput_pct` |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
-| bench runs | all pass | 12 of 12 on RTL; gate simulation passes on both netlists from four start states | sign-off bench, gatesim |
+| bench runs | all pass | all 20 bench items on RTL and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | setup -1.589 ns on 10 of 13,866 endpoints (release controller bitmap set paths) | pending |
-| hold at fast | met | func met at every corner; shift met at fast, -0.834 ns at slow and -0.246 ns at typical (chain heads fed from the carrier data pads) | pending |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | setup +1.334 ns at slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast | own OpenSTA session with sign-off's SPEF |
-| clocks | sign-off's clocks check | every port skew passes; clock slew at typical 150.69 ps against 150 on 4 pins | pending |
-| skew of clk at slow | within 0.3 ns | 1.034 ns over 5,563 registers (insertion 3.756 to 4.789 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | 109 of 14,754 tree pins over, worst 0.681 ns | `make clock-report` (fails) |
-| slew and capacitance | kit's limits | 15 slew and 7 capacitance pins over at slow | pending |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.555 ns (`rx1_data[2]` to its capture flop) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.026 ns (shift, fast) and +0.048 ns (functional, fast) | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met; worst output setup +0.778 ns (`irq` at slow), worst output hold +1.111 ns (`eg_data[3]` at slow) | sign-off slack |
+| clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
+| skew of clk at slow | within 0.3 ns | 0.800 ns over 5,563 registers (insertion 3.055 to 3.854 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | 29 of 14,255 tree pins over, worst 0.422 ns at the `eg_clk` pad input | `make clock-report` |
+| slew and capacitance | kit's limits | no slew pin over; 1 capacitance pin over at slow (309.4 fF against 300) | pending |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.3% at placement, 56.1% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement, 55.8% on the final database | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.30% on VDD, 0.43% on VSS (5.1 mV) | sign-off ir |
-| DC electromigration | none | none | `make current-density` |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.39% on VSS (4.72 mV) | sign-off ir |
+| DC electromigration | none | none, worst 20.2% of the limit (Metal1 rail) | `make current-density` |
 | DRC, LVS | clean | DRC clean (863 deck rules and density, the corner filled); LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
-| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc, `make handoff-check` |
+| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc |
 | cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
-| scan | 16 chains, full scan | 16 chains of 393 to 394 flops, shift simulation passes | `make scan-check scan-sim` |
-| power on the workload | - | 87.2 mW | sign-off power |
+| scan | 16 chains, full scan | 16 chains of 393 to 395 flops, shift simulation passes | `make scan-check scan-sim` |
+| power on the workload | - | 86.4 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
-and hold endpoints per mode and corner of the release database, with their places, are in
-runs/worst_paths_*.txt, and the placement by unit in runs/place_units.png.
+and hold endpoints per mode at slow and fast of the final database, with their places, are in
+runs/worst_paths_*.txt. The hand-off views (`make handoff`) were last built and read back from
+release 1.0's database, not from this one.
 
-## After release 1.0
+## Release 1.0 and after
 
-These changes are in the flow since release 1.0. They were judged at placement and global route,
-the TopMetal1 setting also by detailed routing, and none of them has a finished `make signoff`
-yet.
+Release 1.0 (094dbab) was the first complete `make signoff`. It ended SIGNOFF FAIL with setup
+-1.589 ns at slow on the release controller's bitmap set paths, shift hold -0.834 ns at slow,
+15 slew and 7 capacitance pins over, and clock slew at typical 150.69 ps against 150 (run record
+*Release 1.0*). These changes followed, each judged at placement and global route:
 
-- Clock gate copies drive at most three registers. The worst register clock slew at typical
-  read 110.7 ps against 152.4 ps at the tree step, on placement estimates (run record *Clock
-  gate groups*).
-- Row 3 stands under the core's north edge, so the strip north of it, which reached channel B
-  only through two 10 um halo gaps, is gone, and the release controller and the registers lie
-  in channel B. At global route, before the clock balance, setup read +0.048 ns against -1.335
-  ns in release 1.0, with 4.58 m of wire against 5.12 m (run record *Row 3 at the north edge*).
-- Each scan chain starts on the flop nearest its scan-in pad, 150 to 613 um from it at
-  placement against up to 2.9 mm, so the shift hold delay at the pads stands on short nets.
-  Shift hold after an ECO with these heads is not yet measured.
-- The clock balance walks through every buffer of the tree and steps at 0.15 ns, above a balance
-  buffer's delay. clk's sinks then spread over 0.185 ns at 3.87 ns of insertion on placement
-  estimates, against 0.373 ns at 4.30 ns in release 1.0 (2,008 balance buffers against 2,289).
+- Clock gate copies drive at most three registers (run record *Clock gate groups*).
+- Row 3 stands under the core's north edge, so no strip lies north of it, and the release
+  controller and the registers lie in channel B (run record *Row 3 at the north edge*).
+- Each scan chain starts on the flop nearest its scan-in pad.
+- The clock balance walks through every buffer of the tree and steps at 0.15 ns.
 - Global routing counts half of TopMetal1's tracks, since a TopMetal1 wire and its spacing need
-  two track pitches. With every track counted, the crossbar's write bus crossed row 2 on
-  TopMetal1 and detailed routing held at 577 violations.
-
-`make signoff` of these changes (9085fce, in a fresh clone at 12 threads) routed the chip in
-29 minutes with no violation, against 158 minutes in release 1.0. On that routed database,
-before the ECO stage, sign-off's partial run read setup -0.981 ns on 4 endpoints at slow,
-functional hold met, the clocks check passing (clock slew at typical and every port skew), and
-clk skew 0.794 ns in the clock report. The ECO stage's own route then stalled at about 170
-violations, so that run has no final database, GDS or sign-off verdict (run record *make
-signoff with row 3 at the north edge*).
+  two track pitches. Detailed routing then took 19 to 29 minutes against 158.
+- Each channel's bus registers are fixed for global placement at the channel's west end. Before
+  this, channel A's write bus crossed row 2, and the ECO's route stalled there at about 170
+  violations. With them, the lanes fill the west strip, setup at global route read +0.060 ns
+  against -1.444 ns, and the ECO's route converges (run record *Crossbar bus registers at the
+  channel mouths*).
+- The ECO stage repairs shift hold with the tester's inputs 0.4 ns early, since its estimates of
+  new delay cells' nets read a carrier pad's hold 0.36 ns better than sign-off did. It holds
+  drivers to the capacitance limit over sign-off's slow factor of 1.12, and repairs antennas in
+  up to six rounds.
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
@@ -105,52 +101,28 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- Setup misses by 1.589 ns at slow on 10 endpoints in release 1.0, the release controller's
-  bitmap set paths. They ran from the strip then north of row 3 across the row to channel B
-  and back. On the routed database of 9085fce, before the ECO, all 4 failing endpoints are
-  instead bank 1's read address from the egress. In release 1.0 the ECO's fanout
-  buffers on them drove 0.43 to 0.53 pF, which its placement estimates put at a quarter of
-  that. Estimates from the global routes took the same ECO to -0.558 ns but left a Metal3
-  short at bank 6 and worse shift hold, so the stage keeps its placement estimates (run record
-  *ECO estimates on the release layout*).
-- The release controller has no compact home: three placement regions stopped in the placer
-  (run record *Outline attempts and the release controller's home*). With row 3 at the north
-  edge its logic lies in channel B and the west strip, and global placement puts lane 0's
-  fragment registers and part of the crossbar's bus registers in channel B's middle, so the
-  write bus crosses row 2 to channel A.
-- The ECO stage's route of 9085fce stalled at about 170 violations after 30 iterations, against
-  none after three in release 1.0. A second run of the stage, held to six iterations, put its
-  violations over row 2, where the crossbar's write bus crosses from channel B to channel A
-  and the ECO's buffers on those nets need new wires. The routed database before the ECO
-  reads setup -0.981 ns at slow on the egress read-address path to bank 1, shift hold
-  -2.261 ns and 172 slew pins, which the ECO is there to repair.
-- The north pads' nets cross row 3 round it: the `clk` pad's net runs about 990 um through the
-  halo gap between banks 6 and 7 instead of over the bank on TopMetal1, and the clock report
-  reads 0.408 ns of slew at the pad's output and 0.316 ns at the root's input. The
-  `test_mode` pad's output reads 3.553 ns of slew at slow against 1.2 on the routed database
-  of 9085fce.
-- The pending row `crowbar_rsq:clocks` still holds release 1.0's clock slew at typical. On the
-  routed database of 9085fce the clocks check passes, so the next `make signoff` that passes it
-  must drop the row.
-- Shift-mode hold misses by 0.834 ns at slow and 0.246 ns at typical on scan inputs of chain
-  heads fed from the carrier data pads; it is met at fast. The ECO's shift repair reached
-  +0.056 ns in its own view, on estimates of the nets it changed.
-- The clk tree has 1.034 ns of skew at slow against the 0.3 ns target and 109 pins over its
-  0.2 ns clock-path slew (0.794 ns and 43 pins on the routed database of 9085fce, before the
-  ECO). The balance pass, which gave 0.294 ns of spread on placement
-  estimates at the tree step (run record *Clock tree balance*), loads the upper levels
-  (`clktree_7_2` drives 676 fF), and the slew at the `eg_clk` pad input and the delay line's
-  cells is over too (the delay cells are slow by design; not traced further).
-- The clock slew at typical is 150.69 ps against 150 on the four registers of one egress clock
-  gate copy (`sg13g2_slgcp_1`, one drive size in the kit). The tree is built to 0.2 ns at slow,
-  which does not hold 150 ps at typical. Gate copies of at most three registers read 110.7 ps
-  against 152.4 ps at the tree step, on placement estimates (run record *Clock gate groups*),
-  and the routed database of 9085fce passes sign-off's clock slew at typical before the ECO.
-- Fifteen slew pins (bank port data inputs, worst 3.228 ns) and seven capacitance pins (the
-  ECO's hold buffers, worst 487 fF) are over at slow.
-- Utilization at placement is 46.3% of the free L against 52%; the array and channel widths set
-  the core, and the die area goal is met. The third outline attempt reached 53.5% at placement
-  but missed setup by 1.45 ns at global route, so the item stays pending with 46.3%.
+- One capacitance pin is over at slow: `_37670_/Y`, an `sg13g2_inv_1` on channel A's bus row
+  bit 2, at 309.4 fF against 300. Its net spans 950 um and carries 21 antenna diodes that the
+  ECO's later antenna rounds added after its last limit check. The ECO stage was not run again.
+- clk's skew is 0.800 ns at slow against the 0.3 ns target (insertion 3.055 to 3.854 ns; 0.794
+  ns on the routed database of 9085fce and 1.034 ns in release 1.0). The balance pass works on
+  placement estimates, where clk's sinks spread over about 0.19 ns. 29 clock-tree pins are over
+  the 0.2 ns clock-path slew at slow, the worst the `eg_clk` pad's input (0.422 ns), the input
+  pads of `spi_sclk`, `rx1_clk`, `rx2_clk` and `clk` (0.276 to 0.406 ns) and the `eg_clk`
+  delay line's cells, which are slow by design.
+- Utilization at placement is 46.2% of the free L against 52% (55.8% on the final database). The
+  array and channel widths set the core, and the die area goal is met. The third outline attempt
+  reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
+  pending with the best figure of a layout that closes.
+- The release controller has no placement region of its own: three regions stopped in the
+  placer (run record *Outline attempts and the release controller's home*). With the bus
+  registers at the channel mouths, global placement gathers it in channel B east of the kept
+  corner, as the floorplan plans.
+- The north pads' nets must pass row 3: the `clk` pad's net runs through the halo gap between
+  banks 6 and 7.
+- The ECO judges hold on new cells from placement estimates, which were 0.36 ns optimistic on a
+  carrier pad's path; its shift view therefore moves the tester's inputs 0.4 ns early. That
+  offset rests on one path of one run.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
