@@ -211,8 +211,10 @@ project's own checks::
      - fails: clk skew 0.800 ns at slow against 0.3, and 29 clock-tree pins over 0.2 ns at slow
        (worst 0.422 ns at the ``eg_clk`` pad input)
 
-Not done in this run: the hand-off views were built afterwards from the same database (see the
-README), and no run was made from a clone started at 33c052c itself.
+Afterwards ``make worst-paths``, ``make handoff`` and ``make handoff-check`` ran in the same
+clone on the same database. The views read back with no failure, and OpenSTA on them matched
+sign-off's setup and hold in both modes at every corner. No run was made from a clone started at
+33c052c itself.
 
 .. figure:: make_signoff_mouths.png
 

@@ -41,7 +41,7 @@ clk's skew and the clock-path slew. Utilization at placement stays pending.
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
 | core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.555 ns (`rx1_data[2]` to its capture flop) | sign-off slack |
 | hold at fast | met | met in both modes at every corner; worst +0.026 ns (shift, fast) and +0.048 ns (functional, fast) | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met; worst output setup +0.778 ns (`irq` at slow), worst output hold +1.111 ns (`eg_data[3]` at slow) | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met; every output's setup and hold pass in both modes at every corner (worst output setup +0.778 ns, `irq` at slow; worst output hold +1.111 ns, `eg_data[3]` at slow) | sign-off slack |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
 | skew of clk at slow | within 0.3 ns | 0.800 ns over 5,563 registers (insertion 3.055 to 3.854 ns) | `make clock-report` |
 | clock-path slew at slow | 0.2 ns (constraints) | 29 of 14,255 tree pins over, worst 0.422 ns at the `eg_clk` pad input | `make clock-report` |
@@ -61,8 +61,10 @@ clk's skew and the clock-path slew. Utilization at placement stays pending.
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
-runs/worst_paths_*.txt. The hand-off views (`make handoff`) were last built and read back from
-release 1.0's database, not from this one.
+runs/worst_paths_*.txt. The hand-off views (`make handoff`) were built from this run's final
+database and sign-off parasitics after it, and `make handoff-check` read them back with no
+failure: OpenSTA on the views matched sign-off's setup and hold in both modes at every corner,
+and the LEF, Liberty and GDS checks passed.
 
 ## Release 1.0 and after
 
