@@ -71,7 +71,8 @@ and the LEF, Liberty and GDS checks passed.
 Release 1.0 (094dbab) was the first complete `make signoff`. It ended SIGNOFF FAIL with setup
 -1.589 ns at slow on the release controller's bitmap set paths, shift hold -0.834 ns at slow,
 15 slew and 7 capacitance pins over, and clock slew at typical 150.69 ps against 150 (run record
-*Release 1.0*). These changes followed, each judged at placement and global route:
+*Release 1.0*). These changes followed, the floorplan and flow changes judged at placement
+and global route, and the ECO's on the routed database:
 
 - Clock gate copies drive at most three registers (run record *Clock gate groups*).
 - Row 3 stands under the core's north edge, so no strip lies north of it, and the release
@@ -108,10 +109,11 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   ECO's later antenna rounds added after its last limit check. The ECO stage was not run again.
 - clk's skew is 0.800 ns at slow against the 0.3 ns target (insertion 3.055 to 3.854 ns; 0.794
   ns on the routed database of 9085fce and 1.034 ns in release 1.0). The balance pass works on
-  placement estimates, where clk's sinks spread over about 0.19 ns. 29 clock-tree pins are over
-  the 0.2 ns clock-path slew at slow, the worst the `eg_clk` pad's input (0.422 ns), the input
-  pads of `spi_sclk`, `rx1_clk`, `rx2_clk` and `clk` (0.276 to 0.406 ns) and the `eg_clk`
-  delay line's cells, which are slow by design.
+  placement estimates, where clk's sinks spread over 0.15 ns in this run (3.947 to 4.097 ns
+  after 24 passes, with 1,812 balance buffers). 29 clock-tree pins are over the 0.2 ns
+  clock-path slew at slow, the worst the `eg_clk` pad's input (0.422 ns), the input pads of
+  `spi_sclk`, `rx1_clk`, `rx2_clk` and `clk` (0.276 to 0.406 ns) and the `eg_clk` delay line's
+  cells, which are slow by design.
 - Utilization at placement is 46.2% of the free L against 52% (55.8% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
