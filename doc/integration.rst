@@ -22,6 +22,11 @@ exists, a measured figure with the run that made it. These runs are named:
    * - run
      - run record
      - layout
+   * - latest sign-off
+     - *make signoff with the crossbar at the channel mouths*
+     - present outline, a fresh clone of 95fa715 through detailed routing, the final stage and
+       the whole sign-off run again at 33c052c, the project's checks, and the hand-off views
+       read back with other tools
    * - release 1.0
      - *Release 1.0*
      - present outline (die 3482 um by 2422 um), commit 094dbab from a fresh clone, whole
@@ -40,19 +45,20 @@ exists, a measured figure with the run that made it. These runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-Release 1.0 ended SIGNOFF FAIL with 26 checks passed, both in its ``make signoff`` and in its
-``signoff run --release``. Slack, clocks and electrical are open, and the record check failed
-because sign-off's record still held the figures of the closure sign-off. DRC, LVS, antennas,
-equivalence, crossings and the IR drop pass, and the die area of 8,433,404 um² meets its goal.
+The latest sign-off ended SIGNOFF OPEN with 28 checks passed. The one open item is a
+capacitance pin at slow, 309.4 fF against 300 on an inverter that drives 21 antenna diodes.
+Setup, hold in both modes at every corner, clocks, DRC, LVS, antennas, equivalence, crossings
+and the IR drop pass, and the die area of 8,433,404 um² meets its goal. Release 1.0 ended
+SIGNOFF FAIL with 26 checks passed.
 
-The core clock does not yet reach 100 MHz at the slow corner. In release 1.0 setup missed by
-1.589 ns on 10 of 13,866 endpoints, the release controller's bitmap set paths. Functional hold
-is met at every corner. Fifteen slew pins and seven capacitance pins are over at slow.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.555 ns, on a
+carrier data pad's path to its capture flop. Hold is met by 0.048 ns in the functional mode and
+0.026 ns in the shift mode, both at fast. In release 1.0 setup missed by 1.589 ns.
 
-The hand-off views were built from the release 1.0 layout and read back. OpenSTA on the
-netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner
-to within 0.1 ps, and the LEF, the timing models and the GDS read back clean. The supply
-netlist was not read back.
+The hand-off views were built from the latest sign-off's layout and read back. OpenSTA on the
+netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
+and the LEF, the timing models and the GDS read back clean. The supply netlist was not read
+back.
 
 Clocks
 ------
@@ -94,13 +100,12 @@ of ``eg_clk``, ``eg_data`` and ``eg_valid`` must be matched in length. ``eg_clk`
 The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the high phase
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
-The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In
-release 1.0 it reached the registers in 3.756 to 4.789 ns at slow, a skew of 1.034 ns against
-the 0.3 ns aimed at, and 109 of its 14,754 pins were over 0.2 ns of slew at slow, the worst
-(0.681 ns) at the input of a balance buffer and 0.430 ns at the ``eg_clk`` pad. Every port skew
-of sign-off's clocks check passes, in the shift mode too (0.710 ns at slow against 1.2 ns). The
-clock slew at typical is 150.69 ps against the specification's 150 ps at the four registers of
-one egress clock gate copy.
+The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
+latest sign-off it reached the registers in 3.055 to 3.854 ns at slow, a skew of 0.800 ns
+against the 0.3 ns aimed at, and 29 of its 14,255 pins were over 0.2 ns of slew at slow, the
+worst (0.422 ns) at the ``eg_clk`` pad's input, then the clock input pads. Every port skew and
+the clock slew at typical pass sign-off's clocks check. Release 1.0 read 1.034 ns of skew and
+109 pins over.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -120,13 +125,15 @@ the slow corner.
      - rising edge of the lane's own ``rxN_clk``
      - input delay 4.5 ns max, 1.0 ns min
      - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
-     - not reported on their own
+     - setup +0.555 ns at slow on ``rx1_data[2]``, the chip's worst setup path, in the latest
+       sign-off; hold met
    * - ``eg_data``, ``eg_valid``
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +1.334 ns at slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast
-       (release 1.0)
+     - met at every corner in the latest sign-off (output hold +1.111 ns at slow on
+       ``eg_data[3]``); setup +1.334 ns at slow and +0.895 ns at fast, hold +1.027 ns at slow
+       and +2.517 ns at fast in release 1.0
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
      - input delay 16 ns max, 0 ns min
