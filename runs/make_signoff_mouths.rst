@@ -112,13 +112,17 @@ Causes of what was left
   sign-off -0.310 ns. We ran the stage again by hand on the same routed database and printed the
   path right after the shift repair: its last delay cell drove 105 fF there, with 1.040 ns of delay, against 49 fF and 0.809 ns in sign-off's
   extraction. The repair estimates a new cell's net from its first place, and the net runs to
-  both the capture flop and the chain head. A second repair pass after legalization saw no
-  violation, since the estimates were not renewed, and taking the antenna diodes off their nets
-  during the repair left the same path unchanged. The pad paths also bind setup in the functional
+  both the capture flop and the chain head. Three other fixes were run by hand on the same
+  routed database and dropped. A second repair pass after legalization saw no violation,
+  apparently because the estimates were not renewed. The same pass after estimating the
+  parasitics again and reading the extraction over them reported -0.806 ns, then ended at its
+  margin without inserting a cell. Taking the antenna diodes off their nets during the repair
+  left the same path unchanged. The pad paths also bind setup in the functional
   mode (+0.559 ns), so their delay cannot grow freely.
-- **Capacitance.** Sign-off reads the slow corner's capacitance at 1.12 times its nominal
-  extraction, which is what the ECO reads. ``capture[31]`` of bank 7 drives a 770 um net to the
-  read OR in channel A, at 279 fF nominal.
+- **Capacitance.** The extraction that the ECO reads is nominal, and its SPEF files are the same
+  for every corner. Sign-off's notes scale the slow corner's capacitance by 1.12. ``capture[31]``
+  of bank 7 drives a 770 um net to the read OR in channel A, which the ECO did not see over its
+  limit; 312.5 fF over 1.12 is 279 fF, which we infer and did not read.
 - **Antennas.** Three rounds of repair left two nets.
 - **Clocks.** The pending row was release 1.0's, and nothing fails under it.
 
@@ -129,7 +133,9 @@ Three changes to ``flow/scripts/eco.tcl`` followed (386cf49), each at the cause 
 
 - In the repair's shift view the tester's inputs arrive at 0.6 ns instead of the shift mode's
   1.0 ns. This adds delay on the input paths alone, and their shift setup has the whole 40 ns.
-  A hold margin would not do: at fast, 4,844 shift endpoints lie within 0.2 ns.
+  Their functional setup is the chip's worst and went from +0.559 to +0.555 ns. A hold margin
+  would not do: in a view of the first ECO's final database with sign-off's extraction, 4,844
+  shift endpoints lay within 0.2 ns at fast.
 - The repairs hold every driver to 300 fF over 1.12, the factor that sign-off applies at slow.
 - Antenna repair runs up to six rounds.
 
@@ -175,8 +181,8 @@ both rows were removed before the whole run.
      - 3.70 m
 
 The capacitance pin left is an ``sg13g2_inv_1`` on channel A's bus row bit 2. Its net spans
-950 um and carries 21 antenna diodes, which the later antenna rounds added after the ECO's last
-limit check. We did not run the stage a third time.
+950 um and carries 21 antenna diodes, which this ECO's antenna rounds added after its last limit
+check; the net had none in the routed database or after the first ECO. We did not run the stage a third time.
 
 The whole sign-off
 ------------------

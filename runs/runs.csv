@@ -60,3 +60,6 @@ xbar_mouths_a,5_1 global route,0.060,0,0.047,0,,810959,bus registers fixed at bo
 xbar_mouths_b,5_1 global route,0.087,0,0.053,0,,813673,as xbar_mouths_a but channel B's bus registers at the kept corner's south-east corner: -2.175 ns before repair; not taken
 make_signoff_95fa715,6 final and sign-off,0.559,0,-0.310,0,0,817226,make signoff of 95fa715 from an empty build at NUM_CORES=12: detailed routing 1132 s with 0 violations; the ECO's route converged; SIGNOFF FAIL (25 passed; failed antenna (2 nets) clocks (stale pending row) record; open slack (shift hold -0.310 ns slow and -0.003 ns fast) electrical (1 pin 312.5 fF)); DRC and LVS clean
 make_signoff_33c052c,6 final and sign-off,0.555,0,0.026,0,0,826476,make signoff in the clone of 95fa715 with the ECO stage of 386cf49 and the pending list of 33c052c (stages to detailed routing kept): SIGNOFF OPEN (28 passed; open electrical: 1 capacitance pin 309.4 fF); antennas clean after five rounds; own checks pass but the clock report (clk skew 0.800 ns; 29 tree pins over 0.2 ns)
+eco_second_pass,6_1 ECO repair (by hand),,,,,,,final stage of a87f0c3 by hand on the routed database of 95fa715: a second shift hold pass after legalization found no violation; stopped before routing and dropped
+eco_reestimate,6_1 ECO repair (by hand),,,,,,,final stage of 682a234 by hand: the second pass after estimate_parasitics and the extraction read again reported -0.806 ns and ended at its margin with no cell inserted; stopped and dropped
+eco_diodes_off,6_1 ECO shift repair (by hand),,,,,,,antenna diodes taken off their nets during the repairs: 149 shift hold buffers against 83 but the worst carrier pad path unchanged (last delay cell at 105 fF in the repair's view); stopped and dropped

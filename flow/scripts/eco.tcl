@@ -106,7 +106,8 @@ proc resize_limit_drivers {} {
 # load read 105 fF there and 49 fF in sign-off's extraction, so the repair read the pad's shift
 # hold 0.36 ns better than sign-off did (+0.050 against -0.310 ns). The tester's inputs therefore
 # arrive 0.4 ns earlier here than the shift mode's 1.0 ns, which adds delay on the input paths
-# alone, whose setup has the whole shift period.
+# alone. Their shift setup has the whole period, and their functional setup, the chip's worst,
+# is judged by the setup repair that follows.
 set ::shift_input_min 0.6
 
 # Shift mode as in its own constraints: every flop runs on clk at 40 ns, and the tester drives
@@ -187,9 +188,9 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
-# Sign-off reads the slow corner's capacitance at 1.12 times this extraction, which is nominal,
-# and bank 7's capture[31] drove 279 fF here and 312.5 fF there against 300. The repairs
-# therefore hold every driver to the Liberty limit over that factor.
+# This extraction is nominal, and sign-off's notes scale the slow corner's capacitance by 1.12.
+# Bank 7's capture[31] read 312.5 fF there against 300 after the ECO had passed it. The repairs
+# therefore hold every driver to 300 fF over that factor.
 set_max_capacitance [expr { 0.3 / 1.12 }] [current_design]
 eco_report "routed database"
 

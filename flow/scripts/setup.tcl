@@ -70,3 +70,24 @@ proc macro_insts { master_name } {
   }
   return $insts
 }
+
+# Edges of bank rows 1 and 2 (banks 0 to 5), in microns
+proc channel_a_rows { } {
+  set edges [dict create west 1e9 east 0 row1_top 0 row2_bottom 1e9 row2_top 0]
+  foreach inst [macro_insts $::bank_master] {
+    regexp $::bank_pattern [$inst getName] -> number
+    if { $number > 5 } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict set edges west [expr { min([dict get $edges west], [microns [$box xMin]]) }]
+    dict set edges east [expr { max([dict get $edges east], [microns [$box xMax]]) }]
+    if { $number <= 2 } {
+      dict set edges row1_top [expr { max([dict get $edges row1_top], [microns [$box yMax]]) }]
+    } else {
+      dict set edges row2_bottom [expr { min([dict get $edges row2_bottom], [microns [$box yMin]]) }]
+      dict set edges row2_top [expr { max([dict get $edges row2_top], [microns [$box yMax]]) }]
+    }
+  }
+  return $edges
+}

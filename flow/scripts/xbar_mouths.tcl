@@ -23,29 +23,12 @@ foreach channel {0 1} {
 }
 
 # Mouth edges from the bank rows and the kept corner
-set array_west 1e9
-set row1_top 0
-set row2_bottom 1e9
-set row2_top 0
-foreach inst [macro_insts $::bank_master] {
-  regexp $::bank_pattern [$inst getName] -> number
-  set box [$inst getBBox]
-  if { $number > 5 } {
-    continue
-  }
-  set array_west [expr { min($array_west, [microns [$box xMin]]) }]
-  if { $number <= 2 } {
-    set row1_top [expr { max($row1_top, [microns [$box yMax]]) }]
-  } else {
-    set row2_bottom [expr { min($row2_bottom, [microns [$box yMin]]) }]
-    set row2_top [expr { max($row2_top, [microns [$box yMax]]) }]
-  }
-}
+set edges [channel_a_rows]
 set corner_south [lindex [kept_corner] 1]
-set mouth_east [expr { $array_west - $::macro_halo }]
+set mouth_east [expr { [dict get $edges west] - $::macro_halo }]
 set bands [dict create \
-  0 [list [expr { $row1_top + $::macro_halo }] [expr { $row2_bottom - $::macro_halo }]] \
-  1 [list [expr { $row2_top + $::macro_halo }] $corner_south]]
+  0 [list [expr { [dict get $edges row1_top] + $::macro_halo }] [expr { [dict get $edges row2_bottom] - $::macro_halo }]] \
+  1 [list [expr { [dict get $edges row2_top] + $::macro_halo }] $corner_south]]
 
 # Rows of the band nearest its middle, each filled westwards from the mouth edge
 set mouth_rows 8

@@ -106,7 +106,7 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 - One capacitance pin is over at slow: `_37670_/Y`, an `sg13g2_inv_1` on channel A's bus row
   bit 2, at 309.4 fF against 300. Its net spans 950 um and carries 21 antenna diodes that the
-  ECO's later antenna rounds added after its last limit check. The ECO stage was not run again.
+  ECO's antenna rounds added after its last limit check. The ECO stage was not run again.
 - clk's skew is 0.800 ns at slow against the 0.3 ns target (insertion 3.055 to 3.854 ns; 0.794
   ns on the routed database of 9085fce and 1.034 ns in release 1.0). The balance pass works on
   placement estimates, where clk's sinks spread over 0.15 ns in this run (3.947 to 4.097 ns
