@@ -23,7 +23,10 @@ through detailed routing. Two later commits changed only the ECO stage (386cf49)
 list (33c052c). They were pulled into the same clone, where every stage up to detailed routing
 was kept because its inputs had not changed, and the final stage, the GDS and the whole sign-off
 ran again. The figures below come from that run, of commit 33c052c, and runs/signoff.csv from its
-`--record` (run record *make signoff with the crossbar at the channel mouths*).
+`--record` (run record *make signoff with the crossbar at the channel mouths*). Later commits
+moved a shared loop of the floorplan scripts into one proc, with the same keep-out and mouth
+boxes on that floorplan, and changed comments of the ECO script; they have not been run through
+`make signoff`.
 
 The only open sign-off item is one capacitance pin at slow, listed in signoff/pending.
 `record` wrote runs/signoff.csv and was not compared. Of the project's own checks, the floorplan,
