@@ -3,7 +3,6 @@
 # slow after the tree step. The step is above a balance buffer's delay (0.10 to 0.16 ns), since
 # with 0.1 every pass overshot a few nodes and the latest sink crept 0.06 ns a pass.
 set ::balance_step 0.15
-set balance_passes 24
 set ::balance_master sg13g2_buf_2
 
 # TREE NODES
@@ -69,9 +68,11 @@ proc balance_walk { inst target } {
     }
     if { $target - $latest > $::balance_step } {
       lassign [$load getLocation] x y
-      set name clkbalance_$::balance_count
+      set name $::balance_prefix$::balance_count
+      lappend ::balance_nets [[$input getNet] getName]
       insert_buffer -buffer_cell $::balance_master -load_pins [get_pins [$load getName]/[[$input getMTerm] getName]] \
         -buffer_name $name -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      lappend ::balance_nets [[$input getNet] getName]
       incr ::balance_count
     } else {
       balance_walk $load $target
@@ -80,29 +81,34 @@ proc balance_walk { inst target } {
 }
 
 # BALANCE PASSES
-set balance_root [[ord::get_db_block] findInst clktree_root]
-set ::balance_count 0
-for { set pass 0 } { $pass < $balance_passes } { incr pass } {
-  estimate_parasitics -placement
-  set ::balance_latest_of [dict create]
-  set target [balance_latest $balance_root]
-  set before $::balance_count
-  set earliest $target
-  dict for { name latest } $::balance_latest_of {
-    set inst [[ord::get_db_block] findInst $name]
-    if { $latest >= 0 && ([[$inst getMaster] isSequential] || [[$inst getMaster] getType] == "BLOCK") } {
-      set earliest [expr { min($earliest, $latest) }]
+# The update script runs after each pass's insertions, so that the next pass reads new arrivals.
+proc balance_clk { passes prefix update } {
+  set root [[ord::get_db_block] findInst clktree_root]
+  set ::balance_prefix $prefix
+  set ::balance_count 0
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    set ::balance_latest_of [dict create]
+    set target [balance_latest $root]
+    set before $::balance_count
+    set earliest $target
+    dict for { name latest } $::balance_latest_of {
+      set inst [[ord::get_db_block] findInst $name]
+      if { $latest >= 0 && ([[$inst getMaster] isSequential] || [[$inst getMaster] getType] == "BLOCK") } {
+        set earliest [expr { min($earliest, $latest) }]
+      }
+    }
+    puts [format "Clock balance: pass %d, clk sinks from %.3f to %.3f ns" $pass $earliest $target]
+    set ::balance_nets {}
+    balance_walk $root $target
+    if { $::balance_count == $before } {
+      break
+    }
+    uplevel #0 $update
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [string match $prefix* [$net getName]] } {
+      $net setSigType CLOCK
     }
   }
-  puts [format "Clock balance: pass %d, clk sinks from %.3f to %.3f ns" $pass $earliest $target]
-  balance_walk $balance_root $target
-  if { $::balance_count == $before } {
-    break
-  }
+  puts "Clock balance: $::balance_count buffers of $::balance_master"
 }
-foreach net [[ord::get_db_block] getNets] {
-  if { [string match clkbalance_* [$net getName]] } {
-    $net setSigType CLOCK
-  }
-}
-puts "Clock balance: $::balance_count buffers of $::balance_master"

@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+balance_clk 24 clkbalance_ { estimate_parasitics -placement }
 
 # The egress outputs are kept out of this repair and judged with one corner loaded. With both
 # corners in one session the forwarded clock's latency mixes them (slow data against a fast

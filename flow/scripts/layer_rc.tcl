@@ -30,11 +30,17 @@ set via_rc {
 }
 
 # WIRE RC BEFORE ROUTING
-# Length-weighted means of the layer values over the routed final database's signal nets and its
-# clock tree nets (clknet_*). The placement estimate has no vias, so their resistance is spread over
-# the length at 0.085 vias per um on signal nets and 0.072 on the tree.
+# Length-weighted means of the layer values over the routed final database's signal nets, with the
+# vias' resistance spread over the length at 0.085 vias per um, since the placement estimate has
+# no vias.
 set signal_rc {2.125e-3 0.1924e-3}
-set clock_rc {1.881e-3 0.1900e-3}
+
+# The clock tree's long upper nets carry about 0.02 vias per um and its leaf nets about 0.23, so no
+# single mean serves it. The length-weighted one (1.881e-3 and 0.1900e-3) read clk's sinks up to
+# 0.86 ns late against sign-off's extraction of the 33c052c run's final database, and the balance
+# pass spread them by 0.50 ns more than it saw. These values gave the narrowest spread of that
+# difference over clk's sinks (0.24 ns) in a search of resistance and capacitance.
+set clock_rc {0.5e-3 0.17e-3}
 
 # CORNERS
 # Sign-off extracts its slow corner with 1.12 times the nominal capacitance and its fast corner with
