@@ -91,7 +91,7 @@ ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
 
 final: route
 	@$(call LATER_STAGE,6_final.odb) $(ROOT)/flow/route.mk \
-	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
+	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
 	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml $(ROOT)/design.json \
 	  -- $(SHELL) -ec 'NET_NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
 	      $(FLOW_SCRIPTS)/net_names.tcl; \

@@ -77,11 +77,14 @@ proc move_stranded_diodes {} {
   puts "ECO: $moved antenna diodes more than 50 um from their nets' other pins moved beside the nearest"
 }
 
-# Drivers over a limit go up one drive strength
-proc resize_limit_drivers {} {
+# Drivers over a limit go up one drive strength, all of them or those among the names given
+proc resize_limit_drivers { {among {}} } {
   set block [ord::get_db_block]
   set resized 0
   foreach name [limit_drivers] {
+    if { [llength $among] > 0 && [lsearch -exact [string map {\\ ""} $among] [string map {\\ ""} $name]] < 0 } {
+      continue
+    }
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -167,6 +170,42 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+# Nets with a changed cell, or with other pins than before, lose their wires and are routed again
+# with antenna repair. The incremental global route must have been started before the changes. A new route of every net moved some untouched nets by hundreds of fF.
+proc reroute_changed { changed nets_before } {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set touched [expr { ![dict exists $nets_before [$net getName]]
+                        || [dict get $nets_before [$net getName]] != [net_pins $net] }]
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+    if { $touched } {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets routed again"
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+  detailed_route {*}$route_args
+  for { set round 0 } { $round < 6 && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+
 # STARTING POINT
 # The cells and nets are taken before anything changes, so that every net whose diode moves is
 # routed again.
@@ -196,6 +235,88 @@ eco_report "routed database"
 
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BALANCE ON THE EXTRACTION
+# The tree step balances clk on placement estimates, and after routing its sinks spread over
+# 0.8 ns at slow (33c052c run). The same passes run here on sign-off's extraction. A net that a
+# pass changes is estimated again, and the rest keep their extracted figures.
+source $::env(ROOT)/flow/scripts/clock_balance.tcl
+proc estimate_balance_nets {} {
+  foreach name [lsort -unique $::balance_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+balance_clk 8 clktrim_ estimate_balance_nets
+
+# CLOCK PADS
+# An input pad's core side drives about 0.155 ns of slew with no load and 1.9 ps more for each fF
+# at slow, so a carrier clock pad's net to its test clock mux, 32 to 84 fF, broke the clock-path
+# limit of 0.2 ns. A buffer at the nearest row to the pad then drives the net. Where the nearest
+# row is no nearer than the net's first load, the net stays as it is. This is clk's case, whose
+# root buffer already stands at the nearest row. The north pads stand over row 3's SRAMs, about
+# 470 um from that row, so clk's and spi_sclk's pad pins stay over the limit.
+proc nearest_row_point { x y } {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr { min(max($x, [$box xMin]), [$box xMax]) }]
+    set row_y [expr { min(max($y, [$box yMin]), [$box yMax]) }]
+    set distance [expr { abs($row_x - $x) + abs($row_y - $y) }]
+    if { $best == "" || $distance < $best } {
+      set best $distance
+      set point [list $row_x $row_y]
+    }
+  }
+  return [concat $point $best]
+}
+
+foreach port {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if { [[$iterm getInst] findITerm p2c] != "NULL" } {
+      set core_side [[$iterm getInst] findITerm p2c]
+    }
+  }
+  lassign [$core_side getAvgXY] -> pad_x pad_y
+  lassign [nearest_row_point $pad_x $pad_y] row_x row_y row_distance
+  set loads {}
+  set load_distance ""
+  foreach iterm [[$core_side getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] -> x y
+    set distance [expr { abs($x - $pad_x) + abs($y - $pad_y) }]
+    if { $load_distance == "" || $distance < $load_distance } {
+      set load_distance $distance
+    }
+  }
+  if { $row_distance + [dbu 50.0] >= $load_distance } {
+    puts "ECO: $port pad net left as it is, its first load [microns $load_distance] um from the pad"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${port}_pad_buffer \
+    -net_name ${port}_pad_buffer -location [list [microns $row_x] [microns $row_y]]
+  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells ${port}_pad_buffer*]]] {
+    est::estimate_parasitic_net $net
+  }
+  puts "ECO: $port pad net buffered [microns $row_distance] um from the pad"
+}
+
+# The forwarded clock's last delay cell is a weak driver, and it gave the output pad's input
+# 0.42 ns of slew at slow. A buffer beside it drives the pad, which moved eg_clk 0.03 ns earlier
+# in a trial on the same database, against 1.5 ns of output setup slack and 1.1 ns of hold.
+set delay_end [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_eg_clk/c2p]] -filter "direction==output"]
+lassign [[sta::sta_to_db_pin $delay_end] getAvgXY] -> x y
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_eg_clk/c2p] -buffer_name eg_clk_pad_buffer \
+  -net_name eg_clk_pad_buffer -location [list [microns $x] [microns $y]]
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_buffer*]]] {
+  est::estimate_parasitic_net $net
+}
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells {*_pad_buffer* clktrim_*}]]] {
+  [sta::sta_to_db_net $net] setSigType CLOCK
+}
+eco_report "clock balanced and pad nets buffered"
 
 # FUNCTIONAL MODE
 # Repairs use no sg13g2_buf_1, because routed ones drove 140 to 460 fF and made the worst setup
@@ -248,41 +369,48 @@ set changed [changed_cells $cells_before [dict create]]
 puts "ECO: [dict size $changed] cells new, resized or moved"
 legalize_changed $cells_before
 check_placement -verbose
+reroute_changed [changed_cells $cells_before $changed] $nets_before
 
-# ROUTE THE TOUCHED NETS
-# Only nets with a new, resized or moved cell, or with other pins than before, lose their wires.
-# A new route of every net moved some untouched nets by hundreds of fF.
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
+# LIMITS AFTER THE ANTENNA REPAIR
+# The antenna rounds add diodes after the last limit check. In the 33c052c run, 21 of them on a
+# 950 um net of channel A's bus put its inv_1 at 309.4 fF against 300 at sign-off. Nets that gained
+# a diode here are estimated again, and their drivers are held to the limit with a tenth to spare,
+# because the estimate of a routed net is not its extraction.
+set diode_drivers {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_antennanp* [[$inst getMaster] getName]] || [dict exists $cells_before [$inst getName]] } {
     continue
   }
-  set touched [expr { ![dict exists $nets_before [$net getName]]
-                      || [dict get $nets_before [$net getName]] != [net_pins $net] }]
+  set net [[$inst findITerm A] getNet]
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins [$inst getName]/A]]
   foreach iterm [$net getITerms] {
-    if { [dict exists $changed [[$iterm getInst] getName]] } {
-      set touched 1
-      break
+    if { [$iterm isOutputSignal] } {
+      lappend diode_drivers [[$iterm getInst] getName]
     }
-  }
-  if { $touched } {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
   }
 }
-puts "ECO: $rerouted nets routed again"
-global_route -end_incremental
-
-# DETAILED ROUTE AND ANTENNAS
-set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-detailed_route {*}$route_args
-for { set round 0 } { $round < 6 && [check_antennas] } { incr round } {
-  repair_antennas
-  detailed_route {*}$route_args
+set cells_routed [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_routed [$inst getName] [cell_print $inst]
+}
+set nets_routed [dict create]
+foreach net [$block getNets] {
+  dict set nets_routed [$net getName] [net_pins $net]
+}
+global_route -start_incremental
+set_max_capacitance [expr { 0.9 * 0.3 / 1.12 }] [current_design]
+set resized [resize_limit_drivers [lsort -unique $diode_drivers]]
+puts "ECO: [llength [lsort -unique $diode_drivers]] drivers of nets with new diodes, $resized resized"
+set_max_capacitance [expr { 0.3 / 1.12 }] [current_design]
+if { $resized > 0 } {
+  legalize_changed $cells_routed
+  check_placement -verbose
+  reroute_changed [changed_cells $cells_routed [dict create]] $nets_routed
+} else {
+  global_route -end_incremental
 }
 check_antennas -report_file $reports/eco_antennas.log
+eco_report "after routing"
 
 # FILL AND SUPPLIES
 filler_placement $::env(ECO_FILL_CELLS)
