@@ -151,15 +151,39 @@ proc legalize_changed { cells_before } {
   }
 }
 
+# Fixed cells (pads, SRAMs, taps) count as unchanged, so that their nets keep their routes and
+# their extracted figures.
 proc changed_cells { cells_before changed } {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { ![dict exists $cells_before $name] || [dict get $cells_before $name] != [cell_print $inst]
-         || [$inst getPlacementStatus] != "PLACED" } {
+         || [$inst getPlacementStatus] == "UNPLACED" } {
       dict set changed $name 1
     }
   }
   return $changed
+}
+
+# Nets of the named cells get a new placement estimate, and all other nets keep their figures.
+proc estimate_cell_nets { cells } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  dict for { name flag } $cells {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]] } {
+        dict set nets [$net getName] [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  dict for { name pin } $nets {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+  puts "ECO: [dict size $nets] nets estimated again"
 }
 
 proc net_pins { net } {
@@ -296,7 +320,7 @@ foreach port {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
     continue
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${port}_pad_buffer \
-    -net_name ${port}_pad_buffer -location [list [microns $row_x] [microns $row_y]]
+    -net_name ${port}_pad_net -location [list [microns $row_x] [microns $row_y]]
   foreach net [get_nets -of_objects [get_pins -of_objects [get_cells ${port}_pad_buffer*]]] {
     est::estimate_parasitic_net $net
   }
@@ -309,7 +333,7 @@ foreach port {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
 set delay_end [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_eg_clk/c2p]] -filter "direction==output"]
 lassign [[sta::sta_to_db_pin $delay_end] getAvgXY] -> x y
 insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_eg_clk/c2p] -buffer_name eg_clk_pad_buffer \
-  -net_name eg_clk_pad_buffer -location [list [microns $x] [microns $y]]
+  -net_name eg_clk_pad_net -location [list [microns $x] [microns $y]]
 foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_buffer*]]] {
   est::estimate_parasitic_net $net
 }
@@ -369,6 +393,30 @@ set changed [changed_cells $cells_before [dict create]]
 puts "ECO: [dict size $changed] cells new, resized or moved"
 legalize_changed $cells_before
 check_placement -verbose
+
+# HOLD ON THE LEGAL PLACES
+# The repairs judged a new cell's nets from its first place, where the cells of one repair stand
+# on top of each other. In a trial of this stage on the 33c052c run's routed database, two hold
+# delay cells and an inverter on rst_n's path to rx1's reset synchronizer read 0.66 ns slower there
+# than in sign-off's extraction, and the shift mode's removal check missed by 0.21 ns at sign-off.
+# The nets of new and moved cells are therefore estimated again on their legal places, the tester's
+# inputs go back to the shift mode's own 1.0 ns, and hold is repaired once more in both modes.
+set changed [changed_cells $cells_before $changed]
+estimate_cell_nets $changed
+eco_report "legal places"
+set cells_legal [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_legal [$inst getName] [cell_print $inst]
+}
+set ::shift_input_min 1.0
+shift_mode
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+functional_mode
+repair_timing -hold -hold_margin 0.05
+legalize_changed $cells_legal
+check_placement -verbose
+estimate_cell_nets [changed_cells $cells_legal [dict create]]
+eco_report "hold repaired on the legal places"
 reroute_changed [changed_cells $cells_before $changed] $nets_before
 
 # LIMITS AFTER THE ANTENNA REPAIR
@@ -416,5 +464,9 @@ eco_report "after routing"
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# The balance buffers' nets carry their buffers' names, which sign-off's SPEF reader cannot tell
+# apart. In the 45e9e9a run 939 pins of such nets went unread there.
+source $::env(ROOT)/flow/scripts/net_names.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
