@@ -260,18 +260,6 @@ eco_report "routed database"
 remove_fillers
 global_route -start_incremental
 
-# CLOCK BALANCE ON THE EXTRACTION
-# The tree step balances clk on placement estimates, and after routing its sinks spread over
-# 0.8 ns at slow (33c052c run). The same passes run here on sign-off's extraction. A net that a
-# pass changes is estimated again, and the rest keep their extracted figures.
-source $::env(ROOT)/flow/scripts/clock_balance.tcl
-proc estimate_balance_nets {} {
-  foreach name [lsort -unique $::balance_nets] {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-}
-balance_clk 8 clktrim_ estimate_balance_nets
-
 # CLOCK PADS
 # An input pad's core side drives about 0.155 ns of slew with no load and 1.9 ps more for each fF
 # at slow, so a carrier clock pad's net to its test clock mux, 32 to 84 fF, broke the clock-path
@@ -337,15 +325,35 @@ insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_eg_clk/c2p] -
 foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_buffer*]]] {
   est::estimate_parasitic_net $net
 }
-foreach net [get_nets -of_objects [get_pins -of_objects [get_cells {*_pad_buffer* clktrim_*}]]] {
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells *_pad_buffer*]]] {
   [sta::sta_to_db_net $net] setSigType CLOCK
 }
+# CLOCK BALANCE ON THE EXTRACTION
+# The tree step balances clk on placement estimates, and after routing its sinks spread over
+# 0.8 ns at slow (33c052c run). The same passes run here on sign-off's extraction. A net that a
+# pass changes is estimated again, and the rest keep their extracted figures.
+
+# The tree's upper nets run up to 1.7 mm to three or four loads. Sign-off read one of them at
+# 0.36 pF against 0.26 pF estimated, so a balance that changes such a net missed by 0.13 ns. They
+# get a repeater every 500 um first. In a trial on the 45e9e9a run's routed database this took
+# clk's skew at slow from 0.448 to 0.275 ns. The clock pads' buffers go in before it, since a
+# repeater on spi_sclk's pad net stood 257 um from the pad and left the pad's pin at 0.433 ns.
+# Repairs use no sg13g2_buf_1, here or later, because routed ones drove 140 to 460 fF and made the
+# worst setup paths.
+set_dont_use [get_lib_cells sg13g2_buf_1]
+repair_clock_nets -max_wire_length 500
+
+source $::env(ROOT)/flow/scripts/clock_balance.tcl
+proc estimate_balance_nets {} {
+  foreach name [lsort -unique $::balance_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+balance_clk 8 clktrim_ estimate_balance_nets
+
 eco_report "clock balanced and pad nets buffered"
 
 # FUNCTIONAL MODE
-# Repairs use no sg13g2_buf_1, because routed ones drove 140 to 460 fF and made the worst setup
-# paths.
-set_dont_use [get_lib_cells sg13g2_buf_1]
 
 # Slew and capacitance are repaired with test_mode free, so that the net that selects every clock
 # mux across the die is buffered like any other.
