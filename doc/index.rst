@@ -17,9 +17,10 @@ pass, and the functional behaviour meets every bench target. Setup at slow misse
 scan chain heads, the clock slew at typical by 0.69 ps on four registers, and 15 slew and 7
 capacitance pins are over. The run record *Release 1.0* gives every target with its figure.
 
-The latest ``make signoff``, after release 1.0, ended SIGNOFF OPEN with setup, hold, clocks,
-antennas, DRC and LVS passing and one capacitance pin open (run record *make signoff with the
-crossbar at the channel mouths*). It is not a release, and the chip is not signed off.
+The latest ``make signoff``, after release 1.0, ended SIGNOFF PASS, but the project's clock
+report failed on 11 clock-tree pins over the 0.2 ns clock-path slew at slow, so the chip is not
+signed off (run record *make signoff with the clock balanced on the extraction*). It is not a
+release.
 
 .. toctree::
    :maxdepth: 2

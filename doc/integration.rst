@@ -23,10 +23,10 @@ exists, a measured figure with the run that made it. These runs are named:
      - run record
      - layout
    * - latest sign-off
-     - *make signoff with the crossbar at the channel mouths*
-     - present outline, a fresh clone of 95fa715 through detailed routing, the final stage and
-       the whole sign-off run again at 33c052c, the project's checks, and the hand-off views
-       read back with other tools
+     - *make signoff with the clock balanced on the extraction*
+     - present outline, a fresh clone of 45e9e9a through detailed routing, the final stage and
+       the whole sign-off run at d468c2a, the project's checks, and the hand-off views read back
+       with other tools
    * - release 1.0
      - *Release 1.0*
      - present outline (die 3482 um by 2422 um), commit 094dbab from a fresh clone, whole
@@ -45,15 +45,15 @@ exists, a measured figure with the run that made it. These runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-The latest sign-off ended SIGNOFF OPEN with 28 checks passed. The one open item is a
-capacitance pin at slow, 309.4 fF against 300 on an inverter that drives 21 antenna diodes.
-Setup, hold in both modes at every corner, clocks, DRC, LVS, antennas, equivalence, crossings
-and the IR drop pass, and the die area of 8,433,404 um² meets its goal. Release 1.0 ended
-SIGNOFF FAIL with 26 checks passed.
+The latest sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
+every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
+drop, and the die area of 8,433,404 um² meets its goal. The project's clock report failed on the
+clock-path slew at slow, so the design is not signed off. Release 1.0 ended SIGNOFF FAIL with 26
+checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.555 ns, on a
-carrier data pad's path to its capture flop. Hold is met by 0.048 ns in the functional mode and
-0.026 ns in the shift mode, both at fast. In release 1.0 setup missed by 1.589 ns.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.319 ns, on the
+``irq`` output. Hold is met by 0.046 ns in both modes at fast. In release 1.0 setup missed by
+1.589 ns.
 
 The hand-off views were built from the latest sign-off's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
@@ -101,11 +101,12 @@ The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
-latest sign-off it reached the registers in 3.055 to 3.854 ns at slow, a skew of 0.800 ns
-against the 0.3 ns aimed at, and 29 of its 14,255 pins were over 0.2 ns of slew at slow, the
-worst (0.422 ns) at the ``eg_clk`` pad's input, then the clock input pads. Every port skew and
-the clock slew at typical pass sign-off's clocks check. Release 1.0 read 1.034 ns of skew and
-109 pins over.
+latest sign-off it reached the registers and SRAM clock pins in 3.724 to 4.017 ns at slow, a
+skew of 0.293 ns against the 0.3 ns aimed at, and 11 of its 15,050 pins were over 0.2 ns of
+slew at slow. The worst are the ``spi_sclk`` and ``clk`` pads' core sides (0.333 and 0.294 ns),
+which stand over row 3's SRAMs with the board's ``sg13g2_buf_4`` on their inputs. Every port
+skew and the clock slew at typical pass sign-off's clocks check. Release 1.0 read 1.034 ns of
+skew and 109 pins over.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -125,15 +126,15 @@ the slow corner.
      - rising edge of the lane's own ``rxN_clk``
      - input delay 4.5 ns max, 1.0 ns min
      - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
-     - setup +0.555 ns at slow on ``rx1_data[2]``, the chip's worst setup path, in the latest
-       sign-off; hold met
+     - setup +0.731 ns at slow on ``rx1_data[2]`` and hold +1.574 ns at fast in the latest
+       sign-off (OpenSTA on its database and parasitics)
    * - ``eg_data``, ``eg_valid``
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - met at every corner in the latest sign-off (output hold +1.111 ns at slow on
-       ``eg_data[3]``); setup +1.334 ns at slow and +0.895 ns at fast, hold +1.027 ns at slow
-       and +2.517 ns at fast in release 1.0
+     - setup +1.521 ns at slow and +1.065 ns at fast, hold +1.221 ns at slow and +2.517 ns at
+       fast in the latest sign-off (OpenSTA on its database and parasitics); setup +1.334 ns at
+       slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast in release 1.0
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
      - input delay 16 ns max, 0 ns min

@@ -769,7 +769,11 @@ come early.
    * - buffer list
      - ``sg13g2_buf_16`` alone, so that every level has the same drive, and ``sg13g2_buf_2`` for the balance
    * - balance
-     - passes that time the tree with placement parasitics and put one ``sg13g2_buf_2`` in front of every tree buffer or clock gate whose registers and SRAM clock pins all come more than 0.15 ns before the latest sink of ``clk``, as high in the tree as that holds, for at most 24 passes. Every buffer on the tree counts as a node, the tree builder's long-wire repair buffers included
+     - passes that time the tree with placement parasitics and put one ``sg13g2_buf_2`` in front of every tree buffer or clock gate whose registers and SRAM clock pins all come more than 0.15 ns before the latest sink of ``clk``, as high in the tree as that holds, for at most 24 passes. Every buffer on the tree counts as a node, the tree builder's long-wire repair buffers included. The clock wires are estimated at 0.5 ohm and 0.17 fF per um, the pair that placed the routed sinks closest to sign-off's extraction
+   * - balance on the extraction
+     - the same passes again in the ECO stage, at most eight, on sign-off's extraction of the routed database. A net that a pass changes is estimated again, and every other net keeps its extracted figures
+   * - clock pads
+     - in the ECO stage, an ``sg13g2_buf_4`` at the nearest row to each carrier and SPI clock pad drives the pad's net, and an ``sg13g2_buf_8`` beside the ``eg_clk`` delay line drives the output pad
    * - test clock muxes
      - each mux's ``clk`` input on the nearest buffer of branch level 4, so that in the shift mode the carrier and SPI registers, which have a tree of about four levels of their own behind the mux, come near the depth of ``clk``'s registers
 
@@ -780,13 +784,18 @@ non-default rule, an SRAM's clock pin is not put on the leaf of its capture regi
 egress output registers and the ``eg_clk`` delay line get no branch of their own and join the
 leaves nearest to them in the egress strip. These three were asked of the tree and are open.
 
-On the final database of the make signoff of 2f49d94, before the balance pass and with the test
-clock muxes on leaves, the tree had 3,421 sinks, 1,061 leaf drivers (575 of them clock gate
-copies), seven branch levels and two trunk repeaters, 1,557 cells in all. clk reached its
-registers in 2.07 to 3.00 ns at slow, a skew of 0.925 ns against the 0.3 ns aimed at, and 104
-of the 10,185 tree pins exceeded 0.2 ns of slew at slow (run record *make signoff of the
-closure changes*). The skew came from the branch levels' unequal wire. The tree trials that
-led to the balance pass and the mux level are in the run record *Clock tree balance*.
+On the final database of the make signoff of d468c2a, clk reached its registers and SRAM clock
+pins in 3.724 to 4.017 ns at slow, a skew of 0.293 ns, within the 0.3 ns aimed at (run record
+*make signoff with the clock balanced on the extraction*). The tree step's balance had put in
+1,655 buffers, and the ECO stage 24 repeaters and 524 more balance buffers. Before the balance
+on the extraction, the routed sinks spread over 0.715 ns in the ECO's view. 11 of the 15,050
+tree pins exceeded 0.2 ns of slew at slow. The ``clk`` and ``spi_sclk`` pads stand over row 3's
+SRAMs, about 470 um from the nearest row, and the board's ``sg13g2_buf_4`` drives each pad's
+input with a slow edge, so their core-side pins read 0.294 and 0.333 ns whatever the net's
+load. The others are the ends of those two pads' nets and the nets from the carriers' test
+clock muxes to their trees. The trials that led to the balance pass and the mux level are in
+the run record *Clock tree balance*, and those that led to the balance on the extraction in
+*Clock balance on the extraction*.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ grt_adjust_03,5 global route,,,,1180 after 15 iterations and 1632 after 20,,,kil
 grt_repair_incremental,5 global route,,,,1283 after 12 iterations,,,killed: the incremental route after repair_design had not ended after 17 minutes with that overflow; repair at global route is skipped since
 grt_allow_congestion,5 global route,-0.24,-1.1,0.05,1283 after 12 iterations,,676866,first route and recover-power route done with congestion allowed; 503 antenna violations took 1964 diodes and the incremental route after them had not ended after 30 minutes; stopped at the deadline with no 5_1_grt.odb
 place_scan,3_5 detailed placement,1.21,,,,,677016,placed at 50.7% of the free L with 16 scan chains; worst slack outside the egress outputs (ideal clocks)
-route_global_channel_a,5_1 global route,,,,542,,,trial with channel A 170 um and B 90 um, with scan: overflow halved, not cleared; not adopted
+route_global_channel_a,5_1 global route,,,,542,,,"trial with channel A 170 um and B 90 um, with scan: overflow halved, not cleared; not adopted"
 release_region,3_3 global placement,,,,,,,stopped: odb regions for the release controller in channel B and in the north strip gave GPL-0302 (negative free area) and then GPL-0305 or RSZ-2008
 channel_a_open,5_1 global route,-0.80,,,520 after 12 iterations,,,trial C: TopMetal2 and ties along the pin edge but no keep-out in channel A
 channel_a_keepout,5_1 global route,-0.30,-11.2,0.05,74 after 12 iterations,,,trial A: soft keep-out over the middle of channel A; the release controller moves to channel B; 1922 hold buffers; antenna repair's reroute had not ended after 20 minutes
@@ -25,7 +25,7 @@ metal5_16_rows,5_1 global route,-0.30,,0.05,97 after 30 iterations,,,Metal5 stri
 first_pass,6 sign-off,-6.35,-1313,-2.41,0,100 (density),804389,whole sign-off run: fails crossings grid antenna ir drc slack clocks electrical record; core grid not joined to the supply pads
 pad_straps,6 sign-off,-3.42,,-2.15,0,see run record,818049,whole sign-off run started on routed sealed filled GDS: grid ir crossings pass; slack electrical clocks antenna lvs fail
 seal_ring_fixed,6 sign-off,-3.42,,-2.15,0,11 rules (density and TopVia2),818049,first whole sign-off run to finish (route of pad_straps with the seal ring drawn to the die); lvs passes; slack electrical clocks antenna drc open
-eco,6 sign-off,-1.93,-95.0,-1.24,0,9 rules (density over the kept corner, GatPoly 14.81%, TopVia2 at one strap),829100,whole sign-off run after the ECO on the routed database with own Activ and GatPoly fill: SIGNOFF OPEN; antenna lvs pass; slack electrical clocks drc open
+eco,6 sign-off,-1.93,-95.0,-1.24,0,"9 rules (density over the kept corner, GatPoly 14.81%, TopVia2 at one strap)",829100,whole sign-off run after the ECO on the routed database with own Activ and GatPoly fill: SIGNOFF OPEN; antenna lvs pass; slack electrical clocks drc open
 eco_second,6 sign-off (slack clocks electrical antenna only),-5.01,-92.4,-2.32,,not run,,second ECO version on the fourth run's routed database: setup hold capacitance port skew and antennas worse than the first ECO and clock slew better (478 ps); reverted
 eco_round2,6 sign-off (slack clocks electrical antenna only),-1.20,-5.72,-1.25,,not run,,second ECO round on sign-off's parasitics of the fourth run's final database with only the changed nets routed again: setup TNS -95.0 to -5.72; port skew and functional hold at slow pass; antennas pass; not part of make signoff yet
 eco_round3,6 sign-off (slack clocks electrical antenna only),-2.09,-75.0,-1.25,,not run,,third round: eco_round2.tcl on the second round's own sign-off parasitics; functional hold passes but setup worse again at the release loop; not adopted
@@ -54,7 +54,7 @@ make_signoff_703ec46,5_2 detailed route (stopped),-0.648,-0.648,0.001,0,,,make s
 balance_step,5_1 global route,0.028,0,0.049,0,,,balance step 0.15 ns on the placed database of 703ec46: clk sinks 3.685 to 3.870 ns with 2008 balance buffers against 4.711 to 4.955 ns with 5117
 outline_attempt3,5_1 global route,-1.453,,0.047,0,,,row 3 at the north edge and channel B's mouth at 120 um: 53.5% of the free L at placement; lanes 0 and 1 in the mouth and the release controller over the west and south strips; release loop missed setup by 1.45 ns at global route
 make_signoff_de78032,5_2 detailed route (stopped),0.028,0,0.049,0,577,,make signoff of de78032 at NUM_CORES=12: detailed routing held at 577 violations after 15 iterations (397 on TopMetal1 over row 2; the crossbar write bus from channel B to channel A); global routing counted TopMetal1's 2.28 um tracks that only every other wire can use; stopped and restarted at 9085fce
-make_signoff_9085fce,6_1 ECO route (unfinished),-0.981,,,0,,,make signoff of 9085fce at NUM_CORES=12 (databases to the clock tree from 703ec46 and de78032): detailed routing 1722 s with 0 violations; partial sign-off of 5_route.odb: setup -0.981 ns on 4 endpoints, func hold met, clocks pass, clk skew 0.794 ns; the ECO's route held at about 171 violations after 30 iterations
+make_signoff_9085fce,6_1 ECO route (unfinished),-0.981,,,0,,,"make signoff of 9085fce at NUM_CORES=12 (databases to the clock tree from 703ec46 and de78032): detailed routing 1722 s with 0 violations; partial sign-off of 5_route.odb: setup -0.981 ns on 4 endpoints, func hold met, clocks pass, clk skew 0.794 ns; the ECO's route held at about 171 violations after 30 iterations"
 eco_route_six,6_1 ECO route (6 iterations),,,,,645,,final stage of 9085fce by hand on its routed database at 14 threads with the ECO's detailed routing held to 6 iterations: 645 violations over row 2 (337 TopMetal1; the crossbar's bus_data nets and the ECO's buffers on them)
 xbar_mouths_a,5_1 global route,0.060,0,0.047,0,,810959,bus registers fixed at both channels' west ends for global placement (adopted): lanes in the west strip and the release controller in channel B east of the corner; -1.542 ns before repair; no bus bit over a bank
 xbar_mouths_b,5_1 global route,0.087,0,0.053,0,,813673,as xbar_mouths_a but channel B's bus registers at the kept corner's south-east corner: -2.175 ns before repair; not taken
@@ -63,3 +63,10 @@ make_signoff_33c052c,6 final and sign-off,0.555,0,0.026,0,0,826476,make signoff 
 eco_second_pass,6_1 ECO repair (by hand),,,,,,,final stage of a87f0c3 by hand on the routed database of 95fa715: a second shift hold pass after legalization found no violation; stopped before routing and dropped
 eco_reestimate,6_1 ECO repair (by hand),,,,,,,final stage of 682a234 by hand: the second pass after estimate_parasitics and the extraction read again reported -0.806 ns and ended at its margin with no cell inserted; stopped and dropped
 eco_diodes_off,6_1 ECO shift repair (by hand),,,,,,,antenna diodes taken off their nets during the repairs: 149 shift hold buffers against 83 but the worst carrier pad path unchanged (last delay cell at 105 fF in the repair's view); stopped and dropped
+clock_rc_fit,6 final (by hand),,,,,,,clock wire RC of the placement estimate searched against sign-off's extraction on the final database of 33c052c: clk's sinks read 0.50 ns apart from the extraction's spread with 1.881 ohm and 0.19 fF per um and 0.24 ns with 0.5 and 0.17 (adopted in eba54af)
+eco_balance_trial,6 final and partial sign-off,0.412,0,-0.213,,,,ECO stage of 45e9e9a by hand on the routed database of 33c052c: the balance on the extraction took clk's sinks from 0.874 to 0.172 ns in its own view and 0.335 ns extracted; electrical passed; shift removal -0.213 ns at rx1's reset synchronizer and shift hold -0.006 ns at slow
+make_gds_45e9e9a,6 final and partial sign-off,0.364,0,0.025,0,,,make gds of 45e9e9a in a fresh clone at NUM_CORES=7: routed spread of clk in the ECO's view 0.308 ns against 0.874 for 33c052c; slack; electrical; clocks; routing and antenna passed; clk skew 0.422 ns extracted; 939 SPEF pins of the ECO's new nets unread (names shared with their buffers)
+eco_legal_hold,6 final and partial sign-off,0.378,0,0.026,,,,ECO stage of 56f3d55 without the renaming by hand on the routed database of 45e9e9a: the second hold pass on the legal places found no violation; slack and electrical passed
+eco_names_apart,6 final and partial sign-off,0.347,0,0.026,,,,as eco_legal_hold with the balance nets named apart from their buffers: no SPEF pin unread; slack; electrical and clocks passed; clk skew 0.448 ns at slow; 16 clock-path pins over 0.2 ns (worst 0.336 ns at the spi_sclk pad)
+eco_long_net_repeaters,6 final and partial sign-off,0.312,0,0.054,,,,ECO stage of f8d281e by hand on the routed database of 45e9e9a with repeaters every 500 um on clk's long nets before the balance (adopted in d468c2a with the pads' buffers first): clk skew 0.275 ns at slow; slack; electrical and clocks passed; 8 clock-path pins over 0.2 ns (worst 0.433 ns at the spi_sclk pad)
+make_signoff_d468c2a,6 final and sign-off,0.319,0,0.046,0,0,831843,make signoff in the clone of 45e9e9a with the ECO stages of 56f3d55 and d468c2a and the pending list of f8d281e (stages to detailed routing kept; final stage and sign-off at NUM_CORES=14): SIGNOFF PASS with 29 checks; clk skew 0.293 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow

@@ -9,29 +9,26 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/make_signoff_mouths.png)
+![final layout by unit](runs/make_signoff_extraction_balance.png)
 
 ## Status
 
-The chip is **not signed off**. The last `make signoff` ended:
+The last `make signoff` ended:
 
-    SIGNOFF OPEN crowbar_rsq (not signed off): 28 passed; open: electrical; not applicable: frozen,
-      rebuilt, levels, faults, record
+    SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-It ran in a fresh clone at `NUM_CORES=12`, with `build/` linked to an empty folder, from 95fa715
-through detailed routing. Two later commits changed only the ECO stage (386cf49) and the pending
-list (33c052c). They were pulled into the same clone, where every stage up to detailed routing
-was kept because its inputs had not changed, and the final stage, the GDS and the whole sign-off
-ran again. The figures below come from that run, of commit 33c052c, and runs/signoff.csv from its
-`--record` (run record *make signoff with the crossbar at the channel mouths*). Later commits
-moved a shared loop of the floorplan scripts into one proc, with the same keep-out and mouth
-boxes on that floorplan, and changed comments of the ECO script; they have not been run through
-`make signoff`.
+The chip is still **not signed off**, because one of the project's own checks failed:
+`make clock-report` found 11 clock-tree pins over the constraints' 0.2 ns clock-path slew at
+slow. The other own checks (floorplan, scan, kept corner, current density, reset) passed, and
+utilization at placement stays pending in signoff/pending.
 
-The only open sign-off item is one capacitance pin at slow, listed in signoff/pending.
-`record` wrote runs/signoff.csv and was not compared. Of the project's own checks, the floorplan,
-scan, kept-corner, current-density and reset checks passed, and `make clock-report` failed on
-clk's skew and the clock-path slew. Utilization at placement stays pending.
+The run began in a fresh clone of 45e9e9a with `build/` linked to an empty folder, and built
+every stage through detailed routing at `NUM_CORES=7`. The commits after it changed only the ECO
+stage's scripts (56f3d55, d468c2a) and the pending list (f8d281e). They were pulled into the same
+clone, where every stage up to detailed routing was kept because its inputs had not changed, and
+the final stage, the GDS, the whole sign-off and the own checks ran at `NUM_CORES=14`. The
+figures below come from that run, of commit d468c2a, and runs/signoff.csv from its `--record`
+(run record *make signoff with the clock balanced on the extraction*).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -42,25 +39,25 @@ clk's skew and the clock-path slew. Utilization at placement stays pending.
 | bench runs | all pass | all 20 bench items on RTL and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.555 ns (`rx1_data[2]` to its capture flop) | sign-off slack |
-| hold at fast | met | met in both modes at every corner; worst +0.026 ns (shift, fast) and +0.048 ns (functional, fast) | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met; every output's setup and hold pass in both modes at every corner (worst output setup +0.778 ns, `irq` at slow; worst output hold +1.111 ns, `eg_data[3]` at slow) | sign-off slack |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.319 ns (`irq` output at slow) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.046 ns (both modes at fast) | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; worst setup +1.065 ns (`eg_data[15]` at fast), worst hold +1.221 ns (`eg_data[3]` at slow) | sign-off slack; figures from OpenSTA on its database |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
-| skew of clk at slow | within 0.3 ns | 0.800 ns over 5,563 registers (insertion 3.055 to 3.854 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | 29 of 14,255 tree pins over, worst 0.422 ns at the `eg_clk` pad input | `make clock-report` |
-| slew and capacitance | kit's limits | no slew pin over; 1 capacitance pin over at slow (309.4 fF against 300) | pending |
+| skew of clk at slow | within 0.3 ns | 0.293 ns over 5,563 registers and SRAM clock pins (insertion 3.724 to 4.017 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | 11 of 15,050 tree pins over, worst 0.333 ns at the `spi_sclk` pad's core side | `make clock-report`, fails |
+| slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement, 55.8% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement, 56.2% on the final database | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.39% on VSS (4.72 mV) | sign-off ir |
-| DC electromigration | none | none, worst 20.2% of the limit (Metal1 rail) | `make current-density` |
-| DRC, LVS | clean | DRC clean (863 deck rules and density, the corner filled); LVS 24 of 24 items | sign-off drc, lvs |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.84 mV) | sign-off ir |
+| DC electromigration | none | none, worst 19.7% of the limit (a TopVia2 cut) | `make current-density` |
+| DRC, LVS | clean | DRC clean (deck rules and density, the corner filled); LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc |
 | cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 393 to 395 flops, shift simulation passes | `make scan-check scan-sim` |
-| power on the workload | - | 86.4 mW | sign-off power |
+| power on the workload | - | 87.7 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
@@ -93,6 +90,12 @@ and global route, and the ECO's on the routed database:
   new delay cells' nets read a carrier pad's hold 0.36 ns better than sign-off did. It holds
   drivers to the capacitance limit over sign-off's slow factor of 1.12, and repairs antennas in
   up to six rounds.
+- The placement estimate's clock wire RC is fitted to sign-off's extraction of the routed tree.
+  The ECO stage puts repeaters on the tree's long nets, balances clk again on the extraction,
+  buffers the clock pads' nets, repairs hold once more on the new cells' legal places, holds the
+  drivers of nets that gained antenna diodes to the capacitance limit, and names its new nets
+  apart from their buffers for the SPEF. clk's skew at slow went from 0.800 to 0.293 ns, and the
+  last capacitance pin cleared (run record *Clock balance on the extraction*).
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
@@ -107,17 +110,14 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- One capacitance pin is over at slow: `_37670_/Y`, an `sg13g2_inv_1` on channel A's bus row
-  bit 2, at 309.4 fF against 300. Its net spans 950 um and carries 21 antenna diodes that the
-  ECO's antenna rounds added after its last limit check. The ECO stage was not run again.
-- clk's skew is 0.800 ns at slow against the 0.3 ns target (insertion 3.055 to 3.854 ns; 0.794
-  ns on the routed database of 9085fce and 1.034 ns in release 1.0). The balance pass works on
-  placement estimates, where clk's sinks spread over 0.15 ns in this run (3.947 to 4.097 ns
-  after 24 passes, with 1,812 balance buffers). 29 clock-tree pins are over the 0.2 ns
-  clock-path slew at slow, the worst the `eg_clk` pad's input (0.422 ns), the input pads of
-  `spi_sclk`, `rx1_clk`, `rx2_clk` and `clk` (0.276 to 0.406 ns) and the `eg_clk` delay line's
-  cells, which are slow by design.
-- Utilization at placement is 46.2% of the free L against 52% (55.8% on the final database). The
+- 11 clock-tree pins are over the 0.2 ns clock-path slew at slow in the functional mode, and 9 in
+  the shift mode. The `clk` and `spi_sclk` pads stand over row 3's SRAMs, about 470 um from the
+  nearest row, and the board's `sg13g2_buf_4` of the specification's limits drives each pad's
+  input with a slow edge, so their core-side pins read 0.294 and 0.333 ns whatever buffer the
+  net gets. The rest are the far ends of those two nets (0.22 to 0.26 ns) and the nets from the
+  test clock muxes of carriers 1 and 2 to their trees (0.200 to 0.249 ns), which nothing buffers
+  yet. `make clock-report` therefore fails.
+- Utilization at placement is 46.2% of the free L against 52% (56.2% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
   pending with the best figure of a layout that closes.
@@ -127,9 +127,12 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   corner, as the floorplan plans.
 - The north pads' nets must pass row 3: the `clk` pad's net runs through the halo gap between
   banks 6 and 7.
-- The ECO judges hold on new cells from placement estimates, which were 0.36 ns optimistic on a
-  carrier pad's path; its shift view therefore moves the tester's inputs 0.4 ns early. That
-  offset rests on one path of one run.
+- The ECO judges hold on new cells from placement estimates. Its first shift pass moves the
+  tester's inputs 0.4 ns early, an offset that rests on one path of one run, and its second pass
+  on the legal places found no violation in this run. The fitted clock RC rests on the final
+  database of one run (33c052c).
+- The pad buffers were put ahead of the long-net repeaters in d468c2a without a trial of that
+  order by hand; this make signoff is its first run.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
