@@ -70,3 +70,4 @@ eco_legal_hold,6 final and partial sign-off,0.378,0,0.026,,,,ECO stage of 56f3d5
 eco_names_apart,6 final and partial sign-off,0.347,0,0.026,,,,as eco_legal_hold with the balance nets named apart from their buffers: no SPEF pin unread; slack; electrical and clocks passed; clk skew 0.448 ns at slow; 16 clock-path pins over 0.2 ns (worst 0.336 ns at the spi_sclk pad)
 eco_long_net_repeaters,6 final and partial sign-off,0.312,0,0.054,,,,ECO stage of f8d281e by hand on the routed database of 45e9e9a with repeaters every 500 um on clk's long nets before the balance (adopted in d468c2a with the pads' buffers first): clk skew 0.275 ns at slow; slack; electrical and clocks passed; 8 clock-path pins over 0.2 ns (worst 0.433 ns at the spi_sclk pad)
 make_signoff_d468c2a,6 final and sign-off,0.319,0,0.046,0,0,831843,make signoff in the clone of 45e9e9a with the ECO stages of 56f3d55 and d468c2a and the pending list of f8d281e (stages to detailed routing kept; final stage and sign-off at NUM_CORES=14): SIGNOFF PASS with 29 checks; clk skew 0.293 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow
+eco_mux_buffers,6 final and partial sign-off,0.319,0,-0.098,,,,ECO stage of e3d767d by hand on the routed database of 45e9e9a with an sg13g2_buf_8 at each test clock mux's output: clock-path pins over 0.2 ns at slow 7 in the functional mode and 3 in shift (11 and 9 without); clk skew 0.294 ns; but shift removal -0.098 ns at rx1's reset synchronizer at slow; not taken

@@ -116,7 +116,10 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   input with a slow edge, so their core-side pins read 0.294 and 0.333 ns whatever buffer the
   net gets. The rest are the far ends of those two nets (0.22 to 0.26 ns) and the nets from the
   test clock muxes of carriers 1 and 2 to their trees (0.200 to 0.249 ns), which nothing buffers
-  yet. `make clock-report` therefore fails.
+  yet. `make clock-report` therefore fails. A trial of the ECO stage by hand with a buffer at
+  each mux's output left 7 pins over in the functional mode and 3 in shift, but shift removal at
+  rx1's reset synchronizer then missed by 0.098 ns at slow, which the ECO's own view did not
+  see; it was not taken (runs.csv, `eco_mux_buffers`).
 - Utilization at placement is 46.2% of the free L against 52% (56.2% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
