@@ -28,7 +28,8 @@ stage's scripts (56f3d55, d468c2a) and the pending list (f8d281e). They were pul
 clone, where every stage up to detailed routing was kept because its inputs had not changed, and
 the final stage, the GDS, the whole sign-off and the own checks ran at `NUM_CORES=14`. The
 figures below come from that run, of commit d468c2a, and runs/signoff.csv from its `--record`
-(run record *make signoff with the clock balanced on the extraction*).
+(run record *make signoff with the clock balanced on the extraction*). The commits after d468c2a
+change records and documents only.
 
 | target | specification | measured | where |
 |---|---|---|---|
