@@ -116,6 +116,41 @@ The last trial was taken, with the pads' buffers moved ahead of the repeaters so
 ``spi_sclk`` pad keeps its buffer at the nearest row (d468c2a). That order was not tried by hand;
 the make signoff of d468c2a is its first run.
 
+Lines from the trials' reports (the partial sign-off runs, then the ECO's log)::
+
+    ECO of 45e9e9a on 33c052c's database:
+      fail removal/shift/slow_1p08V_125C: -0.21284 ns (at least 0), rst_n to
+        u_core.u_clocks.g_rx[1].u_reset.sync_reg/RESET_B; 2 of 2196 endpoints miss
+      fail hold/shift/slow_1p08V_125C: -0.006165 ns (at least 0), rx2_data[2] to
+        u_core.g_lane[2].u_lane.u_packer.capture_data[2]_reg/D
+    make gds of 45e9e9a, sign-off's STA log:
+      [WARNING STA-1652] .../slow_1p08V_125C.spef line 161934, pin clktrim_67221726:10 not found.
+    repeaters before the balance:
+      [INFO RSZ-0048] Inserted 26 buffers in 10 nets.
+      Clock balance: 524 buffers of sg13g2_buf_2
+      SIGNOFF PARTIAL crowbar_rsq (not signed off): 3 passed
+
+In the trials of 56f3d55 the partial runs ended SIGNOFF FAIL only on the pending row of the
+capacitance pin, which sign-off fails once nothing is over under it; every electrical item
+passed. The trials changed clock and hold cells on the same layout, so they have no layout
+picture of their own. The adopted one's layout is that of the make signoff of d468c2a.
+
+Buffers at the test clock muxes
+-------------------------------
+
+A last trial by hand, after the make signoff of d468c2a, put an ``sg13g2_buf_8`` at each test
+clock mux's output in the ECO stage of e3d767d, on the routed database of 45e9e9a. The
+clock-path pins over 0.2 ns at slow fell from 11 to 7 in the functional mode and from 9 to 3 in
+shift, and clk's skew read 0.294 ns. Shift removal at rx1's reset synchronizer then missed at
+sign-off, although the ECO's second hold pass on the legal places found no violation::
+
+    fail removal/shift/slow_1p08V_125C: -0.098252 ns (at least 0), rst_n to
+      u_core.u_clocks.g_rx[1].u_reset.sync_reg/RESET_B; 2 of 2196 endpoints miss
+    SIGNOFF FAIL crowbar_rsq (not signed off): 2 passed; failed: slack
+
+It was not taken. The mux buffer puts rx1's reset synchronizer later in shift, and the ECO's
+view of the ``rst_n`` path still differs from sign-off's by more than its margin there.
+
 Clock-path slew at the pads
 ---------------------------
 

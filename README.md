@@ -48,7 +48,7 @@ change records and documents only.
 | clock-path slew at slow | 0.2 ns (constraints) | 11 of 15,050 tree pins over, worst 0.333 ns at the `spi_sclk` pad's core side | `make clock-report`, fails |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement, 56.2% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement (CI of d27336a), 56.2% on the final database | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
 | static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.84 mV) | sign-off ir |
