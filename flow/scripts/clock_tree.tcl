@@ -213,8 +213,9 @@ foreach mux $test_muxes {
 
 # TRUNK
 # The trunk runs straight south from the root buffer below the pad, then along the row to the top
-# of the tree. Row 3 stands under the core's north edge, so where the pad lies over an SRAM the
-# root goes below that SRAM's halo, and the pad's net must pass the SRAM to reach it.
+# of the tree. Row 3 stands under the core's north edge, with only the clock pads' two rows above
+# it, so where the pad lies over an SRAM the root goes below that SRAM's halo. The pad's buffers
+# (tree step, after this file) drive the net across the SRAM.
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [pin_location [$pad findITerm p2c]] pad_x pad_y
 set root_x $pad_x
@@ -223,7 +224,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if { [[$inst getMaster] isBlock] && [$box xMin] - [dbu $::macro_halo] <= $root_x
     && $root_x <= [$box xMax] + [dbu $::macro_halo] && [$box yMin] - [dbu $::macro_halo] <= $root_y
-    && $root_y <= [$box yMax] + [dbu $::macro_halo] } {
+    && $root_y <= [$box yMax] + [dbu $::macro_halo] + [dbu [expr { $::north_pad_rows * $::row_height }]] } {
     set root_y [expr { [$box yMin] - [dbu $::macro_halo] - [dbu 5.0] }]
   }
 }

@@ -9,6 +9,23 @@ foreach name $::delay_cells {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+
+# TEST CLOCK MUXES
+# A mux drove the tree builder's two root buffers of its carrier, 32 fF of pins up to 120 um
+# away, and read 0.248 ns of slew at slow. An sg13g2_buf_16 beside each mux drives its net.
+foreach name $::test_clock_muxes {
+  set output [[$block findInst $name] findITerm X]
+  lassign [$output getAvgXY] -> x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [load_pins [$output getNet]] \
+    -buffer_name clock_mux_buffer -net_name clock_mux_net -location [list [microns $x] [microns $y]]
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+    }
+  }
+}
+puts "Test clock muxes buffered: [llength $::test_clock_muxes]"
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 balance_clk 24 clkbalance_ { estimate_parasitics -placement }

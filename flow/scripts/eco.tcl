@@ -16,6 +16,14 @@ proc cell_print { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [cell_print $inst]
+  }
+  return $cells
+}
+
 # Drivers of nets over a slew or capacitance limit
 proc limit_drivers {} {
   sta::redirect_string_begin
@@ -194,8 +202,17 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+proc net_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
+}
+
 # Nets with a changed cell, or with other pins than before, lose their wires and are routed again
-# with antenna repair. The incremental global route must have been started before the changes. A new route of every net moved some untouched nets by hundreds of fF.
+# with antenna repair. The incremental global route must have been started before the changes.
+# A new route of every net moved some untouched nets by hundreds of fF.
 proc reroute_changed { changed nets_before } {
   set block [ord::get_db_block]
   set rerouted 0
@@ -233,14 +250,8 @@ proc reroute_changed { changed nets_before } {
 # STARTING POINT
 # The cells and nets are taken before anything changes, so that every net whose diode moves is
 # routed again.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_print $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
+set cells_before [cell_snapshot]
+set nets_before [net_snapshot]
 move_stranded_diodes
 
 # SIGN-OFF PARASITICS
@@ -260,61 +271,7 @@ eco_report "routed database"
 remove_fillers
 global_route -start_incremental
 
-# CLOCK PADS
-# An input pad's core side drives about 0.155 ns of slew with no load and 1.9 ps more for each fF
-# at slow, so a carrier clock pad's net to its test clock mux, 32 to 84 fF, broke the clock-path
-# limit of 0.2 ns. A buffer at the nearest row to the pad then drives the net. Where the nearest
-# row is no nearer than the net's first load, the net stays as it is. This is clk's case, whose
-# root buffer already stands at the nearest row. The north pads stand over row 3's SRAMs, about
-# 470 um from that row, so clk's and spi_sclk's pad pins stay over the limit.
-proc nearest_row_point { x y } {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set row_x [expr { min(max($x, [$box xMin]), [$box xMax]) }]
-    set row_y [expr { min(max($y, [$box yMin]), [$box yMax]) }]
-    set distance [expr { abs($row_x - $x) + abs($row_y - $y) }]
-    if { $best == "" || $distance < $best } {
-      set best $distance
-      set point [list $row_x $row_y]
-    }
-  }
-  return [concat $point $best]
-}
-
-foreach port {clk rx0_clk rx1_clk rx2_clk rx3_clk spi_sclk} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if { [[$iterm getInst] findITerm p2c] != "NULL" } {
-      set core_side [[$iterm getInst] findITerm p2c]
-    }
-  }
-  lassign [$core_side getAvgXY] -> pad_x pad_y
-  lassign [nearest_row_point $pad_x $pad_y] row_x row_y row_distance
-  set loads {}
-  set load_distance ""
-  foreach iterm [[$core_side getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lassign [$iterm getAvgXY] -> x y
-    set distance [expr { abs($x - $pad_x) + abs($y - $pad_y) }]
-    if { $load_distance == "" || $distance < $load_distance } {
-      set load_distance $distance
-    }
-  }
-  if { $row_distance + [dbu 50.0] >= $load_distance } {
-    puts "ECO: $port pad net left as it is, its first load [microns $load_distance] um from the pad"
-    continue
-  }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${port}_pad_buffer \
-    -net_name ${port}_pad_net -location [list [microns $row_x] [microns $row_y]]
-  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells ${port}_pad_buffer*]]] {
-    est::estimate_parasitic_net $net
-  }
-  puts "ECO: $port pad net buffered [microns $row_distance] um from the pad"
-}
-
+# FORWARDED CLOCK PAD
 # The forwarded clock's last delay cell is a weak driver, and it gave the output pad's input
 # 0.42 ns of slew at slow. A buffer beside it drives the pad, which moved eg_clk 0.03 ns earlier
 # in a trial on the same database, against 1.5 ns of output setup slack and 1.1 ns of hold.
@@ -324,10 +281,9 @@ insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_eg_clk/c2p] -
   -net_name eg_clk_pad_net -location [list [microns $x] [microns $y]]
 foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_buffer*]]] {
   est::estimate_parasitic_net $net
-}
-foreach net [get_nets -of_objects [get_pins -of_objects [get_cells *_pad_buffer*]]] {
   [sta::sta_to_db_net $net] setSigType CLOCK
 }
+
 # CLOCK BALANCE ON THE EXTRACTION
 # The tree step balances clk on placement estimates, and after routing its sinks spread over
 # 0.8 ns at slow (33c052c run). The same passes run here on sign-off's extraction. A net that a
@@ -336,8 +292,7 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells *_pad_buffer*
 # The tree's upper nets run up to 1.7 mm to three or four loads. Sign-off read one of them at
 # 0.36 pF against 0.26 pF estimated, so a balance that changes such a net missed by 0.13 ns. They
 # get a repeater every 500 um first. In a trial on the 45e9e9a run's routed database this took
-# clk's skew at slow from 0.448 to 0.275 ns. The clock pads' buffers go in before it, since a
-# repeater on spi_sclk's pad net stood 257 um from the pad and left the pad's pin at 0.433 ns.
+# clk's skew at slow from 0.448 to 0.275 ns.
 # Repairs use no sg13g2_buf_1, here or later, because routed ones drove 140 to 460 fF and made the
 # worst setup paths.
 set_dont_use [get_lib_cells sg13g2_buf_1]
@@ -351,10 +306,9 @@ proc estimate_balance_nets {} {
 }
 balance_clk 8 clktrim_ estimate_balance_nets
 
-eco_report "clock balanced and pad nets buffered"
+eco_report "clock balanced"
 
 # FUNCTIONAL MODE
-
 # Slew and capacitance are repaired with test_mode free, so that the net that selects every clock
 # mux across the die is buffered like any other.
 unset_case_analysis [get_ports test_mode]
@@ -412,10 +366,7 @@ check_placement -verbose
 set changed [changed_cells $cells_before $changed]
 estimate_cell_nets $changed
 eco_report "legal places"
-set cells_legal [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_legal [$inst getName] [cell_print $inst]
-}
+set cells_legal [cell_snapshot]
 set ::shift_input_min 1.0
 shift_mode
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
@@ -445,14 +396,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set cells_routed [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_routed [$inst getName] [cell_print $inst]
-}
-set nets_routed [dict create]
-foreach net [$block getNets] {
-  dict set nets_routed [$net getName] [net_pins $net]
-}
+set cells_routed [cell_snapshot]
+set nets_routed [net_snapshot]
 global_route -start_incremental
 set_max_capacitance [expr { 0.9 * 0.3 / 1.12 }] [current_design]
 set resized [resize_limit_drivers [lsort -unique $diode_drivers]]

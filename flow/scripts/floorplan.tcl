@@ -50,13 +50,14 @@ foreach inst [concat [macro_insts $::bank_master] [macro_insts $::meta_master]] 
 # with the metadata SRAM east of them, runs to the core's east edge and must stay east of the kept
 # corner, so it may fill two thirds of the width. Its SRAMs abut with one halo between neighbours,
 # the metadata SRAM stands on the core's east edge and bank 6's west halo lies in the kept corner,
-# which is blocked anyway. Row 3 stands under the core's north edge, and channel B's mouth, between
-# row 2 and the kept corner, must stay below the corner's south edge. Four sites and two rows of
-# slack cover the snapping of the corner and the macros.
+# which is blocked anyway. Row 3 stands two cell rows below the core's north edge, and channel
+# B's mouth, between row 2 and the kept corner, must stay below the corner's south edge. Four sites
+# and two rows of slack cover the snapping of the corner and the macros.
 set bank_row_width [expr { $::west_strip + 3 * $bank_pitch + $::egress_strip }]
 set row3_width [expr { 2 * $bank_width + $meta_width + 2 * $halo + 4 * $::site_width }]
 set array_width [expr { max($bank_row_width, 1.5 * $row3_width) }]
-set stack_height [expr { $::south_strip + 3 * $row_pitch + $::channel_a_width + $::channel_b_width }]
+set stack_height [expr { $::south_strip + 3 * $row_pitch + $::channel_a_width + $::channel_b_width \
+                        + $::north_pad_rows * $::row_height }]
 set mouth_height [expr { 1.5 * ($::south_strip + 2 * $row_pitch + $::channel_a_width + $::channel_b_width) + 2 * $::row_height }]
 set array_height [expr { max($stack_height, $mouth_height) }]
 

@@ -39,13 +39,15 @@ set row3_x(6) [snap_down [expr { $row3_x(7) - $halo - $bank_width }] $::site_wid
 # ROWS
 # Pins lie on the bottom edge, so the pin edge of each row is put on a Metal3 track. Row 1 is
 # mirrored to face channel A from below, rows 2 and 3 face channels A and B from above. Row 3
-# stands under the core's north edge. A strip above it was reached from channel B only through
-# the two halo gaps of the row, and the release controller's nets that spread into it were
-# routed at up to four times their placed length.
+# stands two cell rows below the core's north edge. A wider strip above it was reached from
+# channel B only through the two halo gaps of the row, and the release controller's nets that
+# spread into it were routed at up to four times their placed length. The two rows hold only the
+# buffers of the clock pads over row 3.
 set row1_top [snap_up [expr { $core_y0 + $::south_strip + $halo + $bank_height }] $::track_y]
 set row_y(1) [expr { $row1_top - $bank_height }]
 set row_y(2) [snap_up [expr { $row1_top + 2 * $halo + $::channel_a_width }] $::track_y]
-set row_y(3) [snap_down [expr { $core_y1 - $halo - $bank_height }] $::track_y]
+set row_y(3) [snap_down [expr { $core_y1 - $::north_pad_rows * $::row_height - $halo - $bank_height }] \
+  $::track_y]
 set orient(1) MX
 set orient(2) R0
 set orient(3) R0

@@ -12,6 +12,7 @@ if { [info exists ::env(CHANNEL_A_PORT_BAND)] && $::env(CHANNEL_A_PORT_BAND) != 
 }
 set ::west_strip 100.0
 set ::egress_strip 120.0
+set ::north_pad_rows 2                   ;# above row 3, for the north clock pads' buffers
 set ::pad_clearance 50.0
 set ::pads_per_side 22
 set ::target_utilization 0.52
