@@ -118,7 +118,10 @@ proc resize_limit_drivers { {among {}} } {
 # hold 0.36 ns better than sign-off did (+0.050 against -0.310 ns). The tester's inputs therefore
 # arrive 0.4 ns earlier here than the shift mode's 1.0 ns, which adds delay on the input paths
 # alone. Their shift setup has the whole period, and their functional setup, the chip's worst,
-# is judged by the setup repair that follows.
+# is judged by the setup repair that follows. scan_en arrives early in the same way. In the
+# 995fc85 run its paths to the scan enables read at least +0.052 ns in the repair's view and down
+# to -0.260 ns at sign-off, with its fanout nets rerouted shorter and the balance buffers' nets
+# extracted. Sign-off times scan_en in the shift mode alone, so the offset costs no setup.
 set ::shift_input_min 0.6
 
 # Shift mode as in its own constraints: every flop runs on clk at 40 ns, and the tester drives
@@ -130,11 +133,13 @@ proc shift_mode {} {
   set_multicycle_path -hold 3 -from [get_clocks clk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_ports {eg_ready rst_n}]
   set_input_delay -clock clk -min $::shift_input_min -add_delay [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
+  set_input_delay -clock clk -min $::shift_input_min [get_ports scan_en]
   set_output_delay -clock clk -min -1.0 -add_delay [get_ports {spi_miso irq}]
 }
 
 proc functional_mode {} {
   unset_input_delay -clock clk -min [get_ports {rst_n eg_ready spi_mosi spi_cs_n rx*_data* rx*_valid}]
+  set_input_delay -clock clk -min 1.0 [get_ports scan_en]
   unset_output_delay -clock clk -min [get_ports {spi_miso irq}]
   unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk]
