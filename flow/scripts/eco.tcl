@@ -294,14 +294,16 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_bu
 # 0.8 ns at slow (33c052c run). The same passes run here on sign-off's extraction. A net that a
 # pass changes is estimated again, and the rest keep their extracted figures.
 
-# The tree's upper nets run up to 1.7 mm to three or four loads. Sign-off read one of them at
-# 0.36 pF against 0.26 pF estimated, so a balance that changes such a net missed by 0.13 ns. They
-# get a repeater every 500 um first. In a trial on the 45e9e9a run's routed database this took
-# clk's skew at slow from 0.448 to 0.275 ns.
+# The tree's upper nets run up to 1.7 mm, and across the SRAM rows their routes go round the
+# SRAMs. Repeaters every 500 um put in here left their new nets on placement estimates until
+# sign-off, and in the 995fc85 run one of them read 88 fF there against 221 fF extracted. The
+# balance then delayed the egress branch into the latest sinks (skew 0.353 ns at sign-off against
+# 0.151 ns in this view), and shift hold missed by 0.215 ns at eg_ready's synchronizer. Without the
+# repeaters the same routed database read a skew of 0.278 ns and passed sign-off's slack, but the
+# long nets' far ends read up to 0.312 ns of slew.
 # Repairs use no sg13g2_buf_1, here or later, because routed ones drove 140 to 460 fF and made the
 # worst setup paths.
 set_dont_use [get_lib_cells sg13g2_buf_1]
-repair_clock_nets -max_wire_length 500
 
 source $::env(ROOT)/flow/scripts/clock_balance.tcl
 proc estimate_balance_nets {} {
