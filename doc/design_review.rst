@@ -406,9 +406,11 @@ Murphi models that ``make model`` runs.
        67 fF with the root's input. At slow the pad's output slew then comes to about 0.20 to
        0.21 ns, at the 0.2 ns clock-path limit.
      - medium
-     - None yet. The clock report reads that pin on the routed database.
-     - clock report on the routed database of 9085fce: 0.408 ns at the pad's output and
-       0.316 ns at the root's input, over the limit
+     - Row 3 stands two cell rows lower, and those rows are kept under the ``clk`` and
+       ``spi_sclk`` pads alone, so each pad's buffer stands about 100 um from its pin, as on the
+       west and south sides.
+     - clock report of the make signoff of 995fc85: 0.189 ns at both pads' core sides, against
+       0.294 and 0.333 ns in the make signoff of d468c2a
    * - P3
      - Metal5 runs east to west and carries a supply stripe every 60.48 um, and Metal1 to
        Metal4 are closed over the SRAMs, so a north pad's net can cross row 3 only on

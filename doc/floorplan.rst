@@ -50,13 +50,14 @@ to the core's east edge. It must lie east of the kept corner, so it fills at mos
 of the width. Its SRAMs share their inner halos, the metadata SRAM stands flush with the core's
 east edge and bank 6's west halo lies inside the kept corner, which is blocked anyway. That
 gives 1.5 x (2 x 784.48 + 236.8 + 2 x 10 + 4 x 0.48) = 2741.52 (four sites cover the
-snapping of the corner and the SRAMs). In height the three rows, two channels and the south
-strip stack to 60 + 3 x 356.46 + 110 + 170 = 1409.38. Channel B's mouth must lie below the
-kept corner, whose south edge is at two thirds of the height, so
+snapping of the corner and the SRAMs). In height the three rows, two channels, the south
+strip and the two cell rows above row 3 stack to 60 + 3 x 356.46 + 110 + 170 + 2 x 3.78 =
+1416.94. Channel B's mouth must lie below the kept corner, whose south edge is at two thirds of
+the height, so
 1.5 x (60 + 2 x 356.46 + 110 + 170) + 2 x 3.78 = 1586.94 binds instead (two rows cover the
-snapping of the corner's edge). Row 3 stands under the core's north edge, so channel B takes
-the height that the mouth leaves: 347.88 um between halos east of the corner, and 175.2 um in
-the mouth below it.
+snapping of the corner's edge). Row 3 stands two cell rows below the core's north edge, so
+channel B takes the height that the mouth leaves: 340.32 um between halos east of the corner,
+and 175.2 um in the mouth below it.
 
 *Utilization.* The free L is the core less the kept corner (a ninth) and the SRAMs with
 their halos (2,385,658 um²). At 52% it must hold the standard cells of the synthesized
@@ -141,13 +142,25 @@ north edge. That strip was joined to channel B only through the two 10 um halo g
 row and over the SRAMs, yet global placement put a third of the release controller and most
 of the registers there (159,000 um² of cells in release 1.0). Nets between the strip and
 channel B were routed at up to four times their placed length, and the ECO's fanout buffers
-on them took setup to -1.589 ns. Row 3 now stands under the north edge, and all that logic
+on them took setup to -1.589 ns. Row 3 was then moved to the north edge, and all that logic
 lies in channel B. At global route, before the clock balance, setup read +0.048 ns against
 -1.335 ns and the wire 4.58 m against 5.12 m, with no overflow (run record *Row 3 at the
 north edge*). The nets of the nine north pads must now pass row 3, either over it on
 TopMetal1, the only upright layer left over the SRAMs, or through the halo gaps between its
 SRAMs, and the ``clk`` root buffer stands below row 3 under its pad. Global routing took the
 ``clk`` pad's net through the gap between banks 6 and 7, about 990 um in all.
+
+An input pad's core side reads about 0.155 ns of slew at slow with no load and 1.9 ps more for
+each fF, and the clock-path limit is 0.2 ns. With row 3 at the north edge, the ``clk`` and
+``spi_sclk`` pads' nets ran about 470 um to the first row below it, and their core sides read
+0.294 and 0.333 ns at sign-off (run record *make signoff with the clock balanced on the
+extraction*). Row 3 now stands two cell rows lower, and those two rows are kept only under
+these two pads, 60 um beyond them on each side so that their rails cross a TopMetal1 stripe.
+A soft placement blockage keeps global placement out of them, and the tree step puts each
+pad's buffers there, about 100 um from the pad's pin, like the carrier pads' buffers on the
+west and south sides. Channel B loses 7.56 um of its 347.88. In the make signoff of 995fc85
+both pads' core sides read 0.189 ns at slow (run record *Clock pad rows and test clock mux
+buffers*).
 
 With row 3 at the north edge, global placement put both channels' bus registers and the four
 lanes' word registers at the middle of channel B, above row 2, since that is the centre of the
@@ -180,7 +193,7 @@ The macro script finds the SRAMs by master name and takes each bank's number fro
 (``u_core.g_bank[N].u_bank_port.u_sram.u_macro``). Rows 1 and 2 end at the egress strip, and
 their bank columns are one bank pitch (804.48, a multiple of the 0.48 site width) apart. Row
 3 is placed from the core's east edge, with the metadata SRAM outermost and then banks 7
-and 6, under the core's north edge.
+and 6, two cell rows below the core's north edge.
 
 .. list-table::
    :header-rows: 1

@@ -184,8 +184,9 @@ missing. Results and logs go to ``build/crowbar_rsq/handoff/check/``.
 For release 1.0 (commit 094dbab) the views were built from that run's database and every item
 passed: the twelve worst-slack figures agreed with sign-off's to 0.0 ps, the LEF and the three
 timing models have the same 56 pins, and the GDS has one top cell and a closed seal ring on
-every metal (run record *Release 1.0*). The views of the latest sign-off (run record *make
-signoff with the clock balanced on the extraction*) read back in the same way with no failure.
+every metal (run record *Release 1.0*). The views of the last two sign-off runs (run records
+*make signoff with the clock balanced on the extraction* and *make signoff with the clock pad
+rows*) read back in the same way with no failure.
 
 .. list-table::
    :header-rows: 1

@@ -23,10 +23,14 @@ exists, a measured figure with the run that made it. These runs are named:
      - run record
      - layout
    * - latest sign-off
+     - *make signoff with the clock pad rows*
+     - present outline with the clock pad rows, a fresh clone of 995fc85 through detailed
+       routing, the final stage and the whole sign-off run at 43645b4, and the project's checks
+   * - previous sign-off
      - *make signoff with the clock balanced on the extraction*
-     - present outline, a fresh clone of 45e9e9a through detailed routing, the final stage and
-       the whole sign-off run at d468c2a, the project's checks, and the hand-off views read back
-       with other tools
+     - present outline before the clock pad rows, a fresh clone of 45e9e9a through detailed
+       routing, the final stage and the whole sign-off run at d468c2a, the project's checks, and
+       the hand-off views read back with other tools
    * - release 1.0
      - *Release 1.0*
      - present outline (die 3482 um by 2422 um), commit 094dbab from a fresh clone, whole
@@ -45,15 +49,16 @@ exists, a measured figure with the run that made it. These runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-The latest sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
+The latest sign-off ended SIGNOFF FAIL with 28 checks passed and one DRC window
+short of the Metal2 density minimum (24.976% against 25%). Everything else passed: setup, hold in both modes at
 every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
 drop, and the die area of 8,433,404 um² meets its goal. The project's clock report failed on the
 clock-path slew at slow, so the design is not signed off. Release 1.0 ended SIGNOFF FAIL with 26
 checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.319 ns, on the
-``irq`` output. Hold is met by 0.046 ns in both modes at fast. In release 1.0 setup missed by
-1.589 ns.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.116 ns, on bank
+3's read into the egress. Hold is met by 0.059 ns at fast in both modes, and by 0.048 ns in the
+shift mode at slow. In release 1.0 setup missed by 1.589 ns.
 
 The hand-off views were built from the latest sign-off's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
@@ -101,12 +106,11 @@ The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
-latest sign-off it reached the registers and SRAM clock pins in 3.724 to 4.017 ns at slow, a
-skew of 0.293 ns against the 0.3 ns aimed at, and 11 of its 15,050 pins were over 0.2 ns of
-slew at slow. The worst are the ``spi_sclk`` and ``clk`` pads' core sides (0.333 and 0.294 ns),
-which stand over row 3's SRAMs with the board's ``sg13g2_buf_4`` on their inputs. Every port
-skew and the clock slew at typical pass sign-off's clocks check. Release 1.0 read 1.034 ns of
-skew and 109 pins over.
+latest sign-off it reached the registers and SRAM clock pins in 3.541 to 3.819 ns at slow, a
+skew of 0.278 ns against the 0.3 ns aimed at, and 11 of its 16,439 pins were over 0.2 ns of
+slew at slow, at the far ends of its longest upper nets (worst 0.312 ns). The clock pads' core
+sides read 0.189 ns. Every port skew and the clock slew at typical pass sign-off's clocks check.
+Release 1.0 read 1.034 ns of skew and 109 pins over.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~

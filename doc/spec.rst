@@ -757,7 +757,7 @@ come early.
    * - part
      - design
    * - root
-     - one ``sg13g2_buf_16`` below the ``clk`` pad, under row 3's south halo, since row 3 stands at the core's north edge
+     - one ``sg13g2_buf_16`` below the ``clk`` pad, under row 3's south halo, since only the pad buffers' two rows lie above row 3
    * - trunk
      - ``sg13g2_buf_16`` repeaters every 300 um, south from the root and then along the row to the top of the tree
    * - branch levels
@@ -773,9 +773,9 @@ come early.
    * - balance on the extraction
      - the same passes again in the ECO stage, at most eight, on sign-off's extraction of the routed database. A net that a pass changes is estimated again, and every other net keeps its extracted figures
    * - clock pads
-     - in the ECO stage, an ``sg13g2_buf_4`` at the nearest row to each carrier and SPI clock pad drives the pad's net, and an ``sg13g2_buf_8`` beside the ``eg_clk`` delay line drives the output pad
+     - an ``sg13g2_buf_4`` at the nearest row to each clock input pad takes the pad's net, and an ``sg13g2_buf_16`` beside it drives the net where the loads lie more than 250 um away. For ``clk`` and ``spi_sclk`` that row is one of the two above row 3. In the ECO stage an ``sg13g2_buf_8`` beside the ``eg_clk`` delay line drives the output pad
    * - test clock muxes
-     - each mux's ``clk`` input on the nearest buffer of branch level 4, so that in the shift mode the carrier and SPI registers, which have a tree of about four levels of their own behind the mux, come near the depth of ``clk``'s registers
+     - each mux's ``clk`` input on the nearest buffer of branch level 4, so that in the shift mode the carrier and SPI registers, which have a tree of about four levels of their own behind the mux, come near the depth of ``clk``'s registers. An ``sg13g2_buf_16`` beside each mux drives the tree below it
 
 The carrier clocks and ``spi_sclk`` reach only their lanes' capture, packer and FIFO write
 registers and the SPI shift register, near their pads, and their trees are left to the tree
@@ -784,18 +784,19 @@ non-default rule, an SRAM's clock pin is not put on the leaf of its capture regi
 egress output registers and the ``eg_clk`` delay line get no branch of their own and join the
 leaves nearest to them in the egress strip. These three were asked of the tree and are open.
 
-On the final database of the make signoff of d468c2a, clk reached its registers and SRAM clock
-pins in 3.724 to 4.017 ns at slow, a skew of 0.293 ns, within the 0.3 ns aimed at (run record
-*make signoff with the clock balanced on the extraction*). The tree step's balance had put in
-1,655 buffers, and the ECO stage 24 repeaters and 524 more balance buffers. Before the balance
-on the extraction, the routed sinks spread over 0.715 ns in the ECO's view. 11 of the 15,050
-tree pins exceeded 0.2 ns of slew at slow. The ``clk`` and ``spi_sclk`` pads stand over row 3's
-SRAMs, about 470 um from the nearest row, and the board's ``sg13g2_buf_4`` drives each pad's
-input with a slow edge, so their core-side pins read 0.294 and 0.333 ns whatever the net's
-load. The others are the ends of those two pads' nets and the nets from the carriers' test
-clock muxes to their trees. The trials that led to the balance pass and the mux level are in
-the run record *Clock tree balance*, and those that led to the balance on the extraction in
-*Clock balance on the extraction*.
+On the final database of the make signoff of 43645b4, clk reached its registers and SRAM clock
+pins in 3.541 to 3.819 ns at slow, a skew of 0.278 ns (run record *make signoff with the clock pad
+rows*). The tree step's balance had put in 2,376 buffers, and the ECO stage 507 more. 11 of the 16,439
+tree pins exceeded 0.2 ns of slew at slow, at the far ends of clk's longest upper nets, which
+run up to 1,550 um along the channels and across the SRAM rows.
+The pads' core sides read 0.189 ns at slow, since each pad's buffer stands about 100 um from
+its pin. In the make signoff of 995fc85, whose ECO stage also put repeaters on the tree's long
+nets, no tree pin was over the limit, but those repeaters' nets stayed on placement estimates
+until sign-off and read up to 2.5 times low where they cross the SRAM rows, so the balance
+missed (skew 0.353 ns) and shift hold failed (run record *Clock pad rows and test clock mux
+buffers*). The trials that led to the balance pass and the mux level are in the run record
+*Clock tree balance*, and those that led to the balance on the extraction in *Clock balance on
+the extraction*.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -900,10 +901,11 @@ The arrangement, from south to north:
   mouth lies below the kept corner's south edge, and east of the corner it takes the whole
   height up to row 3.
 - Row 3 holds banks 6 and 7 and, at the core's east edge, the metadata SRAM, all pins down
-  (R0), facing channel B, wholly east of the kept corner. It stands at the core's north edge,
-  so no cells lie north of it. A strip there was reached from channel B only through the
-  row's two 10 um halo gaps or over the SRAMs, and the release controller's nets that spread
-  into it were routed up to four times their placed length.
+  (R0), facing channel B, wholly east of the kept corner. It stands two cell rows below the
+  core's north edge, and those rows are kept only under the ``clk`` and ``spi_sclk`` pads, for
+  the pads' buffers. A wider strip there was reached from channel B only through the row's two
+  10 um halo gaps or over the SRAMs, and the release controller's nets that spread into it
+  were routed up to four times their placed length.
 - The egress strip runs along the east edge beside rows 1 and 2 and the channels' east
   ends, with the output flops beside their pads and the ``eg_clk`` delay line in the middle
   of the group. The metadata SRAM's pin edge lies at the strip's north end, next to the

@@ -71,3 +71,10 @@ eco_names_apart,6 final and partial sign-off,0.347,0,0.026,,,,as eco_legal_hold 
 eco_long_net_repeaters,6 final and partial sign-off,0.312,0,0.054,,,,ECO stage of f8d281e by hand on the routed database of 45e9e9a with repeaters every 500 um on clk's long nets before the balance (adopted in d468c2a with the pads' buffers first): clk skew 0.275 ns at slow; slack; electrical and clocks passed; 8 clock-path pins over 0.2 ns (worst 0.433 ns at the spi_sclk pad)
 make_signoff_d468c2a,6 final and sign-off,0.319,0,0.046,0,0,831843,make signoff in the clone of 45e9e9a with the ECO stages of 56f3d55 and d468c2a and the pending list of f8d281e (stages to detailed routing kept; final stage and sign-off at NUM_CORES=14): SIGNOFF PASS with 29 checks; clk skew 0.293 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow
 eco_mux_buffers,6 final and partial sign-off,0.319,0,-0.098,,,,ECO stage of e3d767d by hand on the routed database of 45e9e9a with an sg13g2_buf_8 at each test clock mux's output: clock-path pins over 0.2 ns at slow 7 in the functional mode and 3 in shift (11 and 9 without); clk skew 0.294 ns; but shift removal -0.098 ns at rx1's reset synchronizer at slow; not taken
+clock_pad_rows_cts,4 cts,,,,,,,trial of 995fc85's scripts in a copy (stages to the tree step): two rows above row 3 under the clk and spi_sclk pads; pads' core sides 0.191 to 0.206 ns and test clock mux outputs 0.140 to 0.171 ns at placement estimates; the first try with the mux buffers ahead of the tree builder left the carrier and SPI trees unbuilt (CTS-0105)
+clock_pad_rows_grt,5_1 grt,0.05,0,,0,,,same copy at global route: no overflow; setup as in the run of d468c2a in the flow's report
+make_signoff_995fc85,6 final and sign-off,0.247,0,-0.260,0,0,840810,make signoff in a fresh clone of 995fc85 at NUM_CORES=7: SIGNOFF FAIL with 28 checks passed (shift hold at slow from scan_en to carrier 3's FIFO rows and the release controller; 87 endpoints); every own check passed; clock report: no clock-path pin over 0.2 ns (worst 0.197 ns); clk skew 0.353 ns at slow
+eco_scan_en_offset,6 final and partial sign-off,,,-0.215,,,,ECO stage of ec601e3 (scan_en 0.4 ns early in the first shift pass) by hand on the routed database of 995fc85: the scan enables cleared; shift hold -0.215 ns at slow at eg_ready's synchronizer (5 endpoints); electrical and clocks passed
+eco_no_repeaters,6 final and partial sign-off,0.116,0,0.048,,,,ECO stage of ec601e3 without the repeaters on clk's long nets by hand on the routed database of 995fc85: slack; electrical and clocks passed; clk skew 0.278 ns at slow; 11 clock-path pins over 0.2 ns at slow (worst 0.312 ns at the far ends of clktree_7_0's and clktree_8_0's nets); taken in 43645b4
+tree_step_repeaters,6 final and partial sign-off,0.331,0,0.066,0,,,scripts of 43645b4 with repeaters every 500 um on clk's long nets at the tree step (before its balance) from the tree step on in a copy: slack and clocks passed; electrical failed on 2 logic pins over the slew limit at slow (2.569 ns against 2.507); clk skew 0.195 ns at slow; 1 clock-path pin over 0.2 ns (0.210 ns behind an sg13g2_buf_8 repeater); not taken in this session
+make_signoff_43645b4,6 final and sign-off,0.116,0,0.048,0,1,836787,make signoff in the clone of 995fc85 with the ECO stages of ec601e3 and 43645b4 (stages to detailed routing kept; final stage and sign-off at NUM_CORES=8): SIGNOFF FAIL with 28 checks passed; DRC failed on one Metal2 density window (24.976% against 25%); clk skew 0.278 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow (far ends of clk's longest upper nets); hand-off views read back with no failure

@@ -9,27 +9,30 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/make_signoff_extraction_balance.png)
+![final layout by unit](runs/make_signoff_clock_pad_rows.png)
 
 ## Status
 
 The last `make signoff` ended:
 
-    SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL crowbar_rsq (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-The chip is still **not signed off**, because one of the project's own checks failed:
-`make clock-report` found 11 clock-tree pins over the constraints' 0.2 ns clock-path slew at
-slow. The other own checks (floorplan, scan, kept corner, current density, reset) passed, and
-utilization at placement stays pending in signoff/pending.
+The chip is **not signed off**. Sign-off's DRC found one 800 um window over bank 5
+short of the Metal2 density minimum (24.976% against 25%), and every other sign-off check
+passed. `make clock-report` found 11 clock-tree pins over the constraints' 0.2 ns clock-path
+slew at slow, at the far ends of clk's longest upper tree nets. The other own checks
+(floorplan, scan, kept corner, current density, reset) passed. The DRC window, the clock report
+and utilization at placement stand in signoff/pending; the DRC row was added after the run.
 
-The run began in a fresh clone of 45e9e9a with `build/` linked to an empty folder, and built
-every stage through detailed routing at `NUM_CORES=7`. The commits after it changed only the ECO
-stage's scripts (56f3d55, d468c2a) and the pending list (f8d281e). They were pulled into the same
-clone, where every stage up to detailed routing was kept because its inputs had not changed, and
-the final stage, the GDS, the whole sign-off and the own checks ran at `NUM_CORES=14`. The
-figures below come from that run, of commit d468c2a, and runs/signoff.csv from its `--record`
-(run record *make signoff with the clock balanced on the extraction*). The commits after d468c2a
-change records and documents only.
+The run began in a fresh clone of 995fc85 with `build/` linked to an empty folder, and built
+every stage through detailed routing at `NUM_CORES=7`. That run's sign-off failed on shift hold
+at the scan enables (run record *Clock pad rows and test clock mux buffers*). The two commits
+after it changed only the ECO stage's script (ec601e3, 43645b4). They were pulled into the same
+clone, where every stage up to detailed routing was kept because its inputs had not changed,
+and the final stage, the GDS, the whole sign-off and the own checks ran at `NUM_CORES=8`. The
+figures below come from that run, of commit 43645b4, and runs/signoff.csv from its `--record`
+(run record *make signoff with the clock pad rows*). The commits after 43645b4 change records
+and documents only.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -40,25 +43,25 @@ change records and documents only.
 | bench runs | all pass | all 20 bench items on RTL and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.319 ns (`irq` output at slow) | sign-off slack |
-| hold at fast | met | met in both modes at every corner; worst +0.046 ns (both modes at fast) | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; worst setup +1.065 ns (`eg_data[15]` at fast), worst hold +1.221 ns (`eg_data[3]` at slow) | sign-off slack; figures from OpenSTA on its database |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.116 ns (bank 3's read to the egress row 0 at slow) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.059 ns at fast, +0.048 ns in shift at slow (`rx2_data[2]`) | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; worst setup +0.943 ns (`eg_valid` at fast), worst hold +1.470 ns (`eg_data[0]` at slow) | sign-off slack; figures from OpenSTA on its database |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
-| skew of clk at slow | within 0.3 ns | 0.293 ns over 5,563 registers and SRAM clock pins (insertion 3.724 to 4.017 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | 11 of 15,050 tree pins over, worst 0.333 ns at the `spi_sclk` pad's core side | `make clock-report`, fails |
+| skew of clk at slow | within 0.3 ns | 0.278 ns over 5,563 registers and SRAM clock pins (insertion 3.541 to 3.819 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | 11 of 16,439 tree pins over, worst 0.312 ns at the far end of `clktree_7_0`'s net; clock pads 0.189 ns | `make clock-report`, fails |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement (CI of d27336a), 56.2% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement (CI of 995fc85), 56.5% on the final database | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.84 mV) | sign-off ir |
-| DC electromigration | none | none, worst 19.7% of the limit (a TopVia2 cut) | `make current-density` |
-| DRC, LVS | clean | DRC clean (deck rules and density, the corner filled); LVS 24 of 24 items | sign-off drc, lvs |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.26% on VDD, 0.42% on VSS (5.02 mV) | sign-off ir |
+| DC electromigration | none | none, worst 20.6% of the limit (a TopVia2 cut) | `make current-density` |
+| DRC, LVS | clean | DRC: one Metal2 density window at 24.976% against 25% (M2Fil.h), the rest clean with the corner filled; LVS 24 of 24 items | sign-off drc (fails), lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc |
 | cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 393 to 395 flops, shift simulation passes | `make scan-check scan-sim` |
-| power on the workload | - | 87.7 mW | sign-off power |
+| power on the workload | - | 89.4 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
@@ -76,8 +79,8 @@ Release 1.0 (094dbab) was the first complete `make signoff`. It ended SIGNOFF FA
 and global route, and the ECO's on the routed database:
 
 - Clock gate copies drive at most three registers (run record *Clock gate groups*).
-- Row 3 stands under the core's north edge, so no strip lies north of it, and the release
-  controller and the registers lie in channel B (run record *Row 3 at the north edge*).
+- Row 3 stands just under the core's north edge, and the release controller and the registers
+  lie in channel B (run record *Row 3 at the north edge*).
 - Each scan chain starts on the flop nearest its scan-in pad.
 - The clock balance walks through every buffer of the tree and steps at 0.15 ns.
 - Global routing counts half of TopMetal1's tracks, since a TopMetal1 wire and its spacing need
@@ -87,16 +90,23 @@ and global route, and the ECO's on the routed database:
   violations. With them, the lanes fill the west strip, setup at global route read +0.060 ns
   against -1.444 ns, and the ECO's route converges (run record *Crossbar bus registers at the
   channel mouths*).
-- The ECO stage repairs shift hold with the tester's inputs 0.4 ns early, since its estimates of
-  new delay cells' nets read a carrier pad's hold 0.36 ns better than sign-off did. It holds
+- The ECO stage repairs shift hold with the tester's inputs and scan_en 0.4 ns early, since its
+  estimates of new cells' nets read a carrier pad's hold 0.36 ns better than sign-off did. It holds
   drivers to the capacitance limit over sign-off's slow factor of 1.12, and repairs antennas in
   up to six rounds.
 - The placement estimate's clock wire RC is fitted to sign-off's extraction of the routed tree.
-  The ECO stage puts repeaters on the tree's long nets, balances clk again on the extraction,
-  buffers the clock pads' nets, repairs hold once more on the new cells' legal places, holds the
-  drivers of nets that gained antenna diodes to the capacitance limit, and names its new nets
-  apart from their buffers for the SPEF. clk's skew at slow went from 0.800 to 0.293 ns, and the
-  last capacitance pin cleared (run record *Clock balance on the extraction*).
+  The ECO stage balances clk again on the extraction, repairs hold once more on the new cells'
+  legal places, holds the drivers of nets that gained antenna diodes to the capacitance limit,
+  and names its new nets apart from their buffers for the SPEF. clk's skew at slow went from
+  0.800 to 0.293 ns, and the last capacitance pin cleared (run record *Clock balance on the
+  extraction*).
+- Row 3 stands two cell rows lower, and those rows are kept only under the `clk` and `spi_sclk`
+  pads. The tree step puts a buffer at the nearest row to every clock input pad and one beside
+  every test clock mux. The pads' core sides went from 0.294 and 0.333 ns to 0.189 ns at slow.
+  The ECO's repeaters on clk's long nets were dropped: their nets stayed on estimates that read
+  up to 2.5 times low across the SRAM rows, which took skew to 0.353 ns and broke shift hold
+  (run records *Clock pad rows and test clock mux buffers* and *make signoff with the clock pad
+  rows*).
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
@@ -111,17 +121,22 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- 11 clock-tree pins are over the 0.2 ns clock-path slew at slow in the functional mode, and 9 in
-  the shift mode. The `clk` and `spi_sclk` pads stand over row 3's SRAMs, about 470 um from the
-  nearest row, and the board's `sg13g2_buf_4` of the specification's limits drives each pad's
-  input with a slow edge, so their core-side pins read 0.294 and 0.333 ns whatever buffer the
-  net gets. The rest are the far ends of those two nets (0.22 to 0.26 ns) and the nets from the
-  test clock muxes of carriers 1 and 2 to their trees (0.200 to 0.249 ns), which nothing buffers
-  yet. `make clock-report` therefore fails. A trial of the ECO stage by hand with a buffer at
-  each mux's output left 7 pins over in the functional mode and 3 in shift, but shift removal at
-  rx1's reset synchronizer then missed by 0.098 ns at slow, which the ECO's own view did not
-  see; it was not taken (runs.csv, `eco_mux_buffers`).
-- Utilization at placement is 46.2% of the free L against 52% (56.2% on the final database). The
+- 11 clock-tree pins are over the 0.2 ns clock-path slew at slow, at the far ends of clk's
+  longest upper nets. The ten worst lie on three of them (`clktree_7_0`'s and `clktree_8_0`'s in
+  the channels, 1,400 to 1,550 um across, and `clktree_6_2`'s across rows 1 and 2), worst
+  0.312 ns at `clkbalance_117884/A`. `make clock-report`
+  therefore fails. The ECO's repeaters on these nets cleared them in the make signoff of 995fc85,
+  but their nets stayed on placement estimates until sign-off, so the balance missed and shift
+  hold failed, and 43645b4 dropped them. A trial with the repeaters at the tree step instead
+  read clk's skew at 0.195 ns and passed slack, but left one clock pin at 0.210 ns behind an
+  `sg13g2_buf_8` repeater and two logic pins over the slew limit (run record *Clock pad rows and
+  test clock mux buffers*). That is the next change, and it needs a make signoff from the tree
+  step.
+- One 800 um window, (2400, 800) to (3200, 1600) over bank 5, the east end of channel A and the
+  egress strip, holds 24.976% of Metal2 and fill against the deck's 25% (M2Fil.h), 157 um2
+  short, so sign-off's DRC fails. The make signoff of 995fc85 passed the rule on its own routing. The kit's fill keeps
+  its squares 1.5 um from every shape, and no own Metal2 fill exists yet.
+- Utilization at placement is 46.2% of the free L against 52% (56.5% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
   pending with the best figure of a layout that closes.
@@ -129,14 +144,15 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   placer (run record *Outline attempts and the release controller's home*). With the bus
   registers at the channel mouths, global placement gathers it in channel B east of the kept
   corner, as the floorplan plans.
-- The north pads' nets must pass row 3: the `clk` pad's net runs through the halo gap between
-  banks 6 and 7.
-- The ECO judges hold on new cells from placement estimates. Its first shift pass moves the
-  tester's inputs 0.4 ns early, an offset that rests on one path of one run, and its second pass
-  on the legal places found no violation in this run. The fitted clock RC rests on the final
-  database of one run (33c052c).
-- The pad buffers were put ahead of the long-net repeaters in d468c2a without a trial of that
-  order by hand; this make signoff is its first run.
+- The north pads' nets must pass row 3. The `clk` and `spi_sclk` pads' buffers stand above row 3
+  and drive nets of about 380 and 490 um across it to the trees below.
+- The ECO judges hold on new cells and changed nets from placement estimates, which read nets
+  that go round the SRAM rows up to 2.5 times low. Its first shift pass moves the tester's
+  inputs and scan_en 0.4 ns early, an offset that rests on two runs, and its second pass on the
+  legal places found no violation in this run. The fitted clock RC rests on the final database
+  of one run (33c052c).
+- Setup margin at slow fell to +0.116 ns (bank 3's read into the egress), from +0.319 ns in the
+  make signoff of d468c2a.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
