@@ -108,7 +108,8 @@ falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
 latest sign-off it reached the registers and SRAM clock pins in 3.541 to 3.819 ns at slow, a
 skew of 0.278 ns against the 0.3 ns aimed at, and 11 of its 16,439 pins were over 0.2 ns of
-slew at slow, at the far ends of its longest upper nets (worst 0.312 ns). The clock pads' core
+slew at slow, ten at the far ends of its longest upper nets (worst 0.312 ns) and one at carrier
+2's test clock mux input (0.200 ns). The clock pads' core
 sides read 0.189 ns. Every port skew and the clock slew at typical pass sign-off's clocks check.
 Release 1.0 read 1.034 ns of skew and 109 pins over.
 

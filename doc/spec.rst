@@ -786,10 +786,10 @@ leaves nearest to them in the egress strip. These three were asked of the tree a
 
 On the final database of the make signoff of 43645b4, clk reached its registers and SRAM clock
 pins in 3.541 to 3.819 ns at slow, a skew of 0.278 ns (run record *make signoff with the clock pad
-rows*). The tree step's balance had put in 2,376 buffers, and the ECO stage 507 more. 11 of the 16,439
-tree pins exceeded 0.2 ns of slew at slow, at the far ends of clk's longest upper nets, which
-run up to 1,550 um along the channels and across the SRAM rows.
-The pads' core sides read 0.189 ns at slow, since each pad's buffer stands about 100 um from
+rows*). The tree step's balance had put in 2,376 buffers, and the ECO stage 507 more. 11 of
+the 16,439 tree pins exceeded 0.2 ns of slew at slow. Ten are the far ends of clk's longest
+upper nets, which run up to 1,550 um along the channels and across the SRAM rows, and the
+eleventh is carrier 2's test clock mux input (0.200 ns). The pads' core sides read 0.189 ns at slow, since each pad's buffer stands about 100 um from
 its pin. In the make signoff of 995fc85, whose ECO stage also put repeaters on the tree's long
 nets, no tree pin was over the limit, but those repeaters' nets stayed on placement estimates
 until sign-off and read up to 2.5 times low where they cross the SRAM rows, so the balance

@@ -212,6 +212,19 @@ then sign-off's slack, electrical and clocks checks and the clock report):
      - 1 in each mode, ``clktree_8_0/A`` at 0.210 ns, behind an ``sg13g2_buf_8`` repeater
        (``wire17905``)
 
+Sign-off's partial run on the trial's final database printed::
+
+    PASS  slack        42 of 42 items passed, 58 s
+    FAIL  electrical   17 of 19 items passed, 58 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _41238_/B 2.569 ns (at most 2.507), _41232_/Y 2.567 ns (at most 2.507)
+    PASS  clocks       25 of 25 items passed, 109 s
+    figures: period_ns=10 setup_slack_ns=0.33145 hold_slack_ns=0.065641
+
+.. image:: tree_step_repeaters.png
+   :width: 100%
+
+The trial's final database by unit, in the colours above.
+
 This is the better tree: the ECO's view and sign-off now agree on clk to 0.03 ns at the late end.
 It is not taken in this session, because it changes the tree step and needs a make signoff from
 there, and the trial still leaves the two slew pins and the one clock pin. The repeater's drive
@@ -224,4 +237,8 @@ Not checked
 - The by-hand runs used copies of the clone's build folder and scripts, not commits, and their
   sign-off runs covered slack, electrical and clocks only. The trial with the repeaters at the
   tree step has no DRC, LVS or IR result.
+- Only the trial with the repeaters at the tree step has a layout picture. The databases of the
+  trials of ec601e3's ECO and of the ECO without repeaters were not drawn; the second is the
+  ECO stage of 43645b4 on the same routed database, whose make signoff gave the same ECO figures
+  (record *make signoff with the clock pad rows*).
 - The 995fc85 run's ECO view was rebuilt by hand, not read from the run.

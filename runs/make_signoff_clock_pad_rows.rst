@@ -102,17 +102,19 @@ check read 56.5% of the free L on the final database.
      - 11 of 16,439, worst 0.312 ns (``clkbalance_117884/A``)
 
 The pads' core sides read 0.189 ns and the test clock muxes' outputs are no longer among the
-worst. The pins over are the far ends of clk's longest upper nets: ``clktree_7_0``'s net
+worst. Ten of the pins over are the far ends of clk's longest upper nets: ``clktree_7_0``'s net
 (1,549 by 397 um, seven pins, with its two antenna diodes), ``clktree_8_0``'s (1,410 by 366 um)
-and ``clktree_6_2``'s (358 by 1,172 um). At typical five pins are over (worst 0.244 ns) and at
-fast one (0.205 ns), and the shift mode reads 10, 5 and 1. The shift mode's clk skew, which
+and ``clktree_6_2``'s (358 by 1,172 um). The eleventh is carrier 2's test clock mux input
+``A0`` at 0.200 ns, on the net from the pad's ``sg13g2_buf_4`` (listed with OpenSTA on the final
+database and sign-off's slow extraction, since the report prints ten). At typical five pins are
+over (worst 0.244 ns) and at fast one (0.205 ns), and the shift mode reads 10, 5 and 1. The shift mode's clk skew, which
 counts the carrier and SPI registers behind the test clock muxes, reads 0.716 ns at slow.
 
 The one DRC window, (2400, 800) to (3200, 1600) over bank 5, the east end of channel A and the
 egress strip, holds 159,844 um2 of Metal2 and its fill, 24.976% against the deck's 25%, 157 um2
 short. The make signoff of 995fc85 passed the same rule on its own routing. The kit's fill
-script spaces its Metal2 squares 1.5 um from everything, so a few more wires or less ECO
-rerouting in that window decide it.
+script places 1 um Metal2 squares at its default distance of 1.5 um, so a few more wires or
+less ECO rerouting in that window decide it.
 
 The hand-off views were built from this run's final database and sign-off parasitics after
 it, and ``make handoff-check`` read them back with no failure: OpenSTA on the views gave

@@ -77,4 +77,4 @@ make_signoff_995fc85,6 final and sign-off,0.247,0,-0.260,0,0,840810,make signoff
 eco_scan_en_offset,6 final and partial sign-off,,,-0.215,,,,ECO stage of ec601e3 (scan_en 0.4 ns early in the first shift pass) by hand on the routed database of 995fc85: the scan enables cleared; shift hold -0.215 ns at slow at eg_ready's synchronizer (5 endpoints); electrical and clocks passed
 eco_no_repeaters,6 final and partial sign-off,0.116,0,0.048,,,,ECO stage of ec601e3 without the repeaters on clk's long nets by hand on the routed database of 995fc85: slack; electrical and clocks passed; clk skew 0.278 ns at slow; 11 clock-path pins over 0.2 ns at slow (worst 0.312 ns at the far ends of clktree_7_0's and clktree_8_0's nets); taken in 43645b4
 tree_step_repeaters,6 final and partial sign-off,0.331,0,0.066,0,,,scripts of 43645b4 with repeaters every 500 um on clk's long nets at the tree step (before its balance) from the tree step on in a copy: slack and clocks passed; electrical failed on 2 logic pins over the slew limit at slow (2.569 ns against 2.507); clk skew 0.195 ns at slow; 1 clock-path pin over 0.2 ns (0.210 ns behind an sg13g2_buf_8 repeater); not taken in this session
-make_signoff_43645b4,6 final and sign-off,0.116,0,0.048,0,1,836787,make signoff in the clone of 995fc85 with the ECO stages of ec601e3 and 43645b4 (stages to detailed routing kept; final stage and sign-off at NUM_CORES=8): SIGNOFF FAIL with 28 checks passed; DRC failed on one Metal2 density window (24.976% against 25%); clk skew 0.278 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow (far ends of clk's longest upper nets); hand-off views read back with no failure
+make_signoff_43645b4,6 final and sign-off,0.116,0,0.048,0,1,836787,make signoff in the clone of 995fc85 with the ECO stages of ec601e3 and 43645b4 (stages to detailed routing kept; final stage and sign-off at NUM_CORES=8): SIGNOFF FAIL with 28 checks passed; DRC failed on one Metal2 density window (24.976% against 25%); clk skew 0.278 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow (ten far ends of clk's longest upper nets and carrier 2's test clock mux input at 0.200 ns); hand-off views read back with no failure

@@ -298,9 +298,10 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_bu
 # SRAMs. Repeaters every 500 um put in here left their new nets on placement estimates until
 # sign-off, and in the 995fc85 run one of them read 88 fF there against 221 fF extracted. The
 # balance then delayed the egress branch into the latest sinks (skew 0.353 ns at sign-off against
-# 0.151 ns in this view), and shift hold missed by 0.215 ns at eg_ready's synchronizer. Without the
-# repeaters the same routed database read a skew of 0.278 ns and passed sign-off's slack, but the
-# long nets' far ends read up to 0.312 ns of slew.
+# 0.151 ns in this view). In a trial on that routed database with scan_en's offset, shift hold
+# still missed by 0.215 ns at eg_ready's synchronizer. Without the repeaters the same routed
+# database read a skew of 0.278 ns and passed sign-off's slack, but the long nets' far ends read
+# up to 0.312 ns of slew.
 # Repairs use no sg13g2_buf_1, here or later, because routed ones drove 140 to 460 fF and made the
 # worst setup paths.
 set_dont_use [get_lib_cells sg13g2_buf_1]

@@ -20,8 +20,9 @@ The last `make signoff` ended:
 The chip is **not signed off**. Sign-off's DRC found one 800 um window over bank 5
 short of the Metal2 density minimum (24.976% against 25%), and every other sign-off check
 passed. `make clock-report` found 11 clock-tree pins over the constraints' 0.2 ns clock-path
-slew at slow, at the far ends of clk's longest upper tree nets. The other own checks
-(floorplan, scan, kept corner, current density, reset) passed. The DRC window, the clock report
+slew at slow: ten at the far ends of clk's longest upper tree nets, and carrier 2's test clock
+mux input at 0.200 ns. The other own checks (floorplan, scan, kept corner, current density,
+reset) passed. The DRC window, the clock report
 and utilization at placement stand in signoff/pending; the DRC row was added after the run.
 
 The run began in a fresh clone of 995fc85 with `build/` linked to an empty folder, and built
@@ -32,7 +33,8 @@ clone, where every stage up to detailed routing was kept because its inputs had 
 and the final stage, the GDS, the whole sign-off and the own checks ran at `NUM_CORES=8`. The
 figures below come from that run, of commit 43645b4, and runs/signoff.csv from its `--record`
 (run record *make signoff with the clock pad rows*). The commits after 43645b4 change records
-and documents only.
+and documents, and one comment in the ECO script, which changes no command but makes `make`
+run the final stage again, since stages follow their inputs' content.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -48,7 +50,7 @@ and documents only.
 | egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; worst setup +0.943 ns (`eg_valid` at fast), worst hold +1.470 ns (`eg_data[0]` at slow) | sign-off slack; figures from OpenSTA on its database |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
 | skew of clk at slow | within 0.3 ns | 0.278 ns over 5,563 registers and SRAM clock pins (insertion 3.541 to 3.819 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | 11 of 16,439 tree pins over, worst 0.312 ns at the far end of `clktree_7_0`'s net; clock pads 0.189 ns | `make clock-report`, fails |
+| clock-path slew at slow | 0.2 ns (constraints) | 11 of 16,439 tree pins over, worst 0.312 ns at the far end of `clktree_7_0`'s net (ten on clk's longest nets, one at carrier 2's test clock mux input); clock pads 0.189 ns | `make clock-report`, fails |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
 | utilization of the free L | 52% | 46.2% at placement (CI of 995fc85), 56.5% on the final database | pending at placement |
@@ -60,7 +62,7 @@ and documents only.
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc |
 | cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
-| scan | 16 chains, full scan | 16 chains of 393 to 395 flops, shift simulation passes | `make scan-check scan-sim` |
+| scan | 16 chains, full scan | 16 chains of 393 and 394 flops, shift simulation passes | `make scan-check scan-sim` |
 | power on the workload | - | 89.4 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
@@ -121,21 +123,23 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- 11 clock-tree pins are over the 0.2 ns clock-path slew at slow, at the far ends of clk's
-  longest upper nets. The ten worst lie on three of them (`clktree_7_0`'s and `clktree_8_0`'s in
-  the channels, 1,400 to 1,550 um across, and `clktree_6_2`'s across rows 1 and 2), worst
-  0.312 ns at `clkbalance_117884/A`. `make clock-report`
-  therefore fails. The ECO's repeaters on these nets cleared them in the make signoff of 995fc85,
-  but their nets stayed on placement estimates until sign-off, so the balance missed and shift
-  hold failed, and 43645b4 dropped them. A trial with the repeaters at the tree step instead
+- 11 clock-tree pins are over the 0.2 ns clock-path slew at slow. Ten are the far ends of three
+  of clk's longest upper nets (`clktree_7_0`'s and `clktree_8_0`'s in the channels, 1,400 to
+  1,550 um across, and `clktree_6_2`'s across rows 1 and 2), worst 0.312 ns at
+  `clkbalance_117884/A`. The eleventh is carrier 2's test clock mux input, at 0.200 ns on the
+  net from the pad's `sg13g2_buf_4`. `make clock-report` therefore fails. The ECO's repeaters
+  on the long nets cleared the ten in the make signoff of 995fc85, but their nets stayed on
+  placement estimates until sign-off, so the balance missed and shift hold failed, and 43645b4
+  dropped them. A trial with the repeaters at the tree step instead
   read clk's skew at 0.195 ns and passed slack, but left one clock pin at 0.210 ns behind an
   `sg13g2_buf_8` repeater and two logic pins over the slew limit (run record *Clock pad rows and
   test clock mux buffers*). That is the next change, and it needs a make signoff from the tree
   step.
 - One 800 um window, (2400, 800) to (3200, 1600) over bank 5, the east end of channel A and the
   egress strip, holds 24.976% of Metal2 and fill against the deck's 25% (M2Fil.h), 157 um2
-  short, so sign-off's DRC fails. The make signoff of 995fc85 passed the rule on its own routing. The kit's fill keeps
-  its squares 1.5 um from every shape, and no own Metal2 fill exists yet.
+  short, so sign-off's DRC fails. The make signoff of 995fc85 passed the rule on its own
+  routing. The kit's fill places 1 um squares at its default distance of 1.5 um, and no own
+  Metal2 fill exists yet.
 - Utilization at placement is 46.2% of the free L against 52% (56.5% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
