@@ -294,14 +294,10 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_bu
 # 0.8 ns at slow (33c052c run). The same passes run here on sign-off's extraction. A net that a
 # pass changes is estimated again, and the rest keep their extracted figures.
 
-# The tree's upper nets run up to 1.7 mm, and across the SRAM rows their routes go round the
-# SRAMs. Repeaters every 500 um put in here left their new nets on placement estimates until
-# sign-off, and in the 995fc85 run one of them read 88 fF there against 221 fF extracted. The
-# balance then delayed the egress branch into the latest sinks (skew 0.353 ns at sign-off against
-# 0.151 ns in this view). In a trial on that routed database with scan_en's offset, shift hold
-# still missed by 0.215 ns at eg_ready's synchronizer. Without the repeaters the same routed
-# database read a skew of 0.278 ns and passed sign-off's slack, but the long nets' far ends read
-# up to 0.312 ns of slew.
+# The long clock nets get their repeaters at the tree step, not here. Repeaters put in here left
+# their new nets on placement estimates until sign-off, and in the 995fc85 run one of them read
+# 88 fF there against 221 fF extracted. The balance then delayed the egress branch into the
+# latest sinks (skew 0.353 ns at sign-off against 0.151 ns in this view).
 # Repairs use no sg13g2_buf_1, here or later, because routed ones drove 140 to 460 fF and made the
 # worst setup paths.
 set_dont_use [get_lib_cells sg13g2_buf_1]
@@ -319,8 +315,11 @@ eco_report "clock balanced"
 # FUNCTIONAL MODE
 # Slew and capacitance are repaired with test_mode free, so that the net that selects every clock
 # mux across the die is buffered like any other.
+# The slew margin is 20%, because the ECO's own routing can lengthen an untouched net. In a trial
+# with the tree step's repeaters, the 400 um net from an sg13g2_nand3_1 in bank 0's port grew from
+# 145 to 168 fF and read 2.569 ns of slew at sign-off against 2.507.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_clock_nets
 
