@@ -235,7 +235,11 @@ it on Metal1 to Metal5. The Metal5 stripes of the
 power grid stop at that obstruction, and the TopMetal1 and TopMetal2 mesh crosses it.
 
 The GDS is filled over the corner like the rest of the die, with the kit's metal fill on
-Metal1 to TopMetal2 and our own Activ and GatPoly fill. The kit's density rules for 800 um
+Metal1 to TopMetal2 and our own Activ and GatPoly fill. The kit's fill places its squares on one
+grid per gap, so most narrow gaps between routes get none. Our own Metal2 fill therefore adds
+1 um squares at the 0.42 um fill space in every gap of Metal2 that it leaves, after one window
+over bank 5 and the egress strip held 24.976% of Metal2 against 25% (M2Fil.h, run record *make
+signoff with the clock pad rows*). The kit's density rules for 800 um
 windows (AFil.g2, M1Fil.h to M5Fil.h) have no waiver, and without fill the windows that take
 in the corner fall below their 25% minimum. Fill is neither a cell nor routing, so the corner
 still meets the requirement. The next revision removes the fill in the corner when it places

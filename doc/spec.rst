@@ -768,6 +768,8 @@ come early.
      - each clock gate's registers split into groups of at most three within 50 um, each group with its own copy of the ``sg13g2_slgcp_1`` on the same enable and test enable, since the gate drives less than a buffer and the kit has no larger one
    * - buffer list
      - ``sg13g2_buf_16`` alone, so that every level has the same drive, and ``sg13g2_buf_2`` for the balance
+   * - long nets
+     - an ``sg13g2_buf_16`` repeater every 500 um on every clock net longer than that, after the test clock mux buffers and before the balance. These are the tree's upper nets, which run up to 1.7 mm round the SRAM rows, and the nets from the carrier pads' buffers to their test clock muxes, which end the tree step up to 540 um apart. No smaller buffer serves as a repeater
    * - balance
      - passes that time the tree with placement parasitics and put one ``sg13g2_buf_2`` in front of every tree buffer or clock gate whose registers and SRAM clock pins all come more than 0.15 ns before the latest sink of ``clk``, as high in the tree as that holds, for at most 24 passes. Every buffer on the tree counts as a node, the tree builder's long-wire repair buffers included. The clock wires are estimated at 0.5 ohm and 0.17 fF per um, the pair that placed the routed sinks closest to sign-off's extraction
    * - balance on the extraction

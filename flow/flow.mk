@@ -101,7 +101,8 @@ final: route
 
 # The kit's seal ring and metal fill are added to the streamed layout in its top cell. The kit's
 # Activ and poly fill runs for over half an hour on a die of this size, so an own tiled fill of
-# the same pattern replaces it.
+# the same pattern replaces it. The same script fills the Metal2 gaps between routes that the
+# kit's fill leaves.
 # Both fills cover the kept corner as well, because the kit's 800 um density windows over it have
 # no waiver. The corner's routing blockages keep cells and wires out of it, not fill.
 # sealring.py hands its width to the PCell's Y axis and its height to X, so the die's height
@@ -110,7 +111,7 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 gds: final
-	@$(call LATER_STAGE,6_final.gds) $(FLOW_SCRIPTS)/activ_fill.py \
+	@$(call LATER_STAGE,6_final.gds) $(FLOW_SCRIPTS)/fill.py \
 	  -- $(SHELL) -ec '$(ORFS) do-gds; \
 	    cd $(FLOW_RESULTS); \
 	    read width height < <(awk "/^UNITS/ { units = \$$4 } /^DIEAREA/ { print \$$7 / units, \$$8 / units }" 6_final.def); \
@@ -118,8 +119,8 @@ gds: final
 	      -rd input=6_final.gds -rd output=6_final_sealed.gds; \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=6_final_filled.gds -rd no_activ \
 	      6_final_sealed.gds; \
-	    klayout -b -r $(FLOW_SCRIPTS)/activ_fill.py -rd input=6_final_filled.gds -rd output=6_final_activ.gds; \
-	    mv 6_final_activ.gds 6_final.gds; rm 6_final_sealed.gds 6_final_filled.gds'
+	    klayout -b -r $(FLOW_SCRIPTS)/fill.py -rd input=6_final_filled.gds -rd output=6_final_own.gds; \
+	    mv 6_final_own.gds 6_final.gds; rm 6_final_sealed.gds 6_final_filled.gds'
 
 # PLACEMENT BY UNIT
 UNITS_DB ?= $(FLOW_RESULTS)/3_place.odb
