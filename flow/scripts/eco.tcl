@@ -85,7 +85,11 @@ proc move_stranded_diodes {} {
   puts "ECO: $moved antenna diodes more than 50 um from their nets' other pins moved beside the nearest"
 }
 
-# Drivers over a limit go up one drive strength, all of them or those among the names given
+# Drivers over a limit go up one drive strength, all of them or those among the names given.
+# A driver that the kit has in no stronger size gets an sg13g2_buf_4 beside it for its loads. An
+# sg13g2_nand3_1 in bank 0's port drove a 400 um net at 2.72 ns of slew against 2.507 through
+# every repair of the f5f22c0 run's ECO, since repair_design judged the net by its placement
+# estimate, and the kit has no larger nand3.
 proc resize_limit_drivers { {among {}} } {
   set block [ord::get_db_block]
   set resized 0
@@ -100,14 +104,33 @@ proc resize_limit_drivers { {among {}} } {
     if { $inst == "NULL" || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] } {
       continue
     }
+    set done 0
     foreach stronger [list [expr { $drive * 2 }] [expr { $drive * 4 }]] {
       set master [[ord::get_db] findMaster ${function}_$stronger]
       if { $master != "NULL" } {
         $inst swapMaster $master
-        incr resized
+        set done 1
         break
       }
     }
+    if { !$done && ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+          continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+        lassign [$output getAvgXY] -> x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name limit_buffer \
+          -net_name limit_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set done 1
+      }
+    }
+    incr resized $done
   }
   return $resized
 }
@@ -303,6 +326,42 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eg_clk_pad_bu
 set_dont_use [get_lib_cells sg13g2_buf_1]
 
 source $::env(ROOT)/flow/scripts/clock_balance.tcl
+
+# A node behind a net longer than 100 um takes no buffer here, and the walk goes on to the nodes
+# below it, because a long net whose pins change is routed again, and the new route can be far
+# longer than the first. In the f5f22c0 run a buffer put in at the far end of clktree_5_3's net
+# took it from 95 to 216 fF, and its far end read 0.237 ns of slew and clk's skew 0.331 ns at
+# sign-off, against 0.182 ns in this view.
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+rename balance_walk balance_walk_below
+proc balance_walk { inst target } {
+  set net [balance_node_output $inst]
+  if { [net_span $net] > 100 * [[ord::get_db_block] getDbUnitsPerMicron] } {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if { [$iterm isInputSignal] && [dict exists $::balance_latest_of $name] && [dict get $::balance_latest_of $name] >= 0 } {
+        dict set ::balance_latest_of $name $target
+      }
+    }
+  }
+  balance_walk_below $inst $target
+}
+
 proc estimate_balance_nets {} {
   foreach name [lsort -unique $::balance_nets] {
     est::estimate_parasitic_net [get_nets $name]
@@ -315,11 +374,8 @@ eco_report "clock balanced"
 # FUNCTIONAL MODE
 # Slew and capacitance are repaired with test_mode free, so that the net that selects every clock
 # mux across the die is buffered like any other.
-# The slew margin is 20%, because the ECO's own routing can lengthen an untouched net. In a trial
-# with the tree step's repeaters, the 400 um net from an sg13g2_nand3_1 in bank 0's port grew from
-# 145 to 168 fF and read 2.569 ns of slew at sign-off against 2.507.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_clock_nets
 
