@@ -773,7 +773,7 @@ come early.
    * - balance
      - passes that time the tree with placement parasitics and put one ``sg13g2_buf_2`` in front of every tree buffer or clock gate whose registers and SRAM clock pins all come more than 0.15 ns before the latest sink of ``clk``, as high in the tree as that holds, for at most 24 passes. Every buffer on the tree counts as a node, the tree builder's long-wire repair buffers included. The clock wires are estimated at 0.5 ohm and 0.17 fF per um, the pair that placed the routed sinks closest to sign-off's extraction
    * - balance on the extraction
-     - the same passes again in the ECO stage, at most eight, on sign-off's extraction of the routed database. A net that a pass changes is estimated again, and every other net keeps its extracted figures
+     - the same passes again in the ECO stage, at most eight, on sign-off's extraction of the routed database. A node behind a net that spans more than 100 um takes no buffer there, and the pass goes on to the nodes below it, because such a net is routed again once its pins change, and the new route can be more than twice as long. A net that a pass changes is estimated again, and every other net keeps its extracted figures
    * - clock pads
      - an ``sg13g2_buf_4`` at the nearest row to each clock input pad takes the pad's net, and an ``sg13g2_buf_16`` beside it drives the net where the loads lie more than 250 um away. For ``clk`` and ``spi_sclk`` that row is one of the two above row 3. In the ECO stage an ``sg13g2_buf_8`` beside the ``eg_clk`` delay line drives the output pad
    * - test clock muxes

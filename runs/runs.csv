@@ -78,3 +78,6 @@ eco_scan_en_offset,6 final and partial sign-off,,,-0.215,,,,ECO stage of ec601e3
 eco_no_repeaters,6 final and partial sign-off,0.116,0,0.048,,,,ECO stage of ec601e3 without the repeaters on clk's long nets by hand on the routed database of 995fc85: slack; electrical and clocks passed; clk skew 0.278 ns at slow; 11 clock-path pins over 0.2 ns at slow (worst 0.312 ns at the far ends of clktree_7_0's and clktree_8_0's nets); taken in 43645b4
 tree_step_repeaters,6 final and partial sign-off,0.331,0,0.066,0,,,scripts of 43645b4 with repeaters every 500 um on clk's long nets at the tree step (before its balance) from the tree step on in a copy: slack and clocks passed; electrical failed on 2 logic pins over the slew limit at slow (2.569 ns against 2.507); clk skew 0.195 ns at slow; 1 clock-path pin over 0.2 ns (0.210 ns behind an sg13g2_buf_8 repeater); not taken in this session
 make_signoff_43645b4,6 final and sign-off,0.116,0,0.048,0,1,836787,make signoff in the clone of 995fc85 with the ECO stages of ec601e3 and 43645b4 (stages to detailed routing kept; final stage and sign-off at NUM_CORES=8): SIGNOFF FAIL with 28 checks passed; DRC failed on one Metal2 density window (24.976% against 25%); clk skew 0.278 ns at slow; the clock report failed on 11 clock-path pins over 0.2 ns at slow (ten far ends of clk's longest upper nets and carrier 2's test clock mux input at 0.200 ns); hand-off views read back with no failure
+metal2_gap_fill,GDS and DRC only,,,,,,,Metal2 gap fill on the GDS of the 43645b4 run: 254225 squares; the failing window from 24.976% to 31.435% of Metal2; signoff run --only drc passed every rule and failed only on the stale M2Fil.h pending row; taken in f5f22c0
+make_signoff_f5f22c0,6 final and sign-off,0.451,0,0.027,0,0,827990,make signoff in the clone of the 43645b4 run with the tree step's repeaters (890e624) and the Metal2 gap fill (f5f22c0); stages from the tree step on: SIGNOFF FAIL with 27 checks passed; electrical failed on one nand3_1 net at 2.689 ns against 2.507; DRC clean but for the stale pending row; clk skew 0.331 ns at slow; 1 clock-path pin over (0.237 ns at a balance buffer on a net the ECO had routed again from 95 to 216 fF)
+eco_short_net_balance,6 final and partial sign-off,0.535,0,0.076,,,,ECO stage of b1b12ad (no balance buffer on nets over 100 um; a buffer for drivers with no stronger size) by hand on the routed database of f5f22c0 at 4 threads: slack; electrical and clocks passed; clk skew 0.286 ns at slow; worst clock-path slew 0.190 ns; taken in b1b12ad
