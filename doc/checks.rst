@@ -81,7 +81,7 @@ database holds none.
 
 ``make kept-corner-gds`` takes the box from the database and runs
 ``scripts/check_kept_corner_gds.py`` on the GDS, which carries the kit's seal ring, the kit's
-metal fill and the project's Activ and GatPoly fill, in the corner as everywhere else. The
+metal fill and the project's Activ, GatPoly and Metal2 gap fill, in the corner as everywhere else. The
 layer numbers and purposes come from the kit's layer properties (``sg13g2.lyp``). A shape on
 the kit's fill purpose (``filler``, datatype 22) is fill, whatever its size or cell, and every
 other shape is not.

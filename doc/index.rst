@@ -17,11 +17,11 @@ pass, and the functional behaviour meets every bench target. Setup at slow misse
 scan chain heads, the clock slew at typical by 0.69 ps on four registers, and 15 slew and 7
 capacitance pins are over. The run record *Release 1.0* gives every target with its figure.
 
-The latest ``make signoff``, after release 1.0, ended SIGNOFF FAIL on one Metal2 density window
-(24.976% against 25%), and the project's clock report failed on 11 clock-tree pins over the
-0.2 ns clock-path slew at slow, so the chip is not signed off (run record *make signoff with the
-clock pad rows*). The make signoff before it, of d468c2a, ended SIGNOFF PASS with the clock
-report failing on the clock pads. Neither is a release.
+The latest ``make signoff``, of b1b12ad, ended SIGNOFF PASS, and every project check passed,
+the clock report included (run record *make signoff of the ECO's short-net balance*). It ran in
+a clone whose stages were built in turn, not from an empty build folder, so the sign-off from a
+clean checkout is still to be run, and it is not a release. Utilization at placement stays
+pending at 46.2% of the free L against 52%.
 
 .. toctree::
    :maxdepth: 2

@@ -13,8 +13,10 @@ and registers are defined in *CROWBAR-RSQ interface*, and the delivered views in
 Status
 ------
 
-The design is not signed off. Each item below gives the specification's figure and, where one
-exists, a measured figure with the run that made it. These runs are named:
+The latest ``make signoff`` ended SIGNOFF PASS, and every project check passed. It ran in a
+clone whose stages were built in turn, not from an empty build folder, so a sign-off from a
+clean checkout is still to be run. Each item below gives the specification's figure and, where
+one exists, a measured figure with the run that made it. These runs are named:
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +25,11 @@ exists, a measured figure with the run that made it. These runs are named:
      - run record
      - layout
    * - latest sign-off
+     - *make signoff of the ECO's short-net balance*
+     - present outline, a fresh clone of 995fc85 through placement, the tree step to detailed
+       routing at 890e624, the final stage at b1b12ad, the whole sign-off run, the project's
+       checks, and the hand-off views read back with other tools
+   * - sign-off with the clock pad rows
      - *make signoff with the clock pad rows*
      - present outline with the clock pad rows, a fresh clone of 995fc85 through detailed
        routing, the final stage and the whole sign-off run at 43645b4, and the project's checks
@@ -49,16 +56,16 @@ exists, a measured figure with the run that made it. These runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-The latest sign-off ended SIGNOFF FAIL with 28 checks passed and one DRC window
-short of the Metal2 density minimum (24.976% against 25%). Everything else passed: setup, hold in both modes at
+The latest sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
 every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
-drop, and the die area of 8,433,404 um² meets its goal. The project's clock report failed on the
-clock-path slew at slow, so the design is not signed off. Release 1.0 ended SIGNOFF FAIL with 26
-checks passed.
+drop, and the die area of 8,433,404 um² meets its goal. The project's clock report, floorplan,
+scan, kept corner, current density and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
+with 26 checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.116 ns, on bank
-3's read into the egress. Hold is met by 0.059 ns at fast in both modes, and by 0.048 ns in the
-shift mode at slow. In release 1.0 setup missed by 1.589 ns.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.535 ns, on the
+crossbar's bank select into channel 0's bus clock gates. Hold is met by 0.108 ns at fast in the
+functional mode and by 0.076 ns at fast in the shift mode. In release 1.0 setup missed by
+1.589 ns.
 
 The hand-off views were built from the latest sign-off's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
@@ -106,11 +113,10 @@ The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
-latest sign-off it reached the registers and SRAM clock pins in 3.541 to 3.819 ns at slow, a
-skew of 0.278 ns against the 0.3 ns aimed at, and 11 of its 16,439 pins were over 0.2 ns of
-slew at slow, ten at the far ends of its longest upper nets (worst 0.312 ns) and one at carrier
-2's test clock mux input (0.200 ns). The clock pads' core
-sides read 0.189 ns. Every port skew and the clock slew at typical pass sign-off's clocks check.
+latest sign-off it reached the registers and SRAM clock pins in 3.542 to 3.828 ns at slow, a
+skew of 0.286 ns against the 0.3 ns aimed at, and no pin of the tree was over 0.2 ns of slew at
+any corner in either mode (worst 0.190 ns at slow). Every port skew and the clock slew at
+typical pass sign-off's clocks check.
 Release 1.0 read 1.034 ns of skew and 109 pins over.
 
 Timing at the pins
@@ -131,13 +137,13 @@ the slow corner.
      - rising edge of the lane's own ``rxN_clk``
      - input delay 4.5 ns max, 1.0 ns min
      - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
-     - setup +0.731 ns at slow on ``rx1_data[2]`` and hold +1.574 ns at fast in the latest
+     - setup +0.615 ns at slow on ``rx1_data[2]`` and hold +1.472 ns at fast in the latest
        sign-off (OpenSTA on its database and parasitics)
    * - ``eg_data``, ``eg_valid``
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +1.521 ns at slow and +1.065 ns at fast, hold +1.221 ns at slow and +2.517 ns at
+     - setup +1.408 ns at slow and +1.001 ns at fast, hold +1.390 ns at slow and +2.609 ns at
        fast in the latest sign-off (OpenSTA on its database and parasitics); setup +1.334 ns at
        slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast in release 1.0
    * - ``spi_mosi``, ``spi_cs_n``
@@ -409,7 +415,7 @@ power mesh crosses it, and the Metal5 stripes stop at its edge (*CROWBAR-RSQ flo
 Kept corner).
 
 The corner is filled like the rest of the die, with the kit's metal fill on Metal1 to TopMetal2
-and the project's Activ and GatPoly fill. The kit's rules for 800 um density windows (AFil.g2,
+and the project's Activ and GatPoly fill and Metal2 gap fill. The kit's rules for 800 um density windows (AFil.g2,
 M1Fil.h to M5Fil.h) have no waiver, and without fill the windows over the corner fall below
 their 25% minimum. Fill is neither a cell nor routing, so the corner still meets its rule.
 

@@ -786,19 +786,20 @@ non-default rule, an SRAM's clock pin is not put on the leaf of its capture regi
 egress output registers and the ``eg_clk`` delay line get no branch of their own and join the
 leaves nearest to them in the egress strip. These three were asked of the tree and are open.
 
-On the final database of the make signoff of 43645b4, clk reached its registers and SRAM clock
-pins in 3.541 to 3.819 ns at slow, a skew of 0.278 ns (run record *make signoff with the clock pad
-rows*). The tree step's balance had put in 2,376 buffers, and the ECO stage 507 more. 11 of
-the 16,439 tree pins exceeded 0.2 ns of slew at slow. Ten are the far ends of clk's longest
-upper nets, which run up to 1,550 um along the channels and across the SRAM rows, and the
-eleventh is carrier 2's test clock mux input (0.200 ns). The pads' core sides read 0.189 ns at slow, since each pad's buffer stands about 100 um from
-its pin. In the make signoff of 995fc85, whose ECO stage also put repeaters on the tree's long
-nets, no tree pin was over the limit, but those repeaters' nets stayed on placement estimates
-until sign-off and read up to 2.5 times low where they cross the SRAM rows, so the balance
-missed (skew 0.353 ns) and shift hold failed (run record *Clock pad rows and test clock mux
-buffers*). The trials that led to the balance pass and the mux level are in the run record
-*Clock tree balance*, and those that led to the balance on the extraction in *Clock balance on
-the extraction*.
+On the final database of the make signoff of b1b12ad, clk reached its registers and SRAM clock
+pins in 3.542 to 3.828 ns at slow, a skew of 0.286 ns, and no pin of the tree exceeded 0.2 ns of
+slew at any corner in either mode, the worst being 0.190 ns at slow (run record *make signoff of
+the ECO's short-net balance*). The tree step put 18 repeaters on the long clock nets, and the
+ECO stage 985 balance buffers. The pads' core sides read 0.189 ns at slow in the make signoff of
+995fc85, since each pad's buffer stands about 100 um from its pin. Repeaters put in by the ECO
+stage instead stayed on placement estimates until sign-off and read up to 2.5 times low where
+they cross the SRAM rows, so the balance missed (skew 0.353 ns, run record *Clock pad rows and
+test clock mux buffers*). A balance buffer at the far end of a long net made the ECO route that
+net again, from 95 to 216 fF, and left skew at 0.331 ns and one pin at 0.237 ns, which led to the
+100 um rule (run record *make signoff with the tree step's repeaters and the Metal2 gap fill*).
+The trials that led to the balance pass and the mux level are in the run record *Clock tree
+balance*, and those that led to the balance on the extraction in *Clock balance on the
+extraction*.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

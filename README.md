@@ -9,32 +9,30 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/make_signoff_clock_pad_rows.png)
+![final layout by unit](runs/make_signoff_short_net_balance.png)
 
 ## Status
 
 The last `make signoff` ended:
 
-    SIGNOFF FAIL crowbar_rsq (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The chip is **not signed off**. Sign-off's DRC found one 800 um window over bank 5
-short of the Metal2 density minimum (24.976% against 25%), and every other sign-off check
-passed. `make clock-report` found 11 clock-tree pins over the constraints' 0.2 ns clock-path
-slew at slow: ten at the far ends of clk's longest upper tree nets, and carrier 2's test clock
-mux input at 0.200 ns. The other own checks (floorplan, scan, kept corner, current density,
-reset) passed. The DRC window, the clock report
-and utilization at placement stand in signoff/pending; the DRC row was added after the run.
+The chip passes sign-off in this run. Every check of the sign-off command passed, and so did
+every own check: floorplan, scan structure and shift, clock report, kept corner on the database
+and the GDS, current density and the four-state reset simulation. One item stands in
+signoff/pending: utilization at placement, 46.2% of the free L against 52%, after three outline
+attempts.
 
-The run began in a fresh clone of 995fc85 with `build/` linked to an empty folder, and built
-every stage through detailed routing at `NUM_CORES=7`. That run's sign-off failed on shift hold
-at the scan enables (run record *Clock pad rows and test clock mux buffers*). The two commits
-after it changed only the ECO stage's script (ec601e3, 43645b4). They were pulled into the same
-clone, where every stage up to detailed routing was kept because its inputs had not changed,
-and the final stage, the GDS, the whole sign-off and the own checks ran at `NUM_CORES=8`. The
-figures below come from that run, of commit 43645b4, and runs/signoff.csv from its `--record`
-(run record *make signoff with the clock pad rows*). The commits after 43645b4 change records
-and documents, and one comment in the ECO script, which changes no command but makes `make`
-run the final stage again, since stages follow their inputs' content.
+It is not yet signed off from a clean checkout, because that run was not made from an empty
+`build/`. It ran in a clone whose stages were built in turn: synthesis to placement from a fresh
+clone of 995fc85 at `NUM_CORES=7`, the tree step to detailed routing of 890e624 at
+`NUM_CORES=8`, the final stage (extraction and ECO) of b1b12ad at `NUM_CORES=4` and the GDS, the
+whole sign-off and the own checks at `NUM_CORES=8`. Each stage was kept or redone by its inputs'
+content, so every result comes from committed files, but the router's result depends on the
+thread count, and a `make signoff` of b1b12ad from an empty `build/` has not been run. The
+figures below come from that run, of commit b1b12ad, and runs/signoff.csv from its `--record`
+(run record *make signoff of the ECO's short-net balance*). The commits after b1b12ad change
+records, documents and the pending list only.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -45,25 +43,25 @@ run the final stage again, since stages follow their inputs' content.
 | bench runs | all pass | all 20 bench items on RTL and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.116 ns (bank 3's read to the egress row 0 at slow) | sign-off slack |
-| hold at fast | met | met in both modes at every corner; worst +0.059 ns at fast, +0.048 ns in shift at slow (`rx2_data[2]`) | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; worst setup +0.943 ns (`eg_valid` at fast), worst hold +1.470 ns (`eg_data[0]` at slow) | sign-off slack; figures from OpenSTA on its database |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.535 ns (the crossbar's `bus_bank[3]` to channel 0's bus clock gates at slow) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.108 ns at fast, +0.076 ns in shift at fast | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +1.001 ns (`eg_data[6]` at fast), worst hold +1.390 ns (`eg_data[7]` at slow) | sign-off slack; figures from OpenSTA on its database |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
-| skew of clk at slow | within 0.3 ns | 0.278 ns over 5,563 registers and SRAM clock pins (insertion 3.541 to 3.819 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | 11 of 16,439 tree pins over, worst 0.312 ns at the far end of `clktree_7_0`'s net (ten on clk's longest nets, one at carrier 2's test clock mux input); clock pads 0.189 ns | `make clock-report`, fails |
+| skew of clk at slow | within 0.3 ns | 0.286 ns over 5,563 registers and SRAM clock pins (insertion 3.542 to 3.828 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.190 ns of 14,382 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement (CI of 995fc85), 56.5% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement (CI of 995fc85), 56.0% on the final database | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.26% on VDD, 0.42% on VSS (5.02 mV) | sign-off ir |
-| DC electromigration | none | none, worst 20.6% of the limit (a TopVia2 cut) | `make current-density` |
-| DRC, LVS | clean | DRC: one Metal2 density window at 24.976% against 25% (M2Fil.h), the rest clean with the corner filled; LVS 24 of 24 items | sign-off drc (fails), lvs |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.78 mV) | sign-off ir |
+| DC electromigration | none | none, worst 21.8% of the limit (a Metal1 rail) | `make current-density` |
+| DRC, LVS | clean | clean, the corner filled; LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
-| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill | sign-off drc |
+| seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
 | cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 393 and 394 flops, shift simulation passes | `make scan-check scan-sim` |
-| power on the workload | - | 89.4 mW | sign-off power |
+| power on the workload | - | 87.0 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
@@ -109,6 +107,13 @@ and global route, and the ECO's on the routed database:
   up to 2.5 times low across the SRAM rows, which took skew to 0.353 ns and broke shift hold
   (run records *Clock pad rows and test clock mux buffers* and *make signoff with the clock pad
   rows*).
+- The tree step puts an `sg13g2_buf_16` repeater every 500 um on every clock net longer than
+  that. The ECO's balance puts no buffer on a net longer than 100 um, since a long net whose
+  pins change is routed again and came out 2.3 times longer. A driver over a limit with no
+  stronger size in the kit gets a buffer. Our own fill fills the Metal2 gaps that the kit's fill
+  leaves, which cleared the density window. The next make signoff passed (run records *make
+  signoff with the tree step's repeaters and the Metal2 gap fill* and *make signoff of the ECO's
+  short-net balance*).
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
@@ -123,24 +128,10 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- 11 clock-tree pins are over the 0.2 ns clock-path slew at slow. Ten are the far ends of three
-  of clk's longest upper nets (`clktree_7_0`'s and `clktree_8_0`'s in the channels, 1,400 to
-  1,550 um across, and `clktree_6_2`'s across rows 1 and 2), worst 0.312 ns at
-  `clkbalance_117884/A`. The eleventh is carrier 2's test clock mux input, at 0.200 ns on the
-  net from the pad's `sg13g2_buf_4`. `make clock-report` therefore fails. The ECO's repeaters
-  on the long nets cleared the ten in the make signoff of 995fc85, but their nets stayed on
-  placement estimates until sign-off, so the balance missed and shift hold failed, and 43645b4
-  dropped them. A trial with the repeaters at the tree step instead
-  read clk's skew at 0.195 ns and passed slack, but left one clock pin at 0.210 ns behind an
-  `sg13g2_buf_8` repeater and two logic pins over the slew limit (run record *Clock pad rows and
-  test clock mux buffers*). That is the next change, and it needs a make signoff from the tree
-  step.
-- One 800 um window, (2400, 800) to (3200, 1600) over bank 5, the east end of channel A and the
-  egress strip, holds 24.976% of Metal2 and fill against the deck's 25% (M2Fil.h), 157 um2
-  short, so sign-off's DRC fails. The make signoff of 995fc85 passed the rule on its own
-  routing. The kit's fill places 1 um squares at its default distance of 1.5 um, and no own
-  Metal2 fill exists yet.
-- Utilization at placement is 46.2% of the free L against 52% (56.5% on the final database). The
+- No `make signoff` of b1b12ad from an empty `build/` has been run. The signed-off database
+  comes from stages built in turn at 7, 8 and 4 threads (see Status), and a run at one thread
+  count routes differently.
+- Utilization at placement is 46.2% of the free L against 52% (56.0% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
   pending with the best figure of a layout that closes.
@@ -155,8 +146,6 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
   inputs and scan_en 0.4 ns early, an offset that rests on two runs, and its second pass on the
   legal places found no violation in this run. The fitted clock RC rests on the final database
   of one run (33c052c).
-- Setup margin at slow fell to +0.116 ns (bank 3's read into the egress), from +0.319 ns in the
-  make signoff of d468c2a.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
@@ -196,7 +185,7 @@ not run.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan chain checks |
 | `make signoff` | every result from a clean checkout to sealed and filled GDS, the supply feed points, the whole `signoff run` and the project's own checks (hours, outside CI) |
-| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on sign-off's parasitics of the routed database, seal ring, the kit's metal fill and the own Activ and GatPoly fill into build/crowbar_rsq/results |
+| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on sign-off's parasitics of the routed database, seal ring, the kit's metal fill and the own Activ, GatPoly and Metal2 gap fill into build/crowbar_rsq/results |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and a manifest into build/handoff; the SPEF is sign-off's parasitics of each corner |
 | `make handoff-check` | the views read back: OpenSTA against sign-off's slack within 10 ps, LEF and Liberty pins in OpenROAD, top cell and seal ring in KLayout |
 | `make scan-check scan-sim` | scan chain structure and a 25 MHz shift simulation through all sixteen chains |
