@@ -53,7 +53,7 @@ The run
    * - stage
      - result
    * - tree step
-     - ``Inserted 26 buffers in 12 nets`` (RSZ-0048), all ``sg13g2_buf_16``; balance 2.803 to 3.470 ns before its passes
+     - ``Inserted 26 buffers in 12 nets`` (RSZ-0048); the tree step's database holds 18 of them on clock nets, all ``sg13g2_buf_16``, and we did not trace the other eight; balance 2.803 to 3.470 ns before its passes
    * - detailed routing
      - 0 violations
    * - final stage (ECO)
