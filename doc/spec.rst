@@ -789,8 +789,8 @@ leaves nearest to them in the egress strip. These three were asked of the tree a
 On the final database of the make signoff of b1b12ad, clk reached its registers and SRAM clock
 pins in 3.542 to 3.828 ns at slow, a skew of 0.286 ns, and no pin of the tree exceeded 0.2 ns of
 slew at any corner in either mode, the worst being 0.190 ns at slow (run record *make signoff of
-the ECO's short-net balance*). The tree step put 18 repeaters on the long clock nets, and the
-ECO stage 985 balance buffers. The pads' core sides read 0.189 ns at slow in the make signoff of
+the ECO's short-net balance*). The tree step put 26 repeaters on the long clock nets (18 of them
+stand on clock nets in its database), and the ECO stage 985 balance buffers. The pads' core sides read 0.189 ns at slow in the make signoff of
 995fc85, since each pad's buffer stands about 100 um from its pin. Repeaters put in by the ECO
 stage instead stayed on placement estimates until sign-off and read up to 2.5 times low where
 they cross the SRAM rows, so the balance missed (skew 0.353 ns, run record *Clock pad rows and

@@ -83,7 +83,7 @@ Sign-off
      - none; worst 0.190 ns at slow
    * - IR drop, VDD / VSS
      - 0.26% / 0.42%
-     - not read
+     - 0.25% / 0.40% (4.78 mV)
      - 0.25% / 0.40% (4.78 mV)
    * - power on the workload
      - 89.4 mW

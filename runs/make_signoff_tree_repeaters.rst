@@ -44,6 +44,13 @@ pending row of M2Fil.h, which no longer matched anything::
 The window figures were read with a KLayout script on the GDS. The script then moved into
 ``fill.py`` (f5f22c0), which gave the same 254,225 squares in the GDS step of this run.
 
+Fed the sealed GDS of the 43645b4 run before the kit's fill, ``fill.py`` stops and writes no
+output::
+
+    fill.py: 6_final_sealed.gds has no Metal2 fill yet; the kit's metal fill runs first
+
+The fill trial has no layout picture, since it changes no placement or routing.
+
 The run
 -------
 
@@ -147,6 +154,6 @@ sign-off's slack, electrical and clocks checks and the clock report at slow::
     clock-path slew                     14382 pins  worst  0.190 ns  limit 0.200 ns  over 0
 
 Setup read +0.535 ns and hold +0.076 ns. Five drivers got a buffer, the nand3 and four scan
-flops of the crossbar's bus. The trial was not run through DRC, LVS or the other checks. The
+flops of the crossbar's bus. The trial was not run through DRC, LVS or the other checks. Its final database has no picture here, because the make signoff that followed rebuilt it byte for byte, and that run's record shows it. The
 make signoff of b1b12ad, with the final stage at ``NUM_CORES=4`` as in the trial, follows in the
 run record *make signoff of the ECO's short-net balance*.

@@ -108,10 +108,11 @@ and global route, and the ECO's on the routed database:
   (run records *Clock pad rows and test clock mux buffers* and *make signoff with the clock pad
   rows*).
 - The tree step puts an `sg13g2_buf_16` repeater every 500 um on every clock net longer than
-  that. The ECO's balance puts no buffer on a net longer than 100 um, since a long net whose
-  pins change is routed again and came out 2.3 times longer. A driver over a limit with no
-  stronger size in the kit gets a buffer. Our own fill fills the Metal2 gaps that the kit's fill
-  leaves, which cleared the density window. The next make signoff passed (run records *make
+  that. The ECO's balance puts no buffer on a net whose pins span more than 100 um, since a long
+  net whose pins change is routed again, and one came back with 2.3 times its capacitance. A
+  driver over a limit with no stronger size in the kit gets a buffer. Our own fill fills the
+  Metal2 gaps that the kit's fill leaves, which cleared the density window. With all of these,
+  the make signoff of b1b12ad passed (run records *make
   signoff with the tree step's repeaters and the Metal2 gap fill* and *make signoff of the ECO's
   short-net balance*).
 
