@@ -769,7 +769,7 @@ come early.
    * - buffer list
      - ``sg13g2_buf_16`` alone, so that every level has the same drive, and ``sg13g2_buf_2`` for the balance
    * - long nets
-     - an ``sg13g2_buf_16`` repeater every 500 um on every clock net longer than that, after the test clock mux buffers and before the balance. These are the tree's upper nets, which run up to 1.7 mm round the SRAM rows, and the nets from the carrier pads' buffers to their test clock muxes, which end the tree step up to 540 um apart. No smaller buffer serves as a repeater
+     - an ``sg13g2_buf_16`` repeater every 500 um on every clock net longer than that, after the test clock mux buffers and before the balance. These are the tree's upper nets, which run up to 1.7 mm round the SRAM rows, and the nets from the carrier pads' buffers to their test clock muxes. The tree builder moves each mux, as it does a clock gate, to the centre of its loads' bounding box, up to 540 um from its pad's buffer. No smaller buffer serves as a repeater
    * - balance
      - passes that time the tree with placement parasitics and put one ``sg13g2_buf_2`` in front of every tree buffer or clock gate whose registers and SRAM clock pins all come more than 0.15 ns before the latest sink of ``clk``, as high in the tree as that holds, for at most 24 passes. Every buffer on the tree counts as a node, the tree builder's long-wire repair buffers included. The clock wires are estimated at 0.5 ohm and 0.17 fF per um, the pair that placed the routed sinks closest to sign-off's extraction
    * - balance on the extraction
@@ -789,8 +789,8 @@ leaves nearest to them in the egress strip. These three were asked of the tree a
 On the final database of the make signoff of b1b12ad, clk reached its registers and SRAM clock
 pins in 3.542 to 3.828 ns at slow, a skew of 0.286 ns, and no pin of the tree exceeded 0.2 ns of
 slew at any corner in either mode, the worst being 0.190 ns at slow (run record *make signoff of
-the ECO's short-net balance*). The tree step put 26 repeaters on the long clock nets (18 of them
-stand on clock nets in its database), and the ECO stage 985 balance buffers. The pads' core sides read 0.189 ns at slow in the make signoff of
+the ECO's short-net balance*). The tree step put 26 repeaters on the long clock nets, all
+``sg13g2_buf_16`` and all on clock nets in its database, and the ECO stage 985 balance buffers. The pads' core sides read 0.189 ns at slow in the make signoff of
 995fc85, since each pad's buffer stands about 100 um from its pin. Repeaters put in by the ECO
 stage instead stayed on placement estimates until sign-off and read up to 2.5 times low where
 they cross the SRAM rows, so the balance missed (skew 0.353 ns, run record *Clock pad rows and

@@ -60,7 +60,7 @@ The run
    * - stage
      - result
    * - tree step
-     - ``Inserted 26 buffers in 12 nets`` (RSZ-0048); the tree step's database holds 18 of them on clock nets, all ``sg13g2_buf_16``, and we did not trace the other eight; balance 2.803 to 3.470 ns before its passes
+     - ``Inserted 26 buffers in 12 nets`` (RSZ-0048); the tree step's database holds all 26 on clock nets, all ``sg13g2_buf_16``, 18 named ``wire`` and 8 named ``max_length`` (read from the database after this run); balance 2.803 to 3.470 ns before its passes
    * - detailed routing
      - 0 violations
    * - final stage (ECO)
