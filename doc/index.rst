@@ -17,11 +17,11 @@ pass, and the functional behaviour meets every bench target. Setup at slow misse
 scan chain heads, the clock slew at typical by 0.69 ps on four registers, and 15 slew and 7
 capacitance pins are over. The run record *Release 1.0* gives every target with its figure.
 
-The latest ``make signoff``, of b1b12ad, ended SIGNOFF PASS, and every project check passed,
-the clock report included (run record *make signoff of the ECO's short-net balance*). It ran in
-a clone whose stages were built in turn, not from an empty build folder, so the sign-off from a
-clean checkout is still to be run, and it is not a release. Utilization at placement stays
-pending at 46.2% of the free L against 52%.
+The latest ``make signoff``, of d2da2eb from an empty build folder in a fresh clone, ended
+SIGNOFF PASS, and every project check passed, the clock report included (run record *make
+signoff of d2da2eb from an empty build folder*). The chip is signed off from a clean checkout.
+It is not a release, since ``signoff run --release`` has not been run on it. Utilization at
+placement stays pending at 46.2% of the free L against 52%.
 
 .. toctree::
    :maxdepth: 2

@@ -13,9 +13,9 @@ and registers are defined in *CROWBAR-RSQ interface*, and the delivered views in
 Status
 ------
 
-The latest ``make signoff`` ended SIGNOFF PASS, and every project check passed. It ran in a
-clone whose stages were built in turn, not from an empty build folder, so a sign-off from a
-clean checkout is still to be run. Each item below gives the specification's figure and, where
+The latest ``make signoff`` ended SIGNOFF PASS, and every project check passed. It ran from an
+empty build folder in a fresh clone of d2da2eb, so the chip is signed off from a clean
+checkout. Each item below gives the specification's figure and, where
 one exists, a measured figure with the run that made it. These runs are named:
 
 .. list-table::
@@ -25,10 +25,15 @@ one exists, a measured figure with the run that made it. These runs are named:
      - run record
      - layout
    * - latest sign-off
+     - *make signoff of d2da2eb from an empty build folder*
+     - present outline, every stage from an empty build folder at d2da2eb, the whole sign-off
+       run, the project's checks, and the hand-off views read back with other tools; every
+       database the same as in the sign-off of b1b12ad
+   * - sign-off of b1b12ad
      - *make signoff of the ECO's short-net balance*
      - present outline, a fresh clone of 995fc85 through placement, the tree step to detailed
-       routing at 890e624, the final stage at b1b12ad, the whole sign-off run, the project's
-       checks, and the hand-off views read back with other tools
+       routing at 890e624, the final stage at b1b12ad, the whole sign-off run and the project's
+       checks
    * - sign-off with the clock pad rows
      - *make signoff with the clock pad rows*
      - present outline with the clock pad rows, a fresh clone of 995fc85 through detailed

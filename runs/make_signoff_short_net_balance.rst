@@ -109,7 +109,8 @@ What this run does not show
 
 The run reused the stages up to placement from the fresh clone of 995fc85 (``NUM_CORES=7``),
 the tree step to detailed routing of 890e624 (``NUM_CORES=8``) and ran the final stage at 4
-threads. The router's result depends on its thread count, so a ``make signoff`` from an empty
-``build/`` at one thread count has not been run on b1b12ad, and its database would differ from
-this one. The ECO's view read hold at +0.093 ns where sign-off read +0.076 ns at fast in the
+threads. We expected the router's result to depend on its thread count, and a ``make signoff``
+from an empty ``build/`` had not been run on b1b12ad. The later one of d2da2eb, at 8 threads,
+gave this final database byte for byte (run record *make signoff of d2da2eb from an empty build
+folder*). The ECO's view read hold at +0.093 ns where sign-off read +0.076 ns at fast in the
 shift mode. Utilization at placement stays at 46.2% of the free L, against 52%.

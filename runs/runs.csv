@@ -82,3 +82,4 @@ metal2_gap_fill,GDS and DRC only,,,,,,,Metal2 gap fill on the GDS of the 43645b4
 make_signoff_f5f22c0,6 final and sign-off,0.451,0,0.027,0,0,827990,make signoff in the clone of the 43645b4 run with the tree step's repeaters (890e624) and the Metal2 gap fill (f5f22c0); stages from the tree step on: SIGNOFF FAIL with 27 checks passed; electrical failed on one nand3_1 net at 2.689 ns against 2.507; DRC clean but for the stale pending row; clk skew 0.331 ns at slow; 1 clock-path pin over (0.237 ns at a balance buffer on a net the ECO had routed again from 95 to 216 fF)
 eco_short_net_balance,6 final and partial sign-off,0.535,0,0.076,,,,ECO stage of b1b12ad (no balance buffer on nets over 100 um; a buffer for drivers with no stronger size) by hand on the routed database of f5f22c0 at 4 threads: slack; electrical and clocks passed; clk skew 0.286 ns at slow; worst clock-path slew 0.190 ns; taken in b1b12ad
 make_signoff_b1b12ad,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff in the clone of the f5f22c0 run with the ECO stage of b1b12ad (stages to detailed routing kept; final stage at NUM_CORES=4 and sign-off at NUM_CORES=8): SIGNOFF PASS with 29 checks passed; every own check passed; clk skew 0.286 ns at slow; no clock-path pin over 0.2 ns (worst 0.190 ns)
+make_signoff_d2da2eb_empty_build,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff of d2da2eb in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 (2 h 6 min): SIGNOFF PASS with 29 checks passed; every own check passed; every stage database (placement; tree step; detailed routing; final) the same as in the make signoff of b1b12ad; a second fresh clone at NUM_CORES=4 gave the same final database; clk skew 0.286 ns at slow; hand-off views read back within 0.0 ps

@@ -17,22 +17,18 @@ The last `make signoff` ended:
 
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The chip passes sign-off in this run. Every check of the sign-off command passed, and so did
-every own check: floorplan, scan structure and shift, clock report, kept corner on the database
-and the GDS, current density and the four-state reset simulation. One item stands in
-signoff/pending: utilization at placement, 46.2% of the free L against 52%, after three outline
-attempts.
+The chip is signed off from a clean checkout. The run was `make signoff` of d2da2eb in a fresh
+clone with an empty `build/`, at the default `NUM_CORES=8` (run record *make signoff of d2da2eb
+from an empty build folder*). Every check of the sign-off command passed, and so did every own
+check: floorplan, scan structure and shift, clock report, kept corner on the database and the
+GDS, current density and the four-state reset simulation. One item stands in signoff/pending:
+utilization at placement, 46.2% of the free L against 52%, after three outline attempts.
 
-It is not yet signed off from a clean checkout, because that run was not made from an empty
-`build/`. It ran in a clone whose stages were built in turn: synthesis to placement from a fresh
-clone of 995fc85 at `NUM_CORES=7`, the tree step to detailed routing of 890e624 at
-`NUM_CORES=8`, the final stage (extraction and ECO) of b1b12ad at `NUM_CORES=4` and the GDS, the
-whole sign-off and the own checks at `NUM_CORES=8`. Each stage was kept or redone by its inputs'
-content, so every result comes from committed files, but the router's result depends on the
-thread count, and a `make signoff` of b1b12ad from an empty `build/` has not been run. The
-figures below come from that run, of commit b1b12ad, and runs/signoff.csv from its `--record`
-(run record *make signoff of the ECO's short-net balance*). The commits after b1b12ad change
-records, documents and the pending list only.
+Every stage's database in that run but the global route's, the final one included, is the same
+as in the earlier make signoff of b1b12ad, whose stages had been built in turn at 7, 8 and 4 threads, and a second
+clean run at `NUM_CORES=4` gave the same final database. The figures below come from the run
+of d2da2eb, and runs/signoff.csv from its `--record`. The commits after d2da2eb change records
+and documents only.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -112,9 +108,10 @@ and global route, and the ECO's on the routed database:
   net whose pins change is routed again, and one came back with 2.3 times its capacitance. A
   driver over a limit with no stronger size in the kit gets a buffer. Our own fill fills the
   Metal2 gaps that the kit's fill leaves, which cleared the density window. With all of these,
-  the make signoff of b1b12ad passed (run records *make
-  signoff with the tree step's repeaters and the Metal2 gap fill* and *make signoff of the ECO's
-  short-net balance*).
+  the make signoff of b1b12ad passed, and the make signoff of d2da2eb from an empty `build/`
+  gave the same final database and passed again (run records *make signoff with the tree step's
+  repeaters and the Metal2 gap fill*, *make signoff of the ECO's short-net balance* and *make
+  signoff of d2da2eb from an empty build folder*).
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
@@ -129,9 +126,6 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 
 ## Open items
 
-- No `make signoff` of b1b12ad from an empty `build/` has been run. The signed-off database
-  comes from stages built in turn at 7, 8 and 4 threads (see Status), and a run at one thread
-  count routes differently.
 - Utilization at placement is 46.2% of the free L against 52% (56.0% on the final database). The
   array and channel widths set the core, and the die area goal is met. The third outline attempt
   reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
