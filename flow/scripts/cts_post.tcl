@@ -27,11 +27,11 @@ foreach name $::test_clock_muxes {
 puts "Test clock muxes buffered: [llength $::test_clock_muxes]"
 
 # LONG CLOCK NETS
-# The tree's upper nets run up to 1.7 mm, round the SRAM rows, and the test clock muxes leave this
-# step up to 540 um from their pads' buffers, placed beside the pads before it. Repeaters go on
-# every clock net over 500 um here, so that they are routed with the rest of the tree. Only
-# sg13g2_buf_16 serves, because an sg13g2_buf_8 repeater read 0.210 ns at its far end at slow in
-# the trial that first put them here.
+# The tree's upper nets run up to 1.7 mm, round the SRAM rows. The tree builder moves each test
+# clock mux to the centre of its loads, up to 540 um from its pad's buffer, which was placed
+# beside the pad before it. Repeaters go on every clock net over 500 um here, so that they are
+# routed with the rest of the tree. Only sg13g2_buf_16 serves, because an sg13g2_buf_8 repeater
+# read 0.210 ns at its far end at slow in the trial that first put them here.
 set small_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
 set_dont_use $small_buffers
 repair_clock_nets -max_wire_length 500

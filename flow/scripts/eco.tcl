@@ -89,7 +89,8 @@ proc move_stranded_diodes {} {
 # A driver that the kit has in no stronger size gets an sg13g2_buf_4 beside it for its loads. An
 # sg13g2_nand3_1 in bank 0's port drove a 400 um net at 2.72 ns of slew against 2.507 through
 # every repair of the f5f22c0 run's ECO, since repair_design judged the net by its placement
-# estimate, and the kit has no larger nand3.
+# estimate, and the kit has no larger nand3. A clock net gets no such buffer, because it would
+# clock that net's sinks late against the rest of the balanced tree.
 proc resize_limit_drivers { {among {}} } {
   set block [ord::get_db_block]
   set resized 0
@@ -115,11 +116,12 @@ proc resize_limit_drivers { {among {}} } {
     }
     if { !$done && ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
       foreach output [$inst getITerms] {
-        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+        set net [$output getNet]
+        if { ![$output isOutputSignal] || $net == "NULL" || [$net getSigType] == "CLOCK" } {
           continue
         }
         set loads {}
-        foreach iterm [[$output getNet] getITerms] {
+        foreach iterm [$net getITerms] {
           if { [$iterm isInputSignal] } {
             lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
           }
@@ -327,11 +329,11 @@ set_dont_use [get_lib_cells sg13g2_buf_1]
 
 source $::env(ROOT)/flow/scripts/clock_balance.tcl
 
-# A node behind a net longer than 100 um takes no buffer here, and the walk goes on to the nodes
-# below it, because a long net whose pins change is routed again, and the new route can be far
-# longer than the first. In the f5f22c0 run a buffer put in at the far end of clktree_5_3's net
-# took it from 95 to 216 fF, and its far end read 0.237 ns of slew and clk's skew 0.331 ns at
-# sign-off, against 0.182 ns in this view.
+# A node behind a net whose pins span more than 100 um takes no buffer here, and the walk goes on
+# to the nodes below it, because a long net whose pins change is routed again, and the new route
+# can be far longer than the first. In the f5f22c0 run a buffer put in at the far end of
+# clktree_5_3's net took it from 95 to 216 fF, and its far end read 0.237 ns of slew and clk's
+# skew 0.331 ns at sign-off, against 0.182 ns in this view.
 proc net_span { net } {
   set xs {}
   set ys {}
