@@ -56,6 +56,9 @@ detailed routing that followed it was still the same. The final database
 has the same size and the same 11,754,337 records, and only the date fields of its library and
 318 cell headers differ.
 
+The 4-thread run also ended SIGNOFF PASS with 29 checks and every own check passed, in 2 h 48
+min (DRC 3,664 s). Its sign-off items and clock reports are the same as this run's.
+
 The earlier records say that the router's result depends on its thread count. For this design
 and these scripts, at 4 and 8 threads, it does not.
 
@@ -116,6 +119,5 @@ fast, hold +1.390 ns at slow and +2.609 ns at fast, as before.
 What this run does not show
 ---------------------------
 
-The 4-thread run was left to finish its own sign-off, and its final database has the same sum.
 Utilization at placement stays at 46.2% of the free L, against 52%. The ECO's view read hold at
 +0.093 ns where sign-off read +0.076 ns at fast in the shift mode.
