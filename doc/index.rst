@@ -17,9 +17,9 @@ pass, and the functional behaviour meets every bench target. Setup at slow misse
 scan chain heads, the clock slew at typical by 0.69 ps on four registers, and 15 slew and 7
 capacitance pins are over. The run record *Release 1.0* gives every target with its figure.
 
-The latest ``make signoff``, of d2da2eb from an empty build folder in a fresh clone, ended
+The latest ``make signoff``, of 38c6ec4 from an empty build folder in a fresh clone, ended
 SIGNOFF PASS, and every project check passed, the clock report included (run record *make
-signoff of d2da2eb from an empty build folder*). The chip is signed off from a clean checkout.
+signoff of 38c6ec4 from an empty build folder*). The chip is signed off from a clean checkout.
 It is not a release, since ``signoff run --release`` has not been run on it. Utilization at
 placement stays pending at 46.2% of the free L against 52%.
 

@@ -14,7 +14,7 @@ Status
 ------
 
 The latest ``make signoff`` ended SIGNOFF PASS, and every project check passed. It ran from an
-empty build folder in a fresh clone of d2da2eb, so the chip is signed off from a clean
+empty build folder in a fresh clone of 38c6ec4, so the chip is signed off from a clean
 checkout. Each item below gives the specification's figure and, where
 one exists, a measured figure with the run that made it. These runs are named:
 
@@ -25,10 +25,14 @@ one exists, a measured figure with the run that made it. These runs are named:
      - run record
      - layout
    * - latest sign-off
-     - *make signoff of d2da2eb from an empty build folder*
-     - present outline, every stage from an empty build folder at d2da2eb, the whole sign-off
+     - *make signoff of 38c6ec4 from an empty build folder*
+     - present outline, every stage from an empty build folder at 38c6ec4, the whole sign-off
        run, the project's checks, and the hand-off views read back with other tools; every
-       database the same as in the sign-off of b1b12ad
+       database the same as in the sign-offs of d2da2eb and b1b12ad
+   * - sign-off of d2da2eb
+     - *make signoff of d2da2eb from an empty build folder*
+     - present outline, every stage from an empty build folder at d2da2eb, at 8 and at 4
+       threads, the whole sign-off run, the project's checks, and the hand-off views read back
    * - sign-off of b1b12ad
      - *make signoff of the ECO's short-net balance*
      - present outline, a fresh clone of 995fc85 through placement, the tree step to detailed

@@ -53,8 +53,8 @@ stage came out the same in all three builds: this run, the 4-thread run beside i
 run. Only the global route database of this run had another sum than the other two, and the
 detailed routing that followed it was still the same. The final database
 (``59d1c7ea805d49bfe2e1``) is byte for byte the one signed off in the b1b12ad run. The GDS
-has the same size and the same 11,754,337 records, and only the date fields of its library and
-318 cell headers differ.
+has the same size and the same 11,754,337 records, and only the date fields of its library header
+and 317 cell headers differ.
 
 The 4-thread run also ended SIGNOFF PASS with 29 checks and every own check passed, in 2 h 48
 min (DRC 3,664 s). Its sign-off items and clock reports are the same as this run's.

@@ -83,3 +83,4 @@ make_signoff_f5f22c0,6 final and sign-off,0.451,0,0.027,0,0,827990,make signoff 
 eco_short_net_balance,6 final and partial sign-off,0.535,0,0.076,,,,ECO stage of b1b12ad (no balance buffer on nets over 100 um; a buffer for drivers with no stronger size) by hand on the routed database of f5f22c0 at 4 threads: slack; electrical and clocks passed; clk skew 0.286 ns at slow; worst clock-path slew 0.190 ns; taken in b1b12ad
 make_signoff_b1b12ad,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff in the clone of the f5f22c0 run with the ECO stage of b1b12ad (stages to detailed routing kept; final stage at NUM_CORES=4 and sign-off at NUM_CORES=8): SIGNOFF PASS with 29 checks passed; every own check passed; clk skew 0.286 ns at slow; no clock-path pin over 0.2 ns (worst 0.190 ns)
 make_signoff_d2da2eb_empty_build,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff of d2da2eb in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 (2 h 6 min): SIGNOFF PASS with 29 checks passed; every own check passed; every stage database (placement; tree step; detailed routing; final) the same as in the make signoff of b1b12ad; a second fresh clone at NUM_CORES=4 gave the same final database; clk skew 0.286 ns at slow; hand-off views read back within 0.0 ps
+make_signoff_38c6ec4_empty_build,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff of 38c6ec4 (no limit buffer on clock nets; three comments mended) in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 (2 h 12 min): SIGNOFF PASS with 29 checks passed; every own check passed; every stage database but the global route's the same as in the d2da2eb run; final database 59d1c7ea805d49bfe2e1 again

@@ -17,18 +17,20 @@ The last `make signoff` ended:
 
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The chip is signed off from a clean checkout. The run was `make signoff` of d2da2eb in a fresh
-clone with an empty `build/`, at the default `NUM_CORES=8` (run record *make signoff of d2da2eb
+The chip is signed off from a clean checkout. The run was `make signoff` of 38c6ec4 in a fresh
+clone with an empty `build/`, at the default `NUM_CORES=8` (run record *make signoff of 38c6ec4
 from an empty build folder*). Every check of the sign-off command passed, and so did every own
 check: floorplan, scan structure and shift, clock report, kept corner on the database and the
 GDS, current density and the four-state reset simulation. One item stands in signoff/pending:
 utilization at placement, 46.2% of the free L against 52%, after three outline attempts.
 
 Every stage's database in that run but the global route's, the final one included, is the same
-as in the earlier make signoff of b1b12ad, whose stages had been built in turn at 7, 8 and 4 threads, and a second
-clean run at `NUM_CORES=4` gave the same final database. The figures below come from the run
-of d2da2eb, and runs/signoff.csv from its `--record`. The commits after d2da2eb change records
-and documents only.
+as in the make signoff of d2da2eb from an empty `build/` (run record *make signoff of d2da2eb
+from an empty build folder*) and as in the earlier make signoff of b1b12ad, whose stages had
+been built in turn at 7, 8 and 4 threads. A clean run of d2da2eb at `NUM_CORES=4` gave the same
+final database and passed too. The figures below come from the run of 38c6ec4, and
+runs/signoff.csv from its `--record`. The commits after 38c6ec4 change records and documents
+only.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -108,10 +110,11 @@ and global route, and the ECO's on the routed database:
   net whose pins change is routed again, and one came back with 2.3 times its capacitance. A
   driver over a limit with no stronger size in the kit gets a buffer. Our own fill fills the
   Metal2 gaps that the kit's fill leaves, which cleared the density window. With all of these,
-  the make signoff of b1b12ad passed, and the make signoff of d2da2eb from an empty `build/`
-  gave the same final database and passed again (run records *make signoff with the tree step's
-  repeaters and the Metal2 gap fill*, *make signoff of the ECO's short-net balance* and *make
-  signoff of d2da2eb from an empty build folder*).
+  the make signoff of b1b12ad passed, and the make signoffs of d2da2eb and 38c6ec4 from an empty
+  `build/` gave the same final database and passed again (run records *make signoff with the tree step's
+  repeaters and the Metal2 gap fill*, *make signoff of the ECO's short-net balance*, *make
+  signoff of d2da2eb from an empty build folder* and *make signoff of 38c6ec4 from an empty build
+  folder*). A driver over a limit on a clock net gets no buffer from the ECO (38c6ec4).
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
