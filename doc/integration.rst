@@ -15,8 +15,8 @@ Status
 
 The latest ``make signoff`` ended SIGNOFF PASS, and every project check passed. It ran from an
 empty build folder in a fresh clone of 38c6ec4, so the chip is signed off from a clean
-checkout. Each item below gives the specification's figure and, where
-one exists, a measured figure with the run that made it. These runs are named:
+checkout. Each item below gives the specification's figure and, where one exists, a measured
+figure with the run that made it. These runs are named:
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ one exists, a measured figure with the run that made it. These runs are named:
      - *make signoff of 38c6ec4 from an empty build folder*
      - present outline, every stage from an empty build folder at 38c6ec4, the whole sign-off
        run, the project's checks, and the hand-off views read back with other tools; every
-       database the same as in the sign-offs of d2da2eb and b1b12ad
+       database but the global route's the same as in the sign-offs of d2da2eb and b1b12ad
    * - sign-off of d2da2eb
      - *make signoff of d2da2eb from an empty build folder*
      - present outline, every stage from an empty build folder at d2da2eb, at 8 and at 4
@@ -36,8 +36,8 @@ one exists, a measured figure with the run that made it. These runs are named:
    * - sign-off of b1b12ad
      - *make signoff of the ECO's short-net balance*
      - present outline, a fresh clone of 995fc85 through placement, the tree step to detailed
-       routing at 890e624, the final stage at b1b12ad, the whole sign-off run and the project's
-       checks
+       routing at 890e624, the final stage at b1b12ad, the whole sign-off run, the project's
+       checks, and the hand-off views read back with other tools
    * - sign-off with the clock pad rows
      - *make signoff with the clock pad rows*
      - present outline with the clock pad rows, a fresh clone of 995fc85 through detailed

@@ -6,7 +6,8 @@ make signoff of 38c6ec4 from an empty build folder
 tree. In the d2da2eb run all five such buffers had gone on signal nets (``bus_data[58]``,
 ``[60]``, ``[63]``, ``[117]`` and ``_10341_``), so the change should leave the layout as it was.
 The same commit mends three comments in the tree step, the ECO stage and the GDS fill. Each of
-these files is an input of its stage, so every stage from the tree step on had to run again.
+these files is an input of its stage, so the tree step and every stage after it give this
+commit's results only once they have run on it.
 
 We ran ``make signoff`` of 38c6ec4 in a fresh clone with ``build/`` linked to an empty folder,
 at the default ``NUM_CORES=8``, from 21:38 to 23:50.

@@ -111,10 +111,11 @@ and global route, and the ECO's on the routed database:
   driver over a limit with no stronger size in the kit gets a buffer. Our own fill fills the
   Metal2 gaps that the kit's fill leaves, which cleared the density window. With all of these,
   the make signoff of b1b12ad passed, and the make signoffs of d2da2eb and 38c6ec4 from an empty
-  `build/` gave the same final database and passed again (run records *make signoff with the tree step's
-  repeaters and the Metal2 gap fill*, *make signoff of the ECO's short-net balance*, *make
-  signoff of d2da2eb from an empty build folder* and *make signoff of 38c6ec4 from an empty build
-  folder*). A driver over a limit on a clock net gets no buffer from the ECO (38c6ec4).
+  `build/` gave the same final database and passed again (run records *make signoff with the
+  tree step's repeaters and the Metal2 gap fill*, *make signoff of the ECO's short-net balance*,
+  *make signoff of d2da2eb from an empty build folder* and *make signoff of 38c6ec4 from an
+  empty build folder*). A driver over a limit on a clock net gets no buffer from the ECO
+  (38c6ec4).
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
