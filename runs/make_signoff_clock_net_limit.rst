@@ -47,10 +47,13 @@ out the same.
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Every sign-off item, figure and clock report is the same as in the d2da2eb run (but for folder
-names and the RTL simulation's time), so runs/signoff.csv, the worst paths and the layout
-picture stand. The floorplan, scan, scan shift,
-kept corner (database and GDS), current density and reset checks passed, and ``make
-handoff-check`` read the hand-off views back with no failure.
+names and the RTL simulation's time). The ``--record`` left runs/signoff.csv unchanged, and
+``make worst-paths`` wrote the committed worst-path files again, byte for byte. The layout
+picture was not drawn again, since the final database is the same. The floorplan, scan, scan
+shift, kept corner (database and GDS), current density and reset checks passed, and ``make
+handoff-check`` read the hand-off views back with no failure. OpenSTA on this run's database
+and sign-off's parasitics read the carrier and egress port slacks of the d2da2eb run again
+(egress setup +1.408 ns at slow and +1.001 ns at fast, hold +1.390 ns at slow).
 
 What this run does not show
 ---------------------------

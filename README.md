@@ -49,7 +49,7 @@ only.
 | clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.190 ns of 14,382 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement (CI of 995fc85), 56.0% on the final database | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement (CI of 8bd09d0), 56.0% on the final database (floorplan check of the 38c6ec4 run) | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
 | static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.78 mV) | sign-off ir |
