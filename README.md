@@ -57,7 +57,7 @@ only.
 | DRC, LVS | clean | clean, the corner filled; LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
-| cells | about 31,000 | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
+| cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 393 and 394 flops, shift simulation passes | `make scan-check scan-sim` |
 | power on the workload | - | 87.0 mW | sign-off power |
 
@@ -153,8 +153,6 @@ array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 
 - RTL comments that break the team's style (strung facts, lines over 100 characters, lower-case
   port labels) and the abbreviations `md_` and `rel_` in signal names are left as they are,
   since the RTL is frozen.
-- The locked limits give `cells = 62000`, while the requirements plan about 31,000 cells; the
-  design has 31,994 logic cells.
 
 ## Layout of the repository
 
