@@ -118,6 +118,90 @@ their wires ran round the bank, and bank 5's mask pins shared a tie with a regis
 another bank 1.5 mm away. The cells are fixed for global placement only, so repair and
 legalization may still resize and move them.
 
+Narrow outline
+--------------
+
+The outline above is set in width by row 3, which must hold banks 6 and 7 and the metadata
+SRAM east of the kept corner, while rows 1 and 2 need only 2633.44 um. The narrow outline
+(``make OUTLINE=narrow``) takes the metadata SRAM out of row 3, so that rows 1 and 2 set the
+width, and stands it on the east end of row 2, turned a quarter (R270) so that its pins face
+west into channel B. The default build still makes the outline above.
+
+*Where the metadata SRAM goes.* Banks 6 and 7 fill 1578.96 um of the 1756.32 um east of the
+kept corner, and the 177 um left is narrower than the SRAM (236.8 um). Every other place in
+channel B east of the corner lies under the pin edge of bank 6 or 7 and over the back of row 2.
+Upright there, the SRAM would face either row 2's back or the pins of bank 7 across a channel,
+which needs 10 + 336.46 + 110 = 456.46 um between row 2 and row 3 against the 359.9 um that
+channel B has. Turned,
+the SRAM is 336.46 um wide and 236.8 um tall and its pin side looks along channel B. The kit's
+abstract allows the turn (``SYMMETRY X Y R90``), and the kit's DRC rules, main and extra, give
+the turned SRAM the same markers as the upright one. The SRAM ends at bank 5's east edge, so
+the egress strip stays whole from the south strip to row 3. Row 3 starts at the kept corner, so
+that bank 7 lies over as little of the SRAM as it can, 290 um of the SRAM's 336 um.
+
+*Data flow.* The lanes write one metadata word per fragment through the metadata port, and
+the egress reads one per record for its status word. The port's input registers, ties and read
+data captures stand in columns beside the pin side, in pin order, the input registers nearest.
+The release controller lies west of them in channel B, and the egress strip lies south-east,
+past the SRAM's south-east corner.
+
+*Height.* Every pin edge must face at least 110 um of free core, the floorplan check's rule.
+Over the SRAM, bank 7's pin edge faces 110 um between the two SRAMs, which is 90 um between
+their halos. That gap carries bank 7's port and the wires that pass it: about 145 east-west
+wires (bank 6's read data, bank 7's read data from the pins west of the SRAM, bank 7's write
+data and the metadata read data) on 214 Metal3 tracks, with Metal5 besides. The stack is then
+45 + 2 x 356.46 + 110 + 236.8 + 110 + 336.46 + 10 + 2 x 3.78 = 1568.74 um: the south strip,
+rows 1 and 2 with their halos, channel A between halos, the SRAM on row 2's north halo, the gap
+to bank 7 with both halos in it, bank 7, its north halo and the clock pad rows. Channel B's
+mouth below the corner binds at 1.5 x (45 + 2 x 356.46 + 110 + 170) + 2 x 3.78 = 1564.44 um,
+just under it.
+
+The south strip is 45 um. Its cells took 45,700 um² of the base strip's 164,506 um² in the
+placement of the make signoff of 38c6ec4, which is 39% of 45 um at the narrow width. At 50 um
+the first trial reached 52.2% of the free L, too close to the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floor
+     - width
+     - height
+   * - array
+     - 2634.40 (rows 1 and 2, two sites of snapping)
+     - 1568.74 (stack)
+   * - core, on the site and row grids
+     - 2634.72
+     - 1572.48
+   * - die
+     - 3375 (core)
+     - 2422 (pad ring)
+
+The die is 3375 x 2422 = 8,174,250 um², 3.1% less than the base outline's 8,433,404 um². East of
+the corner channel B has 339.9 um between halos, 93.1 um above the SRAM, with the release
+controller, the registers and the ports of banks 6 and 7 and of the metadata SRAM. Channel B's
+mouth has 179.0 um. The egress strip keeps 120.4 um between bank 5's halo and the core's east
+edge, and the strip east of bank 7 over the SRAM is 167 um wide.
+
+*Utilization.* The floorplan check takes the free L as the core less the union of the kept
+corner and the SRAMs with their halos, since halos overlap the corner and each other (bank 6's
+west halo lies in the corner, banks 6 and 7 share a halo, and the turned SRAM stands on row 2's
+halo). Counted so, the base outline's placement fills 45.7% of its free L. The run record
+*Narrow outline* gives the narrow outline's figure.
+
+*Power.* The SRAM's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run east to west once it is
+turned, along the Metal5 stripes instead of across them. The TopMetal1 stripes, one of each net
+every 79.8 um, cross them and reach them through Metal4 to TopMetal1 via stacks: 80 on VDD
+(``VDD!`` and ``VDDARRAY!``) and 100 on VSS in the first trial's floorplan, none of them over a
+Metal5 stripe of the other net.
+
+*Placement.* The detailed placer's improvement step of this OpenROAD takes a turned macro for
+an upright one, so the narrow outline legalizes without it (run record *Narrow outline*).
+
+*Pads.* The pad ring spreads its 22 positions over each side as before. On the narrower north
+and south sides the pitch is 124 um against 129 um. Every signal pad of the north side still
+lies east of the kept corner, and the supply pads at positions 4 to 6 over it, as in the base
+outline.
+
 Channels
 --------
 

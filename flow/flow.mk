@@ -3,6 +3,8 @@ FLOW_WORK := $(ROOT)/build/crowbar_rsq
 FLOW_RESULTS := $(FLOW_WORK)/results
 export STAMP_DIR := $(FLOW_WORK)/stamps
 
+# OUTLINE=narrow builds the outline with the metadata SRAM out of row 3 (CROWBAR-RSQ floorplan).
+export OUTLINE ?= base
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 FLOW_SDC ?= $(ROOT)/flow/constraints/crowbar_rsq_flow.sdc
 CELL_AREA_ESTIMATE ?=
@@ -27,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE)" $(ROOT)/flow/stage.sh
 # Trial settings given on the command line reach the floorplan's stamp, and every later stage
 # follows from it.
-FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER)" $(ROOT)/flow/stage.sh
+FLOORPLAN_STAGE = STAGE_SETTINGS="$(RTL_FILES) $(FLOW_SDC) $(CELL_AREA_ESTIMATE) $(CHANNEL_WIDTHS) $(CHANNEL_A_PORT_BAND) $(MAX_ROUTING_LAYER) $(OUTLINE)" $(ROOT)/flow/stage.sh
 FLOW_SCRIPTS = $(ROOT)/flow/scripts
 # From placement on, a stage's stamp covers the stamp of the stage before it, which is the rule's
 # prerequisite, and config.mk ahead of its own inputs.

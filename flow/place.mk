@@ -6,3 +6,10 @@ export DONT_BUFFER_PORTS = 1
 # fixed for it, are freed then.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_gp_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply.tcl
+
+# improve_placement in this OpenROAD takes a turned macro for an upright one (OpenROAD issue
+# 10677). Beside the narrow outline's turned metadata SRAM it moved every cell of the design into
+# new segments and left 292 overlaps, so the narrow outline legalizes without it.
+ifeq ($(OUTLINE),narrow)
+export ENABLE_DPO = 0
+endif

@@ -57,9 +57,42 @@ set core_width [expr { $core_x1 - $core_x0 }]
 set core_height [expr { $core_y1 - $core_y0 }]
 
 # UTILIZATION OF THE L
-# Fill cells are left out, so that the figure means the same on the routed database.
+# The free L is the core less the union of the kept corner and the SRAMs with their halos, clipped
+# to the core, since halos overlap each other and the corner. Fill cells are left out, so that the
+# figure means the same on the routed database.
+proc union_area { boxes } {
+  set xs {}
+  foreach box $boxes {
+    lappend xs [lindex $box 0] [lindex $box 2]
+  }
+  set xs [lsort -real -unique $xs]
+  set area 0.0
+  for { set index 0 } { $index < [llength $xs] - 1 } { incr index } {
+    set x0 [lindex $xs $index]
+    set x1 [lindex $xs [expr { $index + 1 }]]
+    set spans {}
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if { $bx0 <= $x0 && $bx1 >= $x1 } {
+        lappend spans [list $by0 $by1]
+      }
+    }
+    set covered 0.0
+    set top -1e12
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y0 y1
+      if { $y1 > $top } {
+        set covered [expr { $covered + $y1 - max($y0, $top) }]
+        set top $y1
+      }
+    }
+    set area [expr { $area + ($x1 - $x0) * $covered }]
+  }
+  return $area
+}
+
 set cell_area 0.0
-set macro_area 0.0
+set blocked [list $corner]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1
@@ -68,11 +101,11 @@ foreach inst [$block getInsts] {
   } elseif { [$master isCore] } {
     set cell_area [expr { $cell_area + ($x1 - $x0) * ($y1 - $y0) }]
   } elseif { [$master isBlock] } {
-    set macro_area [expr { $macro_area + ($x1 - $x0 + 2 * $::macro_halo) * ($y1 - $y0 + 2 * $::macro_halo) }]
+    lappend blocked [list [expr { max($core_x0, $x0 - $::macro_halo) }] [expr { max($core_y0, $y0 - $::macro_halo) }] \
+      [expr { min($core_x1, $x1 + $::macro_halo) }] [expr { min($core_y1, $y1 + $::macro_halo) }]]
   }
 }
-set corner_area [expr { ($corner_x1 - $corner_x0) * ($corner_y1 - $corner_y0) }]
-set free_area [expr { $core_width * $core_height - $corner_area - $macro_area }]
+set free_area [expr { $core_width * $core_height - [union_area $blocked] }]
 set utilization [expr { 100.0 * $cell_area / $free_area }]
 report floorplan_utilization [expr { $utilization >= 100.0 * $::target_utilization }] \
   [format "%.1f%% of the free L (%.0f um2 of cells in %.0f um2), target %.0f%%" \
@@ -196,8 +229,9 @@ report pad_sides [expr { [llength $misplaced] == 0 && [llength $unlisted] == 0 }
   "[llength $listed] pads against flow/pads.tsv, misplaced [list $misplaced], not listed [list $unlisted]"
 
 # MACRO ORIENTATION
-# Banks 0 to 2 face channel A from below (MX), banks 3 to 7 and the metadata SRAM face a channel
-# from above (R0), and every pin edge must look onto at least one channel's width of free core.
+# Banks 0 to 2 face channel A from below (MX), banks 3 to 7 face a channel from above (R0), and
+# the metadata SRAM stands in its outline's orientation. Every pin edge must look onto at least
+# one channel's width of free core.
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -210,7 +244,7 @@ foreach inst $srams {
   set master [[$inst getMaster] getName]
   set orient [$inst getOrient]
   if { $master == $::meta_master } {
-    set expected R0
+    set expected $::meta_orient
   } elseif { $master == $::bank_master && [regexp $::bank_pattern $name -> number] } {
     set expected [expr { $number <= 2 ? "MX" : "R0" }]
   } else {
@@ -222,16 +256,28 @@ foreach inst $srams {
     continue
   }
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-  set free [expr { $orient == "MX" ? $core_y1 - $y1 : $y0 - $core_y0 }]
+  set side [pin_side $inst]
+  switch $side {
+    north { set free [expr { $core_y1 - $y1 }] }
+    south { set free [expr { $y0 - $core_y0 }] }
+    east { set free [expr { $core_x1 - $x1 }] }
+    west { set free [expr { $x0 - $core_x0 }] }
+  }
   foreach other $srams {
     lassign [box_of [$other getBBox]] ox0 oy0 ox1 oy1
-    if { $other == $inst || $ox1 <= $x0 || $ox0 >= $x1 } {
+    if { $other == $inst } {
       continue
     }
-    if { $orient == "MX" && $oy0 >= $y1 } {
+    set beside_x [expr { $ox1 > $x0 && $ox0 < $x1 }]
+    set beside_y [expr { $oy1 > $y0 && $oy0 < $y1 }]
+    if { $side == "north" && $beside_x && $oy0 >= $y1 } {
       set free [expr { min($free, $oy0 - $y1) }]
-    } elseif { $orient == "R0" && $oy1 <= $y0 } {
+    } elseif { $side == "south" && $beside_x && $oy1 <= $y0 } {
       set free [expr { min($free, $y0 - $oy1) }]
+    } elseif { $side == "east" && $beside_y && $ox0 >= $x1 } {
+      set free [expr { min($free, $ox0 - $x1) }]
+    } elseif { $side == "west" && $beside_y && $ox1 <= $x0 } {
+      set free [expr { min($free, $x0 - $ox1) }]
     }
   }
   if { $free < min($::channel_a_width, $::channel_b_width) } {

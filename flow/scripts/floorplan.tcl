@@ -51,13 +51,23 @@ foreach inst [concat [macro_insts $::bank_master] [macro_insts $::meta_master]] 
 # corner, so it may fill two thirds of the width. Its SRAMs abut with one halo between neighbours,
 # the metadata SRAM stands on the core's east edge and bank 6's west halo lies in the kept corner,
 # which is blocked anyway. Row 3 stands two cell rows below the core's north edge, and channel
-# B's mouth, between row 2 and the kept corner, must stay below the corner's south edge. Four sites
-# and two rows of slack cover the snapping of the corner and the macros.
-set bank_row_width [expr { $::west_strip + 3 * $bank_pitch + $::egress_strip }]
+# B's mouth, between row 2 and the kept corner, must stay below the corner's south edge. Sites and
+# rows of slack cover the snapping of the corner and the macros.
+set bank_row_width [expr { $::west_strip + 3 * $bank_pitch + $::egress_strip + 2 * $::site_width }]
 set row3_width [expr { 2 * $bank_width + $meta_width + 2 * $halo + 4 * $::site_width }]
-set array_width [expr { max($bank_row_width, 1.5 * $row3_width) }]
 set stack_height [expr { $::south_strip + 3 * $row_pitch + $::channel_a_width + $::channel_b_width \
                         + $::north_pad_rows * $::row_height }]
+
+# In the narrow outline row 3 holds banks 6 and 7 alone, so rows 1 and 2 set the width. The
+# metadata SRAM stands turned on row 2's east end, its width upright. Bank 7's pin edge faces it
+# across 110 um, the least free core that the floorplan check allows in front of a pin edge, and
+# that sets the height.
+if { $::outline == "narrow" } {
+  set row3_width [expr { 2 * $bank_width + $halo + 4 * $::site_width }]
+  set stack_height [expr { $::south_strip + 2 * $row_pitch + $::channel_a_width + $meta_width + $::channel_a_width \
+                          + $bank_height + $halo + $::north_pad_rows * $::row_height }]
+}
+set array_width [expr { max($bank_row_width, 1.5 * $row3_width) }]
 set mouth_height [expr { 1.5 * ($::south_strip + 2 * $row_pitch + $::channel_a_width + $::channel_b_width) + 2 * $::row_height }]
 set array_height [expr { max($stack_height, $mouth_height) }]
 

@@ -24,24 +24,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set pin_low [$box yMax]
-  set pin_high [$box yMin]
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] == "POWER" || [$iterm getSigType] == "GROUND" } {
-      continue
-    }
-    set pin_low [expr { min($pin_low, [[$iterm getBBox] yMin]) }]
-    set pin_high [expr { max($pin_high, [[$iterm getBBox] yMax]) }]
-  }
+  set x0 [$box xMin]
   set y0 [$box yMin]
+  set x1 [$box xMax]
   set y1 [$box yMax]
-  if { $pin_low - $y0 < $y1 - $pin_high } {
-    set y0 [expr { $y0 + $pin_band }]
-  } else {
-    set y1 [expr { $y1 - $pin_band }]
+  switch [pin_side $inst] {
+    south { set y0 [expr { $y0 + $pin_band }] }
+    north { set y1 [expr { $y1 - $pin_band }] }
+    west { set x0 [expr { $x0 + $pin_band }] }
+    east { set x1 [expr { $x1 - $pin_band }] }
   }
-  odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] $y0 [$box xMax] $y1
-  puts "Metal4 blocked over [$inst getName] from [ord::dbu_to_microns $y0] to [ord::dbu_to_microns $y1] um"
+  odb::dbObstruction_create [ord::get_db_block] $metal4 $x0 $y0 $x1 $y1
+  if { $x0 == [$box xMin] && $x1 == [$box xMax] } {
+    puts "Metal4 blocked over [$inst getName] from [ord::dbu_to_microns $y0] to [ord::dbu_to_microns $y1] um"
+  } else {
+    puts "Metal4 blocked over [$inst getName] from x [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
+  }
 }
 
 # CLOCK RULES

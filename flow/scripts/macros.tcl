@@ -36,6 +36,16 @@ set meta_x [snap_down [expr { $core_x1 - $meta_width }] $::site_width]
 set row3_x(7) [snap_down [expr { $meta_x - $halo - $bank_width }] $::site_width]
 set row3_x(6) [snap_down [expr { $row3_x(7) - $halo - $bank_width }] $::site_width]
 
+# In the narrow outline row 3 starts at the kept corner, so that bank 7 covers as little of the
+# turned metadata SRAM as it can. That SRAM ends with bank 5, which leaves the egress strip whole
+# from the south strip to row 3 for the read buses and the output flops.
+set meta_height [microns [[$db findMaster $::meta_master] getHeight]]
+if { $::outline == "narrow" } {
+  set row3_x(6) [snap_up $corner_x1 $::site_width]
+  set row3_x(7) [snap_up [expr { $row3_x(6) + $bank_width + $halo }] $::site_width]
+  set meta_x [snap_down [expr { $column_x(2) + $bank_width - $meta_height }] $::site_width]
+}
+
 # ROWS
 # Pins lie on the bottom edge, so the pin edge of each row is put on a Metal3 track. Row 1 is
 # mirrored to face channel A from below, rows 2 and 3 face channels A and B from above. Row 3
@@ -51,6 +61,10 @@ set row_y(3) [snap_down [expr { $core_y1 - $::north_pad_rows * $::row_height - $
 set orient(1) MX
 set orient(2) R0
 set orient(3) R0
+set meta_y $row_y(3)
+if { $::outline == "narrow" } {
+  set meta_y [snap_up [expr { $row_y(2) + $bank_height + $halo }] $::track_y]
+}
 
 # PLACEMENT
 proc place_sram { inst x y orientation halo } {
@@ -70,7 +84,7 @@ foreach {number row column} {0 1 0  1 1 1  2 1 2  3 2 0  4 2 1  5 2 2} {
 foreach number {6 7} {
   place_sram [dict get $banks $number] $row3_x($number) $row_y(3) $orient(3) $halo
 }
-place_sram [lindex $meta_insts 0] $meta_x $row_y(3) $orient(3) $halo
+place_sram [lindex $meta_insts 0] $meta_x $meta_y $::meta_orient $halo
 
 # CHECKS
 if { $row3_x(6) < $corner_x1 } {
@@ -85,4 +99,14 @@ if { $row_y(2) + $bank_height + $halo + $::channel_b_width > $corner_y0 } {
 }
 if { $column_x(0) - $halo - $::west_strip < $core_x0 } {
   utl::error FLW 817 "Rows 1 and 2 leave less than the west strip at the core's west edge."
+}
+if { $::outline == "narrow" } {
+  set meta_top [expr { $meta_y + $meta_width }]
+  if { $row3_x(7) + $bank_width > $core_x1 } {
+    utl::error FLW 820 "Bank 7 reaches beyond the core's east edge."
+  }
+  if { $row_y(3) - $meta_top < $::channel_a_width } {
+    utl::error FLW 822 "Bank 7's pin edge faces [expr { $row_y(3) - $meta_top }] um over the metadata SRAM,\
+      less than $::channel_a_width."
+  }
 }

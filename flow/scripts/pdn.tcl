@@ -43,6 +43,24 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # SRAM GRID
 # The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4 and take vias from the Metal5
 # stripes that cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $::bank_master $::meta_master] \
-  -grid_over_boundary
+set upright {}
+set turned {}
+foreach master [list $::bank_master $::meta_master] {
+  foreach inst [macro_insts $master] {
+    if { [lsearch -exact {R0 MX MY R180} [$inst getOrient]] < 0 && [lsearch -exact $turned $master] < 0 } {
+      lappend turned $master
+    }
+  }
+  if { [lsearch -exact $turned $master] < 0 } {
+    lappend upright $master
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $upright -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+
+# On a turned SRAM those pins run along the Metal5 stripes, so they take via stacks from the
+# TopMetal1 stripes instead.
+if { [llength $turned] > 0 } {
+  define_pdn_grid -name sram_turned -voltage_domains CORE -macro -cells $turned -grid_over_boundary
+  add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
+}

@@ -17,6 +17,23 @@ set ::pad_clearance 50.0
 set ::pads_per_side 22
 set ::target_utilization 0.52
 
+# OUTLINE
+# The narrow outline takes the metadata SRAM out of row 3 and turns it on row 2's east end, with its
+# pins facing west into channel B. Row 3 then holds banks 6 and 7 alone, and rows 1 and 2 set the
+# width.
+set ::outline base
+if { [info exists ::env(OUTLINE)] && $::env(OUTLINE) != "" } {
+  set ::outline $::env(OUTLINE)
+}
+if { [lsearch -exact {base narrow} $::outline] < 0 } {
+  error "OUTLINE is $::outline, expected base or narrow"
+}
+set ::meta_orient R0
+if { $::outline == "narrow" } {
+  set ::south_strip 45.0
+  set ::meta_orient R270
+}
+
 # MACROS
 set ::bank_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set ::meta_master RM_IHPSG13_1P_1024x16_c2_bm_bist
@@ -60,6 +77,28 @@ proc kept_corner { } {
   set row_edge [snap_down [expr { 2.0 * ($y1 - $y0) / 3.0 - $::rail_clearance }] $::row_height]
   set south [expr { $y0 + $row_edge + $::rail_clearance }]
   return [list $x0 $south $east $y1]
+}
+
+# Side of an SRAM that its signal pins lie on: south, north, west or east
+proc pin_side { inst } {
+  set box [$inst getBBox]
+  set pins_x0 [$box xMax]
+  set pins_y0 [$box yMax]
+  set pins_x1 [$box xMin]
+  set pins_y1 [$box yMin]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] == "POWER" || [$iterm getSigType] == "GROUND" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pins_x0 [expr { min($pins_x0, [$pin xMin]) }]
+    set pins_y0 [expr { min($pins_y0, [$pin yMin]) }]
+    set pins_x1 [expr { max($pins_x1, [$pin xMax]) }]
+    set pins_y1 [expr { max($pins_y1, [$pin yMax]) }]
+  }
+  set gaps [list [list south [expr { $pins_y0 - [$box yMin] }]] [list north [expr { [$box yMax] - $pins_y1 }]] \
+    [list west [expr { $pins_x0 - [$box xMin] }]] [list east [expr { [$box xMax] - $pins_x1 }]]]
+  return [lindex [lsort -integer -index 1 $gaps] 0 0]
 }
 
 proc macro_insts { master_name } {

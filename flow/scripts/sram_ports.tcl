@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 # only, so that repair and legalization can still resize and move them.
 set port_rows 8
 
-proc pin_x { iterm } {
+# Position of a pin along its SRAM's pin side
+proc pin_along { iterm side } {
   set box [$iterm getBBox]
+  if { $side == "west" || $side == "east" } {
+    return [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
   return [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
 }
 
@@ -74,6 +78,67 @@ proc place_in_row { row cells } {
   return $placed
 }
 
+# SIDE PLACEMENT
+# Beside a turned SRAM each cell takes the row at its pin's height and is packed outwards from the
+# halo, so that the groups stand in columns, the first group nearest the pins.
+proc place_beside { sram groups } {
+  set box [$sram getBBox]
+  set side [pin_side $sram]
+  set halo [dbu $::macro_halo]
+  set edge [expr { $side == "west" ? [$box xMin] - $halo : [$box xMax] + $halo }]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] >= [$box yMin] - $halo && [$row_box yMax] <= [$box yMax] + $halo
+         && [$row_box xMin] < $edge + $halo && [$row_box xMax] > $edge - $halo } {
+      lappend rows $row
+    }
+  }
+  if { [llength $rows] == 0 } {
+    utl::error FLW 845 "[$sram getName] has no rows beside its $side pin side."
+  }
+  set next [dict create]
+  foreach row $rows {
+    set row_box [$row getBBox]
+    dict set next [$row getName] [expr { $side == "west" ? min($edge, [$row_box xMax]) : max($edge, [$row_box xMin]) }]
+  }
+  set placed 0
+  foreach group {0 1 2 3 4} {
+    foreach entry [lsort -real -index 0 [dict get $groups $group]] {
+      lassign $entry along inst
+      set width [[$inst getMaster] getWidth]
+      set best ""
+      foreach row $rows {
+        set row_box [$row getBBox]
+        set site [$row getSpacing]
+        set at [dict get $next [$row getName]]
+        if { $side == "west" } {
+          set at [expr { [$row_box xMin] + ($at - $width - [$row_box xMin]) / $site * $site }]
+          set fits [expr { $at >= [$row_box xMin] }]
+        } else {
+          set at [expr { [$row_box xMin] + ($at - [$row_box xMin] + $site - 1) / $site * $site }]
+          set fits [expr { $at + $width <= [$row_box xMax] }]
+        }
+        set distance [expr { abs(([$row_box yMin] + [$row_box yMax]) / 2 - [dbu $along]) }]
+        if { $fits && ($best == "" || $distance < $best_distance) } {
+          set best $row
+          set best_at $at
+          set best_distance $distance
+        }
+      }
+      if { $best == "" } {
+        utl::error FLW 846 "No row beside [$sram getName] has room for [$inst getName]."
+      }
+      $inst setOrient [$best getOrient]
+      $inst setLocation $best_at [[$best getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      dict set next [$best getName] [expr { $side == "west" ? $best_at : $best_at + $width }]
+      incr placed
+    }
+  }
+  return $placed
+}
+
 # PORT CELLS BY SRAM
 set placed_registers 0
 set placed_ties 0
@@ -82,6 +147,7 @@ set srams [lmap inst [concat [macro_insts $::bank_master] [macro_insts $::meta_m
 }]
 foreach entry [lsort -integer -index 0 $srams] {
   set sram [lindex $entry 1]
+  set side [pin_side $sram]
   set inputs {}
   set captures {}
   set ties {}
@@ -94,7 +160,7 @@ foreach entry [lsort -integer -index 0 $srams] {
       foreach load [$net getITerms] {
         set inst [$load getInst]
         if { $inst != $sram && [[$inst getMaster] isSequential] && ![dict exists $captures $inst] } {
-          dict set captures $inst [pin_x $iterm]
+          dict set captures $inst [pin_along $iterm $side]
         }
       }
       continue
@@ -105,15 +171,14 @@ foreach entry [lsort -integer -index 0 $srams] {
     }
     set master [[$driver getMaster] getName]
     if { [lsearch -exact [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]] $master] >= 0 } {
-      dict lappend ties $driver [pin_x $iterm]
+      dict lappend ties $driver [pin_along $iterm $side]
     } elseif { [[$driver getMaster] isSequential] && ![dict exists $inputs $driver] } {
-      dict set inputs $driver [pin_x $iterm]
+      dict set inputs $driver [pin_along $iterm $side]
     }
   }
 
   # Write data and control registers take the two rows nearest the pins, ties the third and read
   # data captures the fourth and fifth, alternating in pin order.
-  set rows [edge_rows $sram $port_rows]
   set groups [dict create 0 {} 1 {} 2 {} 3 {} 4 {}]
   set index 0
   foreach entry [lsort -real -index 0 [lmap {inst x} $inputs { list $x $inst }]] {
@@ -129,12 +194,19 @@ foreach entry [lsort -integer -index 0 $srams] {
     dict lappend groups [expr { 3 + $index % 2 }] $entry
     incr index
   }
-  foreach group {0 1 2 3 4} {
-    set count [place_in_row [lindex $rows $group] [dict get $groups $group]]
-    if { $group == 2 } {
-      incr placed_ties $count
-    } else {
-      incr placed_registers $count
+  if { $side == "west" || $side == "east" } {
+    set ties_count [llength [dict get $groups 2]]
+    incr placed_registers [expr { [place_beside $sram $groups] - $ties_count }]
+    incr placed_ties $ties_count
+  } else {
+    set rows [edge_rows $sram $port_rows]
+    foreach group {0 1 2 3 4} {
+      set count [place_in_row [lindex $rows $group] [dict get $groups $group]]
+      if { $group == 2 } {
+        incr placed_ties $count
+      } else {
+        incr placed_registers $count
+      }
     }
   }
   puts [format "%-52s %3d input registers, %3d capture registers, %2d ties" [$sram getName] \

@@ -4,6 +4,7 @@
 # places it at the load, which for an SRAM pin lies inside the SRAM.
 set block [ord::get_db_block]
 set tie_fanout 8
+set sides [dict create]
 foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   set master [[ord::get_db] findMaster $cell]
   set ties 0
@@ -24,7 +25,14 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
       }
       if { [$load_inst isFixed] } {
         set group [$load_inst getName]
-        set key [format "%012d" [[$iterm getBBox] xMin]]
+        if { ![dict exists $sides $group] } {
+          dict set sides $group [pin_side $load_inst]
+        }
+        if { [lsearch -exact {west east} [dict get $sides $group]] >= 0 } {
+          set key [format "%012d" [[$iterm getBBox] yMin]]
+        } else {
+          set key [format "%012d" [[$iterm getBBox] xMin]]
+        }
       } else {
         set group ""
         set key [$load_inst getName]/[[$iterm getMTerm] getName]

@@ -30,9 +30,20 @@ set bands [dict create \
   0 [list [expr { [dict get $edges row1_top] + $::macro_halo }] [expr { [dict get $edges row2_bottom] - $::macro_halo }]] \
   1 [list [expr { [dict get $edges row2_top] + $::macro_halo }] $corner_south]]
 
-# Rows of the band nearest its middle, each filled westwards from the mouth edge
-set mouth_rows 8
+# Rows of the band nearest its middle, each filled westwards from the mouth edge. Eight rows serve
+# a west strip as wide as the base outline's. A narrower strip takes as many more as its width needs.
 foreach channel {0 1} {
+  set cells [lmap entry [lsort -index 0 [lsort -integer -index 1 [dict get $bus_registers $channel]]] { lindex $entry 2 }]
+  set total 0
+  set widest 0
+  foreach inst $cells {
+    incr total [[$inst getMaster] getWidth]
+    set widest [expr { max($widest, [[$inst getMaster] getWidth]) }]
+  }
+  lassign [core_box] core_x0
+  set strip [expr { [dbu $mouth_east] - [dbu $core_x0] - $widest }]
+  set mouth_rows [expr { max(8, int(ceil(double($total) / $strip))) }]
+
   lassign [dict get $bands $channel] band_south band_north
   set middle [expr { ($band_south + $band_north) / 2.0 }]
   set rows {}
@@ -49,13 +60,6 @@ foreach channel {0 1} {
   }
   set rows [lmap entry [lrange [lsort -real -index 0 $rows] 0 [expr { $mouth_rows - 1 }]] { lindex $entry 1 }]
 
-  set cells [lmap entry [lsort -index 0 [lsort -integer -index 1 [dict get $bus_registers $channel]]] { lindex $entry 2 }]
-  set total 0
-  set widest 0
-  foreach inst $cells {
-    incr total [[$inst getMaster] getWidth]
-    set widest [expr { max($widest, [[$inst getMaster] getWidth]) }]
-  }
   set row_length [expr { int(ceil(double($total) / $mouth_rows)) + $widest }]
   set index 0
   foreach row $rows {
