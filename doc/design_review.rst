@@ -6,8 +6,9 @@ fix that the specification now carries (or the reason there is none) and the run
 it. R1 to R12 were found in the first version of the specification, R13 to R18 in its revised
 version, S1 to S5 while the specification was written, S6 to S9 while the units were built, model-checked and timed,
 S10 to S19 in the release loop with the presence window and the late clear, S20 from the
-timing of the claim check, S21 from the message model's drain check, and P1 to P5 from the
-review of row 3's move to the core's north edge.
+timing of the claim check, S21 from the message model's drain check, P1 to P5 from the
+review of row 3's move to the core's north edge, and N1 to N3 from the review of the narrow
+outline, which turns the metadata SRAM onto row 2's east end.
 
 Bench runs are named by their ``+test`` value. The message and pipeline models are the
 Murphi models that ``make model`` runs.
@@ -434,3 +435,32 @@ Murphi models that ``make model`` runs.
      - Their middle nets crossed the row (run record *ECO estimates on the release layout*),
        and the new floorplan's global route reads setup and wire length before the balance.
      - run record *Row 3 at the north edge*
+   * - N1
+     - The narrow outline's stack counted the gap over the turned metadata SRAM as a channel A
+       width, but its 110 um run between the SRAMs, so 90 um lie between their halos against
+       channel A's 110. The same text put row 3's halo on its south side, which read as if the
+       clock pad rows sat in bank 6's and 7's north halo.
+     - medium
+     - The specification's floorplan gives the gap as 110 um between the SRAMs, the floorplan
+       check's least clearance of a pin edge, and 90 um between halos. About 145 wires cross it
+       on 214 Metal3 tracks, with Metal5 besides. Row 3's north halo is in the stack, and the
+       clock pad rows lie above it (1988.24 to 1995.84 um).
+     - floorplan check ``macro_orientation`` on the placed database of the narrow trial,
+       global route of that trial without overflow (run record *Narrow outline*)
+   * - N2
+     - The utilization figure took each SRAM with four halos of its own from the core. Bank 6's
+       west halo lies in the kept corner, banks 6 and 7 share a halo and the turned SRAM stands
+       on row 2's halo, so about 10,700 um² were taken twice and 52.3% read for what was
+       about 51.9%.
+     - high
+     - The floorplan check takes the free L as the core less the union of the corner and the
+       SRAMs with their halos. The base outline's placement then reads 45.7% against 46.2%. The
+       south strip was narrowed from 50 to 45 um, since the first trial read 52.2%.
+     - floorplan check of the narrow trial: 52.5% at placement (run record *Narrow outline*)
+   * - N3
+     - Three figures did not follow from the floorplan's own numbers: channel B east of the
+       corner, the base south strip's area (158,000 um² for 164,506) and two cell areas of the
+       same base placement (683,334 and 685,437 um²).
+     - low
+     - The figures were taken again from the trial's floorplan report and the floorplan check.
+     - run record *Narrow outline*

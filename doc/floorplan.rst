@@ -99,11 +99,13 @@ The earlier outline, with a halo on each side of every SRAM in row 3 and channel
 had a core of 2799.36 by 1527.12 um in a die of 3540 by 2422 um (run record *Outline attempts
 and the release controller's home*).
 
-At placement the standard cells, with tie cells and repair buffers, take 685,437 um² of
-the 1,480,516 um² free L, which is 46.3% (make signoff of 2f49d94). The array binds in both
-directions. Row 3 beside the kept corner sets the width, and channel B's mouth below the
-corner sets the height. The 52% target would need a free L of 1,318,150 um², 162,000 um² less than the
-rows leave, and the floorplan check reports the miss as ``floorplan_utilization``.
+At placement the standard cells, with tie cells and repair buffers, take 683,334 um² of
+the 1,494,033 um² free L, which is 45.7% (make signoff of 38c6ec4, free L as the floorplan
+check takes it, the core less the union of the corner and the SRAMs with their halos). The
+array binds in both directions. Row 3 beside the kept corner sets the width, and channel B's
+mouth below the corner sets the height. The 52% target would need a free L of 1,314,100 um²,
+180,000 um² less than the rows leave, and the floorplan check reports the miss as
+``floorplan_utilization``.
 
 Synthesis leaves one tie cell of each kind. The floorplan step splits each into ties of
 eight loads, the Liberty fanout limit (712 ties, where one a load gave 5,686). SRAM pins are
@@ -414,8 +416,8 @@ pending.
      - every pad of the list is on its side (the die edge nearest to it), in its order and of
        its cell, and no pad is missing from the list
    * - ``macro_orientation``
-     - banks 0 to 2 are MX, the other SRAMs R0, and every pin edge faces at least 110 um of
-       free core
+     - banks 0 to 2 are MX, banks 3 to 7 R0 and the metadata SRAM R0 (R270 in the narrow
+       outline), and every pin edge faces at least 110 um of free core
    * - ``routing_layer_settings``, ``routing_layer_use``
      - the flow routes signals from Metal2 to at most the specification's top layer, and no
        wire lies above that layer

@@ -84,3 +84,5 @@ eco_short_net_balance,6 final and partial sign-off,0.535,0,0.076,,,,ECO stage of
 make_signoff_b1b12ad,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff in the clone of the f5f22c0 run with the ECO stage of b1b12ad (stages to detailed routing kept; final stage at NUM_CORES=4 and sign-off at NUM_CORES=8): SIGNOFF PASS with 29 checks passed; every own check passed; clk skew 0.286 ns at slow; no clock-path pin over 0.2 ns (worst 0.190 ns)
 make_signoff_d2da2eb_empty_build,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff of d2da2eb in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 (2 h 6 min): SIGNOFF PASS with 29 checks passed; every own check passed; every stage database (placement; tree step; detailed routing; final) the same as in the make signoff of b1b12ad; a second fresh clone at NUM_CORES=4 gave the same final database; clk skew 0.286 ns at slow; hand-off views read back within 0.0 ps
 make_signoff_38c6ec4_empty_build,6 final and sign-off,0.535,0,0.076,0,0,828448,make signoff of 38c6ec4 (no limit buffer on clock nets; three comments mended) in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 (2 h 12 min): SIGNOFF PASS with 29 checks passed; every own check passed; every stage database but the global route's the same as in the d2da2eb run; final database 59d1c7ea805d49bfe2e1 again
+narrow_outline_trial1,3_5 detailed placement,,,,,,685241,narrow outline (metadata SRAM turned R270 on row 2's east end; core 2634.72 x 1576.26 um; south strip 50 um) at 4 threads: stopped by DPL-0033 after improve_placement moved every cell (DPL-0200; OpenROAD issue 10677 with the turned SRAM); 52.2% of the free L (union measure) after repair
+narrow_outline_trial2,5_1 global route,0.055,0,,0,,685676,narrow outline with south strip 45 um and no improve_placement (core 2634.72 x 1572.48 um; die 3375 x 2422 um) at 4 threads: 52.5% of the free L at placement; setup at slow -1.260 ns before and +0.055 ns after the global route repair (base +0.056); no overflow; wire 5.15 m against 4.52 m
