@@ -17,11 +17,20 @@ pass, and the functional behaviour meets every bench target. Setup at slow misse
 scan chain heads, the clock slew at typical by 0.69 ps on four registers, and 15 slew and 7
 capacitance pins are over. The run record *Release 1.0* gives every target with its figure.
 
-The latest ``make signoff``, of 38c6ec4 from an empty build folder in a fresh clone, ended
-SIGNOFF PASS, and every project check passed, the clock report included (run record *make
-signoff of 38c6ec4 from an empty build folder*). The chip is signed off from a clean checkout.
-It is not a release, since ``signoff run --release`` has not been run on it. Utilization at
-placement stays pending at 46.2% of the free L against 52%.
+Release 1.1 is commit 775d388, and the chip is signed off. It is the design of the make signoff
+of 38c6ec4, built again from an empty build folder in a fresh clone: ``make signoff`` ended
+SIGNOFF PASS with every project check passed, and the final database is the same file. Since
+release 1.0 the closure brought setup at slow from -1.589 to +0.535 ns, shift hold at slow from
+-0.834 ns to met, clk's skew at slow from 1.034 to 0.286 ns, and the slew, capacitance and clock
+slew misses to none. ``signoff run --release`` on the same database ended SIGNOFF PASS
+with 30 checks. The kit's extra DRC rules found no marker on the release GDS.
+Utilization at placement stays pending at 45.7% of the free L against 52%. The run record
+*Release 1.1* gives every target with its figure.
+
+After release 1.1 the narrow outline, built with ``make OUTLINE=narrow``, turns the metadata
+SRAM onto row 2's east end so that the die is 3.1% smaller and the cells fill 52.5% of the free
+L at placement (run record *Narrow outline*). The default build still makes release 1.1's
+layout.
 
 .. toctree::
    :maxdepth: 2

@@ -13,10 +13,10 @@ and registers are defined in *CROWBAR-RSQ interface*, and the delivered views in
 Status
 ------
 
-The latest ``make signoff`` ended SIGNOFF PASS, and every project check passed. It ran from an
-empty build folder in a fresh clone of 38c6ec4, so the chip is signed off from a clean
-checkout. Each item below gives the specification's figure and, where one exists, a measured
-figure with the run that made it. These runs are named:
+Release 1.1 (commit 775d388) is signed off. Its ``make signoff`` ran from an empty build folder
+in a fresh clone, ended SIGNOFF PASS, and every project check passed. Each item below gives the
+specification's figure and, where one exists, a measured figure with the run that made it. These
+runs are named:
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,13 @@ figure with the run that made it. These runs are named:
    * - run
      - run record
      - layout
-   * - latest sign-off
+   * - release 1.1
+     - *Release 1.1*
+     - present outline, every stage from an empty build folder at 775d388, the whole sign-off
+       run, ``signoff run --release``, the kit's extra DRC rules, the project's checks, and the
+       hand-off views read back with other tools; every database the same as in the sign-off of
+       38c6ec4
+   * - latest sign-off before the release
      - *make signoff of 38c6ec4 from an empty build folder*
      - present outline, every stage from an empty build folder at 38c6ec4, the whole sign-off
        run, the project's checks, and the hand-off views read back with other tools; every
@@ -65,7 +71,7 @@ figure with the run that made it. These runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-The latest sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
+Release 1.1's sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
 every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
 drop, and the die area of 8,433,404 um² meets its goal. The project's clock report, floorplan,
 scan, kept corner, current density and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
@@ -76,7 +82,7 @@ crossbar's bank select into channel 0's bus clock gates. Hold is met by 0.108 ns
 functional mode and by 0.076 ns at fast in the shift mode. In release 1.0 setup missed by
 1.589 ns.
 
-The hand-off views were built from the latest sign-off's layout and read back. OpenSTA on the
+The hand-off views were built from release 1.1's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
 and the LEF, the timing models and the GDS read back clean. The supply netlist was not read
 back.
@@ -121,8 +127,8 @@ of ``eg_clk``, ``eg_data`` and ``eg_valid`` must be matched in length. ``eg_clk`
 The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the high phase
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
-The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In the
-latest sign-off it reached the registers and SRAM clock pins in 3.542 to 3.828 ns at slow, a
+The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In release
+1.1's sign-off it reached the registers and SRAM clock pins in 3.542 to 3.828 ns at slow, a
 skew of 0.286 ns against the 0.3 ns aimed at, and no pin of the tree was over 0.2 ns of slew at
 any corner in either mode (worst 0.190 ns at slow). Every port skew and the clock slew at
 typical pass sign-off's clocks check.
@@ -146,14 +152,14 @@ the slow corner.
      - rising edge of the lane's own ``rxN_clk``
      - input delay 4.5 ns max, 1.0 ns min
      - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
-     - setup +0.615 ns at slow on ``rx1_data[2]`` and hold +1.472 ns at fast in the latest
-       sign-off (OpenSTA on its database and parasitics)
+     - setup +0.615 ns at slow on ``rx1_data[2]`` and hold +1.472 ns at fast in release
+       1.1's sign-off (OpenSTA on its database and parasitics)
    * - ``eg_data``, ``eg_valid``
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
      - setup +1.408 ns at slow and +1.001 ns at fast, hold +1.390 ns at slow and +2.609 ns at
-       fast in the latest sign-off (OpenSTA on its database and parasitics); setup +1.334 ns at
+       fast in release 1.1's sign-off (OpenSTA on its database and parasitics); setup +1.334 ns at
        slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast in release 1.0
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``

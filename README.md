@@ -9,28 +9,29 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/make_signoff_short_net_balance.png)
+![final layout by unit](runs/release_1_1.png)
 
-## Status
+## Status: release 1.1
 
-The last `make signoff` ended:
+Release 1.1 is commit 775d388, and the chip is signed off (run record *Release 1.1*). Its
+`make signoff`, in a fresh clone with an empty `build/` at `NUM_CORES=8`, ended:
 
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The chip is signed off from a clean checkout. The run was `make signoff` of 38c6ec4 in a fresh
-clone with an empty `build/`, at the default `NUM_CORES=8` (run record *make signoff of 38c6ec4
-from an empty build folder*). Every check of the sign-off command passed, and so did every own
-check: floorplan, scan structure and shift, clock report, kept corner on the database and the
-GDS, current density and the four-state reset simulation. One item stands in signoff/pending:
-utilization at placement, 46.2% of the free L against 52%, after three outline attempts.
+Every own check passed too: floorplan, scan structure and shift, clock report, kept corner on the
+database and the GDS, current density and the four-state reset simulation. `signoff run
+--release` on the same database ended `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`. It does not judge the utilization of the L, which only the
+project's floorplan check measures. A DRC run with the kit's extra rules on the release GDS
+found no marker. The picture, the figures below and runs/signoff.csv come from this run, whose
+final database is the same file as in the make signoffs of 38c6ec4, d2da2eb and b1b12ad.
 
-Every stage's database in that run but the global route's, the final one included, is the same
-as in the make signoff of d2da2eb from an empty `build/` (run record *make signoff of d2da2eb
-from an empty build folder*) and as in the earlier make signoff of b1b12ad, whose stages had
-been built in turn at 7, 8 and 4 threads. A clean run of d2da2eb at `NUM_CORES=4` gave the same
-final database and passed too. The figures below come from the run of 38c6ec4, and
-runs/signoff.csv from its `--record`. The commits after 38c6ec4 change records and documents
-only.
+The default build makes this layout, the base outline. One item stands in signoff/pending:
+utilization at placement, 45.7% of the free L against 52%, after three outline attempts. The
+fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end
+and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base run's
+setup at global route (run record *Narrow outline*).
+A `make signoff` of it from an empty build folder was still running when this commit was made.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -49,12 +50,12 @@ only.
 | clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.190 ns of 14,382 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement (CI of 8bd09d0), 56.0% on the final database (floorplan check of the 38c6ec4 run) | pending at placement |
+| utilization of the free L | 52% | 45.7% at placement, 55.5% on the final database (floorplan check of the release run, the core less the union of the corner and the SRAM halos) | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
 | static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.78 mV) | sign-off ir |
 | DC electromigration | none | none, worst 21.8% of the limit (a Metal1 rail) | `make current-density` |
-| DRC, LVS | clean | clean, the corner filled; LVS 24 of 24 items | sign-off drc, lvs |
+| DRC, LVS | clean | clean, the corner filled, the kit's extra rules included; LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
 | cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
@@ -68,7 +69,7 @@ database and sign-off parasitics after it, and `make handoff-check` read them ba
 failure: OpenSTA on the views matched sign-off's setup and hold in both modes at every corner,
 and the LEF, Liberty and GDS checks passed.
 
-## Release 1.0 and after
+## From release 1.0 to release 1.1
 
 Release 1.0 (094dbab) was the first complete `make signoff`. It ended SIGNOFF FAIL with setup
 -1.589 ns at slow on the release controller's bitmap set paths, shift hold -0.834 ns at slow,
@@ -115,7 +116,7 @@ and global route, and the ECO's on the routed database:
   tree step's repeaters and the Metal2 gap fill*, *make signoff of the ECO's short-net balance*,
   *make signoff of d2da2eb from an empty build folder* and *make signoff of 38c6ec4 from an
   empty build folder*). A driver over a limit on a clock net gets no buffer from the ECO
-  (38c6ec4).
+  (38c6ec4). Release 1.1 (775d388) is that design, built again from an empty `build/`.
 
 A third outline attempt, with channel B's mouth at 120 um, reached 53.5% of the free L at
 placement without overflow, but missed setup by 1.45 ns at global route (run record *Outline
@@ -126,18 +127,25 @@ attempts and the release controller's home*).
 The RTL is frozen at commit 5b3d77c. Later RTL changes need a reason from a report, a review or
 a failing test: the release loop's presence window and late clear, the claim check's read in the
 pick cycle (design review S20) and the forward restart (S5). The outline is derived from the
-array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 2422 um).
+array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 2422 um; the
+narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um).
 
 ## Open items
 
-- Utilization at placement is 46.2% of the free L against 52% (56.0% on the final database). The
-  array and channel widths set the core, and the die area goal is met. The third outline attempt
-  reached 53.5% at placement but missed setup by 1.45 ns at global route, so the item stays
-  pending with the best figure of a layout that closes.
+- Utilization at placement is 45.7% of the free L against 52% (55.5% on the final database) in
+  the base outline. The array and channel widths set its core, and the die area goal is met.
+  The third outline attempt reached 53.5% at placement but missed setup by 1.45 ns at global
+  route. The narrow outline, the fourth attempt, is built behind `OUTLINE=narrow` and is not
+  the default until a `make signoff` of it passes.
+- The narrow outline's detailed placement runs without OpenROAD's improvement step, which
+  takes the turned metadata SRAM for an upright one (OpenROAD issue 10677).
 - The release controller has no placement region of its own: three regions stopped in the
   placer (run record *Outline attempts and the release controller's home*). With the bus
   registers at the channel mouths, global placement gathers it in channel B east of the kept
   corner, as the floorplan plans.
+- Three tree features that the specification lists as open are not built: a non-default rule
+  on the trunk, each SRAM clock pin on the leaf of its capture registers, and an egress branch
+  of its own.
 - The north pads' nets must pass row 3. The `clk` and `spi_sclk` pads' buffers stand above row 3
   and drive nets of about 380 and 490 um across it to the trees below.
 - The ECO judges hold on new cells and changed nets from placement estimates, which read nets
@@ -192,5 +200,6 @@ not run.
 | `make current-density` | DC current density in the grid and supply pads from sign-off's current files |
 | `make reset-sim` | four-state reset simulation of the netlist in Icarus |
 | `make model` | the Murphi models of the release protocol |
+| `make TARGET OUTLINE=narrow` | any of these on the narrow outline, the fourth outline attempt, in place of the base outline |
 
 Each own check has a `-selftest` target that feeds it a bad input and expects it to fail.
