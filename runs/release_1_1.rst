@@ -17,9 +17,9 @@ passed.
 The run
 -------
 
-``make signoff`` started at 03:24 and ended at 06:10, after 2 h 46 min. Three trials of the
-narrow outline (run record *Narrow outline*) and the extra-rules DRC shared the machine with it,
-so it took longer than the 2 h 12 min of the 38c6ec4 run::
+``make signoff`` started at 03:24 and ended at 06:10, after 2 h 46 min. The narrow outline's two
+trials and its own ``make signoff`` (run record *Narrow outline*) and the extra-rules DRC shared
+the machine with it, so it took longer than the 2 h 12 min of the 38c6ec4 run::
 
     synth: done in 34 s
     floorplan: done in 36 s
@@ -229,7 +229,7 @@ Since release 1.0
    * - ``make signoff`` verdict
      - SIGNOFF FAIL (26 passed)
      - SIGNOFF PASS (29 passed)
-     - the closure below
+     - the closure that the README lists, in the rows below
    * - setup at slow
      - -1.589 ns
      - +0.535 ns

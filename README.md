@@ -26,7 +26,9 @@ project's floorplan check measures. A DRC run with the kit's extra rules on the 
 found no marker. The picture, the figures below and runs/signoff.csv come from this run, whose
 final database is the same file as in the make signoffs of 38c6ec4, d2da2eb and b1b12ad.
 
-The default build makes this layout, the base outline. One item stands in signoff/pending:
+The default build makes this layout, the base outline. The narrow outline's scripts came after
+775d388, and a CI run of 7b4b1f9 rebuilt the default floorplan and placed databases byte for byte
+as in the release run. One item stands in signoff/pending:
 utilization at placement, 45.7% of the free L against 52%, after three outline attempts. The
 fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end
 and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base run's
