@@ -92,3 +92,124 @@ the base run. The wire is 14% longer, because the release controller spreads dow
 strip and its cells stand closer together. Setup after repair matches the base run's, whose
 sign-off read +0.535 ns from +0.056 ns at global route, so a full ``make signoff`` of the
 narrow outline was started.
+
+make signoff of the narrow outline
+----------------------------------
+
+We ran ``make signoff OUTLINE=narrow`` of b73168a in a fresh clone with ``build/`` linked to an
+empty folder, at ``NUM_CORES=4``, from 04:18, beside the release 1.1 build. Every stage up to
+global route gave trial 2's figures again (52.5% at placement, 5,151,254 um of wire, setup
++0.055 ns after repair)::
+
+    synth: done in 50 s
+    floorplan: done in 45 s
+    place_global: done in 231 s
+    place: done in 182 s
+    cts: done in 330 s
+    route_global: done in 497 s
+    route: done in 4363 s
+    final: done in 4831 s
+    gds: done in 959 s
+
+Detailed routing ended with no violation, in 73 minutes against 30 for the base layout at 8
+threads. The ECO stage took 81 minutes, with five rounds of routing. Its clock balance and
+repairs, against the 38c6ec4 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - base outline (38c6ec4)
+     - narrow outline
+   * - clk sinks on sign-off's extraction, before the balance
+     - 3.398 to 3.710 ns
+     - 3.249 to 3.617 ns
+   * - balance buffers added
+     - 985
+     - 611
+   * - capacitance misses found by the limit repair
+     - 264
+     - 468
+   * - buffers added by the limit repair
+     - 235 on 280 nets
+     - 400 on 491 nets
+   * - setup endpoints repaired on the estimates
+     - none missed
+     - 11
+   * - functional hold endpoints, hold buffers
+     - 329, 306
+     - 129, 129
+   * - shift hold endpoints, hold buffers
+     - 176, 83
+     - 185, 59
+   * - cells new, resized or moved, nets routed again
+     - 1,742 and 2,709
+     - 1,347 and 2,211
+
+The flow's own final report read a worst slack of +0.20 ns, against +0.62 ns for the base
+layout. Sign-off then failed on setup and slew::
+
+    FAIL  electrical   13 of 19 items passed, 804 s
+            fail slew/func/slow_1p08V_125C: 22 pins over; worst _37779_/A2 4.333 ns (at most 2.507), ...
+    FAIL  slack        41 of 42 items passed, 808 s
+            fail setup/func/slow_1p08V_125C: -0.14844 ns (at least 0), u_core.g_bank[0].u_bank_port.read_valid_reg/Q
+              to u_core.u_egress.g_row[2].data[26]_reg/D; 10 of 14086 endpoints miss, by 0.6544 ns in all
+
+*Slew.* The 22 pins lie on about ten nets, each driven by a repair buffer in or beside the
+channels. Detailed routing took them four to eleven times their span, mostly on Metal5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - span of its pins
+     - routed
+     - on Metal5
+   * - ``net21633`` (``wire21633``, three gates in channel A)
+     - 996 x 68 um
+     - 4,988 um
+     - 3,116 um
+   * - ``net21713`` (``fanout17334``, ``fanout17188`` and others)
+     - 662 x 397 um
+     - 7,506 um
+     - 5,249 um
+   * - ``net14872``
+     - 1,067 x 3 um
+     - 4,684 um
+     - 3,840 um
+   * - ``net21611``
+     - 1,034 x 4 um
+     - 5,018 um
+     - 3,566 um
+
+The ECO judged these nets on estimates of their placed length, so its limit repair saw none of
+this. The base layout's sign-off had no slew pin over, its wire at global route was 4.52 m
+against 5.15 m here, and the narrow layout packs the same cells into 13% less free area.
+
+*Setup.* The failing paths run from bank 0's ``read_valid`` (row 1, west end) to the egress's
+row registers in the east strip, about 2.4 mm. The net is buffered by placement's repair with
+``sg13g2_buf_1`` and ``buf_2`` cells driving 170 to 240 fF each (slews of 0.5 to 1.2 ns), and
+the last gate, ``_37262_`` (``a221oi_1``), drives 115 fF with 2.28 ns of slew. The ECO's setup
+repair found no violation on its estimates.
+
+Every other check of that sign-off run passed: ``lvs``
+(24 of 24 items, so the turned SRAM's pins and its supply through the TopMetal1 via stacks are
+on their nets), ``clocks`` (25 items), ``ir`` (0.27% on VDD and 0.47% on VSS, against 0.25% and
+0.40% for the base layout), ``power`` (87.95 mW summed over sign-off's instance powers, against
+87.05 mW), ``drc`` (863 rules with the kit's extra rules, no marker, 3,136 s), ``antenna``, ``equiv``,
+``crossings``, ``grid``, ``routing``, ``macros``, ``gatesim``, ``mutants`` and the bench. Hold met,
+worst +0.065 ns. The run ended::
+
+    SIGNOFF FAIL crowbar_rsq (not signed off): 27 passed; failed: slack, electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+Its ``--record`` wrote this run's figures to runs/signoff.csv in its own clone only, and the
+committed file keeps release 1.1's. Against the 38c6ec4 run the final database holds 837,652
+against 828,448 um² of cells and 4.55 against 3.72 m of wire, in a die of 8,174,250 um².
+
+So the fourth outline attempt meets the utilization target at placement (52.5%) and the die
+shrinks by 3.1%, but its first ``make signoff`` misses setup by 0.148 ns and the slew limit on
+22 pins, on routes that detailed routing took far round. Release 1.1 stays the released layout
+and the default build, and the variant stays behind ``OUTLINE=narrow`` for the next closure
+round: repair of the long repair-buffered nets on sign-off's extraction of the routed database,
+and stronger drivers on bank 0's ``read_valid`` to the egress.

@@ -28,12 +28,14 @@ final database is the same file as in the make signoffs of 38c6ec4, d2da2eb and 
 
 The default build makes this layout, the base outline. The narrow outline's scripts came after
 775d388, and a CI run of 7b4b1f9 rebuilt the default floorplan and placed databases byte for byte
-as in the release run. One item stands in signoff/pending:
-utilization at placement, 45.7% of the free L against 52%, after three outline attempts. The
-fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end
+as in the release run. One item stands in signoff/pending: utilization at placement, 45.7% of
+the free L against 52%, after three outline attempts. The fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end
 and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base run's
-setup at global route (run record *Narrow outline*).
-A `make signoff` of it from an empty build folder was still running when this commit was made.
+setup at global route (run record *Narrow outline*). Its first `make signoff`, of b73168a from an
+empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_valid` to the egress, and
+22 pins over the slew limit on nets that detailed routing took four to eleven times their span.
+Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27 checks passed.
+Release 1.1 stays the released layout and the default build.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -52,7 +54,7 @@ A `make signoff` of it from an empty build folder was still running when this co
 | clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.190 ns of 14,382 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 45.7% at placement, 55.5% on the final database (floorplan check of the release run, the core less the union of the corner and the SRAM halos) | pending at placement |
+| utilization of the free L | 52% | 45.7% at placement (CI of 7b4b1f9, the release run's placed database), 55.5% on the release database; the floorplan check takes the core less the union of the corner and the SRAM halos (46.2% and 56.0% as it counted before) | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
 | static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.78 mV) | sign-off ir |
@@ -137,8 +139,9 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
 - Utilization at placement is 45.7% of the free L against 52% (55.5% on the final database) in
   the base outline. The array and channel widths set its core, and the die area goal is met.
   The third outline attempt reached 53.5% at placement but missed setup by 1.45 ns at global
-  route. The narrow outline, the fourth attempt, is built behind `OUTLINE=narrow` and is not
-  the default until a `make signoff` of it passes.
+  route. The narrow outline, the fourth attempt, is built behind `OUTLINE=narrow`. It reaches
+  52.5% at placement, but its first `make signoff` missed setup by 0.148 ns and the slew limit
+  on 22 pins, so it is not the default.
 - The narrow outline's detailed placement runs without OpenROAD's improvement step, which
   takes the turned metadata SRAM for an upright one (OpenROAD issue 10677).
 - The release controller has no placement region of its own: three regions stopped in the
