@@ -13,8 +13,8 @@ outline.
 
 Both trials ran in folders of their own, at 4 threads, beside the release 1.1 build, from
 uncommitted versions of the scripts that b73168a holds. Trial 2's differ from b73168a in one
-comment, and trial 1's in the changes that it led to. The first trial ran before the review's findings were
-in, to find faults in the scripts. The second ran after them.
+comment, and trial 1's in the changes that it led to. The first trial ran before the review's
+findings were in, to find faults in the scripts. The second ran after them.
 
 Trial 1: south strip 50 um
 --------------------------
@@ -196,9 +196,9 @@ Every other check of that sign-off run passed: ``lvs``
 (24 of 24 items, so the turned SRAM's pins and its supply through the TopMetal1 via stacks are
 on their nets), ``clocks`` (25 items), ``ir`` (0.27% on VDD and 0.47% on VSS, against 0.25% and
 0.40% for the base layout), ``power`` (87.95 mW summed over sign-off's instance powers, against
-87.05 mW), ``drc`` (863 rules with the kit's extra rules, no marker, 3,136 s), ``antenna``, ``equiv``,
-``crossings``, ``grid``, ``routing``, ``macros``, ``gatesim``, ``mutants`` and the bench. Hold met,
-worst +0.065 ns. The run ended::
+87.05 mW), ``drc`` (863 rules with the kit's extra rules, no marker, 3,136 s), ``antenna``,
+``equiv``, ``crossings``, ``grid``, ``routing``, ``macros``, ``gatesim``, ``mutants`` and the
+bench. Hold met, worst +0.065 ns. The run ended::
 
     SIGNOFF FAIL crowbar_rsq (not signed off): 27 passed; failed: slack, electrical;
       not applicable: frozen, rebuilt, levels, faults, record
@@ -207,9 +207,16 @@ Its ``--record`` wrote this run's figures to runs/signoff.csv in its own clone o
 committed file keeps release 1.1's. Against the 38c6ec4 run the final database holds 837,652
 against 828,448 um² of cells and 4.55 against 3.72 m of wire, in a die of 8,174,250 um².
 
+Of the project's checks that follow, the floorplan check passed every rule on the final
+database (64.1% of the free L), the scan checks passed, and the clock report found no
+clock-path pin over 0.2 ns (worst 0.197 ns at slow). It reads clk's skew at slow as 0.365 ns
+(insertion 3.439 to 3.803 ns), over the 0.3 ns target, against 0.286 ns in the base layout.
+The kept corner, current density and reset checks had not finished when this record was
+written.
+
 So the fourth outline attempt meets the utilization target at placement (52.5%) and the die
 shrinks by 3.1%, but its first ``make signoff`` misses setup by 0.148 ns and the slew limit on
-22 pins, on routes that detailed routing took far round. Release 1.1 stays the released layout
+22 pins, on routes that detailed routing took far round, and clk's skew by 0.065 ns. Release 1.1 stays the released layout
 and the default build, and the variant stays behind ``OUTLINE=narrow`` for the next closure
 round: repair of the long repair-buffered nets on sign-off's extraction of the routed database,
-and stronger drivers on bank 0's ``read_valid`` to the egress.
+stronger drivers on bank 0's ``read_valid`` to the egress, and the clock balance on this layout.

@@ -75,13 +75,14 @@ release GDS, with ``[decks] extra_rules = true`` and the locked limits unchanged
     SIGNOFF PARTIAL crowbar_rsq_extra_rules (not signed off): 1 passed; not run: ...
 
 It ran 863 KLayout rules and the density rules, and its six extra-rule runs each ended with
-``Number of DRC errors for maximum rule set: 0``. No extra rule is broken, so none is open.
-The run inside ``make signoff`` also ran 863 rules with the same six extra-rule runs, so a
-plain sign-off run of this design already checks the extra rules. The make signoffs of 38c6ec4
-and of d2da2eb (at 8 and at 4 threads) ran the same 863 rules and found no marker. They are the longest part of its
-DRC: the largest of the six runs alone took 2,800 s here (2,475 s in the 38c6ec4 run), and the
-DRC of make signoff took 3,985 s against the release run's 2,279 s without the extra
-rules.
+``Number of DRC errors for maximum rule set: 0``. No extra rule is broken, so none is open. The
+run inside ``make signoff`` also ran 863 rules with the same six extra-rule runs, so a plain
+sign-off run of this design already checks the extra rules. The make signoffs of 38c6ec4 and of
+d2da2eb (at 8 and at 4 threads) ran the same 863 rules and found no marker. The extra rules stay
+in ``make signoff`` as they were, and they are the longest part of its DRC: the largest of the
+six runs alone took 2,800 s here (2,475 s in the 38c6ec4 run). The DRC of ``make signoff`` took
+3,985 s, and the release run's without them 2,279 s, so they cost about 28 minutes on this
+loaded machine.
 
 Targets
 -------

@@ -35,6 +35,7 @@ setup at global route (run record *Narrow outline*). Its first `make signoff`, o
 empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_valid` to the egress, and
 22 pins over the slew limit on nets that detailed routing took four to eleven times their span.
 Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27 checks passed.
+The clock report read clk's skew at slow as 0.365 ns, over the 0.3 ns target.
 Release 1.1 stays the released layout and the default build.
 
 | target | specification | measured | where |
