@@ -211,8 +211,8 @@ Of the project's checks that follow, the floorplan check passed every rule on th
 database (64.1% of the free L), the scan checks passed, and the clock report found no
 clock-path pin over 0.2 ns (worst 0.197 ns at slow). It reads clk's skew at slow as 0.365 ns
 (insertion 3.439 to 3.803 ns), over the 0.3 ns target, against 0.286 ns in the base layout.
-The kept corner, current density and reset checks had not finished when this record was
-written.
+The kept corner (database and GDS), current density (worst 32.4% of a limit, a Metal1 rail,
+against 21.8%) and four-state reset checks passed.
 
 So the fourth outline attempt meets the utilization target at placement (52.5%) and the die
 shrinks by 3.1%, but its first ``make signoff`` misses setup by 0.148 ns and the slew limit on
