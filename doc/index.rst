@@ -30,7 +30,8 @@ Utilization at placement stays pending at 45.7% of the free L against 52%. The r
 After release 1.1 the narrow outline, built with ``make OUTLINE=narrow``, turns the metadata
 SRAM onto row 2's east end so that the die is 3.1% smaller and the cells fill 52.5% of the free
 L at placement (run record *Narrow outline*). Its first ``make signoff`` missed setup at slow by
-0.148 ns and the slew limit on 22 pins, so the default build still makes release 1.1's layout.
+0.148 ns, the slew limit on 22 pins and clk's skew target, so the default build still makes
+release 1.1's layout.
 
 .. toctree::
    :maxdepth: 2

@@ -88,8 +88,8 @@ Core 2634.72 by 1572.48 um, the same die. The flow ran to global route.
 The floorplan check passed every rule on the placed database, ``macro_orientation`` included
 (bank 7's pin edge faces 113 um over the SRAM). The worst setup path after repair runs from the
 egress's ``entry_valid[0]`` to the release controller's ``restart_mark[3]``, the same class as in
-the base run. The wire is 14% longer, because the release controller spreads down the egress
-strip and its cells stand closer together. Setup after repair matches the base run's, whose
+the base run. The wire is 14% longer. The picture shows the release controller spread down the
+egress strip, and the cause of the extra wire was not traced further. Setup after repair matches the base run's, whose
 sign-off read +0.535 ns from +0.056 ns at global route, so a full ``make signoff`` of the
 narrow outline was started.
 
@@ -97,9 +97,9 @@ make signoff of the narrow outline
 ----------------------------------
 
 We ran ``make signoff OUTLINE=narrow`` of b73168a in a fresh clone with ``build/`` linked to an
-empty folder, at ``NUM_CORES=4``, from 04:18, beside the release 1.1 build. Every stage up to
-global route gave trial 2's figures again (52.5% at placement, 5,151,254 um of wire, setup
-+0.055 ns after repair)::
+empty folder, at ``NUM_CORES=4``, from 04:18, beside the release 1.1 build. Its placed database is
+the same file as trial 2's (52.5% at placement), and global route gave trial 2's figures again
+(5,151,254 um of wire, setup +0.055 ns after repair)::
 
     synth: done in 50 s
     floorplan: done in 45 s
@@ -112,8 +112,8 @@ global route gave trial 2's figures again (52.5% at placement, 5,151,254 um of w
     gds: done in 959 s
 
 Detailed routing ended with no violation, in 73 minutes against 30 for the base layout at 8
-threads. The ECO stage took 81 minutes, with five rounds of routing. Its clock balance and
-repairs, against the 38c6ec4 run:
+threads. The ECO stage took 81 minutes, with five rounds of routing as in the base run. Its clock balance
+and repairs, against the 38c6ec4 run:
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +206,10 @@ bench. Hold met, worst +0.065 ns. The run ended::
 Its ``--record`` wrote this run's figures to runs/signoff.csv in its own clone only, and the
 committed file keeps release 1.1's. Against the 38c6ec4 run the final database holds 837,652
 against 828,448 um² of cells and 4.55 against 3.72 m of wire, in a die of 8,174,250 um².
+
+.. figure:: narrow_outline_signoff.png
+
+   The final database of the narrow outline's make signoff, by unit.
 
 Of the project's checks that follow, the floorplan check passed every rule on the final
 database (64.1% of the free L), the scan checks passed, and the clock report found no

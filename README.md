@@ -29,8 +29,8 @@ final database is the same file as in the make signoffs of 38c6ec4, d2da2eb and 
 The default build makes this layout, the base outline. The narrow outline's scripts came after
 775d388, and a CI run of 7b4b1f9 rebuilt the default floorplan and placed databases byte for byte
 as in the release run. One item stands in signoff/pending: utilization at placement, 45.7% of
-the free L against 52%, after three outline attempts. The fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end
-and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base run's
+the free L against 52%, after three outline attempts. The fourth, the narrow outline (`make
+OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base run's
 setup at global route (run record *Narrow outline*). Its first `make signoff`, of b73168a from an
 empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_valid` to the egress, and
 22 pins over the slew limit on nets that detailed routing took four to eleven times their span.
@@ -141,8 +141,8 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
   the base outline. The array and channel widths set its core, and the die area goal is met.
   The third outline attempt reached 53.5% at placement but missed setup by 1.45 ns at global
   route. The narrow outline, the fourth attempt, is built behind `OUTLINE=narrow`. It reaches
-  52.5% at placement, but its first `make signoff` missed setup by 0.148 ns and the slew limit
-  on 22 pins, so it is not the default.
+  52.5% at placement, but its first `make signoff` missed setup by 0.148 ns, the slew limit on
+  22 pins and clk's skew target (0.365 ns against 0.3 ns), so it is not the default.
 - The narrow outline's detailed placement runs without OpenROAD's improvement step, which
   takes the turned metadata SRAM for an upright one (OpenROAD issue 10677).
 - The release controller has no placement region of its own: three regions stopped in the
