@@ -30,8 +30,9 @@ The default build makes this layout, the base outline. The narrow outline's scri
 775d388, and a CI run of 7b4b1f9 rebuilt the default floorplan and placed databases byte for byte
 as in the release run. One item stands in signoff/pending: utilization at placement, 45.7% of
 the free L against 52%, after three outline attempts. The fourth, the narrow outline (`make
-OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base run's
-setup at global route (run record *Narrow outline*). Its first `make signoff`, of b73168a from an
+OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end and shrinks the die by 3.1%.
+It reached 52.5% at placement with no overflow and the base run's setup at global route (run
+record *Narrow outline*). Its first `make signoff`, of b73168a from an
 empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_valid` to the egress, and
 22 pins over the slew limit on nets that detailed routing took four to eleven times their span.
 Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27 checks passed.
