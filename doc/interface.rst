@@ -184,8 +184,18 @@ Start after reset
 After ``rst_n`` the pointer is unset. The first accepted header sets P to its sequence
 number. Until releases start, a header behind P is accepted if it lies less than W behind
 the highest accepted sequence number, and P is then lowered to it. Other headers follow the
-table above with the base at P. Releases start once every carrier has had a header accepted,
-or C samples after the pointer was set.
+table above with the base at P.
+
+Headers are checked before their CRC is known. When an accepted fragment fails its CRC
+before releases start, P and the highest accepted number are taken again from the accepted
+fragments that have not failed, both those stored and those still arriving: P becomes the
+lowest of their sequence numbers and the highest the highest of them. With none left, P is
+unset again. A bit error in a header therefore costs only that fragment and the fragments
+whose headers were refused against the wrong P while it was arriving.
+
+Releases start once every carrier has delivered a fragment that was accepted and passed its
+CRC, or C samples after the pointer was set, counted from the last time it was set while
+unset. They never start while a lane still holds the slot at P.
 
 Release and loss
 ----------------
@@ -232,6 +242,12 @@ history samples in which the leading head was already ahead of S (0 to C). A mea
 led, or delivered last before an idle gap) and keeps the previous skew. A carrier's
 timeout, in samples, is skew + skew / 4 (integer) + ``GUARD``, at most C. Until a skew has
 been measured after ``rst_n`` or the lane's soft reset, the timeout is C.
+
+A fragment refused as late makes its carrier's skew unmeasured again, and a measurement
+still under way for that carrier is dropped. The carrier's timeout is then C until its next
+fragment is marked present and measured. A carrier whose lag grows past its timeout thus
+has only the fragments whose slots were already lost refused as late, and is tracked again
+from its first late fragment.
 
 Return to unset
 ~~~~~~~~~~~~~~~
