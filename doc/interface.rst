@@ -193,9 +193,9 @@ lowest of their sequence numbers and the highest the highest of them. With none 
 unset again. A bit error in a header therefore costs only that fragment and the fragments
 whose headers were refused against the wrong P while it was arriving.
 
-Releases start once every carrier has delivered a fragment that was accepted and passed its
-CRC, or C samples after the pointer was set, counted from the last time it was set while
-unset. They never start while a lane still holds the slot at P.
+Releases start once a fragment of every carrier has been marked present, or C samples after
+the pointer was set, counted from the last time it was set while unset. They never start
+while a lane still holds the slot at P.
 
 Release and loss
 ----------------
