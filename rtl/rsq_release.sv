@@ -66,10 +66,34 @@ module rsq_release #(
   logic [15:0] pointer_plus_one_hold;
   logic [15:0] pointer_hold;
   logic [15:0] highest;
-  logic [3:0]  accepted_once;
+  logic [3:0]  stored_once;            // carriers with a fragment marked present
   logic [5:0]  start_samples;
   logic        sample_tick;
   logic        restart;                // return to unset at the next edge
+
+  // start state after a failed fragment
+  typedef struct packed {
+    logic                 valid;
+    logic                 stored;
+    logic [SLOT_BITS-1:0] offset;      // seq - P
+  } member_t;
+
+  logic [3:0]  claim_failed;
+  logic        undo_pending;
+  logic        undo;
+  logic        stored_any;
+  logic [15:0] stored_low;
+  logic [15:0] stored_high;
+  logic        member_change;
+  logic [2:0]  walk_index;
+  logic        walk_valid;
+  logic [15:0] walk_low_seq;
+  logic [15:0] walk_high_seq;
+  member_t     walk_member_low;
+  member_t     walk_member_high;
+  member_t     undo_low;
+  member_t     undo_high;
+  logic [15:0] undo_pointer;
 
   // claim pick and check
   logic [3:0]  pick_request;
@@ -129,6 +153,7 @@ module rsq_release #(
   logic [3:0]  late_owed;
   logic [3:0]  late_grant;
   logic        check_late;
+  logic [3:0]  late_refused;
 
   // bitmap
   logic [WINDOW_SLOTS-1:0] bitmap;
@@ -171,6 +196,7 @@ module rsq_release #(
   logic [3:0]  overdue_now;
   logic [3:0]  overdue_next;
   logic [3:0]  at_head;
+  logic        held_now;               // a lane holds the slot at P
   logic        claimed_now;
   logic        claimed_next;
   logic        lost_now;
@@ -562,6 +588,7 @@ module rsq_release #(
     .measure       ({3'b000, set_write} << set_lane),
     .measure_seq   (set_seq),
     .lane_reset    (lane_reset),
+    .late          (late_refused),
     .guard         (guard),
     .sample_tick   (sample_tick),
     .overdue_valid (overdue_valid),
@@ -575,11 +602,12 @@ module rsq_release #(
   // request until the ack, so this covers the claim in the check stage, and P waits at a slot
   // whose claim is decided in this cycle.
   always_comb begin
+    held_now = 1'b0;
     claimed_now = 1'b0;
     claimed_next = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       if (claim_valid[lane] && claim_held_seq[lane][SLOT_BITS-1:0] == pointer[SLOT_BITS-1:0]) begin
-        claimed_now = 1'b1;
+        held_now = 1'b1;
       end
       if (claim_valid[lane] && claim_held_seq[lane][SLOT_BITS-1:0] == pointer_plus_one[SLOT_BITS-1:0]) begin
         claimed_next = 1'b1;
@@ -591,6 +619,7 @@ module rsq_release #(
         claimed_next = 1'b1;
       end
     end
+    claimed_now = claimed_now || held_now;
   end
 
   assign lost_now = !claimed_now && ((|passed_now && &(passed_now | overdue_now)) || |far_now);
@@ -693,11 +722,19 @@ module rsq_release #(
   // PRESENCE AT P
   // The bit for P and for P + 1 comes from the window alone, and a claim that moves P loads 0,
   // since its slot's bit is clear. So no bitmap read reaches the loop's registers.
+  // Before the start, a word that the window does not yet hold keeps the register, with the
+  // bitmap write applied, so that P taken again from a stored fragment reads present.
   always_comb begin
     if (restart || pointer_first || pointer_lower) begin
       present_hold = 1'b0;
-    end else begin
+    end else if (undo) begin
+      present_hold = undo_low.stored;
+    end else if (word_held_now) begin
       present_hold = present_now;
+    end else if (write_enable && write_slot == pointer[SLOT_BITS-1:0]) begin
+      present_hold = write_value;
+    end else begin
+      present_hold = present;
     end
   end
 
@@ -715,6 +752,8 @@ module rsq_release #(
       pointer_hold = '0;
     end else if (pointer_first || pointer_lower) begin
       pointer_hold = stage_seq;
+    end else if (undo && undo_low.valid) begin
+      pointer_hold = undo_pointer;
     end else begin
       pointer_hold = pointer;
     end
@@ -728,6 +767,8 @@ module rsq_release #(
       pointer_plus_one_hold = 16'd1;
     end else if (pointer_first || pointer_lower) begin
       pointer_plus_one_hold = stage_seq + 16'd1;
+    end else if (undo && undo_low.valid) begin
+      pointer_plus_one_hold = undo_pointer + 16'd1;
     end else begin
       pointer_plus_one_hold = pointer_plus_one;
     end
@@ -775,8 +816,10 @@ module rsq_release #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_event <= 1'b0;
+      late_refused <= '0;
     end else begin
       late_event <= check_late || |late_grant;
+      late_refused <= {3'b000, check_late} << stage_lane;
     end
   end
 
@@ -785,28 +828,33 @@ module rsq_release #(
     if (!rst_n) begin
       pointer_valid <= 1'b0;
       started <= 1'b0;
-      accepted_once <= '0;
+      stored_once <= '0;
       start_samples <= '0;
     end else if (restart) begin
       pointer_valid <= 1'b0;
       started <= 1'b0;
-      accepted_once <= '0;
+      stored_once <= '0;
       start_samples <= '0;
     end else begin
       if (pointer_first) begin
         pointer_valid <= 1'b1;
       end
-      if (accept) begin
-        accepted_once[stage_lane] <= 1'b1;
+      if (set_write) begin
+        stored_once[set_lane] <= 1'b1;
       end
-      // A start waits for a cycle without a pointer move, so the loss flag matches P, and
-      // for both words in the window.
-      if (pointer_valid && !pointer_lower && word_held_now && word_held_next
-          && (&accepted_once || start_samples == START_SAMPLES)) begin
+      // A start waits for a cycle without a pointer move, so the loss flag matches P, for both
+      // words in the window, and until every fragment that could still move P has passed its
+      // CRC or failed.
+      if (pointer_valid && !pointer_lower && !undo_pending && !(|claim_failed) && !held_now
+          && word_held_now && word_held_next && (&stored_once || start_samples == START_SAMPLES)) begin
         started <= 1'b1;
       end
       if (pointer_valid && !started && sample_tick && start_samples != START_SAMPLES) begin
         start_samples <= start_samples + 6'd1;
+      end
+      if (undo && !undo_low.valid) begin
+        pointer_valid <= 1'b0;
+        start_samples <= '0;
       end
     end
   end
@@ -814,8 +862,112 @@ module rsq_release #(
   always_ff @(posedge clk) begin
     if (pointer_first || (accept && seq_ahead(stage_seq, highest))) begin
       highest <= stage_seq;
+    end else if (undo) begin
+      highest <= pointer + 16'(undo_high.offset);
     end
   end
+
+  // START STATE AFTER A FAILED FRAGMENT
+  // Headers move P and the highest number before their CRC is known. A failed completion before
+  // the start has both taken again from what is left: the stored fragments and the claims still
+  // held. All of them lie from P to less than W ahead of it, so their offsets from P order them
+  // and carry them. One member a cycle is compared, the stored range first and then the four
+  // claims, and a claim check, a presence set or a failure restarts the walk, so the members
+  // cannot change under it.
+  assign claim_failed = done_valid & ~done_ok & claim_valid & ~claim_stale;
+  assign member_change = stage_valid || set_valid || |claim_failed;
+  assign undo = undo_pending && walk_index == 3'd5 && !member_change && !restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      undo_pending <= 1'b0;
+    end else if (restart) begin
+      undo_pending <= 1'b0;
+    end else if (|claim_failed && !started) begin
+      undo_pending <= 1'b1;
+    end else if (undo) begin
+      undo_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_any <= 1'b0;
+    end else if (restart) begin
+      stored_any <= 1'b0;
+    end else if (set_write) begin
+      stored_any <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_write && (!stored_any || seq_ahead(stored_low, set_seq))) begin
+      stored_low <= set_seq;
+    end
+    if (set_write && (!stored_any || seq_ahead(set_seq, stored_high))) begin
+      stored_high <= set_seq;
+    end
+  end
+
+  function automatic member_t lower_of(input member_t first, input member_t second);
+    if (first.valid && (!second.valid || first.offset <= second.offset)) begin
+      lower_of = first;
+    end else begin
+      lower_of = second;
+    end
+  endfunction
+
+  function automatic member_t higher_of(input member_t first, input member_t second);
+    if (first.valid && (!second.valid || first.offset >= second.offset)) begin
+      higher_of = first;
+    end else begin
+      higher_of = second;
+    end
+  endfunction
+
+  always_comb begin
+    if (walk_index == 3'd0) begin
+      walk_valid = stored_any;
+      walk_low_seq = stored_low;
+      walk_high_seq = stored_high;
+    end else begin
+      walk_valid = claim_valid[walk_index[1:0] - 2'd1] && !claim_stale[walk_index[1:0] - 2'd1];
+      walk_low_seq = claim_held_seq[walk_index[1:0] - 2'd1];
+      walk_high_seq = walk_low_seq;
+    end
+    walk_member_low.valid = walk_valid;
+    walk_member_low.stored = walk_index == 3'd0;
+    walk_member_low.offset = SLOT_BITS'(walk_low_seq - pointer);
+    walk_member_high.valid = walk_valid;
+    walk_member_high.stored = 1'b0;
+    walk_member_high.offset = SLOT_BITS'(walk_high_seq - pointer);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_index <= '0;
+      undo_low.valid <= 1'b0;
+      undo_high.valid <= 1'b0;
+    end else if (!undo_pending || member_change) begin
+      walk_index <= '0;
+      undo_low.valid <= 1'b0;
+      undo_high.valid <= 1'b0;
+    end else if (walk_index != 3'd5) begin
+      walk_index <= walk_index + 3'd1;
+      undo_low.valid <= lower_of(walk_member_low, undo_low).valid;
+      undo_high.valid <= higher_of(walk_member_high, undo_high).valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (undo_pending && !member_change && walk_index != 3'd5) begin
+      undo_low.stored <= lower_of(walk_member_low, undo_low).stored;
+      undo_low.offset <= lower_of(walk_member_low, undo_low).offset;
+      undo_high.offset <= higher_of(walk_member_high, undo_high).offset;
+    end
+  end
+
+  assign undo_pointer = pointer + 16'(undo_low.offset);
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) !(set_write && seq_ahead(pointer, set_seq)));

@@ -12,6 +12,7 @@ module rsq_release_history #(
   input  logic [3:0]  measure,          // head of that carrier is loaded at this edge
   input  logic [15:0] measure_seq,      // the slot marked present
   input  logic [3:0]  lane_reset,
+  input  logic [3:0]  late,             // a fragment of that carrier was refused as late
   input  logic [5:0]  guard,
   output logic        sample_tick,
   output logic [3:0]  overdue_valid,
@@ -75,6 +76,8 @@ module rsq_release_history #(
   logic [3:0]            measure_alone;      // no other head was ahead of the marked slot
   logic                  scan_alone;
   logic                  scan_done;
+  logic [3:0]            forget;
+  logic [3:0]            measure_ready;
 
   // SAMPLE PERIOD
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,6 +256,12 @@ module rsq_release_history #(
     end
   end
 
+  // A late refusal shows that the carrier's lag has outgrown its timeout, so its skew and any
+  // measurement of it under way are dropped as by a soft reset, and its timeout is C until it is
+  // measured again.
+  assign forget = lane_reset | late;
+  assign measure_ready = measure_pending & ~forget;
+
   // One measurement at a time, carriers in round robin; a newer set of the same carrier replaces
   // a waiting request.
   always_comb begin
@@ -262,15 +271,15 @@ module rsq_release_history #(
     for (int offset = 1; offset <= 4; offset++) begin
       logic [1:0] carrier;
       carrier = scan_lane + 2'(offset);
-      if (!found && measure_pending[carrier]) begin
+      if (!found && measure_ready[carrier]) begin
         found = 1'b1;
         scan_pick = carrier;
       end
     end
   end
 
-  assign scan_abort = clear || lane_reset[scan_lane];
-  assign scan_start = !scan_active && |measure_pending && !clear;
+  assign scan_abort = clear || forget[scan_lane];
+  assign scan_start = !scan_active && |measure_ready && !clear;
   assign scan_hit = read_valid && seq_ahead(read_lead, scan_seq);
   assign scan_total = scan_count + 6'(scan_hit);
   assign scan_done = scan_active && read_scan && read_last && !scan_abort;
@@ -281,7 +290,7 @@ module rsq_release_history #(
     end else if (clear) begin
       measure_pending <= '0;
     end else begin
-      measure_pending <= (measure_pending & ~lane_reset & ~({3'b000, scan_start} << scan_pick)) | measure;
+      measure_pending <= (measure_pending & ~forget & ~({3'b000, scan_start} << scan_pick)) | measure;
     end
   end
 
@@ -331,7 +340,7 @@ module rsq_release_history #(
       skew_valid <= '0;
     end else begin
       for (int carrier = 0; carrier < 4; carrier++) begin
-        if (lane_reset[carrier]) begin
+        if (forget[carrier]) begin
           skew[6*carrier +: 6] <= '0;
           skew_valid[carrier] <= 1'b0;
         end else if (scan_done && scan_lane == 2'(carrier) && !(scan_alone && scan_total == 6'd0)) begin
