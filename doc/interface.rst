@@ -134,7 +134,10 @@ register after words 0 to 33. A fragment passes when the register after all 36 w
 
 Fragments of one carrier are in sequence order, not necessarily consecutive. Full load is
 back-to-back fragments with ``rxN_valid`` held high. Valid may fall only between fragments,
-and a fall inside a fragment abandons it.
+and a fall inside a fragment abandons it. A fall with fewer than four nibbles of the fragment
+left may instead complete it with the missing nibbles filled in, and it is then checked like a
+whole fragment. A carrier clock may stop once it has sampled ``rxN_valid`` low on two rising
+edges after a fragment's last nibble.
 
 Framing
 ~~~~~~~
@@ -155,8 +158,9 @@ Acceptance
 ----------
 
 Sequence arithmetic is serial on 16 bits. A number a is ahead of b when
-(a - b) mod 2\ :sup:`16` lies in 1 to 32767. The expected pointer P is the next sequence number to release. The base is
-the oldest slot that the egress still reads, else P.
+(a - b) mod 2\ :sup:`16` lies in 1 to 32767. The expected pointer P is the next sequence
+number to release. The base is the oldest slot that the egress still reads, else P. A
+record's hold ends before the egress takes the next record.
 
 A locked lane looks up the slot as soon as it has received word 1. The fragment is accepted
 when all of these hold, and is otherwise dropped and counted in the first class that applies:
@@ -176,7 +180,8 @@ when all of these hold, and is otherwise dropped and counted in the first class 
 An accepted fragment is stored. Its slot is marked present once its CRC has passed and its
 payload and metadata are in the SRAMs. P never passes a slot that a lane holds, so the slot
 is still ahead of P at that point. A fragment whose CRC fails is dropped and counted as a CRC
-error, and its slot stays absent. A lane in hunt is not counted.
+error, and its slot stays absent. A refused fragment is still checked, and a failed check
+counts in ``CRC_ERROR`` as well. A lane in hunt is not counted.
 
 Start after reset
 ~~~~~~~~~~~~~~~~~
@@ -224,14 +229,17 @@ Slot S at the pointer is lost when no lane holds it and either:
   overdue for S, or
 - some carrier's head is at least 15 W / 16 ahead of S.
 
-The second rule keeps the window from filling behind a carrier that has stopped.
+The second rule keeps the window from filling behind a carrier that has stopped, as long as
+the other carriers' numbers run on without a gap of W / 16 or more. Beyond a longer gap
+fragments are refused as overruns until the stopped carrier is overdue.
 
 A lane's soft reset puts its carrier's head behind. If no other head is then ahead of P,
 neither rule holds and P waits at its absent slot, and the slots that the reset carrier
 delivered beyond it stay in the window, until some carrier delivers a fragment ahead of P.
 Timeouts alone never move P there, since silence never makes a carrier overdue. The reset
-carrier's skew is unmeasured and its timeout is C, so while it stays silent the slot waits
-about C samples after the new traffic passed it.
+carrier's skew is unmeasured and its timeout is C, so while it stays silent the slot is lost
+once another carrier has passed it and C samples have gone by since the leading head, the
+reset carrier's own included, first passed it.
 
 Skew and timeout
 ~~~~~~~~~~~~~~~~
@@ -258,12 +266,12 @@ A refused fragment is a restart fragment when it is
 - an overrun that lies more than W ahead of the base, while releases have started and every
   carrier's head has fallen behind P.
 
-If two fragments that pass their CRC in succession are restart fragments, and no accepted
-fragment completes with a good CRC between them, the stream has restarted. An
-accepted fragment is judged by the cycle of its completion, not of its header. The pointer
-returns to unset, every presence bit is cleared, the heads, history and skews are forgotten,
-and releases wait for a new start. Fragments still being stored then are counted late.
-Records already released are delivered.
+If two fragments that pass their CRC in succession are restart fragments (refused fragments
+between them do not break the succession), and no accepted fragment completes with a good CRC
+between them, the stream has restarted. An accepted fragment is judged by the cycle of its
+completion, not of its header. The pointer returns to unset, every presence bit is cleared,
+the heads, history and skews are forgotten, and releases wait for a new start. Fragments
+still being stored then are counted late. Records already released are delivered.
 
 The overrun case recovers a stream that returns more than W ahead after every carrier has
 fallen silent. It would otherwise be refused until its numbers lie more than 32,767 ahead
@@ -271,8 +279,11 @@ and look late, up to 11.4 ms at full load. With every head behind P, no slot ahe
 be lost, and none is present unless a soft reset took its carrier's head away, so P cannot
 move until a fragment is accepted. The conditions keep ordinary overruns out:
 
-- While ``eg_ready`` is low, however long, the window that the stall holds has present slots
-  ahead of P and their carriers' heads with them, so a stall never drops that window.
+- While ``eg_ready`` is low for less than (32,768 - W) x 36 core cycles at full load with
+  consecutive numbers (11.4 ms at W = 1024), the window that the stall holds has present slots
+  ahead of P and their carriers' heads with them, so such a stall never drops that window. A
+  longer stall lets the numbers look late, and the pointer returns to unset as for a new
+  stream, dropping the held window.
 - Before releases start no overrun counts, since the first accepted header may still be
   in flight with no head marked present.
 
@@ -307,9 +318,9 @@ receiver on the rising edge of ``eg_clk``, which comes about the middle of the `
 period after the data change. ``eg_valid`` may go low between any two words and between
 records. A record follows the previous one without a gap when it is ready.
 
-``eg_ready`` is synchronized in two stages. After it falls, at most 12 more words are sent,
-and sending resumes after it rises, with no word lost or repeated. A word is never held on
-``eg_data`` with ``eg_valid`` high for more than one cycle.
+``eg_ready`` is synchronized in two stages. After it falls, at most 12 more words are sent.
+Sending resumes within four ``clk`` cycles after it rises, with no word lost or repeated. A
+word is never held on ``eg_data`` with ``eg_valid`` high for more than one cycle.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -345,10 +356,10 @@ The SPI port uses mode 0, most significant bit first, with one 32-bit frame per
 ``spi_miso`` presents each read data bit from the rising edge before the one at which the
 host samples it, so a bit is valid for a whole ``spi_sclk`` period after the chip's
 clock-to-output delay. Bit 15 is driven from the 16th rising edge (the last turnaround bit).
-A write takes effect in the core within 8 core cycles after the frame's 32nd rising edge.
-A read returns the register's value sampled during the turnaround. ``spi_miso`` is 0 outside
-read data. Frames shorter than 32 bits are ignored. ``spi_cs_n`` must stay high for at least
-two ``spi_sclk`` periods (80 ns) between frames.
+A write takes effect in the core, and on ``irq``, within 8 core cycles after the frame's 32nd
+rising edge. A read returns the register's value sampled during the turnaround. ``spi_miso``
+is 0 outside read data. Frames shorter than 32 bits are ignored. ``spi_cs_n`` must stay high
+for at least 80 ns between frames.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +393,12 @@ two ``spi_sclk`` periods (80 ns) between frames.
      - ``IRQ_STATUS``
      - R/W1C
      - 0x0000
-     - bit 0 slot lost, bit 1 fragment dropped (late, overrun, duplicate), bit 2 CRC error, bit 3 a lane entered hunt
+     - bit 0 slot lost, bit 1 fragment dropped (late, overrun, duplicate), bit 2 CRC error, bit 3 a lane entered hunt after two failed checks in a row
    * - 0x05
      - ``STATUS``
      - R
      - \-
-     - bit 0 pointer set, bit 1 releases started, bits 5:2 lanes hunting, bits 9:6 skews measured
+     - bit 0 pointer set, bit 1 releases started, bits 5:2 lanes hunting (a lane in soft reset reads as hunting), bits 9:6 skews measured
    * - 0x06
      - ``POINTER``
      - R
@@ -427,16 +438,17 @@ two ``spi_sclk`` periods (80 ns) between frames.
      - ``HEAD0`` to ``HEAD3``
      - R
      - 0x0000
-     - carrier head
+     - carrier head (0 after a return to unset, kept through the lane's soft reset)
    * - 0x14 to 0x17
      - ``SKEW0`` to ``SKEW3``
      - R
      - 0x0000
      - bit 15 measured, bits 5:0 skew in samples
 
-Unlisted addresses read 0 and ignore writes. WC means that any write clears the counter.
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The 32-bit lost count
-wraps, and the other counters saturate at 0xFFFF.
+Unlisted addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes. WC
+means that any write clears the counter. ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set. The 32-bit lost count wraps, and the other counters
+saturate at 0xFFFF.
 
 Resets
 ------
@@ -461,8 +473,9 @@ Resets
 through its own two-stage synchronizer, so a domain whose clock is stopped stays in reset.
 No port accepts a transfer while the logic behind it is in reset. The carrier ports are
 ignored, ``eg_valid`` is low, and SPI frames are ignored until ``rst_n`` has risen. The first
-SPI frame after ``rst_n`` rises is taken, and the first fragment whose start follows the
-release of a reset is framed.
+SPI frame after ``rst_n`` rises is taken. After ``rst_n`` rises, a fragment is framed when
+``rxN_valid`` was sampled low at the third ``rxN_clk`` rising edge or a later one before its
+first nibble. An earlier start may be missed, and the lane then hunts.
 
 Where requests meet
 -------------------
@@ -485,7 +498,7 @@ Where requests meet
    * - a claim for a slot index that the egress still reads
      - The claim is a duplicate.
    * - SPI write of ``CONTROL`` against a fragment on that lane
-     - The fragment in progress is dropped, and the next one after the bit clears is framed.
+     - The fragment in progress is dropped. After the bit clears, the next one that starts after ``rxN_valid`` was low is framed, and with valid held high the lane hunts.
    * - SPI write of ``GUARD`` against a timeout in progress
      - New timeouts use the new value from the next sample, and a measured skew is kept.
    * - counter clear against a counted event in the same cycle
