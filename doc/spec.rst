@@ -165,9 +165,10 @@ Capture and FIFO
 The capture flops have no reset and no logic ahead of them, so that they can sit at the
 pads. The packer counts nibbles while ``rxN_valid`` is high and writes an entry every fourth
 one. When valid falls after one to three nibbles of an entry, the partial entry is written
-in the first cycle with valid low, padded with zeros at the low end, instead of being
-dropped. A fragment framed off the entry grid by the hunt ends inside an entry, and would
-otherwise lose its last word when valid falls.
+in the first cycle with valid low instead of being dropped. After one or two nibbles it is
+padded with zeros at the low end, and after three its low nibble is the one on ``rxN_data``
+at the first edge with valid low. A fragment framed off the entry grid by the hunt ends
+inside an entry, and would otherwise lose its last word when valid falls.
 
 The FIFO has eight rows of 17 bits with Gray pointers, each passed through a two-flop
 ``rsq_sync`` into the other clock. Each row is clock-gated and loads only when it is
@@ -625,12 +626,16 @@ of a reset carrier is dropped by the return, as by any other.
 With ``eg_ready`` held low at full load the window fills and every later fragment is an
 overrun, in succession and with none accepted, for as long as the stall lasts, and with a
 lag of 80% of the window the leading carrier overruns from about 0.2 ``W`` x 36 cycles into
-the stall. None of these counts, whatever the stall's length and the skew. P cannot pass a
-present slot while the egress takes no record, and each present slot keeps the head of its
-carrier at or ahead of it unless that lane is soft reset, so an ``ahead`` flag stays set until
-P has released the window. The first count is therefore only possible once P has passed every
-slot that the stall held. A distance alone could not do this, since the overruns move further
-ahead at one slot every 36 cycles for as long as ``eg_ready`` stays low.
+the stall. None of these counts, whatever the skew, while the stall is shorter than
+(32,768 - ``W``) x 36 cycles at full load with consecutive numbers (11.4 ms at ``W`` = 1024).
+P cannot pass a present slot while the egress takes no record, and each present slot keeps
+the head of its carrier at or ahead of it unless that lane is soft reset, so an ``ahead``
+flag stays set until P has released the window. The first count is therefore only possible
+once P has passed every slot that the stall held. A distance alone could not do this, since
+the overruns move further ahead at one slot every 36 cycles for as long as ``eg_ready`` stays
+low. After a longer stall the carriers' numbers lie more than 32,767 past the base and look
+late, and the late case of a restart fragment returns the pointer to unset, which drops the
+held window's present slots.
 
 Before the start no ``ahead`` flag is set while the first accepted header is still being
 stored, and a return to unset there would only delay the start. ``started`` keeps overruns
@@ -981,6 +986,9 @@ Budgets
    * - throughput
      - 1 record per 33 cycles against 1 fragment per 36
      - 9%, 7% with carriers 1% fast
+   * - egress drain rate
+     - 1 fragment per 32 cycles
+     - missed, 1 record per 33 cycles, because the status word goes out on the same 16-bit port after the 32 payload words
    * - skew tolerance
      - ``W`` x 36 cycles, 369 us at ``W`` = 1024
      - far rule at 15/16 of the window, 346 us usable
@@ -1169,6 +1177,11 @@ look-ahead ``rel_ready`` lets records follow without a gap. The egress is theref
 While full load goes on, the spare rate (1/33 - 1/36) drains a backlog by one slot every 396
 cycles, so 100 slots waiting behind a stall take about 40,000 cycles (0.4 ms) to clear.
 
+The required drain rate of one fragment per 32 core cycles is missed by one cycle per record
+(3%), because the status word goes out on the same 16-bit port after the 32 payload words.
+At the required rate a backlog would drain by one slot every 288 cycles instead of 396.
+Full-load throughput is met either way.
+
 Window and skew
 ~~~~~~~~~~~~~~~
 
@@ -1184,7 +1197,11 @@ or more with the reset ``GUARD`` of 2) is clamped to ``C`` = 36 samples (369 us)
 overdue only when the leading head stood ahead of its slot 36 samples ago, and its fragments
 arrive about 28.8 samples after the leading head passed them, about 7 samples (70 us)
 inside. When a lagging carrier fades, the far rule moves the pointer once the leading head
-is 960 slots ahead, 64 slots before the healthy carriers would overrun.
+is 960 slots ahead, 64 slots before the healthy carriers would overrun. P then waits
+15 ``W`` / 16 - 1 slots behind the leading head, so the rule holds the window only while the
+healthy carriers' numbers run on without a gap of ``W`` / 16 or more. Behind a longer gap
+every later fragment lies ``W`` or more ahead of the base and is refused as an overrun until
+the faded carrier is overdue.
 
 Egress stop and SPI turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
