@@ -114,7 +114,8 @@ Clocks
      - as ``clk``
      - ``clk`` inverted and delayed
 
-A carrier clock may stop. A lane whose clock is stopped when ``rst_n`` rises stays in reset
+A carrier clock may stop once it has sampled ``rxN_valid`` low on two rising edges after a
+fragment's last nibble. A lane whose clock is stopped when ``rst_n`` rises stays in reset
 until the clock runs, and a fragment whose nibbles stop for 32 core cycles is abandoned.
 
 ``eg_clk`` is ``clk`` inverted and delayed by a short delay line (an inverter and two delay
@@ -344,8 +345,7 @@ the other tester inputs change between 1.0 ns and 10 ns after the edge, and the 
 the outputs with 10 ns of setup and 1.0 ns of hold.
 
 Chain k runs from ``rxN_data[b]`` (N = k / 4, b = k mod 4) to the ``eg_data[k]`` output flop,
-so no functional pin carries a test mux. Each chain held 393 or 394 flops in the closure
-sign-off.
+so no functional pin carries a test mux. Each chain holds 393 or 394 flops in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -407,14 +407,12 @@ and the RTL. The flow writes each run's chain list with the flops and shift cycl
 chain, and the test program must take its lengths from the list of the delivered layout. That
 list is not among the hand-off views yet.
 
-In release 1.0 the chain check and the 25 MHz shift simulation through all 16 chains passed.
-Three points are still open:
+In release 1.1 the chain check and the 25 MHz shift simulation through all 16 chains passed,
+and hold in the shift mode is met at every corner, worst +0.076 ns at fast. The paths from the
+carrier data pads, where the chains start, to the scan inputs of the chain heads are met with
+the tester timing above. At slow the worst of them has +0.215 ns (``rx3_data[3]``, chain 15).
+Two points are still open:
 
-- Hold in the shift mode is not met from the carrier data pads, where the chains start, to the
-  scan inputs of the chain heads. In release 1.0 it missed by 0.834 ns at slow on 7 endpoints
-  and by 0.246 ns at typical, and it is met at fast. The pads are driven 1.0 ns after the
-  ``clk`` edge, while ``clk`` reaches the chain heads about 4 ns after it, so each scan-in
-  path needs about 3 ns of delay.
 - The capture mode has no constraints yet, so capture timing is not verified.
 - The SRAMs are not in the chains and their BIST inputs are tied off, so they are tested through
   the functional path only.
