@@ -43,6 +43,7 @@ Release 1.1 stays the released layout and the default build.
 |---|---|---|---|
 | drops at full load, one carrier lagging 80% of the window | 0 | 0 | bench, `FIGURE full_load_drops` |
 | full-load throughput | 100% | 100% | bench, `FIGURE full_load_throughput_pct` |
+| egress drain rate | one fragment per 32 core cycles | missed, one record per 33 cycles, since the status word follows the 32 payload words on the same 16-bit port | bench, the back-to-back check after every run (`check_back_to_back`), which fails a ready record that does not start in the cycle after the previous status word; no run prints a figure |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
 | bench runs | all pass | all 20 bench items on RTL and all 24 gate-simulation items pass | sign-off bench, gatesim |
