@@ -221,9 +221,10 @@ Murphi models that ``make model`` runs.
      - A good fragment refused as overrun more than W ahead of the base also counts towards a
        return to unset, once releases have started and only while every carrier's head has
        fallen behind P. With ``eg_ready`` low the window that the stall holds keeps heads
-       ahead of P, whatever the stall's length and skew, so it is never dropped. A stall
-       longer than the window's time can end in a return to unset once P has released that
-       window.
+       ahead of P, whatever the skew, so no overrun counts. A stall longer than the window's
+       time can end in a return to unset once P has released that window, and one longer
+       than (32,768 - W) x 36 cycles at full load (11.4 ms) lets the numbers look late and
+       drops the held window.
      - bench ``window_edges`` (every carrier fades and the stream returns 3000 slots ahead,
        and the run fails with the rule removed), bench ``ready`` (``eg_ready`` low at full
        load with carrier 3 lagging by 80% of the window until every carrier overruns, and a
