@@ -281,10 +281,24 @@ late count of a stale claim, a failed completion or the lane's soft reset.
 While the pointer is unset, the first accepted header sets P. Until releases start, a header
 behind P is accepted only if it lies less than ``W`` behind the highest accepted sequence
 number, and P is then lowered to it. This keeps every accepted slot within the window after
-P has moved down. The start is registered only in a cycle in which no claim sets or lowers
-P and the presence window holds the word of P and the word after it. A move of P leaves the
-loss flag computed for the old P for one cycle, and the flag has been loaded for the new P
-before any skip can use it.
+P has moved down.
+
+A failed completion of an accepted claim before the start sets an undo request. The undo
+walks the members that are left, one a cycle: the range of the fragments stored since the
+pointer was set (``stored_low`` to ``stored_high``, loaded at each presence set), then the
+four held claims that are not stale. All of them lie from P to less than ``W`` ahead of it,
+so each is compared by its offset from P. A claim check, a presence set or another failure
+restarts the walk, so the members cannot change under it. After the fifth member P becomes
+the lowest member and ``highest`` the highest one, and ``present`` is loaded with 1 when the
+lowest is the stored range's. With no member left the pointer is unset and the start count
+cleared. Until the window holds the new word of P, ``present`` keeps its value with the
+bitmap write applied.
+
+The start is registered only in a cycle in which no claim sets or lowers P, no undo is due
+and no claim fails, no held claim has the slot index of P, and the presence window holds the
+word of P and the word after it. A carrier counts for the start from its first presence set.
+A move of P leaves the loss flag computed for the old P for one cycle, and the flag has been
+loaded for the new P before any skip can use it.
 
 Presence set
 ~~~~~~~~~~~~
@@ -400,6 +414,11 @@ alternate cycles:
   restarts it. One scan runs at a time and the carriers take turns in round robin. A newer
   set of the same carrier replaces a waiting request, and the scan measures the carrier's
   head as it stands when the scan starts.
+
+A claim refused as late clears its carrier's skew and valid bit one cycle after the check,
+drops a waiting request of that carrier and ends a scan of it, as a soft reset of the lane
+does. A late refusal means that P passed the slot by timeout before the fragment came, so the
+skew is behind the lag. The carrier's timeout is C until its next presence set is measured.
 
 The count is the carrier's skew, at most C. A count of 0 taken while no other carrier's head
 was ahead of the set slot keeps the previous skew, and a carrier whose skew was unmeasured
