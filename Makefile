@@ -92,8 +92,9 @@ power-sources: floorplan
 # SIGN-OFF
 # Every result from the committed files to the sealed and filled GDS, the sign-off command and the
 # project's own checks. It takes hours and runs outside CI; a failing check does not stop the others.
-# The sign-off run writes its figures to runs/signoff.csv, which is committed with the README
-# figures of the same run.
+# The scan checks read the final database, whose chains the clock tree, hold repair and ECO have
+# changed since placement. The sign-off run writes its figures to runs/signoff.csv, which is
+# committed with the README figures of the same run.
 signoff:
 	$(MAKE) gds power-sources
 	status=0; \
@@ -101,6 +102,7 @@ signoff:
 	for target in floorplan-check scan-check scan-sim scan-case clock-report kept-corner kept-corner-gds \
 	    current-density reset-sim; do \
 	  $(MAKE) $$target FLOORPLAN_CHECK_DB=build/crowbar_rsq/results/6_final.odb \
+	    SCAN_DB=build/crowbar_rsq/results/6_final.odb \
 	    IR_DIR=build/signoff/crowbar_rsq/ir || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -13,7 +13,7 @@ fail() {
   exit 1
 }
 
-[ -f "$database" ] || fail "no placed database $database"
+[ -f "$database" ] || fail "no database $database"
 [ -f "$chains" ] || fail "no chain list $chains"
 mkdir -p "$work"
 start=$(date +%s)
