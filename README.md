@@ -161,6 +161,9 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
   inputs and scan_en 0.4 ns early, an offset that rests on two runs, and its second pass on the
   legal places found no violation in this run. The fitted clock RC rests on the final database
   of one run (33c052c).
+- The egress drains one record per 33 core cycles against the required one fragment per 32,
+  since the status word follows the 32 payload words on the same 16-bit port. Full-load
+  throughput is met.
 - Mutants 2, 5, 15 and 94 survive; doc/spec.rst says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
