@@ -187,16 +187,16 @@ Start after reset
 ~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` the pointer is unset. The first accepted header sets P to its sequence
-number. Until releases start, a header behind P is accepted if it lies less than W behind
-the highest accepted sequence number, and P is then lowered to it. Other headers follow the
-table above with the base at P.
+number. Until releases start, a header behind P is not refused as late if it lies less than
+W behind the highest accepted sequence number, and if it is accepted P is lowered to it.
+Other headers follow the table above with the base at P.
 
-Headers are checked before their CRC is known. When an accepted fragment fails its CRC
-before releases start, P and the highest accepted number are taken again from the accepted
-fragments that have not failed, both those stored and those still arriving: P becomes the
-lowest of their sequence numbers and the highest the highest of them. With none left, P is
-unset again. A bit error in a header therefore costs only that fragment and the fragments
-whose headers were refused against the wrong P while it was arriving.
+Headers are checked before their CRC is known. When an accepted fragment fails its CRC, or
+its lane's soft reset drops it, before releases start, P and the highest accepted number are
+taken again from the accepted fragments that are left, both those stored and those still
+arriving: P becomes the lowest of their sequence numbers and the highest the highest of
+them. With none left, P is unset again. A bit error in a header therefore costs only that
+fragment and the fragments refused while it was held.
 
 Releases start once a fragment of every carrier has been marked present, or C samples after
 the pointer was set, counted from the last time it was set while unset. They never start
@@ -251,11 +251,14 @@ led, or delivered last before an idle gap) and keeps the previous skew. A carrie
 timeout, in samples, is skew + skew / 4 (integer) + ``GUARD``, at most C. Until a skew has
 been measured after ``rst_n`` or the lane's soft reset, the timeout is C.
 
-A fragment refused as late makes its carrier's skew unmeasured again, and a measurement
-still under way for that carrier is dropped. The carrier's timeout is then C until its next
-fragment is marked present and measured. A carrier whose lag grows past its timeout thus
-has only the fragments whose slots were already lost refused as late, and is tracked again
-from its first late fragment.
+A fragment refused as late while its carrier's head is behind P makes the carrier's skew
+unmeasured again, and a measurement still under way for that carrier is dropped. The
+carrier's timeout is then C until its next fragment is marked present and measured. A
+carrier sends in order, so a late fragment whose carrier's head is still ahead of P is a
+copy sent again, and the skew is kept. A carrier whose lag grows past its timeout is thus
+tracked again from its first late fragment. Only the fragments whose slots were lost under
+the old timeout are refused as late, and those lost in the first ten core cycles after that
+fragment's check, while the overdue decision still follows the old timeout.
 
 Return to unset
 ~~~~~~~~~~~~~~~

@@ -283,12 +283,14 @@ behind P is accepted only if it lies less than ``W`` behind the highest accepted
 number, and P is then lowered to it. This keeps every accepted slot within the window after
 P has moved down.
 
-A failed completion of an accepted claim before the start sets an undo request. The undo
-walks the members that are left, one a cycle: the range of the fragments stored since the
-pointer was set (``stored_low`` to ``stored_high``, loaded at each presence set), then the
-four held claims that are not stale. All of them lie from P to less than ``W`` ahead of it,
-so each is compared by its offset from P. A claim check, a presence set or another failure
-restarts the walk, so the members cannot change under it. After the fifth member P becomes
+A failed completion of an accepted claim that is not stale, or the soft reset of its lane,
+before the start sets an undo request. The undo walks the members that are left, one a
+cycle: the range of the fragments stored since the pointer was set (``stored_low`` to
+``stored_high``, loaded at each presence set), then the four held claims that are not stale.
+All of them lie from P to less than ``W`` ahead of it, so each is compared by its offset from
+P. A claim check, a presence set or another failure restarts the walk and holds back its
+result in that cycle, so the members cannot change under it. A return to unset clears the
+stored range and a due undo. After the fifth member P becomes
 the lowest member and ``highest`` the highest one, and ``present`` is loaded with 1 when the
 lowest is the stored range's. With no member left the pointer is unset and the start count
 cleared. Until the window holds the new word of P, ``present`` keeps its value with the
@@ -415,10 +417,12 @@ alternate cycles:
   set of the same carrier replaces a waiting request, and the scan measures the carrier's
   head as it stands when the scan starts.
 
-A claim refused as late clears its carrier's skew and valid bit one cycle after the check,
-drops a waiting request of that carrier and ends a scan of it, as a soft reset of the lane
-does. A late refusal means that P passed the slot by timeout before the fragment came, so the
-skew is behind the lag. The carrier's timeout is C until its next presence set is measured.
+A claim refused as late while its carrier's ``ahead`` flag is clear clears the carrier's
+skew and valid bit one cycle after the check, drops a waiting request of that carrier and
+ends a scan of it, as a soft reset of the lane does. Such a refusal means that P passed the
+slot by timeout before the fragment came, so the skew is behind the lag. With the flag set
+the fragment is a copy sent again, behind the carrier's own head, and the skew is kept. The
+carrier's timeout is C until its next presence set is measured.
 
 The count is the carrier's skew, at most C. A count of 0 taken while no other carrier's head
 was ahead of the set slot keeps the previous skew, and a carrier whose skew was unmeasured

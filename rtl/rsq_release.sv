@@ -153,7 +153,7 @@ module rsq_release #(
   logic [3:0]  late_owed;
   logic [3:0]  late_grant;
   logic        check_late;
-  logic [3:0]  late_refused;
+  logic [3:0]  late_refused;           // late while the carrier's head is behind P
 
   // bitmap
   logic [WINDOW_SLOTS-1:0] bitmap;
@@ -819,7 +819,7 @@ module rsq_release #(
       late_refused <= '0;
     end else begin
       late_event <= check_late || |late_grant;
-      late_refused <= {3'b000, check_late} << stage_lane;
+      late_refused <= {3'b000, check_late && !head_ahead[stage_lane]} << stage_lane;
     end
   end
 
@@ -868,13 +868,13 @@ module rsq_release #(
   end
 
   // START STATE AFTER A FAILED FRAGMENT
-  // Headers move P and the highest number before their CRC is known. A failed completion before
-  // the start has both taken again from what is left: the stored fragments and the claims still
+  // Headers move P and the highest number before their CRC is known. A failed completion, or a
+  // soft reset that drops the claim, before the start has both taken again from what is left: the stored fragments and the claims still
   // held. All of them lie from P to less than W ahead of it, so their offsets from P order them
   // and carry them. One member a cycle is compared, the stored range first and then the four
   // claims, and a claim check, a presence set or a failure restarts the walk, so the members
   // cannot change under it.
-  assign claim_failed = done_valid & ~done_ok & claim_valid & ~claim_stale;
+  assign claim_failed = ((done_valid & ~done_ok) | lane_reset) & claim_valid & ~claim_stale;
   assign member_change = stage_valid || set_valid || |claim_failed;
   assign undo = undo_pending && walk_index == 3'd5 && !member_change && !restart;
 

@@ -12,7 +12,7 @@ module rsq_release_history #(
   input  logic [3:0]  measure,          // head of that carrier is loaded at this edge
   input  logic [15:0] measure_seq,      // the slot marked present
   input  logic [3:0]  lane_reset,
-  input  logic [3:0]  late,             // a fragment of that carrier was refused as late
+  input  logic [3:0]  late,             // refused as late with the carrier's head behind P
   input  logic [5:0]  guard,
   output logic        sample_tick,
   output logic [3:0]  overdue_valid,
@@ -256,9 +256,10 @@ module rsq_release_history #(
     end
   end
 
-  // A late refusal shows that the carrier's lag has outgrown its timeout, so its skew and any
-  // measurement of it under way are dropped as by a soft reset, and its timeout is C until it is
-  // measured again.
+  // A late refusal while the carrier's head is behind P shows that its lag has outgrown its
+  // timeout, so its skew and any measurement of it under way are dropped as by a soft reset, and
+  // its timeout is C until it is measured again. A carrier sends in order, so a late fragment
+  // with its head still ahead of P is a copy sent again and keeps the skew.
   assign forget = lane_reset | late;
   assign measure_ready = measure_pending & ~forget;
 
