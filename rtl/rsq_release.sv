@@ -728,7 +728,7 @@ module rsq_release #(
     if (restart || pointer_first || pointer_lower) begin
       present_hold = 1'b0;
     end else if (undo) begin
-      present_hold = undo_low.stored;
+      present_hold = undo_low.valid && undo_low.stored;
     end else if (word_held_now) begin
       present_hold = present_now;
     end else if (write_enable && write_slot == pointer[SLOT_BITS-1:0]) begin
@@ -862,7 +862,7 @@ module rsq_release #(
   always_ff @(posedge clk) begin
     if (pointer_first || (accept && seq_ahead(stage_seq, highest))) begin
       highest <= stage_seq;
-    end else if (undo) begin
+    end else if (undo && undo_high.valid) begin
       highest <= pointer + 16'(undo_high.offset);
     end
   end
