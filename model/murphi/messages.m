@@ -5,6 +5,8 @@ const
   FIX_STREAM_HEAD: true;     -- rule 1 uses the leading head, kept through a lane reset
   FIX_RESTART_AHEAD: true;   -- two far overruns in succession also return to unset
   FIX_HOLD_EPOCH: true;      -- holds released before a return to unset do not set the base
+  FIX_FAILED_START: true;    -- a failed fragment before the start takes P and the highest again
+  FIX_START_HELD: true;      -- no start while a lane holds the slot at P
 
 type
   hold_t: 0..1;
@@ -28,6 +30,11 @@ type
     seq: seq_t;
   end;
 
+  member_t: record
+    valid: boolean;
+    seq: seq_t;
+  end;
+
 var
   pointer_set: boolean;
   started: boolean;
@@ -38,7 +45,9 @@ var
   claim: array [lane_t] of claim_t;
   lane: array [lane_t] of lane_state_t;
   head: array [lane_t] of head_t;
-  accepted_once: array [lane_t] of boolean;
+  stored_once: array [lane_t] of boolean;  -- carrier had a fragment marked present
+  undo_pending: boolean;
+  counted: array [lane_t] of member_t;      -- claim dropped by a soft reset after the walk took it
   overdue: array [lane_t] of boolean;
   history_valid: boolean;
   history_lead: seq_t;
@@ -46,6 +55,10 @@ var
   hold: array [hold_t] of claim_t;
   released: boolean;      -- a record was released since the pointer was set
   quiet: boolean;
+
+  -- P stands where a claim put it (placed), and that claim has failed (failed_pointer)
+  placed: array [lane_t] of boolean;
+  failed_pointer: boolean;
 
 -- SLOT STATE
 function base(): seq_t;
@@ -90,9 +103,31 @@ begin
        | exists c: lane_t do passed(c, s) & diff(head[c].seq, s) >= FAR end);
 end;
 
+function start_allowed(): boolean;
+begin
+  return pointer_set & !started & !undo_pending & !(FIX_START_HELD & slot_claimed(slot_of(P)));
+end;
+
 -- POINTER MOVES
+procedure pointer_moved();
+begin
+  for c: lane_t do
+    placed[c] := false;
+  end;
+  failed_pointer := false;
+end;
+
+procedure forget_walk();
+begin
+  for c: lane_t do
+    counted[c].valid := false;
+    undefine counted[c].seq;
+  end;
+end;
+
 procedure advance();
 begin
+  pointer_moved();
   for c: lane_t do
     if head[c].ahead & head[c].seq = P then
       head[c].ahead := false;
@@ -125,7 +160,7 @@ begin
     head[c].ahead := false;
     undefine head[c].seq;
     overdue[c] := false;
-    accepted_once[c] := false;
+    stored_once[c] := false;
     if claim[c].valid then
       claim[c].stale := true;
     end;
@@ -134,6 +169,9 @@ begin
   undefine history_lead;
   far_count := 0;
   released := false;
+  undo_pending := false;
+  forget_walk();
+  pointer_moved();
   for h: hold_t do
     if hold[h].valid then
       hold[h].stale := true;
@@ -146,8 +184,55 @@ begin
   started := true;
   undefine highest;
   for c: lane_t do
-    accepted_once[c] := false;
+    stored_once[c] := false;
   end;
+end;
+
+procedure take(offset: seq_t; var found: boolean; var low: seq_t; var high: seq_t);
+begin
+  if !found | offset < low then
+    low := offset;
+  end;
+  if !found | offset > high then
+    high := offset;
+  end;
+  found := true;
+end;
+
+-- The walk's members are the stored fragments and the held claims that are not stale, all from
+-- P to less than W ahead of it, so they are ordered by their offset from P.
+procedure undo();
+var found: boolean; low, high: seq_t;
+begin
+  found := false;
+  low := 0;
+  high := 0;
+  for s: slot_t do
+    if present[s] then
+      take(diff(tag[s] * SLOTS + s, P), found, low, high);
+    end;
+  end;
+  for c: lane_t do
+    if claim[c].valid & !claim[c].stale then
+      take(diff(claim[c].seq, P), found, low, high);
+    end;
+    if counted[c].valid then
+      take(diff(counted[c].seq, P), found, low, high);
+    end;
+  end;
+  assert high < SLOTS "walk member outside the window";
+
+  pointer_moved();
+  if found then
+    highest := (P + high) % SEQS;
+    P := (P + low) % SEQS;
+  else
+    pointer_set := false;
+    undefine P;
+    undefine highest;
+  end;
+  undo_pending := false;
+  forget_walk();
 end;
 
 procedure drop_claim(l: lane_t);
@@ -155,6 +240,7 @@ begin
   claim[l].valid := false;
   claim[l].stale := false;
   undefine claim[l].seq;
+  placed[l] := false;
 end;
 
 procedure discard(l: lane_t);
@@ -194,6 +280,9 @@ begin
       end;
       if head[c].ahead then
         head[c].seq := shifted(head[c].seq, k);
+      end;
+      if counted[c].valid then
+        counted[c].seq := shifted(counted[c].seq, k);
       end;
     end;
     if history_valid then
@@ -268,15 +357,24 @@ ruleset l: lane_t do
       end;
     end;
 
+    -- The undo walk restarts on every claim check
+    forget_walk();
+    assert !(failed_pointer & !undo_pending & (result = LATE | result = OVERRUN))
+      "header refused against the number of a failed fragment";
+
     if result = ACCEPTED then
       if !pointer_set then
         pointer_set := true;
         P := s;
         highest := s;
+        pointer_moved();
+        placed[l] := true;
       else
         if lower then
           assert !released "records out of order";
           P := s;
+          pointer_moved();
+          placed[l] := true;
         end;
         if !started & ahead(s, highest) then
           highest := s;
@@ -292,12 +390,6 @@ ruleset l: lane_t do
       assert !present[slot_of(s)] "write over a present slot";
       tag[slot_of(s)] := lap_of(s);
       lane[l].written := true;
-      if !started then
-        accepted_once[l] := true;
-      end;
-      if !started & forall c: lane_t do accepted_once[c] end then
-        start_releases();
-      end;
       lane[l].phase := STORING;
     else
       lane[l].far := false;
@@ -340,6 +432,10 @@ ruleset l: lane_t do
           history_lead := s;
         end;
         far_count := 0;
+        if !started then
+          stored_once[l] := true;
+        end;
+        forget_walk();
       end;
       if claim[l].stale then
         undefine tag[slot_of(s)];
@@ -364,14 +460,32 @@ ruleset l: lane_t do
     lane[l].phase = STORING | lane[l].phase = REFUSED
   ==>
   begin
+    if lane[l].phase = STORING & !claim[l].stale then
+      if placed[l] then
+        failed_pointer := true;
+      end;
+      if FIX_FAILED_START & !started then
+        undo_pending := true;
+      end;
+      forget_walk();
+    end;
     discard(l);
     lane_idle(l);
   end;
+endruleset;
 
+-- A soft reset does not restart the undo walk, so a claim that the walk has already taken
+-- still counts for the undo.
+ruleset l: lane_t; taken: boolean do
   rule "lane soft reset"
     SOFT_RESET & !quiet & (lane[l].phase != IDLE | head[l].ahead)
+    & (taken -> (undo_pending & lane[l].phase = STORING & !claim[l].stale))
   ==>
   begin
+    if taken then
+      counted[l].valid := true;
+      counted[l].seq := claim[l].seq;
+    end;
     discard(l);
     lane_idle(l);
     head[l].ahead := false;
@@ -381,11 +495,26 @@ ruleset l: lane_t do
 endruleset;
 
 -- START AND TIMEOUTS
-rule "C samples after the pointer was set"
-  pointer_set & !started
+rule "every carrier has a fragment marked present"
+  start_allowed() & forall c: lane_t do stored_once[c] end
 ==>
 begin
   start_releases();
+end;
+
+rule "C samples after the pointer was set"
+  start_allowed()
+==>
+begin
+  start_releases();
+end;
+
+rule "undo after a failed fragment"
+  undo_pending
+==>
+begin
+  undo();
+  normalize();
 end;
 
 ruleset c: lane_t do
