@@ -5,7 +5,11 @@ MURPHI_THREADS ?= 2
 MURPHI_TIMEOUT ?= 300
 MURPHI_RUNS := messages messages_restart pipeline pipeline_startup
 MURPHI_CFLAGS := -std=c11 -O2 -mcx16
-MURPHI_RUMUR := rumur --threads $(MURPHI_THREADS) --deadlock-detection off --quiet
+MURPHI_RUMUR := rumur --deadlock-detection off --quiet
+
+# The start-up run waits for a presence set per carrier, and with two threads its 8.5 million
+# states take longer than the time-out
+MURPHI_THREADS_pipeline_startup := 4
 
 # Search depth in rules (0 = whole state space); a pipeline cycle is four rules
 MURPHI_BOUND_messages := 0
@@ -21,6 +25,8 @@ MURPHI_BOUND_pipeline_direct_startup := 200
 MURPHI_FINDINGS := \
   messages_restart:FIX_HOLD_EPOCH:no_presence_bit_behind_P \
   messages:FIX_STREAM_HEAD:window_drains_once_the_carriers_stop \
+  messages:FIX_FAILED_START:header_refused_against_the_number_of_a_failed_fragment \
+  messages:FIX_START_HELD:header_refused_against_the_number_of_a_failed_fragment \
   pipeline:FIX_PICK_CLAIMS:P_never_passes_a_slot_a_lane_holds \
   pipeline_direct_startup:FIX_FLAG_ON_LOAD:P_never_passes_a_slot_a_lane_holds \
   pipeline_direct:FIX_RELEASE_GAP:record_released_with_no_room_in_the_egress \
@@ -54,7 +60,7 @@ $(MURPHI_BUILD)/%.m: $(MURPHI_SOURCE)/common.m
 	done
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_BUILD)/%.m
-	$(MURPHI_RUMUR) --bound $(MURPHI_BOUND_$*) --output $@ $<
+	$(MURPHI_RUMUR) --threads $(or $(MURPHI_THREADS_$*),$(MURPHI_THREADS)) --bound $(MURPHI_BOUND_$*) --output $@ $<
 
 $(MURPHI_BUILD)/%.bin: $(MURPHI_BUILD)/%.c
 	$(CC) $(MURPHI_CFLAGS) -o $@ $< -lpthread
@@ -81,7 +87,7 @@ model-findings: $(MURPHI_FINDING_MODELS:%=$(MURPHI_BUILD)/%.m)
 	    pipeline) echo $(MURPHI_BOUND_pipeline);; pipeline_startup) echo $(MURPHI_BOUND_pipeline_startup);; \
 	    pipeline_direct) echo $(MURPHI_BOUND_pipeline_direct);; \
 	    pipeline_direct_startup) echo $(MURPHI_BOUND_pipeline_direct_startup);; esac); \
-	  $(MURPHI_RUMUR) --bound $$bound --output $$variant.c $$variant.m; \
+	  $(MURPHI_RUMUR) --threads $(MURPHI_THREADS) --bound $$bound --output $$variant.c $$variant.m; \
 	  $(CC) $(MURPHI_CFLAGS) -o $$variant.bin $$variant.c -lpthread; \
 	  timeout $(MURPHI_TIMEOUT) $$variant.bin > $$variant.log 2>&1 || true; \
 	  grep -q "$$property" $$variant.log || { echo "$$name without $$fix does not break: $$property"; exit 1; }; \

@@ -4,7 +4,7 @@ const
   FIX_FLAG_ON_LOAD: true;    -- lost flag cleared when a claim sets or lowers P
   FIX_RELEASE_GAP: true;     -- no release in the cycle after a release
   FIX_FAIL_DRAIN: true;      -- a failed accepted fragment waits for its writes like an ok one
-  WINDOW: true;              -- presence from the two-word window, late clear, start waits for the window
+  WINDOW: true;              -- presence from the two-word window, late clear, undo, start of the spec
   FIX_WINDOW_DROP: true;     -- a land is dropped unless its word is the word of P or of P + 1
 
 type
@@ -76,7 +76,9 @@ var
   rel_valid: boolean;
   rel_seq: seq_t;
   head: array [lane_t] of seq_flag_t;
-  accepted_once: array [lane_t] of boolean;
+  accepted_once: array [lane_t] of boolean;  -- start count of the direct read
+  stored_once: array [lane_t] of boolean;    -- start count of the window
+  undo_pending: boolean;
   claim_ok: array [lane_t] of boolean;
   samples_done: boolean;
   present_reg: boolean;
@@ -355,10 +357,11 @@ begin
 end;
 
 -- CLOCK EDGE
--- Each arbiter's first choice is free, which covers every order that round robin gives.
-ruleset pick_next: lane_t; grant_next: lane_t; meta_next: lane_t; set_next: lane_t do
+-- Each arbiter's first choice is free, which covers every order that round robin gives. The
+-- undo walk may end in any cycle without a change of members, which covers its length.
+ruleset pick_next: lane_t; grant_next: lane_t; meta_next: lane_t; set_next: lane_t; walk_ends: boolean do
 rule "clock"
-  env_phase = 2
+  env_phase = 2 & (walk_ends -> undo_pending)
 ==>
 var
   -- next register values
@@ -380,6 +383,8 @@ var
 
   -- terms of this cycle
   present_at_p, release, skip, advance, p_loaded, window_ready, start_now: boolean;
+  claim_failed, member_change, undo_now, undo_found, undo_stored: boolean;
+  low, high: seq_t;
   write_valid, write_value, set_write, set_blocked, issue_valid, land, read_now: boolean;
   result: result_t;
   lower: boolean;
@@ -481,11 +486,56 @@ begin
     new_rel_seq := P;
   end;
 
+  -- UNDO AFTER A FAILED FRAGMENT
+  -- The walk restarts on a change of members, so the members are those of the cycle in which
+  -- it ends.
+  claim_failed := exists l: lane_t do lane[l].phase = DONE & !lane[l].done_ok & claim[l].valid end;
+  member_change := stage.valid | set_pending.valid | claim_failed;
+  undo_now := WINDOW & undo_pending & walk_ends & !member_change;
+  undo_found := false;
+  undo_stored := false;
+  low := 0;
+  high := 0;
+  if undo_now then
+    for x: slot_t do
+      if present[x] then
+        w := (x + SLOTS - slot_of(P)) % SLOTS;
+        if !undo_found | w < low then
+          low := w;
+          undo_stored := true;
+        end;
+        if !undo_found | w > high then
+          high := w;
+        end;
+        undo_found := true;
+      end;
+    end;
+    for l: lane_t do
+      if claim[l].valid then
+        if !undo_found | diff(claim[l].seq, P) < low then
+          low := diff(claim[l].seq, P);
+          undo_stored := false;
+        end;
+        if !undo_found | diff(claim[l].seq, P) > high then
+          high := diff(claim[l].seq, P);
+        end;
+        undo_found := true;
+      end;
+    end;
+    if undo_found then
+      assert high < SLOTS "walk member outside the window";
+      p_next := (P + low) % SEQS;
+      highest := (P + high) % SEQS;
+    end;
+  end;
+
   -- START
-  -- Registered only in a cycle without a move of P and with both words in the window.
+  -- Registered only in a cycle without a move of P, with no undo due or failure, no claim at P
+  -- and both words in the window.
   start_now := false;
-  if WINDOW & pointer_set & !started & window_ready
-     & (samples_done | forall c: lane_t do accepted_once[c] end) then
+  if WINDOW & pointer_set & !started & window_ready & !undo_pending & !claim_failed
+     & !(exists l: lane_t do claim[l].valid & slot_of(claim[l].seq) = slot_of(P) end)
+     & (samples_done | forall c: lane_t do stored_once[c] end) then
     start_now := true;
   end;
 
@@ -541,7 +591,9 @@ begin
       n_claim[stage.lane].valid := true;
       n_claim[stage.lane].seq := s;
       n_claim_ok[stage.lane] := false;
-      accepted_once[stage.lane] := true;
+      if !WINDOW then
+        accepted_once[stage.lane] := true;
+      end;
       n_lane[stage.lane].phase := STORING;
       n_lane[stage.lane].out.valid := true;
       n_lane[stage.lane].out.slot := slot_of(s);
@@ -594,6 +646,9 @@ begin
     n_claim_ok[set_pending.lane] := false;
     n_head[set_pending.lane].valid := true;
     n_head[set_pending.lane].seq := s;
+    if !started then
+      stored_once[set_pending.lane] := true;
+    end;
   end;
 
   -- DONE FROM THE LANES
@@ -699,19 +754,25 @@ begin
     end;
 
     -- presence at the next P, with this cycle's write
+    -- Before the start a word that the window does not hold keeps the register, so that P taken
+    -- again from a stored fragment still reads present.
     n_present_reg := false;
-    if pointer_set & !p_loaded then
+    if undo_now then
+      n_present_reg := undo_stored;
+    elsif pointer_set & !p_loaded then
       if advance then
         w := slot_of(next_seq(P));
       else
         w := slot_of(P);
       end;
-      if !word_held(w) then
-        n_present_reg := false;
-      elsif write_valid & write_slot = w then
+      if word_held(w) & write_valid & write_slot = w then
         n_present_reg := write_value;
-      else
+      elsif word_held(w) then
         n_present_reg := window_bit[w % 2];
+      elsif !advance & write_valid & write_slot = w then
+        n_present_reg := write_value;
+      elsif !advance then
+        n_present_reg := present_reg;
       end;
     end;
   end;
@@ -852,6 +913,9 @@ begin
   if WINDOW then
     if start_now then
       started := true;
+      for c: lane_t do
+        stored_once[c] := false;
+      end;
     end;
   elsif stage.valid & result = ACCEPTED & forall c: lane_t do accepted_once[c] end then
     started := true;
@@ -889,9 +953,19 @@ begin
     end;
     present_reg := n_present_reg;
   end;
-  if p_loaded | advance then
+  if p_loaded | advance | (undo_now & undo_found) then
     pointer_set := true;
     P := p_next;
+  elsif undo_now then
+    pointer_set := false;
+    undefine P;
+    undefine highest;
+    samples_done := false;
+  end;
+  if WINDOW & claim_failed & !started then
+    undo_pending := true;
+  elsif undo_now then
+    undo_pending := false;
   end;
   lane := n_lane;
   claim := n_claim;
@@ -942,6 +1016,7 @@ begin
   undefine highest;
   samples_done := false;
   present_reg := false;
+  undo_pending := false;
   for r: half_t do
     undefine window_tag[r];
     undefine window_bit[r];
@@ -969,6 +1044,7 @@ begin
     head[l].valid := false;
     undefine head[l].seq;
     accepted_once[l] := false;
+    stored_once[l] := false;
     claim_ok[l] := false;
     lane[l].phase := IDLE;
     undefine lane[l].seq;
