@@ -13,8 +13,9 @@ far rule.
 
 Both models share their sizes, types and sequence arithmetic. Rumur has no
 include, so ``make model`` joins the shared declarations ahead of each model before it generates
-the verifiers, compiles them with ``-O2 -mcx16`` and runs each with two threads and a time-out of
-five minutes. A run passes only on the verifier's success line.
+the verifiers, compiles them with ``-O2 -mcx16`` and runs each with two threads (four for the
+start-up run of the pipeline model) and a time-out of five minutes. A run passes only on the
+verifier's success line.
 ``make model-findings`` turns off one proposed protocol change at a time and requires the model
 to break the named property, so each finding is reproduced and each property is seen to fail.
 
@@ -25,15 +26,36 @@ The message model treats each claim decision, presence set, release and loss as 
 Carriers send headers with any sequence number relative to P (in the window, one behind, more
 than W behind, overrun, more than W ahead), so fragments may be late, duplicate, out of order or
 from a restarted stream. Each fragment then passes or fails its CRC. Lanes may be soft reset at
-any time, the egress may stall with two records held, releases may start after C samples, and
-two far-late fragments return the pointer to unset, as do two overruns more than W ahead that
-come after the start with every head behind P. A message that a state does not expect fails
-an assertion.
+any time, the egress may stall with two records held, and two far-late fragments return the
+pointer to unset, as do two overruns more than W ahead that come after the start with every head
+behind P. A message that a state does not expect fails an assertion.
+
+Releases start once every carrier has had a fragment marked present, or at any step after the
+pointer was set (the C samples), but never while a lane holds the slot at P or an undo is due. An
+accepted fragment that fails its CRC before the start makes an undo due. The undo may take effect
+at any later step and takes P and the highest number from the present slots and the held claims
+that are not stale, or unsets the pointer when none is left. Claims checked before it are judged
+against the old P. The undo walk restarts on every claim check, presence set and failure but not
+on a lane soft reset, so a claim dropped by a soft reset may still count if the walk had taken it.
+A lane soft reset before the start drops its claim without an undo, as the specification has it,
+and P can then stay at the dropped claim's number.
+
+A ghost flag records that P stands where an accepted header put it and that this fragment has
+failed. A header refused as late or overrun while the flag is set and no undo is due fails an
+assertion. Every header of the model may be a good one, so such a refusal is a good header
+refused against the number of a failed one.
+
+Because the start after C samples may come at any step, counting carriers by a presence set
+instead of an accepted header changes nothing that either model can show. It only keeps a
+failed header from hastening the start.
 
 Timeouts are modelled coarsely. The leading head is recorded at once, and a rule "timeout has
 expired for carrier c at slot P" may fire whenever the recorded leading head is ahead of P. This
 allows every timeout that the history rule allows, and some sooner ones. History entries are
-assumed not to wrap within the history depth (see Findings).
+assumed not to wrap within the history depth (see Findings). A late refusal returns its carrier's
+timeout to C, so the carrier can stop being overdue for P, but every skip of the model is a free
+choice while the slot is lost, so each such history is a path on which that timeout fires later,
+and the rule changes nothing that the model can see.
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +72,15 @@ assumed not to wrap within the history depth (see Findings).
      - invariant
    * - no presence bit behind P or beyond the window
      - invariant
+   * - no header refused against the number of a failed fragment once its undo is done
+     - assertion on a ghost flag
    * - once the carriers stop, the window drains
      - liveness (from every state a state with no presence bit is reachable)
 
 The state space is too large for five minutes with return to unset and lane soft reset together,
 so the message model runs in two configurations. The second is searched to a depth of 30 steps,
 which covers a start, a release into a stalled egress, a return to unset and a new start with
-its first claims.
+its first claims (about 17 steps).
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +93,13 @@ its first claims.
    * - ``messages``
      - everything except fragments more than W behind or ahead of the base (no return to unset)
      - whole state space
-     - 1 918 572
-     - 63 s
+     - 3 669 356
+     - 117 s
    * - ``messages_restart``
      - return to unset, without lane soft reset and without the drain check
      - 30 steps
-     - 7 338 514
-     - 89 s
+     - 6 912 308
+     - 92 s
 
 Pipeline model
 --------------
@@ -102,8 +126,13 @@ the start timer may expire. The model contains:
   drop rule, and ``present`` loaded from the window with this cycle's write applied
 - the release loop with the registered presence bit and the registered lost flag loaded with
   lost(P + 1) or lost(P), so heads, claims and the check stage are one cycle stale
-- the start, registered in a cycle without a move of P once every lane has had a claim
-  accepted or the C samples have passed, and the window holds the words of P and P + 1
+- the start, registered once every lane has had a fragment marked present or the C samples have
+  passed, in a cycle without a move of P, an undo due or a failing claim, with no claim at P
+  and with the words of P and P + 1 in the window
+- the undo after a failed completion before the start, which may end in any later cycle without
+  a claim check, a set or a failure (this covers the walk's length) and loads P, ``highest``
+  and ``present`` from the present slots and the held claims, and ``present`` kept with the
+  bitmap write applied while the window lacks the word of P
 - the egress with a registered rel_ready, a current and a following record, the read of a record
   issued in the cycle of rel_valid, the hold until the read has returned (three cycles), and the
   look-ahead point of six words left
@@ -114,8 +143,8 @@ cycle, so the model lets the loop wait while the window lacks the word of P or o
 stands in for the full-size margin, which the testbench checks with the *window ready*
 assertion in every run, and it spaces advances by four cycles, so the window model does not
 reach two advances in consecutive cycles. The findings that need them are reproduced with the
-window turned off (constant ``WINDOW``), which keeps the direct read and the immediate clear
-of the first structure.
+window turned off (constant ``WINDOW``), which keeps the direct read, the immediate clear and
+the start on accepted headers of the first structure, without the undo.
 
 Round-robin arbiters are modelled as a free choice of the first lane, which covers every order
 that round robin gives. Return to unset, lane soft reset and the timeout path are left out, and
@@ -144,23 +173,25 @@ steps (50 clock cycles, four steps a cycle). Every counterexample found lies wit
    * - ``pipeline``
      - from P = 0 with releases started and the window holding words 0 and 1
      - 50 cycles
-     - 2 897 447
-     - 123 s
+     - 2 361 049
+     - 94 s
    * - ``pipeline_startup``
      - from reset, pointer unset, new headers stop three cycles after the start
      - 50 cycles
-     - 3 396 820
-     - 126 s
+     - 8 532 320
+     - 201 s
 
-Times are for two threads, from one ``make model`` run of the release loop's window structure,
-which took 6 min 38 s in all. ``make model-findings`` took 6 min 50 s and reproduced all six
-findings below. A bounded search with two threads does not repeat its state count exactly
-from run to run.
+In the start-up run new headers run on until each carrier has had a fragment marked present,
+so the run reaches about 8.5 million states within its depth and needs four threads to finish
+in time. The other runs use two. Times are from the runs of the present models, which took
+8 min 46 s in all. ``make model-findings`` took 5 min 1 s and reproduced all eight findings
+below. A bounded search with more than one thread does not repeat its state count exactly from
+run to run.
 
 The ``FIX_FAIL_DRAIN`` finding is not reproduced reliably within the five-minute limit. Its
 counterexample lies at about 7.9 million states with one thread (620 s). With two threads one
-run found it at 3.82 million states in 125 s, and another reached the limit at about 7.66
-million states without it, so ``make model-findings`` can fail on that finding alone.
+run found it at 3.82 million states in 125 s and another at 3.71 million states in 112 s, and a
+third reached the limit at about 7.66 million states without it, so ``make model-findings`` can fail on that finding alone.
 
 Findings
 --------
@@ -193,6 +224,12 @@ in place.
    * - a failed fragment's bank word lands after a new writer of its slot
      - pipeline, ``FIX_FAIL_DRAIN``
      - presence set before the data is in the bank
+   * - P stays at the number of a header whose fragment failed before the start
+     - message, ``FIX_FAILED_START``
+     - no header refused against the number of a failed fragment
+   * - releases start while the header that set P is still arriving, and its fragment then fails
+     - message, ``FIX_START_HELD``
+     - no header refused against the number of a failed fragment
 
 With the window, the start waits for a cycle without a move of P, so the lost flag of the
 old P can no longer meet a start, and the loop cannot advance in consecutive cycles at the
@@ -270,6 +307,26 @@ word then lands on top of it, and the record carries the payload of the failed f
 metadata of the good one. A late metadata ack of the failed fragment could likewise be taken by
 the lane's next fragment as its own. An accepted fragment should give its done, failed or
 passed, only after its own register is empty, writes_pending is low and its metadata ack came.
+
+Failed header before the start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Headers move P before their CRC is known. A header with a bit error in its number is accepted
+and sets P (2 in the counterexample), and its fragment then fails its CRC. A good header of the
+other carrier (6) lies W ahead of the failed number and is refused as an overrun, and so are the
+stream's later headers, which lie further ahead. P and the highest number should be taken again
+from the fragments that have not failed, and with none left the pointer should be unset, so that
+the good header sets P itself.
+
+Start under a claim at P
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the undo in place, the C samples can still expire while the fragment whose header set P is
+arriving. In the counterexample the header of one carrier sets P to 1, releases start, and its
+fragment then fails. The undo is no longer allowed after the start, so the other carrier's
+header 0, which would have set P after an undo, is refused as late. Releases should not
+start while a lane holds the slot at P, so that the fragment at P is either marked present or
+undone first.
 
 Decisions in the models
 -----------------------
