@@ -11,10 +11,17 @@ proc driver { net } {
   error "[$net getName] has no driver"
 }
 
+# Hold repair on a routed database puts buffers and delay cells before a scan input.
 proc next_flop { net } {
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getName] == "SCD" } {
       return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master] } {
+      return [next_flop [[[$iterm getInst] findITerm X] getNet]]
     }
   }
   error "[$net getName] feeds no scan input"
