@@ -82,9 +82,9 @@
       "+test=idle_lag",
       "+test=ready",
       "+test=resets_midfragment",
-      "+test=rst_midtraffic",
+      "+test=rst_midtraffic,crc_start",
       "+test=spi",
-      "+test=window_edges",
+      "+test=window_edges,late_lag",
       "+test=reset_min",
       "+test=protocol",
       "+test=framing",
