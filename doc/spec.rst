@@ -1314,7 +1314,7 @@ interface* alone. The release protocol is also model-checked in two small Murphi
 one of the messages between lanes, release controller and egress and one of the pipeline
 cycle by cycle, which ``make model`` runs outside CI. Their properties, what they leave out
 and their findings are described in *Model checking of the release protocol*. The testbench
-has these runs:
+has these runs. A run that names two tests runs the second after a chip reset.
 
 .. list-table::
    :header-rows: 1
@@ -1331,12 +1331,12 @@ has these runs:
      - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record, and a stall at full load with one carrier lagging by 80% of the window that must not return to unset
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
-   * - ``rst_midtraffic``
-     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart
+   * - ``rst_midtraffic,crc_start``
+     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart, then headers that fail their CRC before the start: a first header between W + 100 and 20,000 behind the good stream at full load, after which only the fragments refused while it was held may be lost, a header that lowers P and one that raises the highest number, neither of which may change P, the loss count or the acceptance of a later header
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
-   * - ``window_edges``
-     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, a stream that returns 3000 slots ahead after every carrier faded, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again
+   * - ``window_edges,late_lag``
+     - late, duplicate and overrun fragments, sequence wrap, carrier fade and recovery, CRC errors, hunt and relock, presence sets swept over the read and land of a window fetch, a header one window ahead of a slot in the cycles after its release, a stream that returns 3000 slots ahead after every carrier faded, and a return to unset while a whole bitmap word is stored, whose slot indices the new stream takes again, then a carrier measured at a skew of 0 that lags by 10,000 cycles at full load, which must read unmeasured after its first late fragment, be measured at the new lag one clamp later, have 46 to 64 fragments refused as late and none after them
    * - ``reset_min``
      - every reset at its minimum length, alone and together, from a random state and in each phase of a carrier-to-core transfer
    * - ``random`` (seed 1)
