@@ -7,8 +7,9 @@ it. R1 to R12 were found in the first version of the specification, R13 to R18 i
 version, S1 to S5 while the specification was written, S6 to S9 while the units were built, model-checked and timed,
 S10 to S19 in the release loop with the presence window and the late clear, S20 from the
 timing of the claim check, S21 from the message model's drain check, P1 to P5 from the
-review of row 3's move to the core's north edge, and N1 to N3 from the review of the narrow
-outline, which turns the metadata SRAM onto row 2's east end.
+review of row 3's move to the core's north edge, N1 to N3 from the review of the narrow
+outline, which turns the metadata SRAM onto row 2's east end, C1 and C2 from failing cases at
+the pins after release 1.1, and U1 to U9 from the review of their fixes.
 
 Bench runs are named by their ``+test`` value. The message and pipeline models are the
 Murphi models that ``make model`` runs.
@@ -465,3 +466,91 @@ Murphi models that ``make model`` runs.
      - low
      - The figures were taken again from the trial's floorplan report and the floorplan check.
      - run record *Narrow outline*
+   * - C1
+     - After a start in which carrier 2's first skew was measured as 0 (timeout 2 samples),
+       carrier 2 lags by 10,000 cycles at full load. Its slots time out before its fragments
+       arrive, every one of them is refused as late, and a late fragment is never marked
+       present, so the skew is never measured again: 400 of 400 of its fragments were lost.
+     - high
+     - A late refusal while the carrier's head is behind P makes its skew unmeasured, so its
+       timeout is C until its next fragment is stored and measured.
+     - bench ``late_lag`` (in the ``window_edges`` run): 50 of carrier 2's fragments late,
+       SKEW2 unmeasured after the first and measured at 8 to 10 samples one clamp later
+   * - C2
+     - The first header after ``rst_n`` reads S - D (D from W + 100 to 20,000) and its CRC
+       fails. P stays at S - D, and every good header of the stream at S is refused as an
+       overrun until the C-sample start: 399 of 399 good fragments in the first round.
+     - high
+     - A failed completion before the start takes P and the highest number again from the
+       stored fragments and the held claims, or unsets P. The start counts a carrier by a
+       fragment marked present and waits while a lane holds the slot at P.
+     - bench ``crc_start`` (in the ``rst_midtraffic`` run): a bad first header, a failed
+       lowering and a failed raising header, 3 good fragments refused after the bad first
+       header; message model, findings ``FIX_FAILED_START`` and ``FIX_START_HELD``
+   * - U1
+     - One carrier is silent after ``rst_n`` and another lags by 0.8 W. The lagging header
+       lowers P, the start waits C samples, and from about 7,400 cycles on the leading
+       carriers' headers lie W or more ahead of P and are refused as overruns, about 400 of
+       them. C samples are the window's time at full load, so even with no lag the numbers
+       reach P + W as the start comes.
+     - medium
+     - None in this release. The start rule is older than the undo, and with all four
+       carriers delivering, as in the requirements' full-load case, the start comes within
+       about two fragment times. A start once the highest number is 15 W / 16 ahead of P
+       would close it and is listed open.
+     - none
+   * - U2
+     - The specification did not say what a return to unset does to a due undo and the
+       stored range, or whether a stale claim's failure sets an undo.
+     - low
+     - The specification states that a return to unset clears both and that only a claim
+       that is not stale counts, as the RTL does.
+     - message model run ``messages_restart``
+   * - U3
+     - A corrupted first header whose lane is soft reset before its CRC is checked leaves P at
+       its number, since only a failed completion undoes, and about 1,024 good fragments are
+       refused until the C-sample start.
+     - low
+     - A soft reset that drops an accepted claim before the start undoes it as a failed CRC
+       does, and restarts the walk.
+     - message model run ``messages`` (soft reset with the undo)
+   * - U4
+     - A carrier's copy of a fragment already released is refused as late and would clear a
+       good skew. Sent after every new fragment, it keeps the carrier at timeout C.
+     - low
+     - The skew is cleared only while the carrier's head is behind P. A carrier sends in
+       order, so a late fragment with its head ahead of P is a copy.
+     - none; the reference model follows the rule
+   * - U5
+     - The overdue decision follows a new timeout about ten cycles late, so a few more slots
+       can be lost after the first late fragment than the interface allowed.
+     - low
+     - The interface states the ten-cycle allowance.
+     - bench ``late_lag``, its bound of 46 to 64 late fragments
+   * - U6
+     - The interface understated a header bit error's cost: a duplicate refused while the
+       bad claim holds the slot, and headers refused against a raised highest number.
+     - low
+     - It now says the fragment and the fragments refused while it was held.
+     - bench ``crc_start``
+   * - U7
+     - The interface said a header behind P "is accepted" within W of the highest number,
+       though it must still pass the duplicate test.
+     - low
+     - It now says such a header is not refused as late.
+     - none (wording)
+   * - U8
+     - A claim checked against the old P in the cycle in which the walk moved P would be held
+       behind the new P.
+     - low
+     - The specification states that a check, a set or a failure holds back the walk's
+       result in its cycle, as the RTL does.
+     - pipeline model run ``pipeline_startup``
+   * - U9
+     - An undo with no member left loaded ``present`` from a field of the walk that has no
+       reset and keeps an older walk's value, so ``present`` could read 1 with the pointer
+       unset.
+     - low
+     - Such an undo loads ``present`` with 0 and leaves ``highest`` alone.
+     - found by reading the RTL; the presence-at-P assertion of every bench run checks the
+       rule, but no run was seen to fail on the old form

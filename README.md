@@ -161,6 +161,10 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
   inputs and scan_en 0.4 ns early, an offset that rests on two runs, and its second pass on the
   legal places found no violation in this run. The fitted clock RC rests on the final database
   of one run (33c052c).
+- With one carrier silent after `rst_n` and another lagging, releases start only after C
+  samples, about the window's time at full load, so the leading carriers' fragments are
+  refused as overruns before the start (design review U1). With all four carriers delivering
+  the start comes within about two fragment times.
 - The egress drains one record per 33 core cycles against the required one fragment per 32,
   since the status word follows the 32 payload words on the same 16-bit port. Full-load
   throughput is met.
