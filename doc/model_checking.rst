@@ -32,13 +32,10 @@ behind P. A message that a state does not expect fails an assertion.
 
 Releases start once every carrier has had a fragment marked present, or at any step after the
 pointer was set (the C samples), but never while a lane holds the slot at P or an undo is due. An
-accepted fragment that fails its CRC before the start makes an undo due. The undo may take effect
-at any later step and takes P and the highest number from the present slots and the held claims
-that are not stale, or unsets the pointer when none is left. Claims checked before it are judged
-against the old P. The undo walk restarts on every claim check, presence set and failure but not
-on a lane soft reset, so a claim dropped by a soft reset may still count if the walk had taken it.
-A lane soft reset before the start drops its claim without an undo, as the specification has it,
-and P can then stay at the dropped claim's number.
+accepted fragment that fails its CRC, or whose lane is soft reset, before the start makes an
+undo due. The undo may take effect at any later step and takes P and the highest number from the
+present slots and the held claims that are not stale, or unsets the pointer when none is left.
+Claims checked before it are judged against the old P.
 
 A ghost flag records that P stands where an accepted header put it and that this fragment has
 failed. A header refused as late or overrun while the flag is set and no undo is due fails an
@@ -93,13 +90,13 @@ its first claims (about 17 steps).
    * - ``messages``
      - everything except fragments more than W behind or ahead of the base (no return to unset)
      - whole state space
-     - 3 669 356
-     - 117 s
+     - 2 440 556
+     - 70 s
    * - ``messages_restart``
      - return to unset, without lane soft reset and without the drain check
      - 30 steps
-     - 6 912 308
-     - 92 s
+     - 7 352 301
+     - 76 s
 
 Pipeline model
 --------------
@@ -173,18 +170,18 @@ steps (50 clock cycles, four steps a cycle). Every counterexample found lies wit
    * - ``pipeline``
      - from P = 0 with releases started and the window holding words 0 and 1
      - 50 cycles
-     - 2 361 049
-     - 94 s
+     - 2 432 138
+     - 95 s
    * - ``pipeline_startup``
      - from reset, pointer unset, new headers stop three cycles after the start
      - 50 cycles
-     - 8 532 320
-     - 201 s
+     - 8 533 896
+     - 202 s
 
 In the start-up run new headers run on until each carrier has had a fragment marked present,
 so the run reaches about 8.5 million states within its depth and needs four threads to finish
 in time. The other runs use two. Times are from the runs of the present models, which took
-8 min 46 s in all. ``make model-findings`` took 5 min 1 s and reproduced all eight findings
+7 min 46 s in all. ``make model-findings`` took 4 min 16 s and reproduced all eight findings
 below. A bounded search with more than one thread does not repeat its state count exactly from
 run to run.
 

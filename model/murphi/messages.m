@@ -30,11 +30,6 @@ type
     seq: seq_t;
   end;
 
-  member_t: record
-    valid: boolean;
-    seq: seq_t;
-  end;
-
 var
   pointer_set: boolean;
   started: boolean;
@@ -47,7 +42,6 @@ var
   head: array [lane_t] of head_t;
   stored_once: array [lane_t] of boolean;  -- carrier had a fragment marked present
   undo_pending: boolean;
-  counted: array [lane_t] of member_t;      -- claim dropped by a soft reset after the walk took it
   overdue: array [lane_t] of boolean;
   history_valid: boolean;
   history_lead: seq_t;
@@ -117,14 +111,6 @@ begin
   failed_pointer := false;
 end;
 
-procedure forget_walk();
-begin
-  for c: lane_t do
-    counted[c].valid := false;
-    undefine counted[c].seq;
-  end;
-end;
-
 procedure advance();
 begin
   pointer_moved();
@@ -170,7 +156,6 @@ begin
   far_count := 0;
   released := false;
   undo_pending := false;
-  forget_walk();
   pointer_moved();
   for h: hold_t do
     if hold[h].valid then
@@ -216,9 +201,6 @@ begin
     if claim[c].valid & !claim[c].stale then
       take(diff(claim[c].seq, P), found, low, high);
     end;
-    if counted[c].valid then
-      take(diff(counted[c].seq, P), found, low, high);
-    end;
   end;
   assert high < SLOTS "walk member outside the window";
 
@@ -232,7 +214,6 @@ begin
     undefine highest;
   end;
   undo_pending := false;
-  forget_walk();
 end;
 
 procedure drop_claim(l: lane_t);
@@ -280,9 +261,6 @@ begin
       end;
       if head[c].ahead then
         head[c].seq := shifted(head[c].seq, k);
-      end;
-      if counted[c].valid then
-        counted[c].seq := shifted(counted[c].seq, k);
       end;
     end;
     if history_valid then
@@ -357,8 +335,6 @@ ruleset l: lane_t do
       end;
     end;
 
-    -- The undo walk restarts on every claim check
-    forget_walk();
     assert !(failed_pointer & !undo_pending & (result = LATE | result = OVERRUN))
       "header refused against the number of a failed fragment";
 
@@ -435,7 +411,6 @@ ruleset l: lane_t do
         if !started then
           stored_once[l] := true;
         end;
-        forget_walk();
       end;
       if claim[l].stale then
         undefine tag[slot_of(s)];
@@ -467,24 +442,25 @@ ruleset l: lane_t do
       if FIX_FAILED_START & !started then
         undo_pending := true;
       end;
-      forget_walk();
     end;
     discard(l);
     lane_idle(l);
   end;
 endruleset;
 
--- A soft reset does not restart the undo walk, so a claim that the walk has already taken
--- still counts for the undo.
-ruleset l: lane_t; taken: boolean do
+-- A soft reset that drops an accepted claim before the start undoes it as a failed CRC does.
+ruleset l: lane_t do
   rule "lane soft reset"
     SOFT_RESET & !quiet & (lane[l].phase != IDLE | head[l].ahead)
-    & (taken -> (undo_pending & lane[l].phase = STORING & !claim[l].stale))
   ==>
   begin
-    if taken then
-      counted[l].valid := true;
-      counted[l].seq := claim[l].seq;
+    if lane[l].phase = STORING & !claim[l].stale then
+      if placed[l] then
+        failed_pointer := true;
+      end;
+      if FIX_FAILED_START & !started then
+        undo_pending := true;
+      end;
     end;
     discard(l);
     lane_idle(l);
