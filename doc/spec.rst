@@ -1347,11 +1347,18 @@ has these runs. A run that names two tests runs the second after a chip reset.
      - the hunt's bounds, two rounds of failed checks and phase steps of 1, 3 and 6 nibbles
 
 In sign-off's run of its bench, coverage and mutant checks with these runs, the mutant check
-caught 27 of 30 mutants over all modules and 19 of 20 in control logic, and the coverage check
-measured 99.7% of lines and 99.2% of branches. Four survivors are understood:
+caught 26 of 30 mutants over all modules and 18 of 20 in control logic, and the coverage check
+measured 99.5% of lines and 99.1% of branches. Six survivors are understood:
 
 - The SPI acknowledge synchronizer's second stage without reset is refilled by the first two
   edges of every frame before it is read.
+- The SPI data shift register without reset holds five bits, and every frame shifts in its
+  data bits before the last edge takes them.
+- The presence bit's hold before the start, inverted, sets ``present`` wrongly only while the
+  window lacks the word of P. The start waits until the window holds the words of P and
+  P + 1, and ``present`` is loaded from the window in every cycle that it holds the word of P,
+  so no release sees the wrong value. Only the presence-at-P assertion does, and the mutant
+  runs do not carry it (this mutant breaks it after the first header and survived).
 - The metadata arbiter's order among lanes that request in one cycle never reaches a pin.
 - A stale claim of lane 2 needs a second return to unset within one fragment time of the
   first, which the reference model does not judge.
