@@ -27,11 +27,20 @@ with 30 checks. The kit's extra DRC rules found no marker on the release GDS.
 Utilization at placement stays pending at 45.7% of the free L against 52%. The run record
 *Release 1.1* gives every target with its figure.
 
+Release 1.2 is commit 3a75926, and its layout is signed off. The release controller tracks a
+carrier again after a late refusal, and a header whose fragment fails its CRC before the start
+no longer holds the pointer. The layout was built from an empty build folder at a9691c8, which
+has the same RTL and flow, and the sign-off steps of ``make signoff`` ran at 3a75926: SIGNOFF
+PASS with 29 checks, every project check passed, and the scan checks now read the final
+database. Setup at slow is met by 0.168 ns and clk's skew at slow by 0.4 ps (0.2996 ns).
+Utilization at placement stays pending at 46.2% of the free L. The run record *Release 1.2*
+gives every target with its figure.
+
 After release 1.1 the narrow outline, built with ``make OUTLINE=narrow``, turns the metadata
 SRAM onto row 2's east end so that the die is 3.1% smaller and the cells fill 52.5% of the free
 L at placement (run record *Narrow outline*). Its first ``make signoff`` missed setup at slow by
-0.148 ns, the slew limit on 22 pins and clk's skew target, so the default build still makes
-release 1.1's layout.
+0.148 ns, the slew limit on 22 pins and clk's skew target, so the default build makes the base
+outline.
 
 .. toctree::
    :maxdepth: 2

@@ -13,8 +13,9 @@ and registers are defined in *CROWBAR-RSQ interface*, and the delivered views in
 Status
 ------
 
-Release 1.1 (commit 775d388) is signed off. Its ``make signoff`` ran from an empty build folder
-in a fresh clone, ended SIGNOFF PASS, and every project check passed. Each item below gives the
+Release 1.2 (commit 3a75926) is signed off. Its layout was built from an empty build folder in
+a fresh clone of a9691c8, which has the same RTL and flow, and the sign-off steps of ``make
+signoff`` ran at 3a75926: SIGNOFF PASS, and every project check passed. Each item below gives the
 specification's figure and, where one exists, a measured figure with the run that made it. These
 runs are named:
 
@@ -24,6 +25,11 @@ runs are named:
    * - run
      - run record
      - layout
+   * - release 1.2
+     - *Release 1.2*
+     - present outline with release 1.2's RTL, every stage from an empty build folder at
+       a9691c8, the whole sign-off run and the project's checks at 3a75926, and the hand-off
+       views read back with other tools
    * - release 1.1
      - *Release 1.1*
      - present outline, every stage from an empty build folder at 775d388, the whole sign-off
@@ -71,18 +77,19 @@ runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-Release 1.1's sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
+Release 1.2's sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
 every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
 drop, and the die area of 8,433,404 um² meets its goal. The project's clock report, floorplan,
 scan, kept corner, current density and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
 with 26 checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.535 ns, on the
-crossbar's bank select into channel 0's bus clock gates. Hold is met by 0.108 ns at fast in the
-functional mode and by 0.076 ns at fast in the shift mode. In release 1.0 setup missed by
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.168 ns on the
+``irq`` output, whose path from register to pin is held to one period, and by 0.625 ns inside the
+core, on the crossbar's bank select into channel 1's bus clock gates. Hold is met by 0.106 ns at
+fast in the functional mode and by 0.072 ns at fast in the shift mode. In release 1.0 setup missed by
 1.589 ns.
 
-The hand-off views were built from release 1.1's layout and read back. OpenSTA on the
+The hand-off views were built from release 1.2's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
 and the LEF, the timing models and the GDS read back clean. The supply netlist was not read
 back.
@@ -129,9 +136,9 @@ The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In release
-1.1's sign-off it reached the registers and SRAM clock pins in 3.542 to 3.828 ns at slow, a
-skew of 0.286 ns against the 0.3 ns aimed at, and no pin of the tree was over 0.2 ns of slew at
-any corner in either mode (worst 0.190 ns at slow). Every port skew and the clock slew at
+1.2's sign-off it reached the registers and SRAM clock pins in 3.607 to 3.906 ns at slow, a
+skew of 0.2996 ns against the 0.3 ns aimed at (0.286 ns in release 1.1), and no pin of the tree
+was over 0.2 ns of slew at any corner in either mode (worst 0.191 ns at slow). Every port skew and the clock slew at
 typical pass sign-off's clocks check.
 Release 1.0 read 1.034 ns of skew and 109 pins over.
 
@@ -153,15 +160,15 @@ the slow corner.
      - rising edge of the lane's own ``rxN_clk``
      - input delay 4.5 ns max, 1.0 ns min
      - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
-     - setup +0.615 ns at slow on ``rx1_data[2]`` and hold +1.472 ns at fast in release
-       1.1's sign-off (OpenSTA on its database and parasitics)
+     - setup +0.526 ns at slow on ``rx2_data[0]`` and hold +1.515 ns at fast on
+       ``rx2_data[2]`` in release 1.2's sign-off (its timing tables)
    * - ``eg_data``, ``eg_valid``
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +1.408 ns at slow and +1.001 ns at fast, hold +1.390 ns at slow and +2.609 ns at
-       fast in release 1.1's sign-off (OpenSTA on its database and parasitics); setup +1.334 ns at
-       slow and +0.895 ns at fast, hold +1.027 ns at slow and +2.517 ns at fast in release 1.0
+     - setup +1.017 ns at slow and +0.874 ns at fast, hold +1.894 ns at slow and +2.800 ns at
+       fast in release 1.2's sign-off (its timing tables); setup +1.408 ns at slow and +1.001 ns
+       at fast, hold +1.390 ns at slow and +2.609 ns at fast in release 1.1
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
      - input delay 16 ns max, 0 ns min
@@ -345,7 +352,7 @@ the other tester inputs change between 1.0 ns and 10 ns after the edge, and the 
 the outputs with 10 ns of setup and 1.0 ns of hold.
 
 Chain k runs from ``rxN_data[b]`` (N = k / 4, b = k mod 4) to the ``eg_data[k]`` output flop,
-so no functional pin carries a test mux. Each chain holds 393 or 394 flops in release 1.1.
+so no functional pin carries a test mux. Each chain holds 397 or 398 flops in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +414,11 @@ and the RTL. The flow writes each run's chain list with the flops and shift cycl
 chain, and the test program must take its lengths from the list of the delivered layout. That
 list is not among the hand-off views yet.
 
-In release 1.1 the chain check and the 25 MHz shift simulation through all 16 chains passed,
-and hold in the shift mode is met at every corner, worst +0.076 ns at fast. The paths from the
-carrier data pads, where the chains start, to the scan inputs of the chain heads are met with
-the tester timing above. At slow the worst of them has +0.215 ns (``rx3_data[3]``, chain 15).
+In release 1.2 the chain check and the 25 MHz shift simulation through all 16 chains passed on
+the final database, and hold in the shift mode is met at every corner, worst +0.072 ns at fast.
+The paths from the carrier data pads, where the chains start, to the scan inputs of the chain
+heads are met with the tester timing above. At slow the worst of them has +0.230 ns
+(``rx2_data[2]``, chain 10).
 Two points are still open:
 
 - The capture mode has no constraints yet, so capture timing is not verified.

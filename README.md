@@ -9,35 +9,39 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/release_1_1.png)
+![final layout by unit](runs/release_1_2.png)
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is commit 775d388, and the chip is signed off (run record *Release 1.1*). Its
-`make signoff`, in a fresh clone with an empty `build/` at `NUM_CORES=8`, ended:
+Release 1.2 is commit 3a75926, and its layout is signed off (run record *Release 1.2*). It mends
+two faults of the release controller, both at the pins of release 1.1: a carrier whose lag grew
+past its timeout was never tracked again, and a header whose fragment failed its CRC before
+the start held the pointer. The layout was built by `make gds` at `NUM_CORES=8` in a fresh clone
+of a9691c8 with an empty `build/`. The clone was then moved to 3a75926, which changes the bench,
+its reference model and documents but no RTL, constraint or flow script, and the steps that
+`make signoff` runs after `make gds` were run there by hand. The final stage reads `design.json`,
+which gained the two bench runs, so `make signoff` itself would have run the ECO again. The
+sign-off run ended:
 
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every own check passed too: floorplan, scan structure and shift, clock report, kept corner on the
-database and the GDS, current density and the four-state reset simulation. `signoff run
---release` on the same database ended `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`. It does not judge the utilization of the L, which only the
-project's floorplan check measures. A DRC run with the kit's extra rules on the release GDS
-found no marker. The picture, the figures below and runs/signoff.csv come from this run, whose
-final database is the same file as in the make signoffs of 38c6ec4, d2da2eb and b1b12ad.
+Every own check passed on the final database: floorplan, scan structure and shift, scan case,
+clock report, kept corner on the database and the GDS, current density and the four-state reset
+simulation. The picture, the figures below and runs/signoff.csv come from this run. clk's skew
+at slow meets its target with no margin (0.2996 ns against 0.3 ns). `signoff run --release` was
+not run on this layout. No ECO script or metal patch belonged to release 1.1's layout alone,
+so nothing moved out of the build.
 
-The default build makes this layout, the base outline. The narrow outline's scripts came after
-775d388, and a CI run of 7b4b1f9 rebuilt the default floorplan and placed databases byte for byte
-as in the release run. One item stands in signoff/pending: utilization at placement, 45.7% of
-the free L against 52%, after three outline attempts. The fourth, the narrow outline (`make
-OUTLINE=narrow`), turns the metadata SRAM onto row 2's east end and shrinks the die by 3.1%.
-It reached 52.5% at placement with no overflow and the base run's setup at global route (run
-record *Narrow outline*). Its first `make signoff`, of b73168a from an
-empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_valid` to the egress, and
-22 pins over the slew limit on nets that detailed routing took four to eleven times their span.
-Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27 checks passed.
-The clock report read clk's skew at slow as 0.365 ns, over the 0.3 ns target.
-Release 1.1 stays the released layout and the default build.
+The default build makes this layout, the base outline. One item stands in signoff/pending:
+utilization at placement, 46.2% of the free L against 52%, after three outline attempts. The
+fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east
+end and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base
+run's setup at global route (run record *Narrow outline*). Its first `make signoff`, of b73168a
+from an empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_valid` to the
+egress, and 22 pins over the slew limit on nets that detailed routing took four to eleven times
+their span. Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27
+checks passed. The clock report read clk's skew at slow as 0.365 ns, over the 0.3 ns target.
+It has not been built with release 1.2's RTL.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -46,28 +50,28 @@ Release 1.1 stays the released layout and the default build.
 | egress drain rate | one fragment per 32 core cycles | missed, one record per 33 cycles, since the status word follows the 32 payload words on the same 16-bit port | bench, the back-to-back check after every run (`check_back_to_back`), which fails a ready record that does not start in the cycle after the previous status word; no run prints a figure |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
-| bench runs | all pass | all 20 bench items on RTL and all 24 gate-simulation items pass | sign-off bench, gatesim |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.535 ns (the crossbar's `bus_bank[3]` to channel 0's bus clock gates at slow) | sign-off slack |
-| hold at fast | met | met in both modes at every corner; worst +0.108 ns at fast, +0.076 ns in shift at fast | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +1.001 ns (`eg_data[6]` at fast), worst hold +1.390 ns (`eg_data[7]` at slow) | sign-off slack; figures from OpenSTA on its database |
+| bench runs | all pass | all 20 bench items on RTL (12 runs, two of which also run the tests `late_lag` and `crc_start`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | sign-off coverage, in CI |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.168 ns on `irq` (register to pin in one period), +0.625 ns inside the core (the crossbar's `bus_bank[0]` to channel 1's bus clock gates) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.106 ns at fast, +0.072 ns in shift at fast | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +0.874 ns (`eg_data[13]` at fast), worst hold of slow and fast +1.894 ns (`eg_data[10]` at slow) | sign-off slack and its timing tables |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
-| skew of clk at slow | within 0.3 ns | 0.286 ns over 5,563 registers and SRAM clock pins (insertion 3.542 to 3.828 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.190 ns of 14,382 tree pins at slow | `make clock-report` |
+| skew of clk at slow | within 0.3 ns | 0.2996 ns over 5,627 registers and 9 SRAM clock pins (insertion 3.607 to 3.906 ns), no margin | `make clock-report` (five decimals from the same script) |
+| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.191 ns of 16,067 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 45.7% at placement (CI of 7b4b1f9, the release run's placed database), 55.5% on the release database; the floorplan check takes the core less the union of the corner and the SRAM halos (46.2% and 56.0% as it counted before) | pending at placement |
+| utilization of the free L | 52% | 46.2% at placement (CI of 3a75926, the same placed database as the release run's), 56.3% on the release database; the floorplan check takes the core less the union of the corner and the SRAM halos | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.25% on VDD, 0.40% on VSS (4.78 mV) | sign-off ir |
-| DC electromigration | none | none, worst 21.8% of the limit (a Metal1 rail) | `make current-density` |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.28% on VDD, 0.43% on VSS (5.21 mV) | sign-off ir |
+| DC electromigration | none | none, worst 25.9% of the limit (a Metal1 rail) | `make current-density` |
 | DRC, LVS | clean | clean, the corner filled, the kit's extra rules included; LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
-| cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 31,994 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
-| scan | 16 chains, full scan | 16 chains of 393 and 394 flops, shift simulation passes | `make scan-check scan-sim` |
-| power on the workload | - | 87.0 mW | sign-off power |
+| cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 32,146 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
+| scan | 16 chains, full scan | 16 chains of 397 and 398 flops (6,366) on the final database, shift simulation passes | `make scan-check scan-sim` in `make signoff` |
+| power on the workload | - | 89.7 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
@@ -75,6 +79,23 @@ runs/worst_paths_*.txt. The hand-off views (`make handoff`) were built from this
 database and sign-off parasitics after it, and `make handoff-check` read them back with no
 failure: OpenSTA on the views matched sign-off's setup and hold in both modes at every corner,
 and the LEF, Liberty and GDS checks passed.
+
+## From release 1.1 to release 1.2
+
+- A late refusal while the carrier's head is behind P makes the carrier's skew unmeasured, so its
+  timeout is C until it is measured again (design review C1, bench `late_lag`). A copy sent
+  again behind the carrier's own head keeps the skew (U4).
+- A failed CRC, or a soft reset that drops the claim, before the start takes P and the highest
+  number again from the stored fragments and the held claims, one member a cycle. The start
+  counts a carrier by a fragment marked present and waits while a lane holds the slot at P
+  (C2, bench `crc_start`, message model findings `FIX_FAILED_START` and `FIX_START_HELD`).
+- The RTL adds 522 cells in synthesis. The layout keeps the base outline. Against release 1.1,
+  setup at slow moved from +0.535 ns to +0.168 ns (now on `irq`), hold in shift from +0.076 to
+  +0.072 ns, clk's skew at slow from 0.286 to 0.2996 ns, utilization at placement from 45.7% to
+  46.2%, power from 87.0 to 89.7 mW and the IR drop on VSS from 0.40% to 0.43%.
+- `make signoff` runs the scan chain check and the shift simulation on the final database.
+- The interface and integration notes were corrected where they were false of the design or
+  left a rule to guess, and the egress drain rate is listed as a miss.
 
 ## From release 1.0 to release 1.1
 
@@ -133,7 +154,8 @@ attempts and the release controller's home*).
 
 The RTL is frozen at commit 5b3d77c. Later RTL changes need a reason from a report, a review or
 a failing test: the release loop's presence window and late clear, the claim check's read in the
-pick cycle (design review S20) and the forward restart (S5). The outline is derived from the
+pick cycle (design review S20), the forward restart (S5), and in release 1.2 the late refusal's
+return to timeout C and the undo of a failed start (C1, C2). The outline is derived from the
 array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 2422 um; the
 narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um).
 
