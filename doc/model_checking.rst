@@ -91,12 +91,12 @@ its first claims (about 17 steps).
      - everything except fragments more than W behind or ahead of the base (no return to unset)
      - whole state space
      - 2 440 556
-     - 70 s
+     - 71 s
    * - ``messages_restart``
      - return to unset, without lane soft reset and without the drain check
      - 30 steps
-     - 7 352 301
-     - 76 s
+     - 7 042 473
+     - 85 s
 
 Pipeline model
 --------------
@@ -181,7 +181,7 @@ steps (50 clock cycles, four steps a cycle). Every counterexample found lies wit
 In the start-up run new headers run on until each carrier has had a fragment marked present,
 so the run reaches about 8.5 million states within its depth and needs four threads to finish
 in time. The other runs use two. Times are from the runs of the present models, which took
-7 min 46 s in all. ``make model-findings`` took 4 min 16 s and reproduced all eight findings
+about 8 min in all. ``make model-findings`` took 4 min 25 s and reproduced all eight findings
 below. A bounded search with more than one thread does not repeat its state count exactly from
 run to run.
 

@@ -224,6 +224,20 @@ begin
   placed[l] := false;
 end;
 
+-- An accepted fragment that fails its CRC, or that a soft reset drops, makes an undo due before
+-- the start.
+procedure fail_claim(l: lane_t);
+begin
+  if lane[l].phase = STORING & !claim[l].stale then
+    if placed[l] then
+      failed_pointer := true;
+    end;
+    if FIX_FAILED_START & !started then
+      undo_pending := true;
+    end;
+  end;
+end;
+
 procedure discard(l: lane_t);
 begin
   if lane[l].phase = STORING then
@@ -435,33 +449,18 @@ ruleset l: lane_t do
     lane[l].phase = STORING | lane[l].phase = REFUSED
   ==>
   begin
-    if lane[l].phase = STORING & !claim[l].stale then
-      if placed[l] then
-        failed_pointer := true;
-      end;
-      if FIX_FAILED_START & !started then
-        undo_pending := true;
-      end;
-    end;
+    fail_claim(l);
     discard(l);
     lane_idle(l);
   end;
 endruleset;
 
--- A soft reset that drops an accepted claim before the start undoes it as a failed CRC does.
 ruleset l: lane_t do
   rule "lane soft reset"
     SOFT_RESET & !quiet & (lane[l].phase != IDLE | head[l].ahead)
   ==>
   begin
-    if lane[l].phase = STORING & !claim[l].stale then
-      if placed[l] then
-        failed_pointer := true;
-      end;
-      if FIX_FAILED_START & !started then
-        undo_pending := true;
-      end;
-    end;
+    fail_claim(l);
     discard(l);
     lane_idle(l);
     head[l].ahead := false;
