@@ -184,6 +184,21 @@ bond-diagram`` wrote doc/pads.rst and the bond diagram again from this run's pad
 pins in pad order, no two wires crossing, longest wire 4,584 um at pin 44, as in release 1.1,
 since the die and the ring are unchanged.
 
+Release run
+-----------
+
+``signoff run --release`` on the same database, in the same clone at e560b4f (records and
+documents only since 3a75926) with a folder of its own, printed::
+
+    PASS  drc          3 of 3 items passed, 1811 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC left the kit's extra rules out, since this is a release of over 10,000 cells, and ran
+591 rules and the density rules. ``record`` held the figures to the runs/signoff.csv that the
+sign-off run wrote. It read the pending list only in ``lock``, so it says nothing about
+utilization, which stays pending at 46.2% at placement.
+
 Not run
 -------
 

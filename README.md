@@ -28,9 +28,11 @@ sign-off run ended:
 Every own check passed on the final database: floorplan, scan structure and shift, scan case,
 clock report, kept corner on the database and the GDS, current density and the four-state reset
 simulation. The picture, the figures below and runs/signoff.csv come from this run. clk's skew
-at slow meets its target with no margin (0.2996 ns against 0.3 ns). `signoff run --release` was
-not run on this layout. No ECO script or metal patch belonged to release 1.1's layout alone,
-so nothing moved out of the build.
+at slow meets its target with no margin (0.2996 ns against 0.3 ns). `signoff run --release` on
+the same database, at e560b4f with its own folder, ended `SIGNOFF PASS crowbar_rsq: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`. It does not judge the utilization of the L,
+which only the project's floorplan check measures. No ECO script or metal patch belonged to
+release 1.1's layout alone, so nothing moved out of the build.
 
 The default build makes this layout, the base outline. One item stands in signoff/pending:
 utilization at placement, 46.2% of the free L against 52%, after three outline attempts. The
