@@ -83,11 +83,10 @@ drop, and the die area of 8,433,404 um² meets its goal. The project's clock rep
 scan, kept corner, current density and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
 with 26 checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.168 ns on the
-``irq`` output, whose path from register to pin is held to one period, and by 0.625 ns inside the
-core, on the crossbar's bank select into channel 1's bus clock gates. Hold is met by 0.106 ns at
-fast in the functional mode and by 0.072 ns at fast in the shift mode. In release 1.0 setup missed by
-1.589 ns.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.168 ns on the ``irq``
+output, whose path from register to pin is held to one period, and by 0.625 ns inside the core, on
+the crossbar's bank select into channel 1's bus clock gates. Hold is met by 0.106 ns at fast in the
+functional mode and by 0.072 ns at fast in the shift mode. In release 1.0 setup missed by 1.589 ns.
 
 The hand-off views were built from release 1.2's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
@@ -136,11 +135,10 @@ The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In release
-1.2's sign-off it reached the registers and SRAM clock pins in 3.607 to 3.906 ns at slow, a
-skew of 0.2996 ns against the 0.3 ns aimed at (0.286 ns in release 1.1), and no pin of the tree
-was over 0.2 ns of slew at any corner in either mode (worst 0.191 ns at slow). Every port skew and the clock slew at
-typical pass sign-off's clocks check.
-Release 1.0 read 1.034 ns of skew and 109 pins over.
+1.2's sign-off it reached the registers and SRAM clock pins in 3.607 to 3.906 ns at slow, a skew of
+0.2996 ns against the 0.3 ns aimed at (0.286 ns in release 1.1), and no pin of the tree was over
+0.2 ns of slew at any corner in either mode (worst 0.191 ns at slow). Every port skew and the clock
+slew at typical pass sign-off's clocks check. Release 1.0 read 1.034 ns of skew and 109 pins over.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~

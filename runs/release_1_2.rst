@@ -15,9 +15,10 @@ out again in the base outline:
   the C-sample start (399 of 399 in the first round of ``crc_start`` on the old RTL).
 - ``make signoff`` runs the scan chain check and the shift simulation on the final database.
 
-The RTL adds 522 cells in synthesis (40,382 against 39,860, both counted by the flow's synthesis
-report). The walk of the undo compares one member a cycle, since a parallel tree of the five
-members cost about 1,170. Design review rows C1, C2 and U1 to U9 hold the failing cases, the
+The RTL adds 401 cells in synthesis by sign-off's count (40,224 against 39,823, and 32,146
+logic cells against 31,994 with buffers and ties aside). The walk of the undo compares one
+member a cycle, since a parallel tree of the five members added about 1,170 cells in a trial
+synthesis (the flow's count, against about 520 for the walk). Design review rows C1, C2 and U1 to U9 hold the failing cases, the
 review of the fixes and its findings.
 
 .. figure:: release_1_2.png
@@ -29,7 +30,7 @@ The run
 
 The layout was built by ``make gds`` at ``NUM_CORES=8`` in a fresh clone of a9691c8 with
 ``build/`` linked to an empty folder. Two earlier clones of the RTL's first forms were stopped,
-at clock tree (d6b535f) and after global route (736734a), each when review findings changed the
+at clock tree (d6b535f) and in detailed routing (736734a), each when review findings changed the
 RTL. The stage times were::
 
     synth: done in 30 s
@@ -54,13 +55,13 @@ repair (264).
 The clone was then moved to 3a75926, which adds the bench's two tests, the reference model and
 documents and changes no RTL, constraint or flow script. ``make signoff`` there began the final
 stage again, because ``design.json``, which gained the two bench runs, is one of that stage's
-inputs for the configuration of its extraction. We stopped it after it had extracted the routed database again and copied it to the ECO's
-input, before it wrote a final database, and ran
-the steps that ``make signoff`` runs after ``make gds`` by hand, in the same clone and on the
-same database: ``make power-sources`` (signoff/crowbar_rsq.sources.toml unchanged), ``signoff
-run signoff/crowbar_rsq.toml --record`` and the project's checks with the final database. So
-this is not one ``make signoff`` from an empty build folder, and the final stage was not run
-again at 3a75926.
+inputs for the configuration of its extraction. We stopped it after it had extracted the routed
+database again and copied it to the ECO's input, before it wrote a final database, and ran the
+steps that ``make signoff`` runs after ``make gds`` by hand, in the same clone and on the same
+database: ``make power-sources`` (signoff/crowbar_rsq.sources.toml unchanged), ``signoff run
+signoff/crowbar_rsq.toml --record`` and the project's checks with the final database. So this is
+not one ``make signoff`` from an empty build folder, and the final stage was not run again at
+3a75926.
 
 Verdicts
 --------
@@ -203,7 +204,7 @@ Not run
 -------
 
 A DRC run of the extra-rules variant was not run for this layout, since the plain sign-off
-run's DRC ran the same 863 rules. The final stage was not run again at 3a75926 (see above), so that commit's ``make signoff`` from
-an empty build folder has not been run. No ECO script or metal patch of release 1.1's layout
+run's DRC ran the same 863 rules. The final stage was not run again at 3a75926 (see above), so
+that commit's ``make signoff`` from an empty build folder has not been run. No ECO script or metal patch of release 1.1's layout
 was left out of this build: the flow's ECO stage works on any routed database and ran here as
 it did there.

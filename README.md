@@ -91,7 +91,7 @@ and the LEF, Liberty and GDS checks passed.
   number again from the stored fragments and the held claims, one member a cycle. The start
   counts a carrier by a fragment marked present and waits while a lane holds the slot at P
   (C2, bench `crc_start`, message model findings `FIX_FAILED_START` and `FIX_START_HELD`).
-- The RTL adds 522 cells in synthesis. The layout keeps the base outline. Against release 1.1,
+- The RTL adds 401 cells in synthesis (sign-off's count). The layout keeps the base outline. Against release 1.1,
   setup at slow moved from +0.535 ns to +0.168 ns (now on `irq`), hold in shift from +0.076 to
   +0.072 ns, clk's skew at slow from 0.286 to 0.2996 ns, utilization at placement from 45.7% to
   46.2%, power from 87.0 to 89.7 mW and the IR drop on VSS from 0.40% to 0.43%.
