@@ -163,7 +163,7 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
 
 ## Open items
 
-- Utilization at placement is 45.7% of the free L against 52% (55.5% on the final database) in
+- Utilization at placement is 46.2% of the free L against 52% (56.3% on the final database) in
   the base outline. The array and channel widths set its core, and the die area goal is met.
   The third outline attempt reached 53.5% at placement but missed setup by 1.45 ns at global
   route. The narrow outline, the fourth attempt, is built behind `OUTLINE=narrow`. It reaches
@@ -192,7 +192,8 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
 - The egress drains one record per 33 core cycles against the required one fragment per 32,
   since the status word follows the 32 payload words on the same 16-bit port. Full-load
   throughput is met.
-- Mutants 2, 5, 15, 28, 94 and 102 survive; doc/spec.rst says why each is not seen at the pins.
+- Mutants 2, 5, 15, 28, 94 and 102 survive. *CROWBAR-RSQ specification*, section Verification,
+  says why each is not seen at the pins.
 - A window that only a soft-reset carrier had passed waits for the next delivery on any
   carrier (design review S21); the interface note states the wait.
 - The model finding `FIX_FAIL_DRAIN` is not reproduced reliably by `make model-findings`
