@@ -89,7 +89,7 @@ on the final database for the first time::
 
 CI of 3a75926, a fresh clone with an empty home folder, passed (its placed database reads the
 same 46.2% of the free L). CI of 572a8d7, which adds records and the message model's shared
-procedure, passed its lock, design, bench, coverage and mutant checks (86.7% and 90%).
+procedure, passed in 1,214 s beside the release run.
 
 Both scan checks also failed, as they must, on the final database of main's release 1.1 layout
 with one flop skipped by ``tests/scan/break_chain.tcl``, which now follows hold repair's buffers
