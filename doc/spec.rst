@@ -1358,7 +1358,8 @@ measured 99.5% of lines and 99.1% of branches. Six survivors are understood:
   window lacks the word of P. The start waits until the window holds the words of P and
   P + 1, and ``present`` is loaded from the window in every cycle that it holds the word of P,
   so no release sees the wrong value. Only the presence-at-P assertion does, and the mutant
-  runs do not carry it (this mutant breaks it after the first header and survived).
+  runs do not carry it (by the reasoning above this mutant breaks it after the first header,
+  and it survived).
 - The metadata arbiter's order among lanes that request in one cycle never reaches a pin.
 - A stale claim of lane 2 needs a second return to unset within one fragment time of the
   first, which the reference model does not judge.

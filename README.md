@@ -34,7 +34,8 @@ not applicable: frozen, rebuilt, levels, faults`. It does not judge the utilizat
 which only the project's floorplan check measures. No ECO script or metal patch belonged to
 release 1.1's layout alone, so nothing moved out of the build.
 
-The default build makes this layout, the base outline. One item stands in signoff/pending:
+The default build makes this layout, the base outline. Two items stand in signoff/pending:
+the egress drain rate (one record per 33 core cycles against one fragment per 32), and
 utilization at placement, 46.2% of the free L against 52%, after three outline attempts. The
 fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east
 end and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base
@@ -49,7 +50,7 @@ It has not been built with release 1.2's RTL.
 |---|---|---|---|
 | drops at full load, one carrier lagging 80% of the window | 0 | 0 | bench, `FIGURE full_load_drops` |
 | full-load throughput | 100% | 100% | bench, `FIGURE full_load_throughput_pct` |
-| egress drain rate | one fragment per 32 core cycles | missed, one record per 33 cycles, since the status word follows the 32 payload words on the same 16-bit port | bench, the back-to-back check after every run (`check_back_to_back`), which fails a ready record that does not start in the cycle after the previous status word; no run prints a figure |
+| egress drain rate | one fragment per 32 core cycles | missed, one record per 33 cycles, since the status word follows the 32 payload words on the same 16-bit port | bench, the back-to-back check after every run (`check_back_to_back`), which fails a ready record that does not start in the cycle after the previous status word; no run prints a figure; pending |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
 | bench runs | all pass | all 20 bench items on RTL (12 runs, two of which also run the tests `late_lag` and `crc_start`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
