@@ -34,8 +34,9 @@ has the same RTL and flow, and the sign-off steps of ``make signoff`` ran at 3a7
 PASS with 29 checks, every project check passed, and the scan checks now read the final
 database. Setup at slow is met by 0.168 ns and clk's skew at slow by 0.4 ps (0.2996 ns).
 ``signoff run --release`` on the same database ended SIGNOFF PASS with 30 checks.
-Utilization at placement stays pending at 46.2% of the free L, and the egress drain rate of one record per 33 cycles is listed pending as a miss. The run record *Release 1.2*
-gives every target with its figure.
+Utilization at placement stays pending at 46.2% of the free L, and the egress drain rate of one
+record per 33 cycles is listed pending as a miss. The run record *Release 1.2* gives every
+target with its figure.
 
 After release 1.1 the narrow outline, built with ``make OUTLINE=narrow``, turns the metadata
 SRAM onto row 2's east end so that the die is 3.1% smaller and the cells fill 52.5% of the free

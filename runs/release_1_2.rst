@@ -207,6 +207,13 @@ utilization, which stays pending at 46.2% at placement.
 Not run
 -------
 
+After the sign-off run the two rounds of ``crc_start`` that begin with a good start and a
+misread header were put into one task of the bench, with the same stimulus. ``make bench``
+passed again (20 of 20), but the coverage and mutant checks were not run again on that bench
+outside CI. The bench does not run the issue's second lag case, a carrier measured at a lag of
+one sample whose lag then grows to 80% of the window; ``late_lag`` covers the step to a lag of
+10,000 cycles after a skew measured at 0.
+
 A DRC run of the extra-rules variant was not run for this layout, since the plain sign-off
 run's DRC ran the same 863 rules. The final stage was not run again at 3a75926 (see above), so
 that commit's ``make signoff`` from an empty build folder has not been run. No ECO script or metal patch of release 1.1's layout
