@@ -475,7 +475,8 @@ Murphi models that ``make model`` runs.
      - A late refusal while the carrier's head is behind P makes its skew unmeasured, so its
        timeout is C until its next fragment is stored and measured.
      - bench ``late_lag`` (in the ``window_edges`` run): 50 of carrier 2's fragments late,
-       SKEW2 unmeasured after the first and measured at 8 to 10 samples one clamp later
+       SKEW2 unmeasured after the first and measured at 8 to 10 samples one clamp later; a
+       lag that grows from one sample to 80% of the window is not run
    * - C2
      - The first header after ``rst_n`` reads S - D (D from W + 100 to 20,000) and its CRC
        fails. P stays at S - D, and every good header of the stream at S is refused as an

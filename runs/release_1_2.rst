@@ -210,7 +210,7 @@ Not run
 After the sign-off run the two rounds of ``crc_start`` that begin with a good start and a
 misread header were put into one task of the bench, with the same stimulus. ``make bench``
 passed again (20 of 20), but the coverage and mutant checks were not run again on that bench
-outside CI. The bench does not run the issue's second lag case, a carrier measured at a lag of
+outside CI. The bench does not run a second lag case of the same fault, a carrier measured at a lag of
 one sample whose lag then grows to 80% of the window; ``late_lag`` covers the step to a lag of
 10,000 cycles after a skew measured at 0.
 
