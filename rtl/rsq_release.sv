@@ -748,7 +748,7 @@ module rsq_release #(
   assign advance = release_slot || skip;
 
   always_comb begin
-    if (restart) begin
+    if (restart || (undo && !undo_low.valid)) begin
       pointer_hold = '0;
     end else if (pointer_first || pointer_lower) begin
       pointer_hold = stage_seq;
@@ -763,7 +763,7 @@ module rsq_release #(
   assign pointer_plus_two = pointer_plus_one + 16'd1;
 
   always_comb begin
-    if (restart) begin
+    if (restart || (undo && !undo_low.valid)) begin
       pointer_plus_one_hold = 16'd1;
     end else if (pointer_first || pointer_lower) begin
       pointer_plus_one_hold = stage_seq + 16'd1;
