@@ -89,12 +89,18 @@ route: route_global
 # adds to the GDS instead. The supply feed points are not an input, because make power-sources
 # writes them from the final layout. As an input they made the ECO run again in the checks that
 # follow make signoff.
+# The extraction reads design.json, but not its bench, specification, model, goal or lineage, so
+# the stage hashes a copy without them. A bench change then leaves the routed ECO as it is.
 ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
+DESIGN_LAYOUT = $(FLOW_WORK)/design_layout.json
 
 final: route
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  [design.pop(key) for key in ("bench", "spec", "model", "goal", "lineage")]; \
+	  print(json.dumps(design, indent=1, sort_keys=True))' $(ROOT)/design.json > $(DESIGN_LAYOUT)
 	@$(call LATER_STAGE,6_final.odb) $(ROOT)/flow/route.mk \
 	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
-	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml $(ROOT)/design.json \
+	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml $(DESIGN_LAYOUT) \
 	  -- $(SHELL) -ec 'NET_NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
 	      $(FLOW_SCRIPTS)/net_names.tcl; \
 	    signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
