@@ -238,8 +238,8 @@ neither rule holds and P waits at its absent slot, and the slots that the reset 
 delivered beyond it stay in the window, until some carrier delivers a fragment ahead of P.
 Timeouts alone never move P there, since silence never makes a carrier overdue. The reset
 carrier's skew is unmeasured and its timeout is C, so while it stays silent the slot is lost
-once another carrier has passed it and C samples have gone by since the leading head, the
-reset carrier's own included, first passed it.
+at the first time when another carrier has passed it and a carrier's head, the reset
+carrier's own before its reset included, stood ahead of it C samples earlier.
 
 Skew and timeout
 ~~~~~~~~~~~~~~~~
