@@ -82,7 +82,7 @@
       "+test=idle_lag",
       "+test=ready",
       "+test=resets_midfragment",
-      "+test=rst_midtraffic,crc_start",
+      "+test=rst_midtraffic,crc_start,pointer_unset",
       "+test=spi",
       "+test=window_edges,late_lag",
       "+test=reset_min",
