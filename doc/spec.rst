@@ -292,8 +292,8 @@ P. A claim check, a presence set or another failure restarts the walk and holds 
 result in that cycle, so the members cannot change under it. A return to unset clears the
 stored range and a due undo. After the fifth member P becomes
 the lowest member and ``highest`` the highest one, and ``present`` is loaded with 1 when the
-lowest is the stored range's. With no member left the pointer is unset and the start count
-cleared. Until the window holds the new word of P, ``present`` keeps its value with the
+lowest is the stored range's. With no member left the pointer is unset, P and P + 1 are
+loaded with 0 and 1 as on a return to unset, and the start count is cleared. Until the window holds the new word of P, ``present`` keeps its value with the
 bitmap write applied.
 
 The start is registered only in a cycle in which no claim sets or lowers P, no undo is due
