@@ -9,7 +9,8 @@ S10 to S19 in the release loop with the presence window and the late clear, S20 
 timing of the claim check, S21 from the message model's drain check, P1 to P5 from the
 review of row 3's move to the core's north edge, N1 to N3 from the review of the narrow
 outline, which turns the metadata SRAM onto row 2's east end, C1 and C2 from failing cases at
-the pins after release 1.1, and U1 to U9 from the review of their fixes.
+the pins after release 1.1, U1 to U9 from the review of their fixes, and C3 from a failing
+case at the registers after release 1.2.
 
 Bench runs are named by their ``+test`` value. The message and pipeline models are the
 Murphi models that ``make model`` runs.
@@ -488,6 +489,15 @@ Murphi models that ``make model`` runs.
      - bench ``crc_start`` (in the ``rst_midtraffic`` run): a bad first header, a failed
        lowering and a failed raising header, 3 good fragments refused after the bad first
        header; message model, findings ``FIX_FAILED_START`` and ``FIX_START_HELD``
+   * - C3
+     - The only accepted header after ``rst_n`` (0x0210) fails its CRC, is cut after its
+       header or is dropped by its lane's soft reset. P is unset again and ``STATUS`` bit 0
+       reads 0, but ``POINTER`` reads 0x0210, not 0.
+     - low
+     - The undo with no member left loads P with 0 and P + 1 with 1, as a return to unset
+       does.
+     - bench ``pointer_unset`` (in the ``rst_midtraffic`` run), all three cases at 0x0210 and
+       at a random number and carrier
    * - U1
      - One carrier is silent after ``rst_n`` and another lags by 0.8 W. The lagging header
        lowers P, the start waits C samples, and from about 7,400 cycles on the leading

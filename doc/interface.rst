@@ -191,12 +191,12 @@ number. Until releases start, a header behind P is not refused as late if it lie
 W behind the highest accepted sequence number, and if it is accepted P is lowered to it.
 Other headers follow the table above with the base at P.
 
-Headers are checked before their CRC is known. When an accepted fragment fails its CRC, or
-its lane's soft reset drops it, before releases start, P and the highest accepted number are
-taken again from the accepted fragments that are left, both those stored and those still
-arriving: P becomes the lowest of their sequence numbers and the highest the highest of
-them. With none left, P is unset again. A bit error in a header therefore costs only that
-fragment and the fragments refused while it was held.
+Headers are checked before their CRC is known. When an accepted fragment fails its CRC, is
+abandoned or is dropped by its lane's soft reset, before releases start, P and the highest
+accepted number are taken again from the accepted fragments that are left, both those stored
+and those still arriving: P becomes the lowest of their sequence numbers and the highest the
+highest of them. With none left, P is unset again. A bit error in a header therefore costs
+only that fragment and the fragments refused while it was held.
 
 Releases start once a fragment of every carrier has been marked present, or C samples after
 the pointer was set, counted from the last time it was set while unset. They never start

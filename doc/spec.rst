@@ -1331,8 +1331,8 @@ has these runs. A run that names two tests runs the second after a chip reset.
      - ``eg_ready`` low in mid-record with the window full, then a fall in every word position of a record, and a stall at full load with one carrier lagging by 80% of the window that must not return to unset
    * - ``resets_midfragment``
      - lane soft reset and ``rst_n`` in mid-fragment at full load, relock within the framing bound
-   * - ``rst_midtraffic,crc_start``
-     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart, then headers that fail their CRC before the start: a first header between W + 100 and 20,000 behind the good stream at full load, after which only the fragments refused while it was held may be lost, a header that lowers P and one that raises the highest number, neither of which may change P, the loss count or the acceptance of a later header
+   * - ``rst_midtraffic,crc_start,pointer_unset``
+     - ``rst_n`` at an arbitrary sequence number in mid-traffic, a start with one carrier lagging, and a skew scan restarted by the first sample after ``rst_n`` while the two leading heads are one slot apart, then headers that fail their CRC before the start: a first header between W + 100 and 20,000 behind the good stream at full load, after which only the fragments refused while it was held may be lost, a header that lowers P and one that raises the highest number, neither of which may change P, the loss count or the acceptance of a later header, then the only accepted header taken back by a failed CRC, a cut after 20 to 140 nibbles and its lane's soft reset about 70 nibbles in, after each of which ``STATUS`` bit 0 must read 0 and ``POINTER`` 0, and a short stream from the same number must be delivered
    * - ``spi``
      - first frame after ``rst_n``, reset values, read-back, clear rules, ``LOST_HIGH`` read before any read of ``LOST_LOW``, an access in the first cycle after each reset
    * - ``window_edges,late_lag``
