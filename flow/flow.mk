@@ -91,7 +91,10 @@ route: route_global
 # follow make signoff.
 # The extraction reads design.json, but not its bench, specification, model, goal or lineage, so
 # the stage hashes a copy without them. A bench change then leaves the routed ECO as it is.
+# A second round, the hook of the final report, repairs again on sign-off's extraction of the
+# first round's database.
 ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
+ECO_FINAL_PARASITICS = $(FLOW_WORK)/fill_parasitics
 DESIGN_LAYOUT = $(FLOW_WORK)/design_layout.json
 
 final: route
@@ -99,13 +102,17 @@ final: route
 	  [design.pop(key) for key in ("bench", "spec", "model", "goal", "lineage")]; \
 	  print(json.dumps(design, indent=1, sort_keys=True))' $(ROOT)/design.json > $(DESIGN_LAYOUT)
 	@$(call LATER_STAGE,6_final.odb) $(ROOT)/flow/route.mk \
-	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
+	  $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_final.tcl \
+	  $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/net_names.tcl \
 	  $(ROOT)/signoff/crowbar_rsq.toml $(ROOT)/signoff/crowbar_rsq.limits.toml $(DESIGN_LAYOUT) \
 	  -- $(SHELL) -ec 'NET_NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
 	      $(FLOW_SCRIPTS)/net_names.tcl; \
 	    signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
 	      -D odb=$(FLOW_RESULTS)/5_route.odb --out $(ECO_PARASITICS) -j $(NUM_CORES); \
-	    ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report'
+	    ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) do-6_1_fill do-6_1_fill.sdc; \
+	    signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
+	      -D odb=$(FLOW_RESULTS)/6_1_fill.odb --out $(ECO_FINAL_PARASITICS) -j $(NUM_CORES); \
+	    ECO_FINAL_SPEF_DIR=$(ECO_FINAL_PARASITICS)/parasitics $(ORFS) do-6_final.sdc do-6_report'
 
 # The kit's seal ring and metal fill are added to the streamed layout in its top cell. The kit's
 # Activ and poly fill runs for over half an hour on a die of this size, so an own tiled fill of
