@@ -92,7 +92,7 @@ route: route_global
 # The extraction reads design.json, but not its bench, specification, model, goal or lineage, so
 # the stage hashes a copy without them. A bench change then leaves the routed ECO as it is.
 # A second round, the hook of the final report, repairs again on sign-off's extraction of the
-# first round's database.
+# first round's database. The hook is set here, not in route.mk, which the routing stages read.
 ECO_PARASITICS = $(FLOW_WORK)/route_parasitics
 ECO_FINAL_PARASITICS = $(FLOW_WORK)/fill_parasitics
 DESIGN_LAYOUT = $(FLOW_WORK)/design_layout.json
@@ -112,7 +112,8 @@ final: route
 	    ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics $(ORFS) do-6_1_fill do-6_1_fill.sdc; \
 	    signoff run signoff/crowbar_rsq.toml --only parasitics -D results=$(FLOW_RESULTS) \
 	      -D odb=$(FLOW_RESULTS)/6_1_fill.odb --out $(ECO_FINAL_PARASITICS) -j $(NUM_CORES); \
-	    ECO_FINAL_SPEF_DIR=$(ECO_FINAL_PARASITICS)/parasitics $(ORFS) do-6_final.sdc do-6_report'
+	    PRE_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/eco_final.tcl ECO_FINAL_SPEF_DIR=$(ECO_FINAL_PARASITICS)/parasitics \
+	      $(ORFS) do-6_final.sdc do-6_report'
 
 # The kit's seal ring and metal fill are added to the streamed layout in its top cell. The kit's
 # Activ and poly fill runs for over half an hour on a die of this size, so an own tiled fill of

@@ -27,6 +27,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Slew, capacitance, setup and hold are repaired once more on sign-off's parasitics of the routed
 # database, and hold in shift mode too, which the flow's constraints leave out.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/eco.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/eco_final.tcl
 # The stock flow drops the fill cell list after routing.
 export ECO_FILL_CELLS = $(FILL_CELLS)
