@@ -27,16 +27,15 @@ with 30 checks. The kit's extra DRC rules found no marker on the release GDS.
 Utilization at placement stays pending at 45.7% of the free L against 52%. The run record
 *Release 1.1* gives every target with its figure.
 
-Release 1.2 is commit 3a75926, and its layout is signed off. The release controller tracks a
-carrier again after a late refusal, and a header whose fragment fails its CRC before the start
-no longer holds the pointer. The layout was built from an empty build folder at a9691c8, which
-has the same RTL and flow, and the sign-off steps of ``make signoff`` ran at 3a75926: SIGNOFF
-PASS with 29 checks, every project check passed, and the scan checks now read the final
-database. Setup at slow is met by 0.168 ns and clk's skew at slow by 0.4 ps (0.2996 ns).
-``signoff run --release`` on the same database ended SIGNOFF PASS with 30 checks.
-Utilization at placement stays pending at 46.2% of the free L, and the egress drain rate of one
-record per 33 cycles is listed pending as a miss. The run record *Release 1.2* gives every
-target with its figure.
+Release 1.3 is commit 58f4006, and its layout is signed off. ``POINTER`` reads 0 while the
+pointer is unset again after the only accepted header of a start was taken back, and the ECO
+stage repairs a second time on sign-off's extraction of its first round's database. The layout
+was built from an empty build folder at ff1c288, whose first sign-off missed setup at slow by
+0.060 ns, and ``make signoff`` of 58f4006 in the same folder ran the final stage again with the
+second round: SIGNOFF PASS with 29 checks, and every project check passed. Setup at slow is met
+by 0.351 ns and clk's skew at slow is 0.183 ns. Utilization at placement stays pending at 46.6%
+of the free L, and the egress drain rate of one record per 33 cycles is listed pending as a
+miss. The run record *Release 1.3* gives every target with its figure.
 
 After release 1.1 the narrow outline, built with ``make OUTLINE=narrow``, turns the metadata
 SRAM onto row 2's east end so that the die is 3.1% smaller and the cells fill 52.5% of the free

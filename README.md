@@ -11,32 +11,30 @@ north-west third is kept free for a later monitor.
 
 ![final layout by unit](runs/release_1_2.png)
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is commit 3a75926, and its layout is signed off (run record *Release 1.2*). It mends
-two faults of the release controller, both at the pins of release 1.1: a carrier whose lag grew
-past its timeout was never tracked again, and a header whose fragment failed its CRC before
-the start held the pointer. The layout was built by `make gds` at `NUM_CORES=8` in a fresh clone
-of a9691c8 with an empty `build/`. The clone was then moved to 3a75926, which changes the bench,
-its reference model and documents but no RTL, constraint or flow script, and the steps that
-`make signoff` runs after `make gds` were run there by hand. The final stage reads `design.json`,
-which gained the two bench runs, so `make signoff` itself would have run the ECO again. The
-sign-off run ended:
+Release 1.3 is commit 58f4006, and its layout is signed off (run record *Release 1.3*). It mends
+a register fault of the release controller: with the only accepted header of a start taken back
+by a failed CRC, a cut or its lane's soft reset, `POINTER` kept that header's number while the
+pointer was unset. `make gds` of ff1c288 ran at `NUM_CORES=8` in a fresh clone with an empty
+`build/`, and that clone's first `make signoff`, at c5f210d, missed setup at slow by 0.060 ns on
+nets that the ECO had routed again. The ECO stage then gained a second round on sign-off's
+extraction of its first round's database. `make signoff` of 58f4006 ran in the same clone: it
+kept synthesis to detailed routing, whose inputs were unchanged (global route ran again with the
+same inputs, since a stopped run had removed its stamp), and ran the final stage, the GDS, the
+sign-off run and the project's checks. The sign-off run ended:
 
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Every own check passed on the final database: floorplan, scan structure and shift, scan case,
 clock report, kept corner on the database and the GDS, current density and the four-state reset
-simulation. The picture, the figures below and runs/signoff.csv come from this run. clk's skew
-at slow meets its target with no margin (0.2996 ns against 0.3 ns). `signoff run --release` on
-the same database, at e560b4f with its own folder, ended `SIGNOFF PASS crowbar_rsq: 30 passed;
-not applicable: frozen, rebuilt, levels, faults`. It does not judge the utilization of the L,
-which only the project's floorplan check measures. No ECO script or metal patch belonged to
-release 1.1's layout alone, so nothing moved out of the build.
+simulation. The picture, the figures below and runs/signoff.csv come from this run. `signoff run --release` has not been run on this database.
+No ECO script or metal patch belonged to release 1.2's layout alone, so nothing moved out of the
+build.
 
 The default build makes this layout, the base outline. Two items stand in signoff/pending:
 the egress drain rate (one record per 33 core cycles against one fragment per 32), and
-utilization at placement, 46.2% of the free L against 52%, after three outline attempts. The
+utilization at placement, 46.6% of the free L against 52%, after three outline attempts. The
 fourth, the narrow outline (`make OUTLINE=narrow`), turns the metadata SRAM onto row 2's east
 end and shrinks the die by 3.1%. It reached 52.5% at placement with no overflow and the base
 run's setup at global route (run record *Narrow outline*). Its first `make signoff`, of b73168a
@@ -44,7 +42,7 @@ from an empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_va
 egress, and 22 pins over the slew limit on nets that detailed routing took four to eleven times
 their span. Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27
 checks passed. The clock report read clk's skew at slow as 0.365 ns, over the 0.3 ns target.
-It has not been built with release 1.2's RTL.
+It has not been built with the RTL of release 1.2 or 1.3, nor with the ECO's second round.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -53,28 +51,28 @@ It has not been built with release 1.2's RTL.
 | egress drain rate | one fragment per 32 core cycles | missed, one record per 33 cycles, since the status word follows the 32 payload words on the same 16-bit port | bench, the back-to-back check after every run (`check_back_to_back`), which fails a ready record that does not start in the cycle after the previous status word; no run prints a figure; pending |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
-| bench runs | all pass | all 20 bench items on RTL (12 runs, two of which also run the tests `late_lag` and `crc_start`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
+| bench runs | all pass | all 20 bench items on RTL (12 runs, two of which also run the tests `late_lag`, `crc_start` and `pointer_unset`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.168 ns on `irq` (register to pin in one period), +0.625 ns inside the core (the crossbar's `bus_bank[0]` to channel 1's bus clock gates) | sign-off slack |
-| hold at fast | met | met in both modes at every corner; worst +0.106 ns at fast, +0.072 ns in shift at fast | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +0.874 ns (`eg_data[13]` at fast), worst hold of slow and fast +1.894 ns (`eg_data[10]` at slow) | sign-off slack and its timing tables |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.351 ns (bank 2's `read_valid` to the egress's data registers), +0.460 ns on `irq` (register to pin in one period) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.096 ns at fast, +0.074 ns in shift at fast | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +1.046 ns (`eg_data[14]` at fast), worst hold of slow and fast +1.353 ns (`eg_data[1]` at slow) | sign-off slack and its timing tables |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
-| skew of clk at slow | within 0.3 ns | 0.2996 ns over 5,627 registers and 9 SRAM clock pins (insertion 3.607 to 3.906 ns), no margin | `make clock-report` (five decimals from the same script) |
-| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.191 ns of 16,067 tree pins at slow | `make clock-report` |
+| skew of clk at slow | within 0.3 ns | 0.183 ns over 5,627 registers and 9 SRAM clock pins (insertion 3.624 to 3.807 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.195 ns of 15,474 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
-| utilization of the free L | 52% | 46.2% at placement (CI of 3a75926, the same placed database as the release run's), 56.3% on the release database; the floorplan check takes the core less the union of the corner and the SRAM halos | pending at placement |
+| utilization of the free L | 52% | 46.6% at placement (the release run's placed database), 56.6% on the release database; the floorplan check takes the core less the union of the corner and the SRAM halos | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.28% on VDD, 0.43% on VSS (5.21 mV) | sign-off ir |
-| DC electromigration | none | none, worst 25.9% of the limit (a Metal1 rail) | `make current-density` |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.28% on VDD, 0.41% on VSS (4.95 mV) | sign-off ir |
+| DC electromigration | none | none, worst 21.9% of the limit (a Metal1 rail) | `make current-density` |
 | DRC, LVS | clean | clean, the corner filled, the kit's extra rules included; LVS 24 of 24 items | sign-off drc, lvs |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
-| cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 32,146 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
+| cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 32,140 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 397 and 398 flops (6,366) on the final database, shift simulation passes | `make scan-check scan-sim` in `make signoff` |
-| power on the workload | - | 89.7 mW | sign-off power |
+| power on the workload | - | 88.9 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
@@ -82,6 +80,22 @@ runs/worst_paths_*.txt. The hand-off views (`make handoff`) were built from this
 database and sign-off parasitics after it, and `make handoff-check` read them back with no
 failure: OpenSTA on the views matched sign-off's setup and hold in both modes at every corner,
 and the LEF, Liberty and GDS checks passed.
+
+## From release 1.2 to release 1.3
+
+- With the only accepted header of a start taken back by a failed CRC, a cut or its lane's soft
+  reset, `POINTER` kept the header's number while the pointer was unset. It now reads 0, as
+  after a return to unset (design review C3, bench `pointer_unset`).
+- The interface states that an abandoned first fragment is taken back as well, and when a slot
+  is lost after a soft reset and a silence longer than C samples.
+- The final stage no longer reads the bench, so a bench change leaves the ECO as it is.
+- The ECO stage runs a second round on sign-off's extraction of its first round's database, which
+  mended the setup miss of the first sign-off run of this release (-0.060 ns at slow, run record
+  *Release 1.3*).
+- The RTL has 6 logic cells fewer in synthesis by sign-off's count (32,140 against 32,146). Against
+  release 1.2, setup at slow moved from +0.168 to +0.351 ns, hold in shift from +0.072 to +0.074
+  ns, clk's skew at slow from 0.2996 to 0.183 ns, utilization at placement from 46.2% to 46.6%,
+  power from 89.7 to 88.9 mW and the IR drop on VSS from 0.43% to 0.41%.
 
 ## From release 1.1 to release 1.2
 
@@ -158,13 +172,14 @@ attempts and the release controller's home*).
 The RTL is frozen at commit 5b3d77c. Later RTL changes need a reason from a report, a review or
 a failing test: the release loop's presence window and late clear, the claim check's read in the
 pick cycle (design review S20), the forward restart (S5), and in release 1.2 the late refusal's
-return to timeout C and the undo of a failed start (C1, C2). The outline is derived from the
+return to timeout C and the undo of a failed start (C1, C2), and in release 1.3 the pointer's
+value after an undo that leaves no member (C3). The outline is derived from the
 array in *CROWBAR-RSQ floorplan* (core 2741.76 um by 1587.60 um, die 3482 um by 2422 um; the
 narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um).
 
 ## Open items
 
-- Utilization at placement is 46.2% of the free L against 52% (56.3% on the final database) in
+- Utilization at placement is 46.6% of the free L against 52% (56.6% on the final database) in
   the base outline. The array and channel widths set its core, and the die area goal is met.
   The third outline attempt reached 53.5% at placement but missed setup by 1.45 ns at global
   route. The narrow outline, the fourth attempt, is built behind `OUTLINE=narrow`. It reaches
@@ -181,11 +196,14 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
   of its own.
 - The north pads' nets must pass row 3. The `clk` and `spi_sclk` pads' buffers stand above row 3
   and drive nets of about 380 and 490 um across it to the trees below.
-- The ECO judges hold on new cells and changed nets from placement estimates, which read nets
-  that go round the SRAM rows up to 2.5 times low. Its first shift pass moves the tester's
-  inputs and scan_en 0.4 ns early, an offset that rests on two runs, and its second pass on the
-  legal places found no violation in this run. The fitted clock RC rests on the final database
-  of one run (33c052c).
+- The ECO's first round judges hold on new cells and changed nets from placement estimates,
+  which read nets that go round the SRAM rows up to 2.5 times low. Its first shift pass moves the
+  tester's inputs and scan_en 0.4 ns early, an offset that rests on two runs. The second round
+  reads sign-off's extraction of the first round's routes, but judges the few nets that it
+  changes itself from estimates again. The fitted clock RC rests on the final database of one
+  run (33c052c).
+- The duplicates tool finds one pair in the ECO scripts: the seven lines that legalize the
+  changed cells and estimate their nets stand in both rounds.
 - With one carrier silent after `rst_n` and another lagging, releases start only after C
   samples, about the window's time at full load, so the leading carriers' fragments are
   refused as overruns before the start (design review U1). With all four carriers delivering
@@ -231,7 +249,7 @@ not run.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan chain checks |
 | `make signoff` | every result from a clean checkout to sealed and filled GDS, the supply feed points, the whole `signoff run` and the project's own checks (hours, outside CI) |
-| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on sign-off's parasitics of the routed database, seal ring, the kit's metal fill and the own Activ, GatPoly and Metal2 gap fill into build/crowbar_rsq/results |
+| `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, the ECO on sign-off's parasitics of the routed database and its second round on sign-off's parasitics of the first round's database, seal ring, the kit's metal fill and the own Activ, GatPoly and Metal2 gap fill into build/crowbar_rsq/results |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and a manifest into build/handoff; the SPEF is sign-off's parasitics of each corner |
 | `make handoff-check` | the views read back: OpenSTA against sign-off's slack within 10 ps, LEF and Liberty pins in OpenROAD, top cell and seal ring in KLayout |
 | `make scan-check scan-sim` | scan chain structure and a 25 MHz shift simulation through all sixteen chains |
