@@ -9,7 +9,7 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/release_1_2.png)
+![final layout by unit](runs/release_1_3.png)
 
 ## Status: release 1.3
 
