@@ -133,7 +133,9 @@ four-state reset simulation::
     clock-path slew  15474 pins  worst  0.195 ns  limit 0.200 ns  over 0
 
 The floorplan check on the placed database of the first run, which this run kept, read 46.6% of
-the free L (695,937 um² of cells), so utilization at placement stays pending.
+the free L (695,937 um² of cells), so utilization at placement stays pending. CI of c5f210d, a
+fresh clone with an empty home folder, passed in 28 minutes beside these runs, and its placed
+database is byte-identical to this one.
 
 Targets
 -------
