@@ -225,6 +225,22 @@ closed seal ring on every metal. The manifest names commit 58f4006 and the datab
 again from this run's pad ring: 80 bonded pins in pad order, no two wires crossing, longest wire
 4,584 um at pin 44, as in release 1.2.
 
+Release run
+-----------
+
+``signoff run --release`` on the same database, in the same clone at 58f4006 with a folder of its
+own and ``-j 6``, beside CI and the hand-off checks, printed::
+
+    PASS  mutants      2 of 2 items passed, 4214 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC left the kit's extra rules out, since this is a release of over 10,000 cells, while the
+DRC of the ``make signoff`` run included them. ``record`` held the figures to the runs/signoff.csv
+that the sign-off run wrote. The release run
+reads the pending list only in ``lock``, so it says nothing about utilization, which stays
+pending at 46.6% at placement.
+
 Not run
 -------
 
@@ -232,6 +248,6 @@ The first run's sign-off was stopped after its slack check failed, so its DRC, L
 gate simulation, mutant, power, IR and clock checks and the project's checks did not run on
 that database. No single ``make signoff`` from an empty build folder was run at 58f4006: the
 routing stages were kept from ff1c288 by their stamps. CI runs the flow from an empty folder
-through global placement. ``signoff run --release`` was not run on this database. The lag-growth bench case named in release 1.2's record (a carrier
+through global placement. The lag-growth bench case named in release 1.2's record (a carrier
 measured at a lag of one sample whose lag then grows to 80% of the window) is still not run. No
 ECO script or metal patch of release 1.2's layout was left out of this build.

@@ -28,7 +28,11 @@ sign-off run and the project's checks. The sign-off run ended:
 
 Every own check passed on the final database: floorplan, scan structure and shift, scan case,
 clock report, kept corner on the database and the GDS, current density and the four-state reset
-simulation. The picture, the figures below and runs/signoff.csv come from this run. `signoff run --release` has not been run on this database.
+simulation. The picture, the figures below and runs/signoff.csv come from this run. `signoff run --release` on the
+same database, in the same clone at 58f4006 with its own folder, ended `SIGNOFF PASS crowbar_rsq:
+30 passed; not applicable: frozen, rebuilt, levels, faults` (record 20 of 20 against the new
+runs/signoff.csv). It does not judge the utilization of the L, which only the project's floorplan
+check measures.
 No ECO script or metal patch belonged to release 1.2's layout alone, so nothing moved out of the
 build.
 
