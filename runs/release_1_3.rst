@@ -56,9 +56,10 @@ Cause
 -----
 
 The path runs from bank 1's ``read_valid`` through nine cells to the enable of an egress clock
-gate. The ECO's last report had it at +0.337 ns. Its three nets that the ECO had routed again
-came back longer than their estimates, by sign-off's extraction of the routed database before
-the ECO and of the final one:
+gate. The ECO's path report after its functional repair had it at +0.337 ns. Three of its
+nets were routed again by the ECO, and their loads in that report (59, 119 and 166 fF at slow)
+rose to 75, 157 and 183 fF at sign-off. Their wire capacitance in sign-off's extraction of the
+routed database before the ECO and of the final one grew by 12 to 33%:
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,8 @@ threads then changed 16 cells and routed 35 nets again. The ECO's view went from
 +0.252 ns, and sign-off's parasitics and slack checks on the trial's database passed (setup
 +0.351 ns, hold +0.074 ns).
 
-The release run
----------------
+The sign-off run
+----------------
 
 ``make signoff`` of 58f4006 ran in the same clone at ``NUM_CORES=8``. Synthesis to detailed
 routing kept their databases, since their inputs were unchanged. Global route ran again with
@@ -237,9 +238,8 @@ own and ``-j 6``, beside CI and the hand-off checks, printed::
 
 Its DRC left the kit's extra rules out, since this is a release of over 10,000 cells, while the
 DRC of the ``make signoff`` run included them. ``record`` held the figures to the runs/signoff.csv
-that the sign-off run wrote. The release run
-reads the pending list only in ``lock``, so it says nothing about utilization, which stays
-pending at 46.6% at placement.
+that the sign-off run wrote. The release run judges no utilization of the L, which only the
+project's floorplan check measures, so utilization stays pending at 46.6% at placement.
 
 Not run
 -------

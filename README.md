@@ -28,12 +28,11 @@ sign-off run and the project's checks. The sign-off run ended:
 
 Every own check passed on the final database: floorplan, scan structure and shift, scan case,
 clock report, kept corner on the database and the GDS, current density and the four-state reset
-simulation. The picture, the figures below and runs/signoff.csv come from this run. `signoff run --release` on the
-same database, in the same clone at 58f4006 with its own folder, ended `SIGNOFF PASS crowbar_rsq:
-30 passed; not applicable: frozen, rebuilt, levels, faults` (record 20 of 20 against the new
-runs/signoff.csv). It does not judge the utilization of the L, which only the project's floorplan
-check measures.
-No ECO script or metal patch belonged to release 1.2's layout alone, so nothing moved out of the
+simulation. The picture, the figures below and runs/signoff.csv come from this run.
+`signoff run --release` on the same database, in the same clone at 58f4006 with its own folder,
+ended `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+(record 20 of 20 against the new runs/signoff.csv). It does not judge the utilization of the L,
+which only the project's floorplan check measures. No ECO script or metal patch belonged to release 1.2's layout alone, so nothing moved out of the
 build.
 
 The default build makes this layout, the base outline. Two items stand in signoff/pending:
@@ -55,7 +54,7 @@ It has not been built with the RTL of release 1.2 or 1.3, nor with the ECO's sec
 | egress drain rate | one fragment per 32 core cycles | missed, one record per 33 cycles, since the status word follows the 32 payload words on the same 16-bit port | bench, the back-to-back check after every run (`check_back_to_back`), which fails a ready record that does not start in the cycle after the previous status word; no run prints a figure; pending |
 | release decision to first word | at most 6 cycles | 6 | bench, `FIGURE release_latency_max` (port-level bound) |
 | words after an `eg_ready` fall | at most 12 | 2 | bench, `FIGURE ready_stop_words` |
-| bench runs | all pass | all 20 bench items on RTL (12 runs, two of which also run the tests `late_lag`, `crc_start` and `pointer_unset`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
+| bench runs | all pass | all 20 bench items on RTL (12 runs; `window_edges` also runs `late_lag`, and `rst_midtraffic` also runs `crc_start` and `pointer_unset`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | sign-off coverage, in CI |
 | core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.351 ns (bank 2's `read_valid` to the egress's data registers), +0.460 ns on `irq` (register to pin in one period) | sign-off slack |
@@ -96,7 +95,7 @@ and the LEF, Liberty and GDS checks passed.
 - The ECO stage runs a second round on sign-off's extraction of its first round's database, which
   mended the setup miss of the first sign-off run of this release (-0.060 ns at slow, run record
   *Release 1.3*).
-- The RTL has 6 logic cells fewer in synthesis by sign-off's count (32,140 against 32,146). Against
+- Synthesis gives 6 logic cells fewer by sign-off's count (32,140 against 32,146). Against
   release 1.2, setup at slow moved from +0.168 to +0.351 ns, hold in shift from +0.072 to +0.074
   ns, clk's skew at slow from 0.2996 to 0.183 ns, utilization at placement from 46.2% to 46.6%,
   power from 89.7 to 88.9 mW and the IR drop on VSS from 0.43% to 0.41%.
