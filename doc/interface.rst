@@ -230,8 +230,8 @@ Slot S at the pointer is lost when no lane holds it and either:
 - some carrier's head is at least 15 W / 16 ahead of S.
 
 The second rule keeps the window from filling behind a carrier that has stopped, as long as
-the other carriers' numbers run on without a gap of W / 16 or more. Beyond a longer gap
-fragments are refused as overruns until the stopped carrier is overdue.
+the other carriers' numbers run on without a gap of W / 16 - 8 or more. Beyond a longer gap
+fragments can be refused as overruns until the stopped carrier is overdue.
 
 A lane's soft reset puts its carrier's head behind. If no other head is then ahead of P,
 neither rule holds and P waits at its absent slot, and the slots that the reset carrier

@@ -1220,11 +1220,14 @@ or more with the reset ``GUARD`` of 2) is clamped to ``C`` = 36 samples (369 us)
 overdue only when the leading head stood ahead of its slot 36 samples ago, and its fragments
 arrive about 28.8 samples after the leading head passed them, about 7 samples (70 us)
 inside. When a lagging carrier fades, the far rule moves the pointer once the leading head
-is 960 slots ahead, 64 slots before the healthy carriers would overrun. P then waits
-15 ``W`` / 16 - 1 slots behind the leading head, so the rule holds the window only while the
-healthy carriers' numbers run on without a gap of ``W`` / 16 or more. Behind a longer gap
-every later fragment lies ``W`` or more ahead of the base and is refused as an overrun until
-the faded carrier is overdue.
+is 960 slots ahead, 64 slots before the healthy carriers would overrun. The base can then
+lie a few slots more than 15 ``W`` / 16 behind the leading head, because P waits at present
+slots for the egress and the egress holds the record before P. The fragments that follow a
+gap in the numbers are also looked up before the first of them is marked present, so neither
+the head nor P has moved for them. The far rule therefore holds the window only while the
+healthy carriers' numbers run on without a gap of ``W`` / 16 - 8 or more, 56 numbers at
+``W`` = 1024. Behind a longer gap later fragments can lie ``W`` or more ahead of the base and
+are refused as overruns until P has caught up or the faded carrier is overdue.
 
 Egress stop and SPI turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
