@@ -32,8 +32,9 @@ simulation. The picture, the figures below and runs/signoff.csv come from this r
 `signoff run --release` on the same database, in the same clone at 58f4006 with its own folder,
 ended `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults`
 (record 20 of 20 against the new runs/signoff.csv). It does not judge the utilization of the L,
-which only the project's floorplan check measures. No ECO script or metal patch belonged to release 1.2's layout alone, so nothing moved out of the
-build.
+which only the project's floorplan check measures. No ECO script or metal patch belonged to
+release 1.2's layout alone, so nothing moved out of the build. The commits after 58f4006 change
+documents and records only.
 
 The default build makes this layout, the base outline. Two items stand in signoff/pending:
 the egress drain rate (one record per 33 core cycles against one fragment per 32), and
