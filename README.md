@@ -34,7 +34,7 @@ ended `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, lev
 (record 20 of 20 against the new runs/signoff.csv). It does not judge the utilization of the L,
 which only the project's floorplan check measures. No ECO script or metal patch belonged to
 release 1.2's layout alone, so nothing moved out of the build. The commits after 58f4006 change
-documents and records only.
+documents, records, pictures and the text of the pending rows only.
 
 The default build makes this layout, the base outline. Two items stand in signoff/pending:
 the egress drain rate (one record per 33 core cycles against one fragment per 32), and
