@@ -100,7 +100,7 @@ signoff:
 	status=0; \
 	signoff run signoff/crowbar_rsq.toml --record --out build/signoff/crowbar_rsq -j $(NUM_CORES) || status=1; \
 	for target in floorplan-check scan-check scan-sim scan-case clock-report kept-corner kept-corner-gds \
-	    current-density reset-sim; do \
+	    current-density drc-recommended reset-sim; do \
 	  $(MAKE) $$target FLOORPLAN_CHECK_DB=build/crowbar_rsq/results/6_final.odb \
 	    SCAN_DB=build/crowbar_rsq/results/6_final.odb \
 	    IR_DIR=build/signoff/crowbar_rsq/ir || { echo "make signoff: $$target failed"; status=1; }; \

@@ -3,9 +3,10 @@ CROWBAR-RSQ layout and reset checks
 
 The layout of ``crowbar_rsq`` keeps the north-west corner of its core free for a later
 monitor, draws its core supply current through six VDD and six VSS pads, and must leave
-``rst_n`` with its control outputs defined. Six checks of our own hold these rules where
+``rst_n`` with its control outputs defined. Checks of our own hold these rules where
 sign-off does not. They cover the kept corner on the final database and on the GDS, DC
-current density in the supply grid and at the supply pads, a four-state reset simulation of
+current density in the supply grid and at the supply pads, the kit's recommended TopMetal2
+space beside wide lines, a four-state reset simulation of
 the synthesized netlist, the pad list and bond diagram against the placed pad ring, the
 clock trees' skew and slew, and the case analysis behind the functional mode's scan-input
 bound. Each check exits non-zero on a miss and on any input that it cannot read, and each has a selftest
@@ -28,6 +29,9 @@ do not read it.
    * - ``current-density``, ``current-density-selftest``
      - ``IR_DIR``, ``ODB``
      - ``build/signoff/crowbar_rsq/ir`` and the final database
+   * - ``drc-recommended``, ``drc-recommended-selftest``
+     - ``GDS``
+     - ``build/crowbar_rsq/results/6_final.gds``
    * - ``reset-sim``, ``reset-selftest``
      - ``RESET_NETLIST``
      - ``build/crowbar_rsq/results/1_2_yosys.v``
@@ -167,6 +171,35 @@ their sum is the rail's current.
 ``make current-density-selftest`` makes copies of the current files in ``IR_DIR``. With
 every current 200 times larger, at least one metal layer and one pad must fail, and with one
 line cut short the check must stop.
+
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's rule TM2.bR asks for 5 um of space beside a TopMetal2 line wider than 5 um where
+the two run side by side for more than 50 um. It is one of the kit's recommended rules, which
+sign-off's DRC deck does not run. The kit's own coding of the rule checks each line against
+the wide parts of the layer with shielding on, and a line's own drawn shape then hides every
+neighbour. It finds nothing even between two 10 um lines 4 um apart, so ``make
+drc-recommended`` measures the rule in ``scripts/check_drc_recommended.py`` with shielding off.
+
+The check reads the merged TopMetal2 drawing shapes of the GDS, pads included, and takes the
+parts that survive a shrink and regrowth by 2.5 um as the wide lines. Every edge within 5 um
+of a wide line, with a projection of more than 50 um, is a marker, and a gap found from both
+sides is counted once. Fill (datatype 22) is not drawing and is left out, as in the kit's
+deck. The other recommended rules of the kit (bond pads, MIM capacitors and the npn
+substrate tie) are not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - rule
+   * - ``drc_recommended_TM2.bR``
+     - no TopMetal2 edge within 5 um of a line wider than 5 um over a run of more than 50 um
+
+``make drc-recommended-selftest`` writes three small layouts with a 100 um line beside a
+2 um line. A 10 um line 4.99 um from it must fail, and the same line 5 um from it must pass,
+as must a 5 um line 4 um from it, since that line is not wider than 5 um.
 
 Reset simulation
 ----------------

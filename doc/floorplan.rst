@@ -366,7 +366,7 @@ Power grid
      - pitch
    * - TopMetal1, TopMetal2
      - core ring, joined to the pads' supply rails
-     - 10, 4 apart
+     - 10, 5 apart
      - ``-``
    * - TopMetal2
      - horizontal stripes
@@ -385,7 +385,9 @@ Power grid
      - 0.44
      - ``-``
 
-Metal1 joins TopMetal1 by via stacks, and Metal5 joins TopMetal1. The SRAMs' ``VDD!``,
+The rings stand 5 um apart, the space that the kit's recommended rule TM2.bR asks for beside
+a TopMetal2 line wider than 5 um over a run of more than 50 um. Metal1 joins TopMetal1 by via
+stacks, and Metal5 joins TopMetal1. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4 and take vias from every Metal5 stripe
 that crosses them. A VDD stripe crosses each SRAM every 30.24 um, so the short ``VDD!`` pins
 along the pin edge (38.8 um long) are reached too. Each Metal5 stripe is centred in a row,

@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 CORNER_BOX = $(CHECKS_WORK)/kept_corner.box
 
 .PHONY: kept-corner kept-corner-box kept-corner-gds kept-corner-selftest kept-corner-gds-selftest \
-  current-density current-density-selftest
+  current-density current-density-selftest drc-recommended drc-recommended-selftest
 
 # KEPT CORNER ON THE DATABASE
 kept-corner: $(if $(filter $(CHECKS_RESULTS)/6_final.odb,$(ODB)),final)
@@ -183,3 +183,41 @@ current-density-selftest: | $(CHECKS_WORK)/selftest
 	@grep '^FAIL current_density:' $(CHECKS_WORK)/selftest/current_density_cut.log \
 	  || { echo "FAIL current density selftest: the line cut short was read"; exit 1; }
 	@echo "PASS current density selftest: the check fails on scaled currents and on a line cut short"
+
+# RECOMMENDED TOPMETAL2 SPACE
+drc-recommended: $(if $(filter $(CHECKS_RESULTS)/6_final.gds,$(GDS)),gds)
+	cd $(ROOT) && $(PYTHON_EXE) scripts/check_drc_recommended.py $(GDS)
+
+# BAD LAYOUTS
+# A 10 um TopMetal2 line beside another over 100 um must fail at 4.99 um and pass at 5 um, and a
+# 5 um line, which is not wider than 5 um, must pass at 4 um.
+define DRC_RECOMMENDED_FAULTS
+import sys
+import klayout.db as kdb
+
+width, space, output = float(sys.argv[1]), float(sys.argv[2]), sys.argv[3]
+layout = kdb.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("crowbar_rsq")
+metal = layout.layer(134, 0)
+top.shapes(metal).insert(kdb.DBox(0, 0, 100, width))
+top.shapes(metal).insert(kdb.DBox(0, width + space, 100, width + space + 2))
+layout.write(output)
+endef
+
+drc-recommended-selftest: | $(CHECKS_WORK)/selftest
+	$(file > $(CHECKS_WORK)/selftest/drc_recommended_faults.py,$(DRC_RECOMMENDED_FAULTS))
+	@for case in 10:4.99:fail 10:5:pass 5:4:pass; do \
+	  IFS=: read width space verdict <<< "$$case"; \
+	  gds=$(CHECKS_WORK)/selftest/drc_recommended_$${width}_$${space}.gds; \
+	  $(PYTHON_EXE) $(CHECKS_WORK)/selftest/drc_recommended_faults.py $$width $$space $$gds \
+	    || { echo "FAIL drc recommended selftest: could not write $$gds"; exit 1; }; \
+	  cd $(ROOT) && $(PYTHON_EXE) scripts/check_drc_recommended.py $$gds > $${gds%.gds}.log 2>&1; status=$$?; \
+	  if [ $$verdict = fail ] && ! grep -q '^FAIL drc_recommended_TM2.bR:' $${gds%.gds}.log; then \
+	    echo "FAIL drc recommended selftest: a $$width um line $$space um from another passed"; exit 1; \
+	  fi; \
+	  if [ $$verdict = pass ] && [ $$status -ne 0 ]; then \
+	    echo "FAIL drc recommended selftest: a $$width um line $$space um from another failed"; exit 1; \
+	  fi; \
+	done
+	@echo "PASS drc recommended selftest: a 10 um line fails at 4.99 um and passes at 5 um, a 5 um line passes at 4 um"

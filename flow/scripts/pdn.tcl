@@ -31,7 +31,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rows apart they took 16% of Metal5, and the global route's last overflow lay mostly on Metal5
 # at channel B's mouth, so they stand 16 rows apart.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.5
+
+# The two rings stand 5 um apart, since lines wider than 5 um need that space on TopMetal2 over a
+# run of more than 50 um (the kit's recommended rule TM2.bR, which sign-off's deck does not run).
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -width 2.4 -pitch 60.48 -offset 5.67 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 79.8 -offset 20.0 -extend_to_core_ring

@@ -234,7 +234,7 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
 | model/murphi/ | Murphi models of the release protocol (`make model`, outside CI) |
 | flow/ | synthesis, pad ring, floorplan, power grid and pad straps, scan, placement, clock tree, routing and hand-off views on OpenROAD-flow-scripts; constraints by mode in flow/constraints/ |
 | signoff/ | sign-off configuration, the specification's locked limits, the supply feed points and the pending list |
-| scripts/, tests/ | the project's own checks (floorplan rules, kept corner, current density, clock report, scan chains and shift simulation, four-state reset simulation) and test cases |
+| scripts/, tests/ | the project's own checks (floorplan rules, kept corner, current density, TopMetal2 space beside wide lines, clock report, scan chains and shift simulation, four-state reset simulation) and test cases |
 | doc/ | specification, interface, floorplan, model checking, design review, checks, hand-off and integration notes (reStructuredText) |
 | runs/ | run table and a record of each run that decided something |
 
@@ -261,6 +261,7 @@ not run.
 | `make worst-paths` | the ten worst setup and hold endpoints per mode at slow and fast, with their places |
 | `make kept-corner kept-corner-gds` | the kept corner empty on the final database and GDS, fill counted apart |
 | `make current-density` | DC current density in the grid and supply pads from sign-off's current files |
+| `make drc-recommended` | the kit's recommended TopMetal2 space beside wide lines (TM2.bR) on the GDS, which sign-off's deck does not run |
 | `make reset-sim` | four-state reset simulation of the netlist in Icarus |
 | `make model` | the Murphi models of the release protocol |
 | `make TARGET OUTLINE=narrow` | any of these on the narrow outline, the fourth outline attempt, in place of the base outline |
