@@ -37,6 +37,14 @@ by 0.351 ns and clk's skew at slow is 0.183 ns. Utilization at placement stays p
 of the free L, and the egress drain rate of one record per 33 cycles is listed pending as a
 miss. The run record *Release 1.3* gives every target with its figure.
 
+Release 1.4 is commit 5e9fde2, and its layout is signed off. The VDD and VSS core rings stand
+5 um apart instead of 4 um, so their 10 um TopMetal2 sides meet the kit's recommended space
+beside wide lines (TM2.bR), which sign-off's deck does not run and ``make drc-recommended`` now
+measures. ``make signoff`` of 5e9fde2 from an empty build folder ended SIGNOFF PASS with 29
+checks, and every project check passed. Setup at slow is met by 0.324 ns and clk's skew at
+slow is 0.175 ns. Utilization at placement and the egress drain rate stay pending. The run
+record *Release 1.4* gives every target with its figure.
+
 After release 1.1 the narrow outline, built with ``make OUTLINE=narrow``, turns the metadata
 SRAM onto row 2's east end so that the die is 3.1% smaller and the cells fill 52.5% of the free
 L at placement (run record *Narrow outline*). Its first ``make signoff`` missed setup at slow by

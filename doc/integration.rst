@@ -13,12 +13,12 @@ and registers are defined in *CROWBAR-RSQ interface*, and the delivered views in
 Status
 ------
 
-Release 1.3 (commit 58f4006) is signed off. Its layout was built from an empty build folder in
-a fresh clone of ff1c288, which has the same RTL, and ``make signoff`` of 58f4006 in the same
-folder ran the final stage again with the ECO's second round, the sign-off run and the project's
-checks: SIGNOFF PASS, and every project check passed. Each item below gives the
-specification's figure and, where one exists, a measured figure with the run that made it. These
-runs are named:
+Release 1.4 (commit 5e9fde2) is signed off. ``make signoff`` of 5e9fde2 built its layout from
+an empty build folder in a fresh clone and ran the sign-off run and the project's checks:
+SIGNOFF PASS, and every project check passed. Release 1.4 differs from release 1.3 only in the
+space between the VDD and VSS core rings (5 um, for the kit's recommended rule TM2.bR on
+TopMetal2). Each item below gives the specification's figure and, where one exists, a measured
+figure with the run that made it. These runs are named:
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,11 @@ runs are named:
    * - run
      - run record
      - layout
+   * - release 1.4
+     - *Release 1.4*
+     - present outline with release 1.3's RTL and the core rings 5 um apart, every stage from an
+       empty build folder at 5e9fde2, the whole sign-off run and the project's checks, and the
+       hand-off views read back with other tools
    * - release 1.3
      - *Release 1.3*
      - present outline with release 1.3's RTL, every stage from an empty build folder at
@@ -83,18 +88,18 @@ runs are named:
 The last two runs are on the earlier outline. Their figures are kept only where the later
 runs did not measure the same thing, and are marked so.
 
-Release 1.3's sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
+Release 1.4's sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
 every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
 drop, and the die area of 8,433,404 um² meets its goal. The project's clock report, floorplan,
-scan, kept corner, current density and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
+scan, kept corner, current density, TopMetal2 space and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
 with 26 checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.351 ns, on bank 2's
-``read_valid`` into the egress's data registers, and by 0.460 ns on the ``irq`` output, whose path
-from register to pin is held to one period. Hold is met by 0.096 ns at fast in the functional mode
-and by 0.074 ns at fast in the shift mode. In release 1.0 setup missed by 1.589 ns.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.324 ns, on bank 1's
+``read_valid`` into the enable of an egress clock gate, and by 0.455 ns on the ``irq`` output, whose path
+from register to pin is held to one period. Hold is met by 0.102 ns at fast in the functional mode
+and by 0.073 ns at fast in the shift mode. In release 1.0 setup missed by 1.589 ns.
 
-The hand-off views were built from release 1.3's layout and read back. OpenSTA on the
+The hand-off views were built from release 1.4's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,
 and the LEF, the timing models and the GDS read back clean. The supply netlist was not read
 back.
@@ -141,9 +146,9 @@ The egress budget assumes a 50% duty cycle on ``clk``. Each percent by which the
 falls short moves the ``eg_clk`` edge 0.1 ns earlier and takes 0.1 ns off setup.
 
 The ``clk`` tree is built by script (*CROWBAR-RSQ specification*, section Clock tree). In release
-1.3's sign-off it reached the registers and SRAM clock pins in 3.624 to 3.807 ns at slow, a skew of
-0.183 ns against the 0.3 ns aimed at (0.2996 ns in release 1.2), and no pin of the tree was over
-0.2 ns of slew at any corner in either mode (worst 0.195 ns at slow). Every port skew and the clock
+1.4's sign-off it reached the registers and SRAM clock pins in 3.637 to 3.812 ns at slow, a skew of
+0.175 ns against the 0.3 ns aimed at (0.183 ns in release 1.3), and no pin of the tree was over
+0.2 ns of slew at any corner in either mode (worst 0.197 ns at slow). Every port skew and the clock
 slew at typical pass sign-off's clocks check. Release 1.0 read 1.034 ns of skew and 109 pins over.
 
 Timing at the pins
@@ -164,14 +169,14 @@ the slow corner.
      - rising edge of the lane's own ``rxN_clk``
      - input delay 4.5 ns max, 1.0 ns min
      - about 5 ns setup, and hold limits the carrier clock's insertion delay to about 0.8 ns
-     - setup +0.529 ns at slow on ``rx1_data[2]`` and hold +1.511 ns at fast on
-       ``rx2_data[2]`` in release 1.3's sign-off (its timing tables)
+     - setup +0.531 ns at slow on ``rx1_data[2]`` and hold +1.549 ns at fast on
+       ``rx2_data[2]`` in release 1.4's sign-off (its timing tables)
    * - ``eg_data``, ``eg_valid``
      - rising edge of ``eg_clk``
      - 4.0 ns setup, 1.0 ns hold
      - 1.1 ns setup and 2.5 ns hold (0.9 ns and 3.3 ns at fast)
-     - setup +1.501 ns at slow and +1.046 ns at fast, hold +1.353 ns at slow and +2.598 ns at
-       fast in release 1.3's sign-off (its timing tables); setup +1.017 ns at slow and +0.874 ns
+     - setup +1.509 ns at slow and +1.050 ns at fast, hold +1.344 ns at slow and +2.597 ns at
+       fast in release 1.4's sign-off (its timing tables); setup +1.017 ns at slow and +0.874 ns
        at fast, hold +1.894 ns at slow and +2.800 ns at fast in release 1.2
    * - ``spi_mosi``, ``spi_cs_n``
      - rising edge of ``spi_sclk``
@@ -305,17 +310,17 @@ supply pads and the four east-end positions of the north and south sides.
      - run
    * - static IR drop, each core rail fed at its supply pads
      - within 3%
-     - 0.28% on VDD and 0.41% (4.95 mV) on VSS, fed at all 12 core supply pads
-     - release 1.3
+     - 0.29% on VDD and 0.41% (4.97 mV) on VSS, fed at all 12 core supply pads
+     - release 1.4
    * - DC current density in the grid and at the core supply pads
      - kit's limits
      - within them everywhere, worst 21.9% of a limit in the grid (Metal1) and 3.2% at a supply
        pad
-     - release 1.3
+     - release 1.4
    * - power on the workload
      - \-
-     - 88.9 mW at typical
-     - release 1.3
+     - 89.1 mW at typical
+     - release 1.4
 
 The VSS pad at west position 0 (``u_pad_vss_0``, pin 22) lies beyond the ends of the core
 ring's west side. In the earlier sign-off it had no strap and fed the core only through the I/O
@@ -356,7 +361,7 @@ the other tester inputs change between 1.0 ns and 10 ns after the edge, and the 
 the outputs with 10 ns of setup and 1.0 ns of hold.
 
 Chain k runs from ``rxN_data[b]`` (N = k / 4, b = k mod 4) to the ``eg_data[k]`` output flop,
-so no functional pin carries a test mux. Each chain holds 397 or 398 flops in release 1.3.
+so no functional pin carries a test mux. Each chain holds 397 or 398 flops in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +423,11 @@ and the RTL. The flow writes each run's chain list with the flops and shift cycl
 chain, and the test program must take its lengths from the list of the delivered layout. That
 list is not among the hand-off views yet.
 
-In release 1.3 the chain check and the 25 MHz shift simulation through all 16 chains passed on
-the final database, and hold in the shift mode is met at every corner, worst +0.074 ns at fast.
+In release 1.4 the chain check and the 25 MHz shift simulation through all 16 chains passed on
+the final database, and hold in the shift mode is met at every corner, worst +0.073 ns at fast.
 The paths from the carrier data pads, where the chains start, to the scan inputs of the chain
-heads are met with the tester timing above. At slow the worst of them has +0.242 ns of hold
-(``rx3_data[2]``, chain 14).
+heads are met with the tester timing above. At slow the worst of them has +0.234 ns of hold
+(``rx2_data[2]``, chain 10).
 Two points are still open:
 
 - The capture mode has no constraints yet, so capture timing is not verified.

@@ -91,3 +91,4 @@ make_signoff_narrow_b73168a,6 final and sign-off,-0.148,-0.654,0.065,0,0,837652,
 release_1_2,6 final and sign-off,0.168,0,0.072,0,0,840546,release 1.2: make gds of a9691c8 in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 and the steps of make signoff after make gds by hand at 3a75926 (bench and model only; the final stage would have run again since design.json is its input): SIGNOFF PASS with 29 checks; every own check passed with the scan checks on the final database; setup at slow +0.168 ns on irq; clk skew at slow 0.2996 ns; 46.2% of the free L at placement; global route setup -0.296 ns before the ECO
 release_1_3_first,6 final and sign-off (stopped after slack),-0.060,-0.060,0.039,0,,,make gds of ff1c288 in a fresh clone with build/ linked to an empty folder at NUM_CORES=8 and make signoff of c5f210d with every stage kept: SIGNOFF FAIL on slack (setup at slow -0.060 ns from bank 1's read_valid to an egress clock gate; 1 of 14183 endpoints); three nets that the ECO routed again came back with 12 to 33% more wire capacitance than before it (10 to 32% more load than in the ECO's view); stopped after the slack check; global route setup +0.01 ns
 release_1_3,6 final and sign-off,0.351,0,0.074,0,0,844944,release 1.3: make signoff of 58f4006 in the same clone (synthesis to detailed routing kept by their stamps; final stage with the ECO's second round and GDS run again): SIGNOFF PASS with 29 checks; every own check passed; setup at slow +0.351 ns; clk skew at slow 0.183 ns; 46.6% of the free L at placement; hand-off views read back within 0.1 ps
+release_1_4,6 final and sign-off,0.324,0,0.073,0,0,845835,"release 1.4: make signoff of 5e9fde2 in a fresh clone with build/ linked to an empty folder at NUM_CORES=8, core rings 5 um apart: SIGNOFF PASS with 29 checks; every own check passed, make drc-recommended (TM2.bR) among them with no gap, against two on the afa26dc GDS; setup at slow +0.324 ns; clk skew at slow 0.175 ns"

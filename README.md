@@ -9,32 +9,33 @@ clock. A release controller with a 1024-slot presence bitmap declares slots lost
 carriers' heads and measured skew. The chip has an 88-pad ring and an L-shaped core whose
 north-west third is kept free for a later monitor.
 
-![final layout by unit](runs/release_1_3.png)
+![final layout by unit](runs/release_1_4.png)
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 is commit 58f4006, and its layout is signed off (run record *Release 1.3*). It mends
-a register fault of the release controller: with the only accepted header of a start taken back
-by a failed CRC, a cut or its lane's soft reset, `POINTER` kept that header's number while the
-pointer was unset. `make gds` of ff1c288 ran at `NUM_CORES=8` in a fresh clone with an empty
-`build/`, and that clone's first `make signoff`, at c5f210d, missed setup at slow by 0.060 ns on
-nets that the ECO had routed again. The ECO stage then gained a second round on sign-off's
-extraction of its first round's database. `make signoff` of 58f4006 ran in the same clone: it
-kept synthesis to detailed routing, whose inputs were unchanged (global route ran again with the
-same inputs, since a stopped run had removed its stamp), and ran the final stage, the GDS, the
-sign-off run and the project's checks. The sign-off run ended:
+Release 1.4 is commit 5e9fde2, and its layout is signed off (run record *Release 1.4*). It
+moves the VDD and VSS core rings from 4 um to 5 um apart. On TopMetal2 the south and north
+ring sides are 10 um wide and run the core's width side by side, and the kit's recommended
+rule TM2.bR asks for 5 um beside a line wider than 5 um over a run of more than 50 um.
+Sign-off's DRC deck does not run the recommended rules, and the kit's own coding of TM2.bR
+found nothing on release 1.3's layout built again here from afa26dc, so `make drc-recommended`,
+a check of our own, now measures the rule on the GDS. On that layout it found the two gaps, at
+(1740.96, 399.30) and (1740.96, 2019.90), and on this layout none.
+
+`make signoff` of 5e9fde2 ran at `NUM_CORES=8` in a fresh clone with an empty `build/`, every
+stage from synthesis to the GDS, the sign-off run and the project's checks. The sign-off run
+ended:
 
     SIGNOFF PASS crowbar_rsq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Every own check passed on the final database: floorplan, scan structure and shift, scan case,
-clock report, kept corner on the database and the GDS, current density and the four-state reset
-simulation. The picture, the figures below and runs/signoff.csv come from this run.
-`signoff run --release` on the same database, in the same clone at 58f4006 with its own folder,
-ended `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-(record 20 of 20 against the new runs/signoff.csv). It does not judge the utilization of the L,
-which only the project's floorplan check measures. No ECO script or metal patch belonged to
-release 1.2's layout alone, so nothing moved out of the build. The commits after 58f4006 change
-documents, records, pictures and the text of the pending rows only.
+clock report, kept corner on the database and the GDS, current density, TopMetal2 space beside
+wide lines and the four-state reset simulation. The picture, the figures below and
+runs/signoff.csv come from this run, and commit 15b2507 holds its record of runs/signoff.csv.
+`signoff run --release` on the same database, in the same clone with its own folder, ended
+`SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults` (record 20
+of 20 against the new runs/signoff.csv). It does not judge the utilization of the L, which only
+the project's floorplan check measures. The commits after 5e9fde2 change documents, records and pictures only.
 
 The default build makes this layout, the base outline. Two items stand in signoff/pending:
 the egress drain rate (one record per 33 core cycles against one fragment per 32), and
@@ -46,7 +47,8 @@ from an empty build folder, failed: setup at slow -0.148 ns on bank 0's `read_va
 egress, and 22 pins over the slew limit on nets that detailed routing took four to eleven times
 their span. Its DRC, LVS, clocks and IR drop passed, and the run ended SIGNOFF FAIL with 27
 checks passed. The clock report read clk's skew at slow as 0.365 ns, over the 0.3 ns target.
-It has not been built with the RTL of release 1.2 or 1.3, nor with the ECO's second round.
+It has not been built with the RTL of release 1.2 or 1.3, with the ECO's second round or with
+release 1.4's ring space.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -58,25 +60,26 @@ It has not been built with the RTL of release 1.2 or 1.3, nor with the ECO's sec
 | bench runs | all pass | all 20 bench items on RTL (12 runs; `window_edges` also runs `late_lag`, and `rst_midtraffic` also runs `crc_start` and `pointer_unset`) and all 24 gate-simulation items pass | sign-off bench, gatesim |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | sign-off coverage, in CI |
-| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.351 ns (bank 2's `read_valid` to the egress's data registers), +0.460 ns on `irq` (register to pin in one period) | sign-off slack |
-| hold at fast | met | met in both modes at every corner; worst +0.096 ns at fast, +0.074 ns in shift at fast | sign-off slack |
-| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +1.046 ns (`eg_data[14]` at fast), worst hold of slow and fast +1.353 ns (`eg_data[1]` at slow) | sign-off slack and its timing tables |
+| core clock at slow, 1.08 V, 125 C, with OCV | 100 MHz | met, setup +0.324 ns (bank 1's `read_valid` to the enable of an egress clock gate), +0.455 ns on `irq` (register to pin in one period) | sign-off slack |
+| hold at fast | met | met in both modes at every corner; worst +0.102 ns at fast, +0.073 ns in shift at fast | sign-off slack |
+| egress outputs against `eg_clk` | 4.0 ns setup, 1.0 ns hold | met in both modes at every corner; in the functional mode worst setup +1.050 ns (`eg_data[14]` at fast), worst hold of slow and fast +1.344 ns (`eg_data[1]` at slow) | sign-off slack and its timing tables |
 | clocks | sign-off's clocks check | passes (25 items: clock slew at typical and every port skew) | sign-off clocks |
-| skew of clk at slow | within 0.3 ns | 0.183 ns over 5,627 registers and 9 SRAM clock pins (insertion 3.624 to 3.807 ns) | `make clock-report` |
-| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.195 ns of 15,474 tree pins at slow | `make clock-report` |
+| skew of clk at slow | within 0.3 ns | 0.175 ns over 5,627 registers and 9 SRAM clock pins (insertion 3.637 to 3.812 ns) | `make clock-report` |
+| clock-path slew at slow | 0.2 ns (constraints) | no pin over at any corner in either mode, worst 0.197 ns of 15,603 tree pins at slow | `make clock-report` |
 | slew and capacitance | kit's limits | no pin over | sign-off electrical |
 | die area | at most 8,457,200 um2 | 8,433,404 um2 | sign-off goals |
 | utilization of the free L | 52% | 46.6% at placement (the release run's placed database), 56.6% on the release database; the floorplan check takes the core less the union of the corner and the SRAM halos | pending at placement |
 | kept corner empty of rows, cells, SRAMs, Metal1 to Metal5 | empty | empty on the final database and GDS but for dummy fill, which the checks count apart | `make kept-corner kept-corner-gds` |
 | global route overflow | 0 | 0 | flow |
-| static IR drop per rail, fed at the supply pads | within 3% | 0.28% on VDD, 0.41% on VSS (4.95 mV) | sign-off ir |
+| static IR drop per rail, fed at the supply pads | within 3% | 0.29% on VDD, 0.41% on VSS (4.97 mV) | sign-off ir |
 | DC electromigration | none | none, worst 21.9% of the limit (a Metal1 rail) | `make current-density` |
 | DRC, LVS | clean | clean, the corner filled, the kit's extra rules included; LVS 24 of 24 items | sign-off drc, lvs |
+| the kit's recommended TopMetal2 space beside lines wider than 5 um (TM2.bR), which sign-off's deck does not run | clean | no gap under 5 um; release 1.3 had two, between the south and north ring sides | `make drc-recommended` |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
 | cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 32,140 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
 | scan | 16 chains, full scan | 16 chains of 397 and 398 flops (6,366) on the final database, shift simulation passes | `make scan-check scan-sim` in `make signoff` |
-| power on the workload | - | 88.9 mW | sign-off power |
+| power on the workload | - | 89.1 mW | sign-off power |
 
 This is one flat level, so flat timing across a hierarchy does not apply. The worst ten setup
 and hold endpoints per mode at slow and fast of the final database, with their places, are in
@@ -84,6 +87,18 @@ runs/worst_paths_*.txt. The hand-off views (`make handoff`) were built from this
 database and sign-off parasitics after it, and `make handoff-check` read them back with no
 failure: OpenSTA on the views matched sign-off's setup and hold in both modes at every corner,
 and the LEF, Liberty and GDS checks passed.
+
+## From release 1.3 to release 1.4
+
+- The VDD and VSS core rings stand 5 um apart instead of 4 um, which clears TM2.bR on the
+  TopMetal2 ring sides. The pad straps, their feed points and the placement are unchanged
+  (every placed cell stands where it stood in the afa26dc build).
+- `make drc-recommended` measures TM2.bR on the GDS and runs in `make signoff`, with a selftest
+  on three small layouts.
+- The ECO's first round changed 1,258 cells against 1,197. Against release 1.3, setup at slow
+  moved from +0.351 to +0.324 ns, hold from +0.096 to +0.102 ns in the functional mode and from
+  +0.074 to +0.073 ns in shift, clk's skew at slow from 0.183 to 0.175 ns, power from 88.9 to
+  89.1 mW and the IR drop on VDD from 0.28% to 0.29%.
 
 ## From release 1.2 to release 1.3
 
@@ -206,6 +221,9 @@ narrow outline's core is 2634.72 um by 1572.48 um in a die of 3375 um by 2422 um
   reads sign-off's extraction of the first round's routes, but judges the few nets that it
   changes itself from estimates again. The fitted clock RC rests on the final database of one
   run (33c052c).
+- Of the kit's recommended rules, which sign-off's DRC deck does not run, only TM2.bR is
+  checked (`make drc-recommended`). The recommended rules on bond pads, MIM capacitors and the
+  npn substrate tie are not run.
 - The duplicates tool finds one pair in the ECO scripts: the seven lines that legalize the
   changed cells and estimate their nets stand in both rounds.
 - With one carrier silent after `rst_n` and another lagging, releases start only after C
