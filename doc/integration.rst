@@ -15,9 +15,10 @@ Status
 
 Release 1.4 (commit 5e9fde2) is signed off. ``make signoff`` of 5e9fde2 built its layout from
 an empty build folder in a fresh clone and ran the sign-off run and the project's checks:
-SIGNOFF PASS, and every project check passed. Release 1.4 differs from release 1.3 only in the
+SIGNOFF PASS, and every project check passed. Its one change from release 1.3 is the
 space between the VDD and VSS core rings (5 um, for the kit's recommended rule TM2.bR on
-TopMetal2). Each item below gives the specification's figure and, where one exists, a measured
+TopMetal2). The placement and clock tree are the same, while the routes and the ECO's repairs
+differ. Each item below gives the specification's figure and, where one exists, a measured
 figure with the run that made it. These runs are named:
 
 .. list-table::
