@@ -17,9 +17,10 @@ Release 1.4 (commit 5e9fde2) is signed off. ``make signoff`` of 5e9fde2 built it
 an empty build folder in a fresh clone and ran the sign-off run and the project's checks:
 SIGNOFF PASS, and every project check passed. Its one change from release 1.3 is the
 space between the VDD and VSS core rings (5 um, for the kit's recommended rule TM2.bR on
-TopMetal2). The placement and clock tree are the same, while the routes and the ECO's repairs
-differ. Each item below gives the specification's figure and, where one exists, a measured
-figure with the run that made it. These runs are named:
+TopMetal2). After placement and after the clock tree every instance stands at the place, in the
+orientation and of the master that it has in release 1.3's layout built again from afa26dc,
+while the routes and the ECO's repairs differ. Each item below gives the specification's figure
+and, where one exists, a measured figure with the run that made it. These runs are named:
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +93,14 @@ runs did not measure the same thing, and are marked so.
 Release 1.4's sign-off ended SIGNOFF PASS with 29 checks passed: setup, hold in both modes at
 every corner, slew and capacitance, clocks, DRC, LVS, antennas, equivalence, crossings and the IR
 drop, and the die area of 8,433,404 um² meets its goal. The project's clock report, floorplan,
-scan, kept corner, current density, TopMetal2 space and reset checks passed too. Release 1.0 ended SIGNOFF FAIL
-with 26 checks passed.
+scan, kept corner, current density, TopMetal2 space and reset checks passed too. Release 1.0
+ended SIGNOFF FAIL with 26 checks passed.
 
-The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.324 ns, on bank 1's
-``read_valid`` into the enable of an egress clock gate, and by 0.455 ns on the ``irq`` output, whose path
-from register to pin is held to one period. Hold is met by 0.102 ns at fast in the functional mode
-and by 0.073 ns at fast in the shift mode. In release 1.0 setup missed by 1.589 ns.
+The core clock reaches 100 MHz at the slow corner with OCV: setup is met by 0.324 ns, on bank
+1's ``read_valid`` into the enable of an egress clock gate, and by 0.455 ns on the ``irq``
+output, whose path from register to pin is held to one period. Hold is met by 0.102 ns at fast
+in the functional mode and by 0.073 ns at fast in the shift mode. In release 1.0 setup missed
+by 1.589 ns.
 
 The hand-off views were built from release 1.4's layout and read back. OpenSTA on the
 netlist, SPEF and SDC views gave sign-off's worst setup and hold slack of every mode and corner,

@@ -93,8 +93,8 @@ database::
     over a run of more than 50.0 um
 
 The floorplan check on this run's placed database read 46.6% of the free L (695,937 um² of
-cells), as in release 1.3, so utilization at placement stays pending. CI of 5e9fde2, a fresh clone with an empty home folder, passed beside
-this run.
+cells), as in release 1.3, so utilization at placement stays pending. CI of 5e9fde2, a fresh
+clone with an empty home folder, passed beside this run.
 
 Targets
 -------
@@ -141,7 +141,7 @@ Targets
      - worst 21.9% of a limit (a Metal1 rail)
    * - TopMetal2 space beside wide lines (TM2.bR)
      - the kit's recommended rule
-     - two gaps of 4 um
+     - two gaps of 4 um (afa26dc build)
      - none
    * - power on the workload
      - none set
@@ -149,8 +149,8 @@ Targets
      - 89.1 mW
 
 The bench figures, the die area, the cell count (32,140), the scan chains, the mutants (26 of
-30, 18 of 20 in control) and the coverage (99.5% of lines, 99.1% of branches) are those of
-release 1.3.
+30, 18 of 20 in control) and the coverage (99.5% of lines, 99.1% of branches) were measured
+again in this run and equal release 1.3's.
 
 Hand-off
 --------

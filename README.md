@@ -35,7 +35,8 @@ runs/signoff.csv come from this run, and commit 15b2507 holds its record of runs
 `signoff run --release` on the same database, in the same clone with its own folder, ended
 `SIGNOFF PASS crowbar_rsq: 30 passed; not applicable: frozen, rebuilt, levels, faults` (record 20
 of 20 against the new runs/signoff.csv). It does not judge the utilization of the L, which only
-the project's floorplan check measures. The commits after 5e9fde2 change documents, records and pictures only.
+the project's floorplan check measures. The commits after 5e9fde2 change documents, records and
+pictures only.
 
 The default build makes this layout, the base outline. Two items stand in signoff/pending:
 the egress drain rate (one record per 33 core cycles against one fragment per 32), and
@@ -74,7 +75,7 @@ release 1.4's ring space.
 | static IR drop per rail, fed at the supply pads | within 3% | 0.29% on VDD, 0.41% on VSS (4.97 mV) | sign-off ir |
 | DC electromigration | none | none, worst 21.9% of the limit (a Metal1 rail) | `make current-density` |
 | DRC, LVS | clean | clean, the corner filled, the kit's extra rules included; LVS 24 of 24 items | sign-off drc, lvs |
-| the kit's recommended TopMetal2 space beside lines wider than 5 um (TM2.bR), which sign-off's deck does not run | clean | no gap under 5 um; release 1.3 had two, between the south and north ring sides | `make drc-recommended` |
+| the kit's recommended TopMetal2 space beside lines wider than 5 um (TM2.bR), which sign-off's deck does not run | clean | no gap under 5 um; release 1.3's layout, built again from afa26dc, had two, between the south and north ring sides | `make drc-recommended` |
 | antennas | none | none | sign-off antenna |
 | seal ring and fill | present | kit's seal ring and metal fill, own Activ and GatPoly fill and Metal2 gap fill | sign-off drc |
 | cells | about 31,000; the specification's bar of at most 62,000 is a ceiling at twice the estimate, so that a runaway netlist fails | 32,140 logic cells synthesized, WINDOW_SLOTS = 1024 | sign-off size |
