@@ -379,7 +379,7 @@ Power grid
    * - Metal5
      - horizontal stripes over the core and the SRAMs
      - 2.4
-     - 30.24
+     - 60.48 per net, the nets alternating every 30.24
    * - Metal1
      - follow-pins on every row edge
      - 0.44
@@ -389,9 +389,10 @@ The rings stand 5 um apart, the space that the kit's recommended rule TM2.bR ask
 a TopMetal2 line wider than 5 um over a run of more than 50 um. Metal1 joins TopMetal1 by via
 stacks, and Metal5 joins TopMetal1. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4 and take vias from every Metal5 stripe
-that crosses them. A VDD stripe crosses each SRAM every 30.24 um, so the short ``VDD!`` pins
-along the pin edge (38.8 um long) are reached too. Each Metal5 stripe is centred in a row,
-eight rows apart. A wider stripe, or one over a Metal1 rail of the other net, blocks the via
+that crosses them. The stripes of each net stand 60.48 um (16 rows) apart, centred in a row,
+and the two nets alternate every eight rows. On banks 3 to 5 the short ``VDD!`` pins along the
+pin edge (38.8 um long) lie between two VDD stripes and reach the grid only through the macro's
+own ``VDD!`` net. A wider stripe, or one over a Metal1 rail of the other net, blocks the via
 stacks on that rail, and pdngen then stops with PDN-0179.
 
 Floorplan check
