@@ -416,9 +416,9 @@ Murphi models that ``make model`` runs.
      - clock report of the make signoff of 995fc85: 0.189 ns at both pads' core sides, against
        0.294 and 0.333 ns in the make signoff of d468c2a
    * - P3
-     - Metal5 runs east to west and carries a supply stripe every 60.48 um, and Metal1 to
-       Metal4 are closed over the SRAMs, so a north pad's net can cross row 3 only on
-       TopMetal1.
+     - Metal5 runs east to west and carries a supply stripe every 30.24 um (each net's
+       every 60.48 um), and Metal1 to Metal4 are closed over the SRAMs, so a north pad's net
+       can cross row 3 only on TopMetal1.
      - low
      - The specification names TopMetal1 and the row's halo gaps for these nets.
      - global route guides in the run record *Row 3 at the north edge*: the ``clk`` pad's net
